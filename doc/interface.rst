@@ -1,0 +1,346 @@
+Bronzewing-XTC interface
+========================
+
+This is what you see of the block at its ports: the signals and their
+timing, the flag code, the packets that configure it, its registers and the
+status packet. Everything here can be checked from the ports alone.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - rx_clk
+     - in
+     - 1
+     -
+     - Receiver clock, 550 MHz
+   * - rx_rst_n
+     - in
+     - 1
+     - async
+     - Receiver domain reset, active low
+   * - rx_valid
+     - in
+     - 1
+     - rx_clk
+     - A beat is on rx_data
+   * - rx_data
+     - in
+     - 128
+     - rx_clk
+     - Eight 16-bit lanes, lane i in bits 16i+15 to 16i
+   * - rx_ready
+     - out
+     - 1
+     - rx_clk
+     - The block takes the beat at this edge
+   * - isp_clk
+     - in
+     - 1
+     -
+     - ISP clock, 1.1 GHz
+   * - isp_rst_n
+     - in
+     - 1
+     - async
+     - ISP domain reset, active low
+   * - out_valid
+     - out
+     - 1
+     - isp_clk
+     - A beat is on out_data
+   * - out_data
+     - out
+     - 64
+     - isp_clk
+     - Four 16-bit pixels of one quad: TL, TR, BL, BR from bit 0 up
+   * - out_ready
+     - in
+     - 1
+     - isp_clk
+     - The remosaic block takes the beat at this edge
+   * - scan_en
+     - in
+     - 1
+     -
+     - Scan shift enable
+   * - test_mode
+     - in
+     - 1
+     -
+     - Scan test mode
+   * - scan_in
+     - in
+     - 16
+     - shift clock
+     - Chain inputs
+   * - scan_out
+     - out
+     - 16
+     - shift clock
+     - Chain outputs
+
+Both streams use valid/ready. A beat moves at a rising edge where valid and
+ready are both high. The sender holds the beat and valid until then, and
+ready may change at any edge. rx_ready and out_valid come from registers.
+out_valid falls at once when isp_rst_n is asserted. rx_ready falls at once
+when rx_rst_n is asserted, and two or three rx_clk cycles after isp_rst_n is
+asserted. While rx_ready is low the block takes nothing, and no beat is
+taken while the logic behind the port is in reset.
+
+In the func mode scan_en and test_mode are held at 0. In the shift mode
+both are 1, and both clocks run at 200 MHz.
+
+Flag code
+---------
+
+The flag code is bits 15:14 of lane 0 on rx_data and of the TL pixel on
+out_data. The flag bits of the other lanes and pixels carry data in packets,
+are ignored on rx_data pixel beats and are 0 on out_data quads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - rx_data beat
+     - out_data beat
+   * - 00
+     - Next eight pixels of the current line
+     - Next quad of the current quad row
+   * - 01
+     - First eight pixels of a line
+     - First quad of a quad row other than the first
+   * - 10
+     - First eight pixels of a frame's first line
+     - First quad of a frame
+   * - 11
+     - Packet beat
+     - Status beat
+
+A line is exactly WIDTH/8 beats: one with code 10 or 01, then WIDTH/8 - 1
+with code 00. A frame is HEIGHT lines. Quads leave in raster order, quad row
+by quad row, each row from qx = 0 up.
+
+Packets
+-------
+
+A packet is a header beat followed by its payload beats, all with flag code
+11. Bits 13:12 of lane 0 give the beat's kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane 0 bits 13:12
+     - Kind
+     - Lane 0 bits 11:0
+     - Lanes 1 to 7
+   * - 00
+     - Register write
+     - Register address
+     - Lane 1 is the data; lanes 2 to 7 are ignored
+   * - 01
+     - Grid write header
+     - Color in 11:10, node row gy in 9:6, node column gx in 5:2, 1:0 are 0
+     - Word bits 111:0, lane i holding bits 16i-1 to 16i-16
+   * - 11
+     - Grid payload
+     - Ignored
+     - First payload beat: word bits 223:112; second: bits 255:224 in lanes 1
+       and 2, lanes 3 to 7 ignored
+   * - 10
+     - Reserved
+     - Ignored
+     - Ignored
+
+A grid write is therefore three beats: its header and two payload beats.
+
+.. list-table:: Packet outcomes
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Register write, any time
+     - Written to the shadow copy, which takes effect at the next frame start
+       beat (see Registers)
+   * - Register write to an address not in the register table
+     - Dropped, counted as a bad packet
+   * - Grid write between frames
+     - Applied to the grid once the previous frame has left the datapath;
+       GRID_LOADED is set
+   * - Grid write inside a frame (after its frame start beat and before its
+       last line is complete)
+     - Dropped, counted as a dropped grid write
+   * - Grid write with color, gy > 8 or gx > 12 out of range
+     - Dropped, counted as a bad packet
+   * - Grid payload beat with no grid header before it, or a reserved kind
+     - Dropped, counted as a bad packet
+   * - A grid write cut short by a beat that is not its payload
+     - Dropped, counted as a bad packet; the beat that cut it is then
+       decoded on its own
+   * - Packets between the lines of a frame
+     - Allowed; they are decoded as above without disturbing the frame
+   * - Any beat after a frame's last line
+     - Held in the FIFO (rx_ready may fall) until the frame's last quad has
+       left the datapath
+
+Grid writes and grid reads cannot meet, since grid writes are applied only
+between frames. Two writes to one register or one grid node take effect in
+arrival order.
+
+Framing errors
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Code 00 beat with no line in progress, or a line beyond HEIGHT
+     - Dropped, counted as a framing error
+   * - Code 01 while a line is in progress
+     - The partial line is dropped and the frame is aborted (see Reset and
+       abort); counted as a framing error; the beat is then dropped
+   * - Code 10 before HEIGHT lines of the frame have arrived
+     - The frame in progress is aborted, and the beat starts a new frame
+   * - Code 01 with no frame in progress
+     - Dropped with the code 00 beats after it; every dropped beat counts one
+       framing error
+
+Registers
+---------
+
+Registers are written only by register write packets, and are 16 bits wide.
+There is no read path: the status packet reports what firmware needs.
+Reserved bits are written as 0 and ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Description
+   * - 0x000
+     - CTRL
+     - 0
+     - 0
+     - GRID_EN: 1 uses the grid; 0 uses the identity word everywhere, so
+       pixels pass unchanged
+   * - 0x001
+     - WIDTH
+     - 12:0
+     - 4096
+     - Pixels per line, a multiple of 8 from 64 to 4096
+   * - 0x002
+     - HEIGHT
+     - 15:0
+     - 3072
+     - Lines per frame, even, at least 4
+   * - 0x003
+     - CFA_PHASE
+     - 1:0
+     - 0
+     - Bit 0 swaps the colors along a quad row, bit 1 between quad rows
+   * - 0x004
+     - GRID_SX
+     - 11:0
+     - 172
+     - Node spacing in quads, even, 64 to 2046
+   * - 0x005
+     - GRID_SY
+     - 11:0
+     - 192
+     - Node spacing in quad rows, 2 to 4095
+   * - 0x006
+     - GRID_RX
+     - 11:0
+     - 762
+     - round(65536 / (GRID_SX/2))
+   * - 0x007
+     - GRID_RY
+     - 15:0
+     - 341
+     - round(65536 / GRID_SY)
+
+Each register has three copies. A write goes to the shadow copy. The
+splitter copies every shadow register into the input-side settings at a
+frame start beat, and the window copies the input-side settings into the
+output-side settings when it begins the frame, once the previous frame's last
+quad has been issued. A write that
+arrives inside frame N therefore takes effect from frame N+1, in every unit,
+even when frame N+1 arrives before frame N has left the block. An ISP reset
+returns all three copies to the reset values. Values outside the stated
+ranges give undefined pixel values, but never stop the stream.
+
+The grid is 468 words: 9 rows, 13 columns and 4 colors (0 Gr, 1 R, 2 B,
+3 Gb), in the word layout of the specification.
+
+Status packet
+-------------
+
+One status beat leads every output frame. Its counters cover the events
+since the previous status beat (or since the ISP reset), and saturate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of out_data
+     - Field
+   * - 15:14
+     - 11 (flag code)
+   * - 13:12
+     - 10 (status kind)
+   * - 11:0
+     - Frame number, counting output frames from 0 after the ISP reset, modulo 4096
+   * - 23:16
+     - Bad packets
+   * - 31:24
+     - Dropped grid writes
+   * - 39:32
+     - Framing errors
+   * - 40
+     - GRID_LOADED: a grid write has been applied since the ISP reset
+   * - 41
+     - ABORTED: a frame was aborted
+   * - 42
+     - GRID_EN of the frame that follows
+   * - 63:43
+     - 0
+
+An event counts in the first status beat that the output stage fills in
+after the event, so a test sums the counters over status beats.
+
+Reset and abort
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - isp_rst_n asserted in mid-frame
+     - out_valid falls at once; the output frame ends there; configuration and
+       GRID_LOADED are cleared; beats accepted on rx before the reset never
+       reach the splitter
+   * - rx_rst_n asserted in mid-frame
+     - rx_ready falls at once; the frame is aborted; rows already started
+       are completed at the output; the next status beat sets ABORTED
+   * - rx_rst_n asserted inside a grid packet
+     - The grid write is dropped, with no count; grid and registers are kept
+   * - First cycle after a reset ends
+     - rx_ready rises on the first rx_clk edge after release of both resets
+       in the rx domain; the first beat then sent is taken and decoded
+       normally
+   * - FIFO full
+     - rx_ready is low; the beat waits on rx_data
+   * - out_ready low
+     - The beat on out_data is held; the window stops issuing when its 20
+       credits are spent, then the splitter and rx_ready in turn

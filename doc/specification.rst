@@ -1,0 +1,453 @@
+Bronzewing-XTC specification
+============================
+
+Bronzewing-XTC corrects subpixel crosstalk and phase imbalance in the raw
+stream of a quad-CFA sensor, in which every 2x2 quad holds four subpixels of
+one color. For every quad the block subtracts the light that leaks in from
+the neighboring quads, unmixes the four subpixels with a position-dependent
+4x4 matrix, and applies a gain and an offset to each phase. The block takes a
+stripe of up to 4,096 pixels from the sensor receiver, eight pixels per beat,
+and hands one corrected quad per beat to the remosaic block. It runs at
+1.1 GHz on ASAP7 as one flat level named ``bronzewing``, with about 50,000
+standard cells and fourteen SRAM macros.
+
+The ports, registers, flag code and packet formats are given in the interface
+specification (doc/interface.rst). This document covers the function, the
+units, the clocking and the physical plan. It is the reference for the
+bit-exact model in model/ and for the testbench.
+
+Data flow
+---------
+
+Beats arrive on the receiver clock and cross into the ISP clock through the
+input FIFO. The stream splitter reads the FIFO, decodes packets, and writes
+pixel lines into a ring of six line buffers. The window reads four lines at
+a time and forms, for each quad, the window of twelve pixels: the quad itself
+and its eight edge neighbors. The coefficient engine interpolates the
+calibration grid for the quad's position and color, and the correction
+datapath computes the four output subpixels. The output stage queues the
+quads, puts a status packet ahead of each frame and drives the remosaic port.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Contents
+   * - Input FIFO
+     - ``bwx_rx_fifo``
+     - rx_clk write, isp_clk read
+     - 16 beats of 128 bits, Gray-coded pointers, 3-stage pointer synchronizers
+   * - Stream splitter
+     - ``bwx_splitter``
+     - isp_clk
+     - Line and frame framing, packet decoding, register and grid writes
+   * - Registers
+     - ``bwx_regs``
+     - isp_clk
+     - Shadow, input-side and output-side copies of the configuration
+   * - Line buffers
+     - ``bwx_line_buffers``
+     - isp_clk
+     - Six lines in twelve ``fakeram_256x128``, line ring bookkeeping
+   * - Window
+     - ``bwx_window``
+     - isp_clk
+     - Four line registers, the 12-pixel window, edge handling, issue control
+   * - Coefficient engine
+     - ``bwx_coef_engine``
+     - isp_clk
+     - Two ``fakeram7_256x256``, bilinear interpolation, 32 accumulators
+   * - Correction datapath
+     - ``bwx_correct``
+     - isp_clk
+     - Leakage subtraction, unmixing, phase gain and offset
+   * - Output stage
+     - ``bwx_out_stage``
+     - isp_clk
+     - 20-entry output FIFO, credits, status packet, port register
+   * - Top
+     - ``bronzewing``
+     - both
+     - Reset synchronizers, scan ports, unit wiring
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``bwx_sram_256x128``, ``bwx_sram_256x256``, ``bwx_clock_gate``,
+``bwx_sync`` and ``bwx_reset_sync``.
+
+Image geometry
+--------------
+
+A frame has WIDTH pixels per line and HEIGHT lines (registers of the same
+names). WIDTH is a multiple of 8 from 64 to 4,096, and HEIGHT is even and at
+least 4. Pixel (y, x) is line y, column x. Quad (qy, qx) holds the pixels
+(2qy, 2qx), (2qy, 2qx+1), (2qy+1, 2qx) and (2qy+1, 2qx+1), which are the
+subpixels TL, TR, BL and BR, with index j = 0, 1, 2 and 3. A frame has
+QW = WIDTH/2 quads per quad row and QH = HEIGHT/2 quad rows.
+
+Colors
+~~~~~~
+
+The color of quad (qy, qx) follows from the two bits of CFA_PHASE:
+
+.. code-block:: text
+
+   cx = qx[0] xor CFA_PHASE[0]
+   cy = qy[0] xor CFA_PHASE[1]
+   color = {cy, cx}:   0 = Gr,  1 = R,  2 = B,  3 = Gb
+
+Every quad row therefore alternates one green color with red or blue.
+
+Window and image edges
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each subpixel j has two edge neighbors, one vertical (index d = 0) and one
+horizontal (d = 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Subpixel
+     - Vertical neighbor n(j, 0)
+     - Horizontal neighbor n(j, 1)
+   * - TL (0)
+     - (2qy-1, 2qx)
+     - (2qy, 2qx-1)
+   * - TR (1)
+     - (2qy-1, 2qx+1)
+     - (2qy, 2qx+2)
+   * - BL (2)
+     - (2qy+2, 2qx)
+     - (2qy+1, 2qx-1)
+   * - BR (3)
+     - (2qy+2, 2qx+1)
+     - (2qy+1, 2qx+2)
+
+A neighbor outside the image takes the value of the nearest pixel inside it:
+the line number is clamped to 0..HEIGHT-1 and the column to 0..WIDTH-1. At
+every edge the missing neighbor is therefore the subpixel itself. Quad row r
+needs lines 2r-1 to 2r+2 after clamping, so the first row reads line 0 twice
+and the last row reads line HEIGHT-1 twice.
+
+Pixel values
+~~~~~~~~~~~~
+
+A pixel is 16 bits: a 14-bit unsigned value in bits 13:0 and two flag bits in
+15:14, which only lane 0 of a beat uses (interface specification, flag code).
+The correction uses the 14-bit values alone.
+
+Correction
+----------
+
+Coefficient fields
+~~~~~~~~~~~~~~~~~~
+
+A grid node holds one 256-bit word for each color, with 32 fields of 8 bits.
+Field f sits in bits 8f+7 to 8f. Every field is a two's complement integer
+F in -128..127.
+
+.. list-table:: Grid word
+   :header-rows: 1
+
+   * - Fields
+     - Name
+     - Meaning of field value F
+   * - 0 to 15
+     - M(k, j), f = 4k + j
+     - unmixing matrix entry F/64 (row k gives output subpixel k)
+   * - 16 to 23
+     - w(j, d), f = 16 + 2j + d
+     - leakage weight F/1024 of neighbor n(j, d) into subpixel j
+   * - 24 to 27
+     - g(k), f = 24 + k
+     - phase gain 1 + F/256 of output subpixel k
+   * - 28 to 31
+     - o(k), f = 28 + k
+     - phase offset 4F, in pixel LSBs, of output subpixel k
+
+Firmware computes every field at calibration, including the inversion of
+the unmixing matrix. A word of all zeros except M(k, k) = 64 is the identity.
+
+Interpolation
+~~~~~~~~~~~~~
+
+The grid has 9 rows (gy = 0..8) and 13 columns (gx = 0..12) of nodes for each
+of the four colors. Node (gy, gx) sits at quad row gy*GRID_SY and quad column
+gx*GRID_SX. GRID_SX is even and at least 64, and GRID_SY is at least 2.
+Firmware writes the reciprocals GRID_RX = round(65536 / (GRID_SX/2)) and
+GRID_RY = round(65536 / GRID_SY), and the block uses them as written.
+
+For quad row qy of a frame the block computes, for each field and for both
+colors of the row, with all shifts arithmetic (floor):
+
+.. code-block:: text
+
+   gy   = min(qy / GRID_SY, 8)          (integer division, kept as a counter)
+   ry   = qy - gy*GRID_SY    when qy / GRID_SY <= 8, else 0
+   wy   = (ry * GRID_RY) >> 8           (0..256)
+   gy1  = min(gy + 1, 8)
+   V(gx) = F(gy, gx) * 256 + (F(gy1, gx) - F(gy, gx)) * wy
+                                        (17-bit signed, 8 fraction bits)
+
+Along the row each color has its own accumulator for each field, 24 bits
+with 16 fraction bits. Quad qx lies in grid interval gx = min(qx / GRID_SX, 12)
+at offset u = qx - gx*GRID_SX. The color of the quads at even qx advances at
+even u, and the other color at odd u, so each color's step is the change
+over two quads:
+
+.. code-block:: text
+
+   gx1      = min(gx + 1, 12)
+   step(gx) = ((V(gx1) - V(gx)) * GRID_RX) >> 8        (16 fraction bits)
+
+   for the quad at (qy, qx) of color c:
+     if u <= 1:    acc(c) = V(gx) * 256       (reload)
+     else:         acc(c) = acc(c) + step(gx)
+     coefficient = clamp(acc(c) >> 12, -2048, 2047)
+
+V and step are those of color c. Since GRID_SX is even, u has the parity of
+qx, so each color reloads at its own first quad past a node column. For qx
+at or beyond 12*GRID_SX the interval is 12 and the step is 0, so the
+accumulator stays at the last column's value. The coefficient has 4 fraction
+bits over the field's unit: a 12-bit signed value C, worth C/16 of a field
+LSB. C holds the accumulator value after the quad's own update, so the first
+quad of each color past a node column uses the node column's value exactly.
+
+Datapath arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+With p(j) the quad's subpixels, n(j, d) the neighbors, and the coefficients
+Cw, CM, Cg and Co of the quad (each C/16 of its field):
+
+.. code-block:: text
+
+   leak(j) = (Cw(j,0)*n(j,0) + Cw(j,1)*n(j,1) + 8192) >> 14
+   q(j)    = p(j) - leak(j)                                   (17-bit signed)
+   s(k)    = (sum over j of CM(k,j)*q(j) + 512) >> 10         (20-bit signed)
+   G(k)    = 4096 + Cg(k)                                     (2048..6143)
+   out(k)  = clamp((G(k)*s(k) + Co(k)*1024 + 2048) >> 12, 0, 16383)
+
+The sums are taken at full width, so only the final clamp limits a value.
+With identity coefficients every output subpixel equals its input.
+
+When CTRL.GRID_EN is 0 the engine uses the identity word for every node in
+place of the grid, so the block passes pixels through unchanged.
+
+Lanes and throughput
+~~~~~~~~~~~~~~~~~~~~
+
+The datapath has LANES subpixel lanes, 4 or 2, set by the parameter of the
+same name on ``bronzewing``. Each lane holds two leakage multipliers, four
+unmixing multipliers and one gain multiplier. At four lanes the datapath
+takes one quad per clock, and at two lanes each lane computes two subpixels
+in consecutive cycles, so the window issues a quad every second clock.
+Throughput along a line is LANES/4 quads per clock, and the block is built
+with LANES = 4.
+
+Units
+-----
+
+Input FIFO
+~~~~~~~~~~
+
+The FIFO holds 16 beats of 128 bits (rx_data without rx_valid). Its pointers
+are 5-bit Gray counts, each crossing through a 3-stage ``bwx_sync``. rx_ready
+is registered and is high while the FIFO has room for another beat, so the
+receiver can keep one beat per rx_clk cycle in flight. The read side offers
+a beat to the splitter once the synchronized write pointer shows it; a read
+takes one isp_clk cycle.
+
+Stream splitter
+~~~~~~~~~~~~~~~
+
+The splitter reads one beat per cycle when its destination can take it.
+A pixel line is exactly WIDTH/8 beats and goes to the line buffer at the
+head of the ring. Packets are decoded as the interface specification says.
+The splitter copies the shadow registers into the input-side settings at each
+frame start beat, but holds the frame start in the FIFO until the window has
+taken the previous frame's input-side settings. After the last line of a
+frame it holds the next beat until the frame's last quad has left the
+datapath, so that a grid write after a frame finds the grid idle.
+
+A frame ends early (is aborted) on an rx reset, or when a frame start beat
+arrives before HEIGHT lines have been received. The partly received line is
+discarded, and so are the frame's rows that the window has not started. The
+rows already started are completed. An aborted frame that never started in
+the window produces no output at all. The event sets the ABORTED bit of the
+next status packet. Beats that belong to no line, and lines beyond HEIGHT,
+are dropped and counted as framing errors.
+
+Line buffers
+~~~~~~~~~~~~
+
+Each of the six line buffers holds one line of up to 512 groups of eight
+pixels in two ``fakeram_256x128``: groups 0 to 255 in the first macro and 256
+to 511 in the second. Word bits 16i+15 to 16i hold pixel i of the group, in
+the rx_data layout. The buffers form a ring. The splitter writes lines into
+the ring in order, and the window releases them in order once no later quad
+row needs them, so a buffer is never written and read in the same row
+period. With six buffers, rows r-1 and r hold four lines while lines 2r+3 and
+2r+4 are written into the two buffers that row r-1 released.
+
+Window
+~~~~~~
+
+The window starts quad row r of a frame when lines up to min(2r+2, HEIGHT-1)
+are complete, the coefficient engine has prepared the row, and an output
+credit is free. It then issues one quad per clock (LANES = 4) for as long as
+credits last. Each of the four lines reads one group every four quads from
+its own buffer, so all reads of a row are at the same address. The window
+register holds the twelve pixels, the quad's position and its flags, and is
+where the latency bound starts.
+
+The window copies the input-side settings into the output-side settings when
+it begins a frame, once the previous frame's last quad has been issued and
+before the engine prepares the frame's first row, so every unit works on one frame with one set
+of settings even when the next frame is already arriving.
+
+Coefficient engine
+~~~~~~~~~~~~~~~~~~
+
+The first ``fakeram7_256x256`` holds the green colors (Gr at word
+13*gy + gx, Gb at 117 + 13*gy + gx) and the second holds red and blue (R at
+13*gy + gx, B at 117 + 13*gy + gx). A quad row, with one green and one other
+color, reads both macros in parallel.
+
+Before a row starts, the engine reads nodes gx = 0 and 1 of rows gy and gy1
+for both colors and computes V(0), V(1) and step(0). During each interval it
+reads column gx+2 and prepares V and step for the next crossing, using a
+small multiplier array shared over the fields. This work takes fewer than 64
+cycles, the smallest interval. Each of the 32 accumulators holds both colors
+of the row and serves them on alternate quads. The add and the reload close
+in one cycle, and the coefficient register beside the window register holds
+the result. The unmixing, gain and offset coefficients are delayed to meet
+their quad at the stage that uses them.
+
+Grid writes reach the macros only while no frame is in flight, so a grid
+write never meets a grid read.
+
+Correction datapath and latency
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The datapath never stalls. Its stages, counted from the window register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Leakage products, carry-save then final add
+     - 2
+   * - Leakage subtraction
+     - 1
+   * - Unmixing products
+     - 2
+   * - Four-term sums
+     - 1
+   * - Gain products
+     - 2
+   * - Offset, rounding and clamp
+     - 1
+   * - Output FIFO write and port register
+     - 1
+
+That is 10 cycles from the window register to out_valid with an empty output
+FIFO and out_ready high, against the bound of 14.
+
+Output stage and credits
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output FIFO has 20 entries. The window starts with 20 credits and takes
+one for every beat that it issues, a status beat as well as a quad, and the
+output stage returns one for every beat accepted at the port, through a
+register. Credits therefore never exceed 20, and a beat never finds the
+FIFO full. The credit loop (check, datapath, FIFO, port, return) is 14 cycles
+at the design's latency, so 20 credits sustain one quad per clock with
+out_ready high. The port register and the FIFO read advance on the raw
+out_ready.
+
+The status beat of a frame is issued by the window, as a token without
+pixels, in the cycle before the frame's first quad. The output stage fills
+in its fields when the token reaches the FIFO.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Drives
+   * - isp_clk
+     - 0.909 ns (1.1 GHz)
+     - Everything but the input FIFO's write side
+   * - rx_clk
+     - 1.818 ns (550 MHz)
+     - Input FIFO write side, rx_ready
+
+The clocks are asynchronous. Signals cross between them only through the
+FIFO pointers (Gray code, 3-stage synchronizers, bounded by a maximum delay
+of one ISP period), the FIFO data words (read only once the synchronized
+write pointer covers them) and the reset indications.
+
+Resets
+~~~~~~
+
+Each reset port resets its own domain through ``bwx_reset_sync``, with
+asynchronous assertion and release on the second clock edge. Every register
+behind the synchronizers uses a synchronous reset, because no ASAP7 scan flop
+has an asynchronous one. Each reset also reaches the other domain through a
+2-stage ``bwx_sync`` of that domain's clock, so assertion and release are
+both synchronous there. The reset indication takes two or three cycles and
+the FIFO pointer three or four, so a side never reads a pointer that the
+other side's reset has moved before it is held in reset itself.
+
+A reset must stay asserted for at least 8 rx_clk cycles, with both clocks
+running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Effect
+   * - isp_rst_n alone
+     - The ISP domain is reset: the FIFO read side, the splitter, all three
+       register copies, line buffer ring, window, engine state, datapath valid
+       bits, output FIFO and status counters. The grid is marked not loaded
+       (CTRL.GRID_EN returns to 0). In the rx domain the FIFO write side is
+       reset two or three rx_clk cycles later, and rx_ready falls with it.
+       out_valid falls at once.
+   * - rx_rst_n alone
+     - The rx domain is reset at once and rx_ready falls at once. Two or
+       three isp_clk cycles later the FIFO read side is emptied, the splitter
+       drops any partial packet and aborts the frame in progress. Registers,
+       grid and the output side keep running.
+
+Beats that the rx side accepted between an ISP reset and its arrival in the
+rx domain are flushed with the write side and never reach the splitter. No
+beat accepted before either reset reaches the splitter after it.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - isp_clk 0.909 ns, rx_clk 1.818 ns, asynchronous
+     - scan_en 0, test_mode 0
+   * - shift
+     - isp_clk and rx_clk at 5.0 ns
+     - scan_en 1, test_mode 1
+
+Scan uses 16 chains, each within one clock domain, stitched by location
+after the first global placement. ASAP7's scan flop has only QN, so the
+chains invert. test_mode makes the reset synchronizers pass the port resets
+through and holds the cross-domain reset synchronizers inactive, and the
+clock gates pass the clock while scan_en is high. No chain ends on the first
+stage of a synchronizer.
