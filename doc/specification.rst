@@ -206,7 +206,11 @@ over two quads:
      else:         acc(c) = acc(c) + step(gx)
      coefficient = clamp(acc(c) >> 12, -2048, 2047)
 
-V and step are those of color c. Since GRID_SX is even, u has the parity of
+V and step are those of color c. Because GRID_RY is rounded, wy can exceed
+256 by a few units on the last rows of a large GRID_SY, so V extrapolates
+slightly and a reload can lie outside the accumulator's 24-bit range. The
+reload takes V*256 at full width, every addition wraps to 24 bits, and the
+clamp on the coefficient bounds the result. Since GRID_SX is even, u has the parity of
 qx, so each color reloads at its own first quad past a node column. For qx
 at or beyond 12*GRID_SX the interval is 12 and the step is 0, so the
 accumulator stays at the last column's value. The coefficient has 4 fraction
