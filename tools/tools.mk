@@ -1,0 +1,23 @@
+# Tool commands for the build
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+# Synthesis
+GATESYN ?= gatesyn
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) "$(VT)" $(RTL_FILES)
+
+# Place and route, through the stock flow
+LAYPNR ?= /usr/local/bin/laypnr
+ORFS_FLAGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  WORK_HOME=$(abspath $(PNR_DIR)) \
+  OPENROAD_EXE=$(LAYPNR) \
+  NUM_CORES=$(PNR_THREADS) \
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/bronzewing.v) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+ORFS = $(MAKE) $(ORFS_FLAGS)
+
+# Saved databases as DEF, and their timing
+LAYOUT_TO_DEF = $(LAYPNR) -exit -no_init flow/write_def.tcl
+REPORT_TIMING = $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_timing.tcl
