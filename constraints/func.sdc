@@ -1,0 +1,85 @@
+# Functional mode constraints
+
+set isp_period 909
+set rx_period 1818
+
+# Clocks
+create_clock -name isp_clk -period $isp_period [get_ports isp_clk]
+set_clock_uncertainty -setup 27 [get_clocks isp_clk]
+set_clock_uncertainty -hold 10 [get_clocks isp_clk]
+
+create_clock -name rx_clk -period $rx_period [get_ports rx_clk]
+set_clock_uncertainty -setup 55 [get_clocks rx_clk]
+set_clock_uncertainty -hold 10 [get_clocks rx_clk]
+
+# Propagate the clocks once the tree is built
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Mode
+# Hold scan shifting off, because this mode times the functional paths only.
+set_case_analysis 0 [get_ports scan_en]
+# Keep the reset synchronizers and clock gates in their functional setting, because test mode only serves the tester.
+set_case_analysis 0 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Widen the derate on the SRAM macros to 10%, because their Liberty views are characterized at the typical corner only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set isp_outside [at_mean_arrival isp_clk]
+set rx_outside [at_mean_arrival rx_clk]
+
+# Receiver interface
+set rx_inputs [get_ports {rx_valid rx_data[*]}]
+set_input_delay {*}$rx_outside -max 730 $rx_inputs
+set_input_delay {*}$rx_outside -min 0 $rx_inputs
+set_output_delay {*}$rx_outside -max 730 [get_ports rx_ready]
+set_output_delay {*}$rx_outside -min 0 [get_ports rx_ready]
+
+# Remosaic interface
+set_input_delay {*}$isp_outside -max 450 [get_ports out_ready]
+set_input_delay {*}$isp_outside -min 0 [get_ports out_ready]
+set out_outputs [get_ports {out_valid out_data[*]}]
+set_output_delay {*}$isp_outside -max 410 $out_outputs
+set_output_delay {*}$isp_outside -min 0 $out_outputs
+
+# Test ports
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$isp_outside -max [expr {0.40 * $isp_period}] $test_inputs
+set_input_delay {*}$isp_outside -min 0 $test_inputs
+set_input_delay {*}$rx_outside -max [expr {0.40 * $rx_period}] -add_delay $test_inputs
+set_input_delay {*}$rx_outside -min 0 -add_delay $test_inputs
+set_output_delay {*}$isp_outside -max [expr {0.40 * $isp_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$isp_outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$rx_outside -max [expr {0.40 * $rx_period}] -add_delay [get_ports {scan_out[*]}]
+set_output_delay {*}$rx_outside -min 0 -add_delay [get_ports {scan_out[*]}]
+
+# Reset ports
+# Both resets assert asynchronously and release through the reset synchronizers. Bound the assertion paths,
+# which also reach rx_ready and out_valid, to one ISP period.
+set_max_delay $isp_period -ignore_clock_latency -from [get_ports {isp_rst_n rx_rst_n}]
+# Hold has no meaning for an asynchronous assertion, and the release is retimed by the synchronizers.
+set_false_path -hold -from [get_ports {isp_rst_n rx_rst_n}]
+
+# Clock domain crossings
+# isp_clk and rx_clk are asynchronous. The only paths between them are the FIFO's Gray pointers and the reset
+# indications, each into a bwx_sync chain, and the FIFO words, which the synchronized write pointer qualifies.
+# Bound their data delay to one ISP period so that a pointer never skews by more than one code.
+set_max_delay $isp_period -ignore_clock_latency -from [get_clocks rx_clk] -to [get_clocks isp_clk]
+set_max_delay $isp_period -ignore_clock_latency -from [get_clocks isp_clk] -to [get_clocks rx_clk]
+# Hold between asynchronous clocks has no fixed phase to check against, and the synchronizers absorb any race.
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks isp_clk]
+set_false_path -hold -from [get_clocks isp_clk] -to [get_clocks rx_clk]

@@ -1,0 +1,298 @@
+Bronzewing-XTC physical design
+==============================
+
+``bronzewing`` is laid out as one flat level on ASAP7, with fourteen SRAM macros, a
+keep-out at the northeast corner and signals on M1 to M7. This document gives the
+outline, the floorplan, the pins and the power grid, with the figures that they are
+derived from, and tells you how to run the flow through placement. The units and their
+data flow are described in the Bronzewing-XTC specification.
+
+.. image:: images/placed.png
+   :width: 100%
+
+The picture shows the placed design of run ``place-07`` (``runs/runs.csv``). The dark
+rectangle at the northeast corner is the keep-out, and the grey square at the
+south-west corner is the guide region of the reset path (see Placement).
+
+
+Outline
+-------
+
+Utilization is the area of the standard cells (taps included) and the macros over the
+core area less the keep-out, measured after the swap to scan flops. The target is 54%.
+The keep-out takes a fifth of the width and a third of the height, a fifteenth of the
+core, so the core area follows from the cell and macro areas as
+
+.. math::
+
+   A_\mathrm{core} = \frac{15}{14} \cdot \frac{A_\mathrm{macros} + A_\mathrm{cells}}{0.54},
+   \qquad H = \sqrt{A_\mathrm{core} / 1.6}, \qquad W = 1.6\,H
+
+The macros take 12 x 1,404.5 + 2 x 2,792.9 = 22,440 um2. The first estimate of the
+standard cells was 50,000 cells at 0.13 um2, or 6,500 um2. That gives a core of
+57,400 um2, or 303 x 189 um. The flow snaps the core to whole sites and rows:
+
+============================ ===================== =============
+Figure                       Value                 Grid
+============================ ===================== =============
+Core width                   303.048 um            5,612 sites of 0.054 um
+Core height                  189.000 um            700 rows of 0.27 um
+Core margin                  2.16 um on each side  40 sites, 8 rows, 45 M4 tracks
+Die                          307.368 x 193.320 um
+Keep-out within the core     60.642 x 63.126 um    3,828 um2
+Core less the keep-out       53,448 um2
+============================ ===================== =============
+
+The 2.16 um margin puts the core origin on the site, row and M4 track grids at once, so
+macros that are placed on the site grid relative to the core also sit on the tracks.
+
+The outline is recomputed from the placed standard-cell area when the RTL is frozen, and
+the 54% band of the floorplan check is switched on then. In run ``place-07`` the
+standard cells took 11,783 um2 (0.157 um2 a cell from synthesis, the larger scan flops,
+taps and repair buffers), so the 303 x 189 um core is at 64.0%. The formula above then
+gives a core of 67,900 um2, about 330 x 206 um.
+
+
+Keep-out
+--------
+
+The keep-out spans x = 244.566 to 307.368 um and y = 128.034 to 193.320 um of the die
+(``KEEPOUT_AREA`` in ``flow/config.mk``). It holds:
+
+- a hard placement blockage over its part of the core,
+- routing blockages on M1 to M5, out to the die edge,
+- no rows, so that no rail and no tap is drawn there, and no M5 strap.
+
+The lower edge lies 54 nm above the row boundary at 127.98 um, so the top rail of the
+last full row stays outside the keep-out and still reaches the taps under its east end.
+M6 and M7 signals and the M8 and M9 power mesh may cross the keep-out.
+
+
+Floorplan
+---------
+
+The regions follow the data flow from the rx pins on the west edge to the out pins on
+the east edge. Coordinates are relative to the core origin.
+
+=================== ========================== ======================= ===========================================
+Region              x (um)                     y (um)                  Contents
+=================== ========================== ======================= ===========================================
+West band           0 to 35                    0 to 189                rx pins, input FIFO, splitter, registers
+Line-buffer array   35 to 181                  0 to 84, 105 to 189     Twelve line-buffer macros, three pairs a tier
+Middle band         35 to 181                  84 to 105               Write data in, read data out
+Window              181 to 200                 60 to 130               Line registers and the window
+Gap                 181 to 200                 0 to 60                 isp_clk and isp_rst_n pins, clock entry
+Grid pair           200 to 282                 0 to 84                 Two grid macros facing one channel
+South-east strip    282 to 303                 0 to 84                 Scan pins
+Coefficient engine  200 to 270                 84 to 104               Above the grid pair's channel
+Datapath            200 to 270                 104 to 126              Multipliers, south of the keep-out
+Datapath            200 to 242                 126 to 189              Multipliers, west of the keep-out
+Datapath            181 to 200                 130 to 189              Multipliers, above the window
+Output stage        270 to 303                 84 to 126               Output FIFO and out pins
+Keep-out            242.4 to 303               125.9 to 189            Nothing on M1 to M5
+=================== ========================== ======================= ===========================================
+
+These regions are a plan for reading the placement, not fences. The placer is free
+except for one small guide described under Placement.
+
+The fakeram pins lie on M4 along the left edge of the macro, so a macro may only be
+placed R0, MY, MX or R180, and ``flow/macros.tcl`` uses R0 and MY only, which keep the
+pins on the M4 tracks. In each line-buffer pair, the first half of one line is placed
+MY and the second half R0, so that both pin edges face a 15 um channel. The channel
+holds the line's address, control and write-data registers and the hold buffers of the
+macro pins, and is 15 um wide because rows shorter than 14 um get no taps. Neighbouring
+pairs stand back to back. The script finds the macros by master and sorts their names,
+so buffer b takes pair b mod 3 of tier b / 3, lower tier first.
+
+=========================================== =========== ========== ============ ===========
+Macro                                       x (um)      y (um)     Orientation  Channel
+=========================================== =========== ========== ============ ===========
+Line buffers 0 and 3, first half            37.206      2.160,     MY           15.032 um
+                                                        107.136
+Line buffers 0 and 3, second half           68.958      as above   R0
+Line buffers 1 and 4, first half            85.698      as above   MY           15.032 um
+Line buffers 1 and 4, second half           117.450     as above   R0
+Line buffers 2 and 5, first half            134.190     as above   MY           15.032 um
+Line buffers 2 and 5, second half           165.942     as above   R0
+Grid, green colors                          202.176     2.160      MY           15.026 um
+Grid, red and blue                          250.452     2.160      R0
+=========================================== =========== ========== ============ ===========
+
+The x positions are rounded up to the 0.054 um site grid and the y positions down to the
+0.048 um M4 track grid, in die coordinates. Backs of neighbouring pairs are 20 nm apart.
+Every macro is fixed.
+
+
+Pins
+----
+
+Signal pins are fixed in the floorplan step by ``flow/floorplan.tcl``. Pins on the west
+and east edges are on M4, pins on the south edge on M5. Positions are relative to the
+core origin, and each group is spread evenly over its span.
+
+================================== ======= ======================== ===============================
+Ports                              Edge    Span (um)                Reason
+================================== ======= ======================== ===============================
+rx_ready, rx_valid                 west    1 to 3                   Next to rx_rst_n
+rx_data[127:0]                     west    4 to 185                 Along the west band
+out_data[63:0], out_valid,         east    84 to 123.9              Below the keep-out
+out_ready
+rx_clk, rx_rst_n                   south   8 to 14                  West end
+isp_clk, isp_rst_n                 south   186 to 192               Gap between the arrays
+scan_en, test_mode                 south   193 to 197               Gap between the arrays
+scan_in[7:0], scan_out[7:0]        south   16 to 33                 Under the west band
+scan_in[15:8], scan_out[15:8]      south   283 to 301               Under the south-east strip
+================================== ======= ======================== ===============================
+
+rx_ready sits at the south end of the west edge because an assertion of rx_rst_n must
+reach it within 179 ps: 909 ps of ``set_max_delay`` on the reset ports, less the
+receiver's 730 ps output budget. The supply pins are the M8 and M9 straps.
+
+
+Power grid
+----------
+
+The targets are set at the slow corner, where the supply is 0.63 V and the limit of 3%
+leaves 18.9 mV of static drop on each rail. The macros draw 4 mW (256x128) and 8 mW
+(256x256), 64 mW in all, and the logic is expected to add 50 to 100 mW. With 100 mW of
+logic the block draws 164 mW / 0.63 V = 260 mA, about 5 uA/um2 over the core. The macros
+(4 mW over 1,404.5 um2) and the logic (100 mW over some 31,000 um2) have nearly the same
+density, so the grid is uniform.
+
+============ ======================= ================ ==================================
+Layer        Width (um)              Pitch (um)       Use
+============ ======================= ================ ==================================
+M1, M2       0.018                   0.54 (rows)      Cell rails, joined at every M5 strap
+M5           0.12, spacing 0.072     5.4              Straps, over the macros too
+M8           1.6, spacing 1.6        10.8             Mesh, supply pins
+M9           1.6, spacing 1.6        21.6             Mesh, supply pins
+============ ======================= ================ ==================================
+
+The pitch is the distance between two straps of the same net. Each segment of the path
+from an M9 pin down to a cell is a line fed from both ends with a uniform load, whose
+worst drop is i r p^2 / 8 for a current i per um, a resistance r per um and a feed pitch
+p. Resistances are those of the platform (M1 70, M2 46, M5 19 ohm per um at minimum
+width, 0.4 ohm a square on M8 and M9; vias 17.2 ohm a cut on V2 and V3, 11.8 on V4 and
+V5, 8.2 on V6 and V7, 6.3 on V8).
+
+================================ ================================================ ==========
+Segment                          Load and resistance                              Drop (mV)
+================================ ================================================ ==========
+M1 and M2 rails                  1.35 uA/um (0.27 um of row), 27.9 ohm/um, p 5.4   0.14
+Rail to M5, V2 to V4             7.3 uA a stack, one cut a layer, 46 ohm           0.34
+M5 straps                        27 uA/um (5.4 um), 3.86 ohm/um, p 10.8            1.52
+M5 to M8, V5 to V7               0.29 mA a crossing, about 20 cuts, 1.4 ohm        0.41
+M8 straps                        54 uA/um (10.8 um), 0.25 ohm/um, p 21.6           0.79
+M8 to M9, V8                     1.2 mA a crossing, about 190 cuts                 0.04
+Macro pins, M4 to M5             19 uA a cut on 327 cuts a macro, 11.8 ohm         0.23
+Total below the M9 pins                                                            3.5
+================================ ================================================ ==========
+
+The block uses about 3.5 mV, which leaves some 15 mV for the package and the feed of the
+M9 pins above the block. The M5 straps dominate: halving their pitch or the M8 pitch
+would take off about 1 mV, at the cost of M5 routing tracks.
+
+The grid script ``flow/pdn.tcl`` gives the via arrays between M5 and M8 a cut pitch of
+78 nm and those between M8 and M9 one of 114 nm, because the default arrays break the
+kit's V6 and V8 spacing. The platform gives M8 and M9 no resistance, so
+``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um for the flow's own estimates.
+No grid shape on M1 to M5 enters the keep-out, since the rows there are removed and pdngen
+keeps its straps out of the routing blockages.
+
+
+Rows, taps and scan flops
+-------------------------
+
+Rows are cut 0.4 um beside and 0.54 um above and below each macro, so that the 15 um
+channels keep rows of 14.2 um, which still get taps. ``flow/taps.tcl`` places
+TAPCELL_ASAP7_75t_R at a 25 um step and at both ends of every row (8,836 cells in all,
+258 um2).
+
+Synthesis maps the registers to DFFHQNx1 to x3, which have no scan input. After the
+floorplan, ``flow/scan_swap.tcl`` replaces each by the SDFH of the same drive and Vt
+under the same name: CLK, D and QN keep their nets, SE goes to the scan_en net, and SI is
+looped to the flop's own QN until the chains are stitched, which needs no tie cell and
+no wire outside the cell. The script also connects the test enable of every inferred
+clock gate, which synthesis ties low, to scan_en. The four flops of the reset
+synchronizers keep their asynchronous reset and are not swapped. Chains are stitched by
+location after the first global placement, in the ``POST_GLOBAL_PLACE_TCL`` step.
+
+
+Placement
+---------
+
+Global placement is timing-driven and routability-driven at a target density of 0.62.
+Placement repair then fixes slew and capacitance, ``flow/repair.tcl`` repairs setup, and
+detailed placement legalizes. The netlist uses RVT and LVT cells only, so the repairs
+cannot add SLVT cells.
+
+One guide is set in the floorplan step. The cells between rx_rst_n and rx_ready, found
+as the fan-out of the one that is also fan-in of the other, and the rx reset
+synchronizer go into an inclusive region of 15 x 15 um at the south-west corner. Other
+cells may still use that corner. A region for the whole west band made the reset path
+and the isp_clk paths worse and broke detailed placement, as ``runs/place_rx_reset_path.rst``
+records.
+
+Placed timing at the SS corner, with ideal clocks, scan flops, the 5% derates and the
+locked uncertainties, in run ``place-07``:
+
+=================== =============== ==================================================
+Group               Worst (ps)      Endpoint
+=================== =============== ==================================================
+isp_clk             +26.27          u_correct/pair[1][1][28]
+rx_clk              +546.42         u_rx_fifo row data
+Reset ports         +17.67          rx_ready
+=================== =============== ==================================================
+
+
+Clock plan
+----------
+
+isp_clk enters at the middle of the south edge, in the gap between the line-buffer
+array and the grid pair, and runs north to a trunk in the middle band. The trunk feeds
+the line-buffer channels, the window, the coefficient engine and the datapath. The SRAM
+clock pins are taken off the macro tree before clock tree synthesis and put on the
+register tree after it, so that each macro is clocked with the registers that talk to
+it. rx_clk enters at the west end of the south edge and serves only the west band.
+The constraints are read again after the tree is built, with ``::clock_tree_built`` set,
+so that the port budgets count from the mean clock arrival at the registers.
+
+
+Running the flow
+----------------
+
+=========================== ================================================================
+Command                     Result
+=========================== ================================================================
+``make synth``              ``build/bronzewing/synth/bronzewing.v``, cell reports, stages
+``make floorplan``          ``build/bronzewing/layout/floorplan.odb`` and ``.def``
+``make place``              ``build/bronzewing/layout/placed.odb`` and ``.def``
+``make timing``             Setup timing of the placed design, ``placed_timing.txt``
+``make picture``            ``build/bronzewing/layout/placed.png``
+``make check-floorplan``    The floorplan check on the placed DEF
+``make early``              The sign-off command's early checks on the placed DEF
+=========================== ================================================================
+
+Set ``LANES=2`` for the two-lane datapath. Each stage keeps a stamp, the SHA-256 of its
+input files and settings, and runs again only when the stamp changes. Touching a file
+does not start a stage, but any change to the RTL, the constraints or a flow script does.
+The flow's own folders are under ``build/bronzewing/pnr``.
+
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads a placed DEF, the cell and macro LEFs and
+``flow/config.mk``. It prints the utilization by the definition above, the figure over
+the whole core that the sign-off command reports, the keep-out area and the cell area and
+bounding box of each unit, and it fails when:
+
+- the utilization lies outside the band given by ``UTIL_BAND`` (for example
+  ``make check-floorplan UTIL_BAND="53.5 54.5"``; empty, as now, reports only),
+- any instance overlaps the keep-out,
+- a signal pin is on another edge than the pin table gives, or at the keep-out,
+- a macro has an orientation other than R0, MY, MX or R180,
+- ``MAX_ROUTING_LAYER`` is above M7.
+
+``make check-floorplan-fails`` moves one placed cell into the keep-out with
+``tests/cases/keepout_intruder.py`` and expects the check to fail on it.

@@ -1,0 +1,54 @@
+# Layout flow settings for bronzewing
+
+export DESIGN_NAME = bronzewing
+export DESIGN_NICKNAME = bronzewing
+export PLATFORM = asap7
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Libraries
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Outline
+# The core is 5612 sites by 700 rows, placed 2.16 um inside the die so that the
+# core origin lies on the site, row and M4 track grids at once.
+export DIE_AREA = 0 0 307.368 193.32
+export CORE_AREA = 2.16 2.16 305.208 191.16
+
+# Keep-out at the northeast corner, a fifth of the core width by a third of its height
+export KEEPOUT_AREA = 244.566 128.034 307.368 193.32
+export KEEPOUT_LAYERS = M1 M2 M3 M4 M5
+
+# Floorplan
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 0.4
+export MACRO_ROWS_HALO_Y = 0.54
+export TAPCELL_TCL = $(FLOW_DIR)/taps.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export TNS_END_PERCENT = 100
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl

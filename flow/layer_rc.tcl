@@ -1,0 +1,7 @@
+# Layer parasitics
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Give the power layers the extraction rules' resistance, which the platform leaves at 0
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,4 @@
+# Setup repair after placement
+
+estimate_parasitics -placement
+repair_timing_helper -setup

@@ -1,0 +1,40 @@
+Cell count by lanes
+===================
+
+Both netlists come from the same RTL, synthesized by ``make synth`` at the SS corner with
+RVT and LVT cells, inferred clock gates and every register kept (runs ``synth-02-lanes4``
+and ``synth-02-lanes2`` in ``runs.csv``). The LANES = 2 netlist was built with
+``make synth LANES=2`` into a scratch build folder. Areas include the fourteen macros
+(22,440 um2).
+
+================== ============ ============
+Unit               LANES = 4    LANES = 2
+================== ============ ============
+bwx_correct        22,639       14,600
+bwx_coef_engine    21,354       21,378
+bwx_line_buffers   3,478        3,480
+bwx_rx_fifo        3,385        3,405
+bwx_window         3,163        3,162
+bwx_out_stage      2,382        2,386
+bwx_splitter       2,093        2,090
+bwx_regs           1,009        1,005
+top level          46           44
+Total cells        59,549       51,550
+Registers          16,462       15,712
+Clock gates        1,758        1,758
+Area (um2)         31,785.9     30,690.7
+LVT share          21.8%        17.0%
+SLVT share         0%           0%
+================== ============ ============
+
+LANES = 2 comes nearer the 50,000 cells of the outline estimate, by 1,550 cells against
+9,549 at LANES = 4. The synthesis estimate meets 909 ps at both (0 and 2 ps to spare), so
+no SLVT cells were needed. The Vt shares count standard cells only.
+
+Standard cells take 9,346 um2 at LANES = 4, about 0.157 um2 a cell rather than the
+0.13 um2 of the outline estimate. The scan swap then adds 0.073 um2 to each of the
+16,458 flops, and taps and placement repair bring the placed standard-cell area to
+11,783 um2 (run ``place-07``).
+
+In ``runs.csv``, ``area_um2`` of a placement run is the design area with the macros and
+``cells`` counts every instance after placement repair, taps and macros included.
