@@ -147,7 +147,8 @@ A packet is a header beat followed by its payload beats, all with flag code
      - Lane 1 is the data; lanes 2 to 7 are ignored
    * - 01
      - Grid write header
-     - Color in 11:10, node row gy in 9:6, node column gx in 5:2, 1:0 are 0
+     - Color in 11:10, node row gy in 9:6, node column gx in 5:2; bits 1:0 are
+       ignored
      - Word bits 111:0, lane i holding bits 16i-1 to 16i-16
    * - 11
      - Grid payload
@@ -177,8 +178,8 @@ A grid write is therefore three beats: its header and two payload beats.
    * - Grid write inside a frame (after its frame start beat and before its
        last line is complete)
      - Dropped, counted as a dropped grid write
-   * - Grid write with color, gy > 8 or gx > 12 out of range
-     - Dropped, counted as a bad packet
+   * - Grid write with gy > 8 or gx > 12, inside or outside a frame
+     - Dropped, counted as a bad packet only
    * - Grid payload beat with no grid header before it, or a reserved kind
      - Dropped, counted as a bad packet
    * - A grid write cut short by a beat that is not its payload
