@@ -1,0 +1,11 @@
+# Tool commands of the project's own checks
+
+POPPY ?= poppy
+RESET_XCHECK_SEED ?= 1
+
+CHECK_PLACED = $(LAYPNR) -exit -no_init scripts/check_placed.tcl
+
+# Gate-level simulation from X, with the timing checks of the cell models off
+RESET_XCHECK_SIM = $(POPPY) sim -f $(1) --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) -nospecify
+
+include tools/equiv.mk
