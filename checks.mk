@@ -1,0 +1,66 @@
+# Checks of the netlists and the placed layout, and the CI sequence
+
+include tools/checks-tools.mk
+
+CHECK_DIR := $(BUILD)/checks
+TEST_DIR := $(BUILD)/tests
+CHECK_SDC ?= constraints/func.sdc constraints/shift.sdc
+SIGNOFF_JOBS ?=
+
+# Netlists of the SLVT share and the reset check
+# Add +scan_out_unchecked to RESET_X_PLUSARGS for a netlist with stitched scan chains.
+SLVT_DESIGN ?= $(SYNTH_DIR)/bronzewing.v
+RESET_X_NETLIST ?= $(SYNTH_DIR)/bronzewing.v
+RESET_X_PLUSARGS ?=
+
+# Kit cell models, read in place
+CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)) \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv
+
+.PHONY: check-placed check-placed-fails check-slvt check-slvt-fails check-reset-x check-reset-x-fails ci
+
+# Placed layout against each mode's constraints
+check-placed: $(LAYOUT_DIR)/placed.odb
+	for sdc in $(CHECK_SDC); do LAYOUT=$< SDC_FILE=$$sdc VT="$(VT)" $(CHECK_PLACED) || exit 1; done
+
+check-placed-fails: $(LAYOUT_DIR)/placed.odb
+	python3 tests/cases/unmatched_false_path.py constraints/func.sdc $(TEST_DIR)/unmatched_false_path.sdc
+	LAYOUT=$< SDC_FILE=$(TEST_DIR)/unmatched_false_path.sdc VT="$(VT)" $(CHECK_PLACED) 2>&1 | \
+	  tee $(TEST_DIR)/check_placed.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "FAIL: reading the SDC" $(TEST_DIR)/check_placed.log && echo "check-placed-fails: failed on the SDC, as expected"
+
+# SLVT share
+check-slvt: $(SLVT_DESIGN)
+	python3 scripts/slvt_share.py $<
+
+check-slvt-fails: $(SYNTH_DIR)/bronzewing.v
+	python3 tests/cases/slvt_heavy.py $< $(TEST_DIR)/slvt_heavy.v
+	python3 scripts/slvt_share.py $(TEST_DIR)/slvt_heavy.v; test $$? -eq 1 && echo "check-slvt-fails: failed on the share, as expected"
+
+# Four-state reset check
+# Map every Vt flavor onto the RVT cell models, the only ones the kit has, because the flavors share their logic.
+define reset_xcheck
+mkdir -p $(1)
+sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(2) > $(1)/netlist.v
+printf '%s\n' tests/reset_xcheck_tb.sv $(MACRO_MODELS) $(1)/netlist.v $(addprefix -v ,$(CELL_MODELS)) > $(1)/files.f
+endef
+
+check-reset-x: $(RESET_X_NETLIST)
+	$(call reset_xcheck,$(CHECK_DIR)/reset_x,$<)
+	$(call RESET_XCHECK_SIM,$(CHECK_DIR)/reset_x/files.f) $(RESET_X_PLUSARGS) 2>&1 | tee $(CHECK_DIR)/reset_x/sim.log
+
+check-reset-x-fails: $(RESET_X_NETLIST)
+	python3 tests/cases/cut_reset.py $< $(TEST_DIR)/cut_reset.v
+	$(call reset_xcheck,$(TEST_DIR)/reset_x,$(TEST_DIR)/cut_reset.v)
+	$(call RESET_XCHECK_SIM,$(TEST_DIR)/reset_x/files.f) $(RESET_X_PLUSARGS) 2>&1 | tee $(TEST_DIR)/reset_x/sim.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "unknown output" $(TEST_DIR)/reset_x/sim.log && echo "check-reset-x-fails: X found, as expected"
+
+# CI sequence
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out build/ci/bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(MAKE) place
+	$(MAKE) check-placed
+	$(MAKE) equiv
+	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/placed.def --out build/ci/early $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(MAKE) check-floorplan
