@@ -246,8 +246,12 @@ same name on ``bronzewing``. Each lane holds two leakage multipliers, four
 unmixing multipliers and one gain multiplier. At four lanes the datapath
 takes one quad per clock, and at two lanes each lane computes two subpixels
 in consecutive cycles, so the window issues a quad every second clock.
-Throughput along a line is LANES/4 quads per clock, and the block is built
-with LANES = 4.
+Throughput along a line is LANES/4 quads per clock. The block is built with
+LANES = 2. Trial synthesis of the whole block gave 59,549 cells at four lanes
+and 51,550 at two (runs synth-02-lanes4 and synth-02-lanes2 in the run
+table), and two lanes come nearer the 50,000 cells of the size estimate. A
+line then streams at 500 quads per 1,000 clocks, and the input keeps pace at
+one beat of eight pixels every four ISP clocks.
 
 Units
 -----
@@ -299,7 +303,7 @@ Window
 
 The window starts quad row r of a frame when lines up to min(2r+2, HEIGHT-1)
 are complete, the coefficient engine has prepared the row, and an output
-credit is free. It then issues one quad per clock (LANES = 4) for as long as
+credit is free. It then issues one quad every 4/LANES clocks for as long as
 credits last. Each of the four lines reads one group every four quads from
 its own buffer, so all reads of a row are at the same address. The window
 register holds the twelve pixels, the quad's position and its flags, and is
@@ -357,7 +361,10 @@ The datapath never stalls. Its stages, counted from the window register:
      - 1
 
 That is 10 cycles from the window register to out_valid with an empty output
-FIFO and out_ready high, against the bound of 14.
+FIFO and out_ready high, against the bound of 14, at either lane count. At two
+lanes each lane computes subpixels 0 and 1 in the first cycle of a quad and 2
+and 3 in the second, and the second pass merges steps so that the whole quad
+still leaves after 9 cycles.
 
 Output stage and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -130,7 +130,7 @@ module bwx_window #(
     end else begin
       credits     <= credits_next;
       credit_free <= credits_next != 5'd0;
-      gap         <= (LANES == 2) && fire;
+      gap         <= (LANES == 2) && (fire || token_fire);
     end
   end
 
