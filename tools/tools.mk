@@ -21,3 +21,4 @@ ORFS = $(MAKE) $(ORFS_FLAGS)
 # Saved databases as DEF, and their timing
 LAYOUT_TO_DEF = $(LAYPNR) -exit -no_init flow/write_def.tcl
 REPORT_TIMING = $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_timing.tcl
+CLOCK_REPORT = $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) scripts/clock_report.tcl
