@@ -11,7 +11,7 @@ LAYOUT_DIR := $(BUILD)/layout
 STAMP_DIR := $(BUILD)/stamps
 RESULTS := $(PNR_DIR)/results/asap7/$(DESIGN)/base
 
-LANES ?= 4
+LANES ?= 2
 VT ?= RVT LVT
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -20,8 +20,9 @@ UTIL_BAND ?=
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place timing picture check-floorplan check-floorplan-fails early FORCE
-all: place
+.PHONY: all synth floorplan place cts grt route final timing clocks picture picture-routed \
+  check-floorplan check-floorplan-fails early FORCE
+all: final
 
 # Rewrite a stage's stamp only when the hash of its inputs and settings changes
 update_stamp = mkdir -p $(STAMP_DIR) && { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new && \
@@ -38,8 +39,8 @@ $(SYNTH_DIR)/bronzewing.v: $(STAMP_DIR)/synth.sha
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Floorplan: outline, pins, keep-out, macros, scan flops, taps and power grid
-FLOORPLAN_FILES := constraints/func.sdc flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
-  flow/taps.tcl flow/pdn.tcl flow/layer_rc.tcl tools/tools.mk
+FLOORPLAN_FILES := constraints/func.sdc flow/layout.sdc flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
+  flow/taps.tcl flow/pdn.tcl flow/layer_rc.tcl flow/global_route.tcl tools/tools.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
 
@@ -51,15 +52,64 @@ $(LAYOUT_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	$(ORFS) do-yosys do-1_synth do-floorplan
 	cp $(RESULTS)/2_floorplan.odb $@
 
-# Placement: global placement, repair and detailed placement
+# Placement: global placement, scan stitching, repair and detailed placement
 place: $(LAYOUT_DIR)/placed.def
 
 $(STAMP_DIR)/place.sha: $(LAYOUT_DIR)/floorplan.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/floorplan.odb flow/config.mk flow/repair.tcl tools/tools.mk,)
+	@$(call update_stamp,$(LAYOUT_DIR)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl tools/tools.mk,)
 
 $(LAYOUT_DIR)/placed.odb: $(STAMP_DIR)/place.sha
 	$(ORFS) do-place
 	cp $(RESULTS)/3_place.odb $@
+
+# Scan chain order for the shift simulation, written by the stitch step
+export SCAN_CHAINS := $(abspath $(LAYOUT_DIR)/scan_chains.tsv)
+
+# Clock tree, then timing repair against the propagated clocks
+cts: $(LAYOUT_DIR)/cts.odb
+
+$(STAMP_DIR)/cts.sha: $(LAYOUT_DIR)/placed.odb FORCE
+	@$(call update_stamp,$(LAYOUT_DIR)/placed.odb flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
+	  constraints/func.sdc flow/layout.sdc tools/tools.mk,)
+
+$(LAYOUT_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
+	$(ORFS) do-cts
+	cp $(RESULTS)/4_cts.odb $@
+
+# Global route with repair on its parasitics
+grt: $(LAYOUT_DIR)/grt.odb
+
+$(STAMP_DIR)/grt.sha: $(LAYOUT_DIR)/cts.odb FORCE
+	@$(call update_stamp,$(LAYOUT_DIR)/cts.odb flow/config.mk tools/tools.mk,)
+
+$(LAYOUT_DIR)/grt.odb: $(STAMP_DIR)/grt.sha
+	$(ORFS) do-5_1_grt
+	cp $(RESULTS)/5_1_grt.odb $@
+
+# Detailed route and filler cells
+route: $(LAYOUT_DIR)/routed.odb
+
+$(STAMP_DIR)/route.sha: $(LAYOUT_DIR)/grt.odb FORCE
+	@$(call update_stamp,$(LAYOUT_DIR)/grt.odb flow/config.mk tools/tools.mk,)
+
+$(LAYOUT_DIR)/routed.odb: $(STAMP_DIR)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $@
+
+# Final database, DEF, netlist and GDS
+final: $(LAYOUT_DIR)/final.gds
+
+$(STAMP_DIR)/final.sha: $(LAYOUT_DIR)/routed.odb FORCE
+	@$(call update_stamp,$(LAYOUT_DIR)/routed.odb flow/config.mk tools/tools.mk,)
+
+$(LAYOUT_DIR)/final.odb: $(STAMP_DIR)/final.sha
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.odb $@
+	cp $(RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(RESULTS)/6_final.gds $(LAYOUT_DIR)/final.gds
+
+$(LAYOUT_DIR)/final.def $(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb ;
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
 	LAYOUT_DB=$< LAYOUT_DEF=$@ $(LAYOUT_TO_DEF)
@@ -68,12 +118,28 @@ $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
 timing: $(LAYOUT_DIR)/placed.odb
 	LAYOUT_DB=$< PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(REPORT_TIMING) | tee $(LAYOUT_DIR)/placed_timing.txt
 
+# Skew and insertion delay of each clock at its registers and macros, on the last stage saved: the final
+# layout with its extracted parasitics, or the clock tree with placement estimates
+CLOCK_DB ?= $(lastword $(wildcard $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/final.odb))
+CLOCK_SPEF ?= $(if $(findstring final,$(CLOCK_DB)),$(RESULTS)/6_final.spef)
+
+clocks:
+	LAYOUT_DB=$(CLOCK_DB) LAYOUT_SPEF=$(CLOCK_SPEF) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  $(CLOCK_REPORT) | tee $(basename $(CLOCK_DB))_clocks.txt
+
 # Picture of the placed layout, drawn large so that the cells show and then reduced
 picture: $(LAYOUT_DIR)/placed.png
 
 $(LAYOUT_DIR)/placed.png: $(LAYOUT_DIR)/placed.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(LAYOUT_DIR)/placed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 	convert $(LAYOUT_DIR)/placed_full.png -resize 1000x -colors 64 $@
+
+# Picture of the routed layout, without the power grid
+picture-routed: $(LAYOUT_DIR)/routed.png
+
+$(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_IMAGE=$(LAYOUT_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	convert $(LAYOUT_DIR)/routed_full.png -resize 1000x -colors 64 $@
 
 # Floorplan check, and the same check on a layout with one cell moved into the keep-out
 check-floorplan: $(LAYOUT_DIR)/placed.def
@@ -86,5 +152,7 @@ check-floorplan-fails: $(LAYOUT_DIR)/placed.def
 # Constraints and taps of the placed layout, before routing
 early: $(LAYOUT_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $<
+
+include checks.mk
 
 FORCE:

@@ -4,7 +4,8 @@ Bronzewing-XTC physical design
 ``bronzewing`` is laid out as one flat level on ASAP7, with fourteen SRAM macros, a
 keep-out at the northeast corner and signals on M1 to M7. This document gives the
 outline, the floorplan, the pins and the power grid, with the figures that they are
-derived from, and tells you how to run the flow through placement. The units and their
+derived from, the scan chains, the clock trees and the routing, and tells you how to run the
+flow to the GDS. The units and their
 data flow are described in the Bronzewing-XTC specification.
 
 .. image:: images/placed.png
@@ -110,16 +111,18 @@ Macro                                       x (um)      y (um)     Orientation  
 Line buffers 0 and 3, first half            37.206      2.160,     MY           15.032 um
                                                         107.136
 Line buffers 0 and 3, second half           68.958      as above   R0
-Line buffers 1 and 4, first half            85.698      as above   MY           15.032 um
-Line buffers 1 and 4, second half           117.450     as above   R0
-Line buffers 2 and 5, first half            134.190     as above   MY           15.032 um
-Line buffers 2 and 5, second half           165.942     as above   R0
+Line buffers 1 and 4, first half            85.914      as above   MY           15.032 um
+Line buffers 1 and 4, second half           117.666     as above   R0
+Line buffers 2 and 5, first half            134.622     as above   MY           15.032 um
+Line buffers 2 and 5, second half           166.374     as above   R0
 Grid, green colors                          202.176     2.160      MY           15.026 um
 Grid, red and blue                          250.452     2.160      R0
 =========================================== =========== ========== ============ ===========
 
 The x positions are rounded up to the 0.054 um site grid and the y positions down to the
-0.048 um M4 track grid, in die coordinates. Backs of neighbouring pairs are 20 nm apart.
+0.048 um M4 track grid, in die coordinates. Backs of neighbouring pairs are 0.236 um
+apart. The macros' M4 obstructions reach their edges, and at the 20 nm that rounding to the
+site grid alone left, the router reported four M4 spacing markers between them.
 Every macro is fixed.
 
 
@@ -215,7 +218,7 @@ looped to the flop's own QN until the chains are stitched, which needs no tie ce
 no wire outside the cell. The script also connects the test enable of every inferred
 clock gate, which synthesis ties low, to scan_en. The four flops of the reset
 synchronizers keep their asynchronous reset and are not swapped. Chains are stitched by
-location after the first global placement, in the ``POST_GLOBAL_PLACE_TCL`` step.
+location after the first global placement, as described under Scan chains.
 
 
 Placement
@@ -245,17 +248,161 @@ Reset ports         +17.67          rx_ready
 =================== =============== ==================================================
 
 
-Clock plan
-----------
+Scan chains
+-----------
+
+The scan flops form 16 chains. A chain never mixes the two clock domains, so the rx_clk
+domain gets chains of its own, in proportion to its flops, and those come first. Every
+SDFH has only QN, so each flop inverts the bit that it shifts on.
+
+======== ======== ============ ==========================================
+Chains   Clock    Flops        Scan ports
+======== ======== ============ ==========================================
+0, 1     rx_clk   1,036, 1,040 scan_in[1:0], scan_out[1:0] (west group)
+2 to 7   isp_clk  964 to 980   scan_in[7:2], scan_out[7:2] (west group)
+8 to 15  isp_clk  969 to 978   scan_in[15:8], scan_out[15:8] (east group)
+======== ======== ============ ==========================================
+
+The counts are those of run ``route-10`` (15,738 scan flops).
+
+``flow/scan_stitch.tcl`` stitches the chains after the first global placement, in the
+``POST_GLOBAL_PLACE_TCL`` step, so that repair and detailed placement see the scan nets:
+
+1. Each flop's domain is the clock port that its CLK pin reaches through buffers,
+   inverters and clock gates.
+2. The stages of each ``bwx_sync`` are found by name and by the path from one stage's QN
+   to the next stage's D, and are kept together in stage order. A first or middle stage
+   then drives only the next stage, and no chain ends on one.
+3. Each domain is cut into strips of equal flop count, west to east, one a chain.
+4. Each chain starts and ends on the flop of its domain nearest its scan_in and scan_out
+   pins. The last flop's QN is a functional net that also drives scan_out, so a long
+   wire there would cost the functional path.
+5. The rest of a strip is ordered as a serpentine over columns of about 4 um, so that the
+   chain runs north and back south.
+6. scan_in drives the first SI through a buffer at the pin, and the last QN drives
+   scan_out through a buffer beside the last flop. The tie cells that held scan_out low
+   are removed.
+
+The order is written to ``build/bronzewing/layout/scan_chains.tsv``, one flop a line
+with its chain, its position (0 next to scan_in), its instance name and its clock. The
+shift simulation reads this file.
+
+After the clock tree, ``flow/scan_reorder.tcl`` reorders each chain so that flops on one
+leaf net of the tree follow each other. A shift step within a leaf sees almost no skew,
+whereas a step between leaves often needs hold buffers. The reorder keeps each chain's
+flops, its first and last flop and the synchronizer groups. It cut the changes of leaf
+along the chains from 10,748 to 3,192, and the hold buffers of the clock tree step from
+6,953 to 1,962 (runs ``route-02`` and ``route-03``).
+
+The four reset synchronizer flops keep their asynchronous reset, are not scan flops and
+are in no chain.
+
+The layout flow reads ``flow/layout.sdc``, which is the functional mode with scan_en
+released from its case analysis and its paths declared false. Held constant, the net has
+no slew in the timer, so repair left its 17,000 loads on a tree that was too weak (108
+pins over the 320 ps slew limit in run ``route-02``). Both sign-off modes hold scan_en
+constant, so none of its paths need timing.
+
+
+Clock trees
+-----------
+
+The tree builder makes both trees with a skew bound of 30 ps (``CTS_ARGS``). The clock
+wire estimate is set to M5 (``set_wire_rc -clock -layer M5``), where the tree is routed,
+in place of the platform's signal estimate of 51 ohm/um.
 
 isp_clk enters at the middle of the south edge, in the gap between the line-buffer
-array and the grid pair, and runs north to a trunk in the middle band. The trunk feeds
-the line-buffer channels, the window, the coefficient engine and the datapath. The SRAM
-clock pins are taken off the macro tree before clock tree synthesis and put on the
-register tree after it, so that each macro is clocked with the registers that talk to
-it. rx_clk enters at the west end of the south edge and serves only the west band.
-The constraints are read again after the tree is built, with ``::clock_tree_built`` set,
-so that the port budgets count from the mean clock arrival at the registers.
+array and the grid pair. ``flow/clock_tree.tcl`` builds its trunk before the tree: a
+BUFx16f at the pin drives a wire north to a second BUFx16f in the middle band, 94.5 um
+above the core's south edge, and every load of isp_clk moves to the trunk's end. Both
+buffers are marked as not to be touched, so the tree builder keeps them and builds the
+tree from the middle band over the line-buffer channels, the window, the coefficient
+engine and the datapath. Left to itself, the tree builder placed its first branches
+anywhere from 66 to 111 um north of the pin, run by run. The trunk adds about 45 ps of
+latency at the slow corner.
+
+rx_clk enters at the west end of the south edge. Its registers, the write side of the
+input FIFO, belong in the west band, but nothing holds them there, and the placer moves
+the FIFO rows east towards the splitter and the line buffers. In ``route-10``, 2,066 of
+the 2,076 rx_clk flops lie east of x = 37 um, out to x = 164 um, and the rx_clk tree
+follows them.
+
+The tree builder reports, at the slow corner on placement estimates, for run ``route-10``:
+
+=========== ========= =============== ========= ===============================
+Clock       Sinks     Latency (ps)    Skew (ps) Buffers
+=========== ========= =============== ========= ===============================
+isp_clk     13,664    390.0 to 409.9  19.9      2,788, the trunk's 2 and 14 for
+                                                the SRAMs
+rx_clk      2,078     373.1 to 381.6  8.5       333
+=========== ========= =============== ========= ===============================
+
+``make clocks`` (``scripts/clock_report.tcl``) reports the late arrival of the rising
+edge at every register and SRAM clock pin, at all three corners. On the final layout of
+``route-10`` with extracted parasitics it gives:
+
+======= ====== ============== ========= =========== ========================
+Clock   Corner Registers (ps) Mean (ps) Spread (ps) SRAMs from the mean (ps)
+======= ====== ============== ========= =========== ========================
+isp_clk SS     389.4 to 421.8 401.1     32.4        -18.7 to +19.4
+isp_clk TT     276.3 to 302.0 284.8     25.7        -8.2 to +17.6
+isp_clk FF     210.4 to 234.4 219.1     24.0        -3.8 to +19.9
+rx_clk  SS     360.4 to 382.8 375.0     22.3
+rx_clk  TT     256.1 to 272.3 264.3     16.2
+rx_clk  FF     192.7 to 209.5 201.3     16.8
+======= ====== ============== ========= =========== ========================
+
+The SRAM clock pins are taken off the tree before it is built (``flow/clock_tree.tcl``),
+so that the tree is balanced for the registers alone and each macro can then be clocked
+with the registers around it. After the tree, ``flow/post_cts.tcl``
+hangs each macro on the register tree of its clock. It finds the nearest leaf buffer of
+an ungated branch and drives the macro pin from that buffer's input net with a BUFx16f of
+its own. The macro pin loads 25 fF, several times the flops of a leaf, so sharing a leaf
+made the macro and that leaf's flops about 90 ps late (run ``route-02``). Once the
+constraints are read again, a macro that is still over 20 ps later than the registers'
+mean has its buffer moved one level up the tree. Thirteen of the fourteen moved in
+``route-10``.
+
+``flow/post_cts.tcl`` then sets ``::clock_tree_built``, reads the constraints again from
+``CONSTRAINTS_SDC``, so that the port budgets count from the registers' mean clock
+arrival, repairs setup and hold at the slow and fast corners, and legalizes. The clock
+tree step's own repair is off (``SKIP_CTS_REPAIR_TIMING``). Hold is repaired to a margin of
+10 ps, and the SRAM inputs, which need about 50 ps of hold, get their buffers here.
+
+
+Routing
+-------
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M1 carries only the cell pins and
+rails, and M8 and M9 only the power mesh.
+
+The macros block M1 to M4 over their whole area, so a net that leaves a line-buffer
+channel sideways climbs to M6 at the macro's pin edge. With the platform's reserve of a
+quarter of every layer, the global router overflowed on 148 edges along the pin edges
+of two macros, nearly all on M6. ``flow/global_route.tcl`` keeps back a tenth of each
+layer, a twentieth of M2 and none of M4 and M6. The floorplan step stores these with the
+routing layers. Global routing then ends with no overflow.
+
+Global routing repairs slew, capacitance, setup and hold once more on its own
+parasitics. Detailed routing follows, then filler cells in every free site. The ASAP7
+technology LEF has no antenna rules, so the antenna check finds nothing and the repair
+adds no diode.
+
+.. image:: images/routed.png
+   :width: 100%
+
+The picture shows the routed design of run ``route-10`` without the power grid.
+
+
+GDS
+---
+
+``make final`` writes the final database, the DEF, the netlist and the GDS. The GDS is
+merged by KLayout from the flow's DEF with the platform's technology file, whose layer map
+puts pins on datatype 2 and their labels on datatype 251. The DEF is read from the flow's
+results folder, where the technology file's relative LEF paths resolve, so the vias are
+kept (V1 to V8 are all present). The SRAMs have no layout and stay as empty cells, which
+the sign-off command treats as black boxes.
 
 
 Running the flow
@@ -268,12 +415,18 @@ Command                     Result
 ``make floorplan``          ``build/bronzewing/layout/floorplan.odb`` and ``.def``
 ``make place``              ``build/bronzewing/layout/placed.odb`` and ``.def``
 ``make timing``             Setup timing of the placed design, ``placed_timing.txt``
+``make cts``                ``build/bronzewing/layout/cts.odb``, clock trees and repair
+``make grt``                ``build/bronzewing/layout/grt.odb``, global route and repair
+``make route``              ``build/bronzewing/layout/routed.odb``, detailed route and fill
+``make final``              ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
+``make clocks``             Skew and insertion delay of the latest tree, ``*_clocks.txt``
 ``make picture``            ``build/bronzewing/layout/placed.png``
+``make picture-routed``     ``build/bronzewing/layout/routed.png``
 ``make check-floorplan``    The floorplan check on the placed DEF
 ``make early``              The sign-off command's early checks on the placed DEF
 =========================== ================================================================
 
-Set ``LANES=2`` for the two-lane datapath. Each stage keeps a stamp, the SHA-256 of its
+``LANES`` is 2 unless you set it. Each stage keeps a stamp, the SHA-256 of its
 input files and settings, and runs again only when the stamp changes. Touching a file
 does not start a stage, but any change to the RTL, the constraints or a flow script does.
 The flow's own folders are under ``build/bronzewing/pnr``.

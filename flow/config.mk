@@ -6,7 +6,7 @@ export PLATFORM = asap7
 
 export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export FLOW_DIR = $(PROJECT_DIR)/flow
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(FLOW_DIR)/layout.sdc
 
 # Libraries
 export CORNER = WC
@@ -52,3 +52,17 @@ export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export TNS_END_PERCENT = 100
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair.tcl
+
+# Scan chains, stitched by location after the first global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export CTS_ARGS = -max_skew 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export CONSTRAINTS_SDC := $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# Global route
+export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl

@@ -9,6 +9,10 @@ set site_width 0.054
 set m4_pitch 0.048
 set channel 15.0
 
+# Keep the backs of neighbouring pairs 0.2 um apart, because their M4 obstructions break the M4 spacing rule
+# when the pairs only round apart on the site grid (20 nm)
+set back_gap 0.2
+
 # Round a position up to the site grid, or down to the M4 track grid
 proc on_sites {x} {
   expr {ceil($x / 0.054 - 1e-6) * 0.054}
@@ -49,7 +53,7 @@ foreach tier {0 1} {
     put_macro [lindex $line_macros $index] $x [lindex $tier_y $tier] MY
     set x [on_sites [expr {$x + $line_width + $channel}]]
     put_macro [lindex $line_macros [expr {$index + 1}]] $x [lindex $tier_y $tier] R0
-    set x [on_sites [expr {$x + $line_width}]]
+    set x [on_sites [expr {$x + $line_width + $back_gap}]]
   }
 }
 

@@ -10,3 +10,13 @@ place-04,ef2122ca8a22,placement,-255.47,-3073.35,,0.0995,,34228,75192
 place-05,4dc5bd182a1d,placement,8.97,0.00,,0.0993,,34332,75202
 place-06,,global-placement,,,,0.0982,,34259,75160
 place-07,dfe65bd34104,placement,17.67,0.00,,0.0993,,34223,74883
+route-01,,route,-252.70,-3502.24,-89.95,204,4,34529,81885
+route-02,,route,-181.57,-2429.17,,136,0,,
+route-03,,clock-tree,-225.10,-3004.55,-66.99,148,0,,
+route-04,6a567dfcfe11,route,-182.84,-2384.09,-87.72,122,0,33791,73276
+route-05,d8b6c45757a8,route,-212.83,-2944.77,-51.34,0,0,33833,73816
+route-06,dcde3bdb61f8,route,-203.39,-2749.34,-44.55,1,0,33820,73735
+route-07,c433c354c2ec,route,-216.99,-2918.10,-42.40,0,0,33849,74204
+route-08,9ac407c8eca4,route,-193.75,-2609.34,-51.04,0,0,33817,73588
+route-09,6e3d3e2b7c00,route,-216.19,-2914.17,-37.47,0,0,33901,74628
+route-10,983c909df9e5,route,-277.38,-3846.53,-39.85,0,0,33752,73139

@@ -1,0 +1,114 @@
+# Timing repair after the clock tree
+
+set block [ord::get_db_block]
+
+# Order the scan chains by clock leaf
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
+# Hang each SRAM clock pin on the register tree of its clock, through a buffer of its own on the net that
+# feeds the nearest ungated leaf. The macro pin loads 25 fF, several times a leaf's flops, and on a shared
+# leaf it made the leaf and the macro some 90 ps late.
+proc clock_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  $net getName
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set root [clock_root $net]
+  if {$root eq ""} continue
+  lappend leaves [list {*}[[$inst findITerm CLK] getAvgXY] [$driver getInst] $root]
+}
+
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set hung 0
+dict for {name root} $::sram_clocks {
+  set inst [$block findInst $name]
+  set clock_pin [$inst findITerm clk]
+  lassign [$clock_pin getAvgXY] found pin_x pin_y
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign $leaf ok x y leaf_buffer leaf_root
+    if {$leaf_root ne $root} continue
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_buffer $leaf_buffer
+    }
+  }
+  set feed [[$best_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$hung"]
+  set net [odb::dbNet_create $block "clknet_sram_$hung"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $clock_pin connect $net
+  lassign [$best_buffer getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s fed from %s beside %s" [$inst getName] [$feed getName] [$best_buffer getName]]
+  incr hung
+}
+global_connect
+
+# Read the constraints again, so that the port budgets count from the registers' mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+estimate_parasitics -placement
+
+# Return the late arrival of a clock's rising edge at a pin in the first scene
+proc late_arrival {pin clock} {
+  set scene [[lindex [sta::scenes] 0] name]
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {[regexp "\\($clock \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} { return $late }
+  return ""
+}
+
+# Move a macro's buffer one level up the tree where the macro is over 20 ps later than the registers,
+# as it was for about half of them from the leaf's feed (up to 46 ps)
+set moved 0
+foreach clock [lsort -unique [dict values $::sram_clocks]] {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set late [late_arrival $pin $clock]
+    if {$late eq ""} continue
+    set total [expr {$total + $late}]
+    incr count
+  }
+  set mean [expr {$total / max($count, 1)}]
+  dict for {name root} $::sram_clocks {
+    if {$root ne $clock} continue
+    set clock_pin [[$block findInst $name] findITerm clk]
+    set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+    set late [late_arrival [sta::db_to_sta_pin $clock_pin] $clock]
+    if {$late eq "" || $late - $mean <= 20.0} continue
+    set feed [[$buffer findITerm A] getNet]
+    set upper [$feed getFirstOutput]
+    if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} continue
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [[[$upper getInst] findITerm A] getNet]
+    puts [format "Clock tree: %s %.1f ps after the register mean, fed one level up" $name [expr {$late - $mean}]]
+    incr moved
+  }
+}
+if {$moved > 0} { estimate_parasitics -placement }
+report_clock_skew -digits 1
+
+# Repair setup and hold, then legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
