@@ -57,15 +57,33 @@ set_output_delay {*}$isp_outside -max 410 $out_outputs
 set_output_delay {*}$isp_outside -min 0 $out_outputs
 
 # Test ports
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# Chains 0 and 1 hold the rx_clk flops and chains 2 to 15 the isp_clk flops, so each scan port is timed
+# against the clock of its own chain.
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$isp_outside -max [expr {0.40 * $isp_period}] $test_inputs
 set_input_delay {*}$isp_outside -min 0 $test_inputs
 set_input_delay {*}$rx_outside -max [expr {0.40 * $rx_period}] -add_delay $test_inputs
 set_input_delay {*}$rx_outside -min 0 -add_delay $test_inputs
-set_output_delay {*}$isp_outside -max [expr {0.40 * $isp_period}] [get_ports {scan_out[*]}]
-set_output_delay {*}$isp_outside -min 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$rx_outside -max [expr {0.40 * $rx_period}] -add_delay [get_ports {scan_out[*]}]
-set_output_delay {*}$rx_outside -min 0 -add_delay [get_ports {scan_out[*]}]
+
+set rx_scan_inputs [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay {*}$rx_outside -max [expr {0.40 * $rx_period}] $rx_scan_inputs
+set_input_delay {*}$rx_outside -min 0 $rx_scan_inputs
+set rx_scan_outputs [get_ports {scan_out[0] scan_out[1]}]
+set_output_delay {*}$rx_outside -max [expr {0.40 * $rx_period}] $rx_scan_outputs
+set_output_delay {*}$rx_outside -min 0 $rx_scan_outputs
+
+set isp_scan_in {}
+set isp_scan_out {}
+for {set chain 2} {$chain < 16} {incr chain} {
+  lappend isp_scan_in "scan_in\[$chain\]"
+  lappend isp_scan_out "scan_out\[$chain\]"
+}
+set isp_scan_inputs [get_ports $isp_scan_in]
+set_input_delay {*}$isp_outside -max [expr {0.40 * $isp_period}] $isp_scan_inputs
+set_input_delay {*}$isp_outside -min 0 $isp_scan_inputs
+set isp_scan_outputs [get_ports $isp_scan_out]
+set_output_delay {*}$isp_outside -max [expr {0.40 * $isp_period}] $isp_scan_outputs
+set_output_delay {*}$isp_outside -min 0 $isp_scan_outputs
 
 # Reset ports
 # Both resets assert asynchronously and release through the reset synchronizers. Bound the assertion paths,

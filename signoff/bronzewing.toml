@@ -21,9 +21,26 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rx_rst_n", "isp_rst_n"]
-reason = "asynchronous reset ports, released through the reset synchronizers"
+modes = ["func"]
+reason = "asynchronous reset ports; each asserts through the clear of its reset synchronizer and releases on the synchronizer's second stage"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray"]
+stages = 3
+reason = "Gray-coded FIFO pointers, one bit changing per step, each through three flops of the reading clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_isp_reset_sync.sync_q", "u_rx_reset_sync.sync_q"]
+reason = "reset indications into the other clock domain, asserted and released through two flops of that clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_row[*].row_data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
