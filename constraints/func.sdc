@@ -86,6 +86,9 @@ set_output_delay {*}$isp_outside -max [expr {0.40 * $isp_period}] $isp_scan_outp
 set_output_delay {*}$isp_outside -min 0 $isp_scan_outputs
 
 # Reset ports
+# Time the assertion through the synchronizers' clear pins, which the timer skips by default, because rx_ready
+# and out_valid must fall within the port budgets once a reset asserts.
+set ::sta_preset_clear_arcs_enabled 1
 # Both resets assert asynchronously and release through the reset synchronizers. Bound the assertion paths,
 # which also reach rx_ready and out_valid, to one ISP period.
 set_max_delay $isp_period -ignore_clock_latency -from [get_ports {isp_rst_n rx_rst_n}]

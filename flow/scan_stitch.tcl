@@ -354,3 +354,6 @@ foreach bterm [$block getBTerms] {
   incr added
 }
 puts "Scan stitch: $kept port buffers kept from removal, $added added"
+
+# Join the new buffers to the supplies
+global_connect
