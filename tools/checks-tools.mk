@@ -9,3 +9,8 @@ CHECK_PLACED = $(LAYPNR) -exit -no_init scripts/check_placed.tcl
 RESET_XCHECK_SIM = $(POPPY) sim -f $(1) --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) -nospecify
 
 include tools/equiv.mk
+
+# Zero-delay shift through the scan chains, with the timing of the cell models off
+SCAN_SHIFT_SEED ?= 1
+SCAN_SHIFT_THREADS ?= 4
+SCAN_SHIFT_SIM = $(POPPY) sim -f $(1) --top scan_shift_tb --seed $(SCAN_SHIFT_SEED) -nospecify --threads $(SCAN_SHIFT_THREADS)
