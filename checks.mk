@@ -64,3 +64,30 @@ ci:
 	$(MAKE) equiv
 	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/placed.def --out build/ci/early $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) check-floorplan
+
+# Scan shift through every chain of the routed netlist
+SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
+SCAN_ORDER ?= $(LAYOUT_DIR)/scan_chains.tsv
+SCAN_BROKEN_CHAIN ?= 9
+
+.PHONY: check-scan check-scan-fails
+
+# Chain lengths from the chain order, and the netlist on the RVT cell models as for the reset check
+define scan_shift
+mkdir -p $(1)
+python3 scripts/scan_lengths.py $(SCAN_ORDER) $(1)/scan_lengths.svh
+sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(2) > $(1)/netlist.v
+printf '%s\n' +incdir+$(1) tests/scan_shift_tb.sv $(MACRO_MODELS) $(1)/netlist.v $(addprefix -v ,$(CELL_MODELS)) > $(1)/files.f
+endef
+
+check-scan: $(LAYOUT_DIR)/final.odb
+	$(call scan_shift,$(CHECK_DIR)/scan_shift,$(SCAN_NETLIST))
+	$(call SCAN_SHIFT_SIM,$(CHECK_DIR)/scan_shift/files.f) 2>&1 | tee $(CHECK_DIR)/scan_shift/sim.log
+
+check-scan-fails: $(LAYOUT_DIR)/final.odb
+	python3 tests/cases/skip_scan_flop.py $(SCAN_NETLIST) $(SCAN_ORDER) $(TEST_DIR)/skip_scan_flop.v --chain $(SCAN_BROKEN_CHAIN)
+	$(call scan_shift,$(TEST_DIR)/scan_shift,$(TEST_DIR)/skip_scan_flop.v)
+	$(call SCAN_SHIFT_SIM,$(TEST_DIR)/scan_shift/files.f) 2>&1 | tee $(TEST_DIR)/scan_shift/sim.log; test $${PIPESTATUS[0]} -eq 1
+	test $$(grep -c ' FAIL$$' $(TEST_DIR)/scan_shift/sim.log) -eq 1
+	grep -Eq 'chain +$(SCAN_BROKEN_CHAIN) .* FAIL$$' $(TEST_DIR)/scan_shift/sim.log && \
+	  echo "check-scan-fails: chain $(SCAN_BROKEN_CHAIN) failed alone, as expected"
