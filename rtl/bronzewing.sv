@@ -24,19 +24,22 @@ module bronzewing #(
   // Own-domain resets
   logic isp_rst_n_s;
   logic rx_rst_n_s;
+  logic rx_rst_n_sync;
 
   bwx_reset_sync u_isp_reset_sync (
     .clk       (isp_clk),
     .rst_n_in  (isp_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (isp_rst_n_s)
+    .test_mode  (test_mode),
+    .rst_n_out  (isp_rst_n_s),
+    .rst_n_sync ()
   );
 
   bwx_reset_sync u_rx_reset_sync (
     .clk       (rx_clk),
     .rst_n_in  (rx_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (rx_rst_n_s)
+    .test_mode  (test_mode),
+    .rst_n_out  (rx_rst_n_s),
+    .rst_n_sync (rx_rst_n_sync)
   );
 
   // Cross-domain reset indications, asserted and released synchronously
@@ -62,9 +65,13 @@ module bronzewing #(
   assign rx_rst_n_in_isp = rx_rst_n_in_isp_raw | test_mode;
 
   logic fifo_wr_rst_n;
+  logic fifo_wr_gate_n;
   logic fifo_rd_rst_n;
 
   assign fifo_wr_rst_n = rx_rst_n_s & isp_rst_n_in_rx;
+
+  // Gate rx_ready straight from the synchronizer flop, past the scan bypass, to keep the reset-to-port path short
+  assign fifo_wr_gate_n = rx_rst_n_sync & isp_rst_n_in_rx;
   assign fifo_rd_rst_n = isp_rst_n_s & rx_rst_n_in_isp;
 
   // Input FIFO
@@ -75,6 +82,7 @@ module bronzewing #(
   bwx_rx_fifo u_rx_fifo (
     .wr_clk    (rx_clk),
     .wr_rst_n  (fifo_wr_rst_n),
+    .wr_gate_n (fifo_wr_gate_n),
     .wr_valid  (rx_valid),
     .wr_data   (rx_data),
     .wr_ready  (rx_ready),

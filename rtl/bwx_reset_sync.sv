@@ -4,23 +4,27 @@ module bwx_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_sync
 );
 
-  logic meta_q;
-  logic sync_q;
+  logic meta_active;
+  logic hold_active;
   logic test_mode_n;
 
-  // Assert asynchronously, release on the second edge
+  // Assert asynchronously, release on the second edge. The stages hold the reset as active high, so that the
+  // flops' inverting output gives the active-low reset with no inverter on the port gating path.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
-      meta_q <= 1'b0;
-      sync_q <= 1'b0;
+      meta_active <= 1'b1;
+      hold_active <= 1'b1;
     end else begin
-      meta_q <= 1'b1;
-      sync_q <= meta_q;
+      meta_active <= 1'b0;
+      hold_active <= meta_active;
     end
   end
+
+  assign rst_n_sync = ~hold_active;
 
   // Bypass for scan with kit cells, so that test_mode = 0 cuts the port reset off by case analysis.
   // A synthesized multiplexer keeps a consensus term through which the raw reset still reaches every register.
@@ -33,7 +37,7 @@ module bwx_reset_sync (
     .A1 (test_mode),
     .A2 (rst_n_in),
     .B1 (test_mode_n),
-    .B2 (sync_q),
+    .B2 (rst_n_sync),
     .Y  (rst_n_out)
   );
 

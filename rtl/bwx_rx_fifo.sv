@@ -3,6 +3,7 @@
 module bwx_rx_fifo (
   input  logic         wr_clk,
   input  logic         wr_rst_n,
+  input  logic         wr_gate_n,
   input  logic         wr_valid,
   input  logic [127:0] wr_data,
   output logic         wr_ready,
@@ -47,7 +48,7 @@ module bwx_rx_fifo (
   logic       full_next;
 
   // Gate the registered ready with the reset, which can assert between edges
-  assign wr_ready = ready_q & wr_rst_n;
+  assign wr_ready = ready_q & wr_gate_n;
 
   assign write_accept = wr_valid & wr_ready;
   assign write_count_next = write_count + {4'd0, write_accept};

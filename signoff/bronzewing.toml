@@ -34,7 +34,7 @@ reason = "Gray-coded FIFO pointers, one bit changing per step, each through thre
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_isp_reset_sync.sync_q", "u_rx_reset_sync.sync_q"]
+from = ["u_isp_reset_sync.hold_active", "u_rx_reset_sync.hold_active"]
 reason = "reset indications into the other clock domain, asserted and released through two flops of that clock"
 
 [[crossing]]
