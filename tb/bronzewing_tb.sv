@@ -853,6 +853,28 @@ module bronzewing_tb;
       wait_drained();
     end
 
+    // Keep frame N in the window while N+1 is cut inside its first line and N+2,
+    // of the same parity as N, after one line, so two aborts of one parity are pending
+    for (int round = 0; round < 2; round++) begin
+      quads = board.quads_total;
+      stim.make_image(pixels, 128, 8, 0);
+      stim.send_lines(pixels, 128, 0, 2);
+      wait_quads(quads + 8);
+      ready_mode = READY_LOW;
+      stim.make_image(pixels, 128, 8, 0);
+      stim.send_line(pixels, 128, 0, FLAG_FRAME, 1);
+      stim.make_image(pixels, 128, 8, 0);
+      stim.send_lines(pixels, 128, 0, 0);
+      stim.send_frame(128, 8);
+      wait_cycles(400);
+      ready_mode = READY_HIGH;
+      $display("  round %0d: two aborts of one parity pending", round);
+
+      // Move to the other frame parity
+      stim.send_frame(128, 8);
+      wait_drained();
+    end
+
     // Frames of both parities cut after one and two lines, before the window starts them
     stim.make_image(pixels, 128, 8, 0);
     stim.send_lines(pixels, 128, 0, 0);
