@@ -24,25 +24,27 @@ module bronzewing #(
   // Own-domain resets
   logic isp_rst_n_s;
   logic rx_rst_n_s;
+  logic isp_rst_n_sync;
   logic rx_rst_n_sync;
 
   bwx_reset_sync u_isp_reset_sync (
-    .clk       (isp_clk),
-    .rst_n_in  (isp_rst_n),
+    .clk        (isp_clk),
+    .rst_n_in   (isp_rst_n),
     .test_mode  (test_mode),
     .rst_n_out  (isp_rst_n_s),
-    .rst_n_sync ()
+    .rst_n_sync (isp_rst_n_sync)
   );
 
   bwx_reset_sync u_rx_reset_sync (
-    .clk       (rx_clk),
-    .rst_n_in  (rx_rst_n),
+    .clk        (rx_clk),
+    .rst_n_in   (rx_rst_n),
     .test_mode  (test_mode),
     .rst_n_out  (rx_rst_n_s),
     .rst_n_sync (rx_rst_n_sync)
   );
 
-  // Cross-domain reset indications, asserted and released synchronously
+  // Cross-domain reset indications, asserted and released synchronously. They start at the synchronizer flops
+  // rather than after the scan bypass, so that a clocked register launches them in every mode.
   logic isp_rst_n_in_rx_raw;
   logic rx_rst_n_in_isp_raw;
   logic isp_rst_n_in_rx;
@@ -50,13 +52,13 @@ module bronzewing #(
 
   bwx_sync #(.WIDTH(1), .STAGES(2)) u_isp_reset_to_rx (
     .clk (rx_clk),
-    .d   (isp_rst_n_s),
+    .d   (isp_rst_n_sync),
     .q   (isp_rst_n_in_rx_raw)
   );
 
   bwx_sync #(.WIDTH(1), .STAGES(2)) u_rx_reset_to_isp (
     .clk (isp_clk),
-    .d   (rx_rst_n_s),
+    .d   (rx_rst_n_sync),
     .q   (rx_rst_n_in_isp_raw)
   );
 

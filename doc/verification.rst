@@ -1,0 +1,140 @@
+Bronzewing-XTC verification
+===========================
+
+The block is verified at its ports by one self-checking testbench, written
+from the specification and scored against the bit-exact reference model.
+Equivalence proofs, a few checks of the project's own and the sign-off
+command cover the netlists and the layout. This document lists what each
+part covers and what it leaves out. Figures name the run that gave them.
+
+Reference model
+---------------
+
+The model (package ``bwx_model_pkg``) computes every output beat from the
+input stream alone: register and grid packets, framing, edge clamping, the
+interpolation with its incremental accumulators, the datapath arithmetic and
+the predictable status fields. It is checked at the start of every run
+against hand-computed cases (identity pass-through, a floored leakage term,
+gain, offset and an interpolation ramp).
+
+Testbench runs
+--------------
+
+The testbench (``bronzewing_tb``) drives the receiver and remosaic ports,
+checks every quad of every complete frame against the model, and watches
+the ports for transfers during reset. Each run has a watchdog and ends with
+BENCH PASS or BENCH FAIL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it exercises
+   * - test=workload
+     - Full grid load, two frames of 4,096-pixel lines at the full input
+       rate, out_ready high. Prints the lane count and the line rate and
+       gives the activity for power.
+   * - test=stalls
+     - Random out_ready with single-cycle drops and long stalls (DR-1, DR-2)
+   * - test=ramp
+     - Linear ramps of every field across the grid columns (DR-3)
+   * - test=isp_reset, test=rx_reset
+     - Each reset alone in mid-frame and inside a grid packet, with a beat
+       offered in the first cycle after release (DR-4, S-2)
+   * - test=shadow
+     - Register write inside a frame with out_ready low across the blanking
+       (DR-5)
+   * - test=reset_phases (two seeds)
+     - Resets at random phases inside trains of beats, port monitors
+       (DR-6, S-2)
+   * - test=edges
+     - Widths 64 and 4,096, heights 4 and 6, strong leakage at all four edges
+   * - test=grid_in_frame
+     - Grid writes inside frames, packets between lines, bad packets,
+       framing errors, aborts, and two pending aborts of one frame parity
+   * - test=status_credits
+     - Many short frames with stalls of 40 cycles and more (S-1)
+   * - test=mixed
+     - CFA phases, grid spacing 64, rx drift, random input gaps, a frame
+       with GRID_EN at 0 and quad rows past the last node row
+
+The sign-off command ran the bench, coverage and mutants on the two-lane
+RTL. Lines and branches reached 99.3% and 98.6% of the RTL. The workload
+measured 500 quads per 1,000 clocks along every full-width line with two
+lanes, against the goal of 250 per lane.
+
+Mutants
+-------
+
+The mutant check caught 28 of 30 mutants in its draw over all modules and 19
+of 20 in control logic. Three survivors remain, and no legal input can make
+them visible at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no test can catch it
+   * - ``u_regs.out_width[2]`` inverted
+     - The inverted output also feeds the register's hold path, so the bit
+       toggles every cycle after a copy. The window samples WIDTH once, two
+       cycles after the copy, where the two inversions cancel.
+   * - Clock pin of output FIFO row 1's clock gate inverted
+     - The row then loads its beat half a cycle early with the same value.
+       A row is never read in the cycle it is written, because the credits
+       keep the FIFO from filling, so only timing changes.
+   * - ``u_coef_engine.interval_end`` stuck at 0 in the quad-parity logic
+     - The term matters only for GRID_SX = 1, which the interface
+       specification rules out (GRID_SX is even and at least 64).
+
+Own checks
+----------
+
+Each check below was seen to fail once on a bad input, which its make
+target rebuilds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Fails on
+   * - Floorplan: utilization, keep-out, pin sides, macro orientation,
+       routing layers, unit areas and boxes
+     - ``make check-floorplan``
+     - ``make check-floorplan-fails`` (a cell moved into the keep-out)
+   * - Placed design: unconstrained endpoints, unmatched constraints,
+       illegal macros, unconnected supply pins
+     - ``make check-placed``
+     - ``make check-placed-fails`` (a false path to a pin that does not
+       exist)
+   * - Equivalence of the placed netlist with the RTL, in the functional
+       mode
+     - ``make equiv``
+     - ``make equiv-fails`` (two inputs of one gate swapped)
+   * - SLVT share of instances, at most 35%
+     - ``make check-slvt``
+     - ``make check-slvt-fails`` (a netlist with every second cell SLVT)
+   * - Four-state simulation of a netlist: no control output unknown after
+       reset
+     - ``make check-reset-x``
+     - ``make check-reset-x-fails`` (the D pin of the out_valid flop left
+       open)
+   * - Scan shift through every chain of the routed netlist
+     - ``make check-scan``
+     - ``make check-scan-fails`` (one flop skipped in chain 9)
+
+Not covered
+-----------
+
+- The frame number's wrap at 4,096 frames is not reached by any run.
+- Packet beats in the middle of a line are not defined by the interface
+  specification and are not tested.
+- For a frame that ends within a few beats of an rx reset, the bench
+  accepts any prefix of whole quad rows and treats the ABORTED bit as
+  possible rather than required, because the outcome depends on timing.
+- The scan shift check is a zero-delay simulation, so hold on the scan
+  paths is left to static timing.
+- In the functional mode scan_out carries the last flop of each chain,
+  which has no reset, so the reset check skips scan_out on stitched
+  netlists.
