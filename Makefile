@@ -15,8 +15,8 @@ LANES ?= 2
 VT ?= RVT LVT
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-# Utilization band for the floorplan check, empty to report only
-UTIL_BAND ?=
+# Utilization band of the floorplan check in percent, empty to report only
+UTIL_BAND ?= 53.5 54.5
 
 include tools/tools.mk
 
@@ -53,7 +53,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha
 	cp $(RESULTS)/2_floorplan.odb $@
 
 # Placement: global placement, scan stitching, repair and detailed placement
-place: $(LAYOUT_DIR)/placed.def
+place: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 
 $(STAMP_DIR)/place.sha: $(LAYOUT_DIR)/floorplan.odb FORCE
 	@$(call update_stamp,$(LAYOUT_DIR)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl tools/tools.mk,)
@@ -141,13 +141,21 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(LAYOUT_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 	convert $(LAYOUT_DIR)/routed_full.png -resize 1000x -colors 64 $@
 
-# Floorplan check, and the same check on a layout with one cell moved into the keep-out
-check-floorplan: $(LAYOUT_DIR)/placed.def
-	python3 scripts/check_floorplan.py --config flow/config.mk $(if $(UTIL_BAND),--util-band $(UTIL_BAND)) $<
+# Floorplan check: utilization on the floorplan after the scan swap, the rest on the placed layout
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(LAYOUT_DIR)/floorplan.def \
+  $(if $(UTIL_BAND),--util-band $(UTIL_BAND),--report-only)
 
-check-floorplan-fails: $(LAYOUT_DIR)/placed.def
-	python3 tests/cases/keepout_intruder.py $< $(BUILD)/tests/keepout_intruder.def
-	! python3 scripts/check_floorplan.py --config flow/config.mk $(BUILD)/tests/keepout_intruder.def
+check-floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
+	$(FLOORPLAN_CHECK) $(LAYOUT_DIR)/placed.def
+
+# The same check on a placed layout with one cell moved into the keep-out, which must fail on that cell
+check-floorplan-fails: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
+	@mkdir -p $(BUILD)/tests
+	python3 tests/cases/keepout_intruder.py $(LAYOUT_DIR)/placed.def $(BUILD)/tests/keepout_intruder.def
+	$(FLOORPLAN_CHECK) $(BUILD)/tests/keepout_intruder.def 2>&1 | tee $(BUILD)/tests/keepout_intruder.log; \
+	  test $${PIPESTATUS[0]} -eq 1
+	grep -q "instances lie in the keep-out" $(BUILD)/tests/keepout_intruder.log && \
+	  echo "check-floorplan-fails: failed on the keep-out, as expected"
 
 # Constraints and taps of the placed layout, before routing
 early: $(LAYOUT_DIR)/placed.def

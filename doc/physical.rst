@@ -11,60 +11,70 @@ data flow are described in the Bronzewing-XTC specification.
 .. image:: images/placed.png
    :width: 100%
 
-The picture shows the placed design of run ``place-07`` (``runs/runs.csv``). The dark
-rectangle at the northeast corner is the keep-out, and the grey square at the
-south-west corner is the guide region of the reset path (see Placement).
+The picture shows the placed design of run ``place-07`` (``runs/runs.csv``), at the first
+303 x 189 um outline. The dark rectangle at the northeast corner is the keep-out, and the
+grey square at the south-west corner is the guide region of the reset path (see Placement).
 
 
 Outline
 -------
 
 Utilization is the area of the standard cells (taps included) and the macros over the
-core area less the keep-out, measured after the swap to scan flops. The target is 54%.
-The keep-out takes a fifth of the width and a third of the height, a fifteenth of the
-core, so the core area follows from the cell and macro areas as
+core area less the keep-out. It is measured on the floorplan after the swap to scan
+flops and before placement repair, with every instance counted, placed or not. The
+target is 54%. The keep-out takes a fifth of the width and a third of the height, a
+fifteenth of the core, so the core area follows from the cell and macro areas as
 
 .. math::
 
    A_\mathrm{core} = \frac{15}{14} \cdot \frac{A_\mathrm{macros} + A_\mathrm{cells}}{0.54},
    \qquad H = \sqrt{A_\mathrm{core} / 1.6}, \qquad W = 1.6\,H
 
-The macros take 12 x 1,404.5 + 2 x 2,792.9 = 22,440 um2. The first estimate of the
-standard cells was 50,000 cells at 0.13 um2, or 6,500 um2. That gives a core of
-57,400 um2, or 303 x 189 um. The flow snaps the core to whole sites and rows:
+The outline was frozen with the RTL, in run ``outline-01`` (``runs/outline.rst``). At the
+floorplan of the frozen netlist, the macros take 12 x 1,404.5 + 2 x 2,792.9 =
+22,439.8 um2 and the standard cells 10,003.8 um2, so the core is
+15/14 x 32,443.6 / 0.54 = 64,372 um2, or 320.9 x 200.6 um. The core is then snapped to
+whole rows, with 8 sites a row so that it stays exactly 1.6:1, and the row count is the one
+that brings the utilization nearest 54%:
 
-============================ ===================== =============
+============================ ===================== ==================================
 Figure                       Value                 Grid
-============================ ===================== =============
-Core width                   303.048 um            5,612 sites of 0.054 um
-Core height                  189.000 um            700 rows of 0.27 um
+============================ ===================== ==================================
+Core width                   320.976 um            5,944 sites of 0.054 um
+Core height                  200.610 um            743 rows of 0.27 um
 Core margin                  2.16 um on each side  40 sites, 8 rows, 45 M4 tracks
-Die                          307.368 x 193.320 um
-Keep-out within the core     60.642 x 63.126 um    3,828 um2
-Core less the keep-out       53,448 um2
-============================ ===================== =============
+Die                          325.296 x 204.930 um  66,662.9 um2
+Keep-out within the core     64.206 x 66.906 um    1,189 sites by 248 rows, 4,295.8 um2
+Core less the keep-out       60,095.2 um2
+============================ ===================== ==================================
 
 The 2.16 um margin puts the core origin on the site, row and M4 track grids at once, so
 macros that are placed on the site grid relative to the core also sit on the tracks.
+The taps grow with the rows, from 8,836 to 9,479 cells (257.7 to 276.4 um2), so the
+standard cells take 10,022.6 um2 at the frozen outline and the utilization is 54.02%.
+Over the whole core, the figure that the sign-off command reports, it is 50.41%.
 
-The outline is recomputed from the placed standard-cell area when the RTL is frozen, and
-the 54% band of the floorplan check is switched on then. In run ``place-07`` the
-standard cells took 11,783 um2 (0.157 um2 a cell from synthesis, the larger scan flops,
-taps and repair buffers), so the 303 x 189 um core is at 64.0%. The formula above then
-gives a core of 67,900 um2, about 330 x 206 um.
+``scripts/outline.py`` repeats this computation. Run it on the floorplan DEF of
+``make floorplan`` and it prints the areas, the snapped core and keep-out and the
+``DIE_AREA``, ``CORE_AREA`` and ``KEEPOUT_AREA`` lines for ``flow/config.mk``::
+
+   python3 scripts/outline.py build/bronzewing/layout/floorplan.def
+
+The first outline, 303.048 x 189.000 um from an estimate of 50,000 cells at 0.13 um2,
+put the frozen netlist at 60.70%.
 
 
 Keep-out
 --------
 
-The keep-out spans x = 244.566 to 307.368 um and y = 128.034 to 193.320 um of the die
+The keep-out spans x = 258.930 to 325.296 um and y = 135.864 to 204.930 um of the die
 (``KEEPOUT_AREA`` in ``flow/config.mk``). It holds:
 
 - a hard placement blockage over its part of the core,
 - routing blockages on M1 to M5, out to the die edge,
 - no rows, so that no rail and no tap is drawn there, and no M5 strap.
 
-The lower edge lies 54 nm above the row boundary at 127.98 um, so the top rail of the
+The lower edge lies 54 nm above the row boundary at 135.81 um, so the top rail of the
 last full row stays outside the keep-out and still reaches the taps under its east end.
 M6 and M7 signals and the M8 and M9 power mesh may cross the keep-out.
 
@@ -78,20 +88,29 @@ the east edge. Coordinates are relative to the core origin.
 =================== ========================== ======================= ===========================================
 Region              x (um)                     y (um)                  Contents
 =================== ========================== ======================= ===========================================
-West band           0 to 35                    0 to 189                rx pins, input FIFO, splitter, registers
-Line-buffer array   35 to 181                  0 to 84, 105 to 189     Twelve line-buffer macros, three pairs a tier
-Middle band         35 to 181                  84 to 105               Write data in, read data out
-Window              181 to 200                 60 to 130               Line registers and the window
-Gap                 181 to 200                 0 to 60                 isp_clk and isp_rst_n pins, clock entry
+West band           0 to 35                    0 to 200.6              rx pins, input FIFO, splitter, registers
+Line-buffer array   35 to 181                  0 to 84, 116.6 to 200.6 Twelve line-buffer macros, three pairs a tier
+Middle band         35 to 181                  84 to 116.6             Write data in, read data out
+Window              181 to 200                 66 to 136               Line registers and the window
+Gap                 181 to 200                 0 to 66                 isp_clk and isp_rst_n pins, clock entry
 Grid pair           200 to 282                 0 to 84                 Two grid macros facing one channel
-South-east strip    282 to 303                 0 to 84                 Scan pins
+South-east strip    282 to 321                 0 to 84                 Scan pins
 Coefficient engine  200 to 270                 84 to 104               Above the grid pair's channel
-Datapath            200 to 270                 104 to 126              Multipliers, south of the keep-out
-Datapath            200 to 242                 126 to 189              Multipliers, west of the keep-out
-Datapath            181 to 200                 130 to 189              Multipliers, above the window
-Output stage        270 to 303                 84 to 126               Output FIFO and out pins
-Keep-out            242.4 to 303               125.9 to 189            Nothing on M1 to M5
+Datapath            200 to 270                 104 to 133.7            Multipliers, south of the keep-out
+Datapath            200 to 256.8               133.7 to 200.6          Multipliers, west of the keep-out
+Datapath            181 to 200                 136 to 200.6            Multipliers, above the window
+Output stage        270 to 321                 84 to 133.7             Output FIFO and out pins
+Keep-out            256.8 to 321               133.7 to 200.6          Nothing on M1 to M5
 =================== ========================== ======================= ===========================================
+
+The regions stay anchored to the south-west corner of the core, as the macros and the
+south-edge pins do, and do not scale with the outline. The west band, the line-buffer
+array, the window and the grid pair keep the widths of the first outline, so the paths
+from the line buffers through the window to the grid pair's channel are no longer than
+before. The 18 um of extra width goes to the east side, where the output stage, the
+south-east strip and the datapath west of the keep-out follow the east edge. The upper
+tier follows the north edge, so the 11.6 um of extra height widens the middle band, and
+the window is centred on it.
 
 These regions are a plan for reading the placement, not fences. The placer is free
 except for one small guide described under Placement.
@@ -109,7 +128,7 @@ so buffer b takes pair b mod 3 of tier b / 3, lower tier first.
 Macro                                       x (um)      y (um)     Orientation  Channel
 =========================================== =========== ========== ============ ===========
 Line buffers 0 and 3, first half            37.206      2.160,     MY           15.032 um
-                                                        107.136
+                                                        118.752
 Line buffers 0 and 3, second half           68.958      as above   R0
 Line buffers 1 and 4, first half            85.914      as above   MY           15.032 um
 Line buffers 1 and 4, second half           117.666     as above   R0
@@ -137,8 +156,8 @@ core origin, and each group is spread evenly over its span.
 Ports                              Edge    Span (um)                Reason
 ================================== ======= ======================== ===============================
 rx_ready, rx_valid                 west    1 to 3                   Next to rx_rst_n
-rx_data[127:0]                     west    4 to 185                 Along the west band
-out_data[63:0], out_valid,         east    84 to 123.9              Below the keep-out
+rx_data[127:0]                     west    4 to 196.6               Along the west band
+out_data[63:0], out_valid,         east    84 to 131.7              Below the keep-out
 out_ready
 rx_clk, rx_rst_n                   south   8 to 14                  West end
 isp_clk, isp_rst_n                 south   186 to 192               Gap between the arrays
@@ -158,9 +177,10 @@ Power grid
 The targets are set at the slow corner, where the supply is 0.63 V and the limit of 3%
 leaves 18.9 mV of static drop on each rail. The macros draw 4 mW (256x128) and 8 mW
 (256x256), 64 mW in all, and the logic is expected to add 50 to 100 mW. With 100 mW of
-logic the block draws 164 mW / 0.63 V = 260 mA, about 5 uA/um2 over the core. The macros
-(4 mW over 1,404.5 um2) and the logic (100 mW over some 31,000 um2) have nearly the same
-density, so the grid is uniform.
+logic the block draws 164 mW / 0.63 V = 260 mA, about 4 uA/um2 over the core. The macros
+(4 mW over 1,404.5 um2) and the logic (100 mW over some 37,700 um2) have nearly the same
+density, so the grid is uniform. The segment loads below were set for 5 uA/um2 over the
+first, smaller outline, so they bound the drop at the frozen outline from above.
 
 ============ ======================= ================ ==================================
 Layer        Width (um)              Pitch (um)       Use
@@ -208,8 +228,8 @@ Rows, taps and scan flops
 
 Rows are cut 0.4 um beside and 0.54 um above and below each macro, so that the 15 um
 channels keep rows of 14.2 um, which still get taps. ``flow/taps.tcl`` places
-TAPCELL_ASAP7_75t_R at a 25 um step and at both ends of every row (8,836 cells in all,
-258 um2).
+TAPCELL_ASAP7_75t_R at a 25 um step and at both ends of every row (9,479 cells in all,
+276 um2, at the frozen outline).
 
 Synthesis maps the registers to DFFHQNx1 to x3, which have no scan input. After the
 floorplan, ``flow/scan_swap.tcl`` replaces each by the SDFH of the same drive and Vt
@@ -413,7 +433,7 @@ Command                     Result
 =========================== ================================================================
 ``make synth``              ``build/bronzewing/synth/bronzewing.v``, cell reports, stages
 ``make floorplan``          ``build/bronzewing/layout/floorplan.odb`` and ``.def``
-``make place``              ``build/bronzewing/layout/placed.odb`` and ``.def``
+``make place``              ``build/bronzewing/layout/placed.odb`` and ``.def``, ``floorplan.def``
 ``make timing``             Setup timing of the placed design, ``placed_timing.txt``
 ``make cts``                ``build/bronzewing/layout/cts.odb``, clock trees and repair
 ``make grt``                ``build/bronzewing/layout/grt.odb``, global route and repair
@@ -422,7 +442,7 @@ Command                     Result
 ``make clocks``             Skew and insertion delay of the latest tree, ``*_clocks.txt``
 ``make picture``            ``build/bronzewing/layout/placed.png``
 ``make picture-routed``     ``build/bronzewing/layout/routed.png``
-``make check-floorplan``    The floorplan check on the placed DEF
+``make check-floorplan``    The floorplan check on the floorplan and placed DEFs
 ``make early``              The sign-off command's early checks on the placed DEF
 =========================== ================================================================
 
@@ -435,17 +455,21 @@ The flow's own folders are under ``build/bronzewing/pnr``.
 Floorplan check
 ---------------
 
-``scripts/check_floorplan.py`` reads a placed DEF, the cell and macro LEFs and
-``flow/config.mk``. It prints the utilization by the definition above, the figure over
-the whole core that the sign-off command reports, the keep-out area and the cell area and
-bounding box of each unit, and it fails when:
+``scripts/check_floorplan.py`` reads the floorplan DEF, the placed DEF, the cell and
+macro LEFs and ``flow/config.mk``. It measures the utilization on the floorplan DEF,
+which has every instance after the scan swap but none of the repair buffers, and checks
+the rest on the placed DEF. It prints the utilization by the definition above, the figure
+over the whole core that the sign-off command reports, the keep-out area and the cell area
+and bounding box of each unit, and it fails when:
 
-- the utilization lies outside the band given by ``UTIL_BAND`` (for example
-  ``make check-floorplan UTIL_BAND="53.5 54.5"``; empty, as now, reports only),
-- any instance overlaps the keep-out,
+- the utilization lies outside 53.5% to 54.5% (``UTIL_BAND``, which you can set empty
+  to report the figure only),
+- the die of either DEF differs from ``DIE_AREA``,
+- an instance of the placed DEF is not placed or overlaps the keep-out,
 - a signal pin is on another edge than the pin table gives, or at the keep-out,
 - a macro has an orientation other than R0, MY, MX or R180,
 - ``MAX_ROUTING_LAYER`` is above M7.
 
-``make check-floorplan-fails`` moves one placed cell into the keep-out with
-``tests/cases/keepout_intruder.py`` and expects the check to fail on it.
+``make place`` writes both DEFs. ``make check-floorplan-fails`` moves one placed cell into
+the keep-out with ``tests/cases/keepout_intruder.py`` and expects the check to fail on that
+cell.

@@ -20,13 +20,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Outline
-# The core is 5612 sites by 700 rows, placed 2.16 um inside the die so that the
+# The core is 5944 sites by 743 rows, placed 2.16 um inside the die so that the
 # core origin lies on the site, row and M4 track grids at once.
-export DIE_AREA = 0 0 307.368 193.32
-export CORE_AREA = 2.16 2.16 305.208 191.16
+export DIE_AREA = 0 0 325.296 204.93
+export CORE_AREA = 2.16 2.16 323.136 202.77
 
 # Keep-out at the northeast corner, a fifth of the core width by a third of its height
-export KEEPOUT_AREA = 244.566 128.034 307.368 193.32
+export KEEPOUT_AREA = 258.93 135.864 325.296 204.93
 export KEEPOUT_LAYERS = M1 M2 M3 M4 M5
 
 # Floorplan

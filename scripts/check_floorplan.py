@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan check of a placed bronzewing layout."""
+"""Floorplan check of a bronzewing layout: utilization at the floorplan, the rest on the placed design."""
 
 import argparse
 import os
@@ -54,13 +54,19 @@ def read_def(path):
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
 
+    # Keep unplaced components too, with no position, because the utilization counts them
     components = []
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
     for entry in section.split(";"):
-        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry, re.S)
-        if match:
-            name, master, _, x, y, orient = match.groups()
-            components.append((name.replace("\\", ""), master, int(x) / units, int(y) / units, orient))
+        match = re.search(r"-\s+(\S+)\s+(\S+)", entry)
+        if not match:
+            continue
+        name, master = match.group(1).replace("\\", ""), match.group(2)
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        if place:
+            components.append((name, master, int(place.group(1)) / units, int(place.group(2)) / units, place.group(3)))
+        else:
+            components.append((name, master, None, None, None))
 
     pins = []
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
@@ -81,68 +87,107 @@ def overlap(a, b):
     return width * height if width > 0 and height > 0 else 0.0
 
 
+def platform_sizes(settings, platform_dir):
+    """Sizes of the kit's standard cells and of the design's macros."""
+    lefs = sorted(Path(platform_dir, "lef").glob("asap7sc7p5t_28_*_1x_*.lef")) + settings.get("ADDITIONAL_LEFS", "").split()
+    return read_lef_sizes(lefs)
+
+
+def component_areas(components, sizes):
+    """Standard-cell, tap and macro areas of every component, placed or not, and the masters without a size."""
+    areas = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+    missing = set()
+    for _, master, *_ in components:
+        if master not in sizes:
+            missing.add(master)
+            continue
+        width, height, kind = sizes[master]
+        if kind.startswith("BLOCK"):
+            areas["macros"] += width * height
+        else:
+            areas["cells"] += width * height
+            if kind.startswith("CORE WELLTAP"):
+                areas["taps"] += width * height
+    return areas, sorted(missing)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("def_file")
+    parser.add_argument("def_file", help="placed DEF")
+    parser.add_argument("--floorplan", help="floorplan DEF after the scan swap, for the utilization (default: the placed DEF)")
     parser.add_argument("--config", default="flow/config.mk")
-    parser.add_argument("--util-band", nargs=2, type=float, metavar=("LOW", "HIGH"),
-                        help="fail when the utilization in percent lies outside this band")
+    parser.add_argument("--util-band", nargs=2, type=float, default=[53.5, 54.5], metavar=("LOW", "HIGH"),
+                        help="fail when the utilization in percent lies outside this band (default 53.5 54.5)")
+    parser.add_argument("--report-only", action="store_true", help="report the utilization without the band")
     args = parser.parse_args()
 
     platform_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     settings = read_make_settings(args.config, platform_dir)
+    sizes = platform_sizes(settings, platform_dir)
     failures = []
 
-    # Read the layout and the cell sizes
-    lef_dir = Path(platform_dir, "lef")
-    lefs = sorted(lef_dir.glob("asap7sc7p5t_28_*_1x_*.lef")) + settings.get("ADDITIONAL_LEFS", "").split()
-    sizes = read_lef_sizes(lefs)
-    die, components, pins = read_def(args.def_file)
-    print(f"check_floorplan: {args.def_file}: {len(components)} placed instances, {len(pins)} signal pins")
-
+    die_wanted = [float(v) for v in settings["DIE_AREA"].split()]
     core = [float(v) for v in settings["CORE_AREA"].split()]
     keepout = [float(v) for v in settings["KEEPOUT_AREA"].split()]
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     keepout_area = overlap(core, keepout)
 
-    # Sum the areas and find cells in the keep-out
-    cell_area = macro_area = 0.0
+    # Measure the utilization on the floorplan, every component counted
+    floorplan_file = args.floorplan or args.def_file
+    floorplan_die, floorplan_components, _ = read_def(floorplan_file)
+    unplaced = sum(1 for component in floorplan_components if component[2] is None)
+    print(f"check_floorplan: {floorplan_file}: {len(floorplan_components)} instances, {unplaced} of them unplaced")
+    if any(abs(a - b) > 1e-3 for a, b in zip(floorplan_die, die_wanted)):
+        failures.append(f"floorplan die {floorplan_die} differs from DIE_AREA {die_wanted}")
+    areas, missing = component_areas(floorplan_components, sizes)
+    failures += [f"no LEF size for {master}" for master in missing]
+    utilization = 100.0 * (areas["cells"] + areas["macros"]) / (core_area - keepout_area)
+    whole_core = 100.0 * (areas["cells"] + areas["macros"]) / core_area
+    print(f"  core                 {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_area:.1f} um2")
+    print(f"  keep-out in the core {keepout_area:10.1f} um2")
+    print(f"  standard cells       {areas['cells']:10.1f} um2 (taps included, {areas['taps']:.1f} um2)")
+    print(f"  macros               {areas['macros']:10.1f} um2")
+    print(f"  utilization          {utilization:10.2f} % of the core less the keep-out")
+    print(f"  over the whole core  {whole_core:10.2f} % (the sign-off figure)")
+    if args.report_only:
+        print("  utilization band     off")
+    else:
+        low, high = args.util_band
+        print(f"  utilization band     {low:.2f} to {high:.2f} %")
+        if not low <= utilization <= high:
+            failures.append(f"utilization {utilization:.2f}% lies outside {low}% to {high}%")
+
+    # Read the placed layout
+    die, components, pins = read_def(args.def_file)
+    print(f"check_floorplan: {args.def_file}: {len(components)} instances, {len(pins)} signal pins")
+    if any(abs(a - b) > 1e-3 for a, b in zip(die, die_wanted)):
+        failures.append(f"placed die {die} differs from DIE_AREA {die_wanted}")
+    not_placed = [name for name, _, x, *_ in components if x is None]
+    if not_placed:
+        failures.append(f"{len(not_placed)} instances are not placed: " + "; ".join(not_placed[:5]))
+
+    # Find cells in the keep-out, check macro orientations and collect the units
     units = {}
     intruders = []
     for name, master, x, y, orient in components:
-        width, height, kind = sizes.get(master, (0.0, 0.0, ""))
-        if master not in sizes:
-            failures.append(f"no LEF size for {master} ({name})")
+        if x is None or master not in sizes:
+            continue
+        width, height, kind = sizes[master]
         box = (x, y, x + width, y + height)
-        if kind.startswith("BLOCK"):
-            macro_area += width * height
-            if orient not in MACRO_ORIENTATIONS:
-                failures.append(f"macro {name} has orientation {orient}; only R0, MY, MX and R180 keep its pin edge upright")
-        else:
-            cell_area += width * height
+        if kind.startswith("BLOCK") and orient not in MACRO_ORIENTATIONS:
+            failures.append(f"macro {name} has orientation {orient}; only R0, MY, MX and R180 keep its pin edge upright")
         if overlap(box, keepout) > 0:
             intruders.append(f"{name} ({master}) at ({x:.3f}, {y:.3f})")
-        unit = name.split("/")[0] if "/" in name and not kind.startswith("CORE WELLTAP") else "top"
         if kind.startswith("CORE WELLTAP"):
             unit = "taps"
-        record = units.setdefault(unit, [0, 0.0, [x, y, x + width, y + height]])
+        else:
+            unit = name.split("/")[0] if "/" in name else "top"
+        record = units.setdefault(unit, [0, 0.0, list(box)])
         record[0] += 1
         record[1] += width * height
-        record[2] = [min(record[2][0], x), min(record[2][1], y), max(record[2][2], x + width), max(record[2][3], y + height)]
+        record[2] = [min(record[2][0], x), min(record[2][1], y), max(record[2][2], box[2]), max(record[2][3], box[3])]
     if intruders:
         failures.append(f"{len(intruders)} instances lie in the keep-out: " + "; ".join(intruders[:5]))
-
-    # Utilization by the plan's definition and by the sign-off figure
-    utilization = 100.0 * (cell_area + macro_area) / (core_area - keepout_area)
-    whole_core = 100.0 * (cell_area + macro_area) / core_area
-    print(f"  core area            {core_area:10.1f} um2")
-    print(f"  keep-out in the core {keepout_area:10.1f} um2")
-    print(f"  standard cells       {cell_area:10.1f} um2 (taps included)")
-    print(f"  macros               {macro_area:10.1f} um2")
-    print(f"  utilization          {utilization:10.2f} % of the core less the keep-out")
-    print(f"  over the whole core  {whole_core:10.2f} % (the sign-off figure)")
-    if args.util_band and not args.util_band[0] <= utilization <= args.util_band[1]:
-        failures.append(f"utilization {utilization:.2f}% lies outside {args.util_band[0]}% to {args.util_band[1]}%")
 
     # Check the pin sides
     for name, x, y in pins:
