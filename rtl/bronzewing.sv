@@ -345,9 +345,11 @@ module bronzewing #(
   );
 
   // Output stage
+  // Gate out_valid straight from the synchronizer flop, like rx_ready
   bwx_out_stage u_out_stage (
     .clk           (isp_clk),
     .rst_n         (isp_rst_n_s),
+    .gate_n        (isp_rst_n_sync),
     .in_valid      (dp_valid),
     .in_status     (dp_status),
     .in_flag       (dp_flag),

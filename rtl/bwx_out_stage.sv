@@ -3,6 +3,7 @@
 module bwx_out_stage (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            gate_n,
 
   input  logic            in_valid,
   input  logic            in_status,
@@ -149,7 +150,7 @@ module bwx_out_stage (
   end
 
   // Drop out_valid as soon as the reset asserts, ahead of the next edge
-  assign out_valid = port_valid & rst_n;
+  assign out_valid = port_valid & gate_n;
   assign out_data = port_data;
 
   // Return a credit per accepted beat
