@@ -91,3 +91,16 @@ check-scan-fails: $(LAYOUT_DIR)/final.odb
 	test $$(grep -c ' FAIL$$' $(TEST_DIR)/scan_shift/sim.log) -eq 1
 	grep -Eq 'chain +$(SCAN_BROKEN_CHAIN) .* FAIL$$' $(TEST_DIR)/scan_shift/sim.log && \
 	  echo "check-scan-fails: chain $(SCAN_BROKEN_CHAIN) failed alone, as expected"
+
+# Whole sign-off: the layout to GDS, the sign-off command, and the project's own checks on the routed netlist
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(if $(SIGNOFF_RECORD),--record)
+	$(MAKE) check-floorplan
+	$(MAKE) check-slvt SLVT_DESIGN=$(LAYOUT_DIR)/final.v
+	$(MAKE) check-reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_PLUSARGS=+scan_out_unchecked
+	$(MAKE) check-scan
