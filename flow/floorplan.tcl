@@ -57,9 +57,12 @@ foreach index {0 1 2 3 4 5 6 7} {
 spread_pins $scan_west south M5 [expr {$core_x0 + 16.0}] [expr {$core_x0 + 33.0}]
 spread_pins $scan_east south M5 [expr {$core_x0 + 283.0}] [expr {$core_x0 + 301.0}]
 
-# Trim the rows that run into the keep-out, so that no rail is drawn there
+# Trim the rows that run into the keep-out, so that no rail is drawn there. Trim also the rows
+# whose top rail lies within 1.08 um (four rows) below it: the grid ends its M5 straps 0.57 um
+# short of the routing blockage, and a rail above that end reaches no strap east of the
+# keep-out's west edge (22.7 mV of drop at the slow corner in the first whole sign-off run).
 set keepout_dbu_x0 [ord::microns_to_dbu $keepout_x0]
-set keepout_dbu_y0 [ord::microns_to_dbu $keepout_y0]
+set keepout_dbu_y0 [ord::microns_to_dbu [expr {$keepout_y0 - 1.08}]]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $keepout_dbu_y0 || [$box xMax] <= $keepout_dbu_x0} continue
