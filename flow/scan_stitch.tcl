@@ -218,6 +218,9 @@ foreach strip $strips head $heads tail $tails {
 # eastern chains lie some 70 um from their pins.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set out_buffer_master [$db findMaster BUFx4f_ASAP7_75t_R]
+# Functional outputs get a low-Vt BUFx4f, since no repair may resize a port buffer: with BUFx2 the
+# reset's path from rx_rst_n to rx_ready spent 60 ps in it and missed its 179 ps by 30 ps.
+set port_out_master [$db findMaster BUFx4f_ASAP7_75t_L]
 
 # Stitch: scan_in through a buffer to the first SI, each QN to the next SI, the last QN through a buffer
 # to scan_out
@@ -329,7 +332,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set port_name [regsub -all {[][]} [$bterm getName] _]
-  set buffer [odb::dbInst_create $block $buffer_master "port_buffer_$port_name"]
+  set master [expr {[$bterm getIoType] eq "OUTPUT" ? $port_out_master : $buffer_master}]
+  set buffer [odb::dbInst_create $block $master "port_buffer_$port_name"]
   set inner [odb::dbNet_create $block "port_net_$port_name"]
 
   # Move an input's loads, or an output's pin, behind the new buffer
@@ -346,8 +350,8 @@ foreach bterm [$block getBTerms] {
   [$buffer findITerm Y] connect $inner
   lassign [pin_center $bterm] x y
   set core [$block getCoreArea]
-  set x [expr {min(max([ord::microns_to_dbu $x], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-  set y [expr {min(max([ord::microns_to_dbu $y], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+  set x [expr {min(max([ord::microns_to_dbu $x], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([ord::microns_to_dbu $y], [$core yMin]), [$core yMax] - [$master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
