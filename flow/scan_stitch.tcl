@@ -327,6 +327,7 @@ foreach bterm [$block getBTerms] {
   if {[lsearch -exact [lmap iterm $iterms {[$iterm getMTerm] getName}] CLK] >= 0} continue
   set first [lindex $iterms 0]
   if {[llength $iterms] == 1 && [regexp {^BUF} [[[$first getInst] getMaster] getName]]} {
+    if {[$bterm getIoType] eq "OUTPUT" && ![[$first getInst] isDoNotTouch]} { [$first getInst] swapMaster $port_out_master }
     [$first getInst] setDoNotTouch 1
     incr kept
     continue
@@ -336,18 +337,20 @@ foreach bterm [$block getBTerms] {
   set buffer [odb::dbInst_create $block $master "port_buffer_$port_name"]
   set inner [odb::dbNet_create $block "port_net_$port_name"]
 
-  # Move an input's loads, or an output's pin, behind the new buffer
-  if {[$bterm getIoType] eq "INPUT"} {
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $inner
-    }
-  } else {
-    $bterm disconnect
-    $bterm connect $inner
+  # Move an input's loads behind the new buffer, or an output's driver and inner loads ahead of it. The
+  # port keeps the net of its own name: a net named like an output port but not on it reads, in the
+  # sign-off DEF, as a loop through the buffer and a fight on the port.
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
   lassign [pin_center $bterm] x y
   set core [$block getCoreArea]
   set x [expr {min(max([ord::microns_to_dbu $x], [$core xMin]), [$core xMax] - [$master getWidth])}]
