@@ -11,8 +11,8 @@ data flow are described in the Bronzewing-XTC specification.
 .. image:: images/placed.png
    :width: 100%
 
-The picture shows the placed design of run ``place-07`` (``runs/runs.csv``), at the first
-303 x 189 um outline. The dark rectangle at the northeast corner is the keep-out, and the
+The picture shows the placed design of run ``final-02`` (``runs/runs.csv``), at the frozen
+325.296 x 204.930 um outline. The dark rectangle at the northeast corner is the keep-out, and the
 grey square at the south-west corner is the guide region of the reset path (see Placement).
 
 
@@ -74,8 +74,8 @@ The keep-out spans x = 258.930 to 325.296 um and y = 135.864 to 204.930 um of th
 - routing blockages on M1 to M5, out to the die edge,
 - no rows, so that no rail and no tap is drawn there, and no M5 strap.
 
-The lower edge lies 54 nm above the row boundary at 135.81 um, so the top rail of the
-last full row stays outside the keep-out and still reaches the taps under its east end.
+The rows within 1.08 um below its lower edge end at its west edge as well, so that every
+full rail meets an M5 strap (see Power grid).
 M6 and M7 signals and the M8 and M9 power mesh may cross the keep-out.
 
 
@@ -176,51 +176,72 @@ Power grid
 
 The targets are set at the slow corner, where the supply is 0.63 V and the limit of 3%
 leaves 18.9 mV of static drop on each rail. The macros draw 4 mW (256x128) and 8 mW
-(256x256), 64 mW in all, and the logic is expected to add 50 to 100 mW. With 100 mW of
-logic the block draws 164 mW / 0.63 V = 260 mA, about 4 uA/um2 over the core. The macros
-(4 mW over 1,404.5 um2) and the logic (100 mW over some 37,700 um2) have nearly the same
-density, so the grid is uniform. The segment loads below were set for 5 uA/um2 over the
-first, smaller outline, so they bound the drop at the frozen outline from above.
+(256x256), 64 mW in all by their views' figures, and the logic is expected to add 50 to
+100 mW. With 100 mW of logic the block draws 164 mW / 0.63 V = 260 mA, about 4 uA/um2
+over the core. The macros and the logic have nearly the same density on average, so the
+grid is uniform.
 
 ============ ======================= ================ ==================================
 Layer        Width (um)              Pitch (um)       Use
 ============ ======================= ================ ==================================
 M1, M2       0.018                   0.54 (rows)      Cell rails, joined at every M5 strap
 M5           0.12, spacing 0.072     5.4              Straps, over the macros too
-M8           1.6, spacing 1.6        10.8             Mesh, supply pins
-M9           1.6, spacing 1.6        21.6             Mesh, supply pins
+M6           0.288, spacing 0.096    5.4              Straps, as in the platform's grid
+M7           0.544, spacing 0.544    10.8             Straps
+M8           1.6, spacing 1.1        5.4              Mesh, supply pins
+M9           1.6, spacing 1.6        10.8             Mesh, supply pins
 ============ ======================= ================ ==================================
 
-The pitch is the distance between two straps of the same net. Each segment of the path
-from an M9 pin down to a cell is a line fed from both ends with a uniform load, whose
-worst drop is i r p^2 / 8 for a current i per um, a resistance r per um and a feed pitch
-p. Resistances are those of the platform (M1 70, M2 46, M5 19 ohm per um at minimum
-width, 0.4 ohm a square on M8 and M9; vias 17.2 ohm a cut on V2 and V3, 11.8 on V4 and
-V5, 8.2 on V6 and V7, 6.3 on V8).
+The pitch is the distance between two straps of the same net. Each layer joins only the
+next one, so that every via array lands on two straps. Each segment of the path from an
+M9 pin down to a cell is a line fed from both ends with a uniform load, whose worst drop
+is i r p^2 / 8 for a current i per um, a resistance r per um and a feed pitch p. The
+resistances are those of the sign-off extraction (M1 1.268, M2 0.832, M5 0.463, M6 0.38,
+M7 to M9 0.401 ohm a square; 17.2 ohm a cut on V1 to V3, 11.8 on V4 and V5, 8.2 on V6
+and V7, 6.3 on V8). The loads below are for a local density J of 14 uA/um2, three and a
+half times the average, which the placement reaches where the datapath's multipliers
+pack the channels between the SRAMs.
 
 ================================ ================================================ ==========
 Segment                          Load and resistance                              Drop (mV)
 ================================ ================================================ ==========
-M1 and M2 rails                  1.35 uA/um (0.27 um of row), 27.9 ohm/um, p 5.4   0.14
-Rail to M5, V2 to V4             7.3 uA a stack, one cut a layer, 46 ohm           0.34
-M5 straps                        27 uA/um (5.4 um), 3.86 ohm/um, p 10.8            1.52
-M5 to M8, V5 to V7               0.29 mA a crossing, about 20 cuts, 1.4 ohm        0.41
-M8 straps                        54 uA/um (10.8 um), 0.25 ohm/um, p 21.6           0.79
-M8 to M9, V8                     1.2 mA a crossing, about 190 cuts                 0.04
-Macro pins, M4 to M5             19 uA a cut on 327 cuts a macro, 11.8 ohm         0.23
-Total below the M9 pins                                                            3.5
+M1 and M2 rails                  7.6 uA/um (two half rows), 27.9 ohm/um, p 5.4     0.77
+Rail to M5, V2 to V4             41 uA a stack, one cut a layer, 46 ohm            1.88
+M5 straps                        76 uA/um (5.4 um), 3.86 ohm/um, p 5.4             1.05
+M5 to M6, V5                     0.41 mA a crossing, two cuts, 5.9 ohm             2.41
+M6 straps                        76 uA/um (5.4 um), 1.32 ohm/um, p 10.8            1.46
+M6 to M7, V6                     0.82 mA a crossing, 28 cuts, 0.29 ohm             0.24
+M7 straps                        151 uA/um (10.8 um), 0.74 ohm/um, p 5.4           0.41
+M7 to M8, V7                     0.82 mA a crossing, 147 cuts                      0.05
+M8 straps                        76 uA/um (5.4 um), 0.25 ohm/um, p 10.8            0.28
+M8 to M9, V8                     0.82 mA a crossing, 196 cuts                      0.03
+Total below the M9 pins                                                            8.6
 ================================ ================================================ ==========
 
-The block uses about 3.5 mV, which leaves some 15 mV for the package and the feed of the
-M9 pins above the block. The M5 straps dominate: halving their pitch or the M8 pitch
-would take off about 1 mV, at the cost of M5 routing tracks.
+The M5 to M6 vias are the weakest link, since the kit's generated rule for V5 allows two
+cuts where an M5 strap crosses an M6 strap. The first pass ran the M8 and M9 mesh at
+10.8 and 21.6 um; M8 and M9 carry no signals, so halving both pitches costs no routing
+track and takes some 3 mV off the estimate above. The flow's own analysis at the slow
+corner, with its default activity, fell from 20.9 to 17.7 mV on the same placement.
+Its worst points sit at single rows of dense datapath logic in the middle band and south
+of the keep-out, where the drop along one rail between two M5 straps reached 8 mV: the
+local density there is well above the 14 uA/um2 of the table, which a uniform grid does
+not follow. The sign-off figure, from the workload's activity, is in the run records.
 
-The grid script ``flow/pdn.tcl`` gives the via arrays between M5 and M8 a cut pitch of
-78 nm and those between M8 and M9 one of 114 nm, because the default arrays break the
-kit's V6 and V8 spacing. The platform gives M8 and M9 no resistance, so
-``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um for the flow's own estimates.
+The grid script ``flow/pdn.tcl`` gives the V6 arrays a cut pitch of 78 nm and the V8
+arrays one of 114 nm, because the default arrays break the kit's V6 and V8 spacing. The
+first pass joined M5 straight to M8; its via stacks left 1.6 um pads on M6, above the
+kit's maximum M6 width of 0.64 um (499 markers), and V7 cuts on 0.12 um pads of M7
+without enclosure (71 markers), which the layer-by-layer grid removes. The platform gives
+M8 and M9 no resistance, so ``flow/layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um for
+the flow's own estimates.
+
 No grid shape on M1 to M5 enters the keep-out, since the rows there are removed and pdngen
-keeps its straps out of the routing blockages.
+keeps its straps out of the routing blockages. pdngen ends each M5 strap 0.57 um short of
+the blockage, so a rail closer to it than that reaches no strap east of the keep-out's
+west edge and is fed along 64 um of rail: the first whole sign-off run read 22.7 mV there.
+``flow/floorplan.tcl`` therefore trims the four rows below the keep-out's lower edge at
+its west edge as well.
 
 
 Rows, taps and scan flops
@@ -411,7 +432,8 @@ adds no diode.
 .. image:: images/routed.png
    :width: 100%
 
-The picture shows the routed design of run ``route-10`` without the power grid.
+The picture shows the routed design of run ``final-02`` (the layout that signoff-03 passed,
+``runs/signoff.rst``) without the power grid.
 
 
 GDS

@@ -21,3 +21,5 @@ route-08,9ac407c8eca4,route,-193.75,-2609.34,-51.04,0,0,33817,73588
 route-09,6e3d3e2b7c00,route,-216.19,-2914.17,-37.47,0,0,33901,74628
 route-10,983c909df9e5,route,-277.38,-3846.53,-39.85,0,0,33752,73139
 outline-01,48ed4b50b1cf,route,16.47,0.00,9.95,0,0,33739,73315
+final-01,4a4e4e8a6d05,route,-3.33,-3.33,,0,0,33575,71838
+final-02,35cc0eb8e6ef,route,18.83,0.00,2.74,0,0,33775,73592

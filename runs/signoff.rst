@@ -1,0 +1,122 @@
+Whole sign-off runs
+===================
+
+Each run below is ``signoff run signoff/bronzewing.toml`` in full (both modes, the three
+corners, every check) with 8 jobs, on the layout that ``make final`` built from the commit
+named. The excerpts are copied from the command's printed report and from its timing
+reports (``timing/MODE/CORNER/setup.rpt`` and ``hold.rpt`` in its output folder). The
+flow's own figures of the same layouts are rows ``final-01`` and ``final-02`` of
+``runs.csv``; there the hold column holds the sign-off figure, since the flow's final
+report gives none.
+
+signoff-01: first whole run, first outline
+------------------------------------------
+
+Layout of the trial netlist at the first outline (303.048 x 189.000 um, 59.07% over the
+whole core), before the frozen outline and before out_valid was gated from the ISP reset
+synchronizer. The power grid joined M5 straight to M8.
+
+::
+
+    FAIL  ir           VSS 3.609 % (22.7 mV) at (298.485, 127.98)
+    FAIL  drc          M6.W.2 max vertical width of M6 640 nm: 499 markers
+                       V7.M7.EN.1: 71 markers
+    FAIL  slack        shift, isp_rst_n to out_valid: -1.348 ns at SS
+    ERROR record       no runs/signoff.csv yet
+    SIGNOFF FAIL bronzewing (not signed off): 25 passed
+
+What it decided:
+
+- The drop sat on one rail just below the keep-out, fed along its whole length east of the
+  keep-out's west edge, because the M5 straps end 0.57 um short of the routing blockage.
+  The rows within 1.08 um below the keep-out now end at its west edge.
+- The M6 and V7 markers were the pads of the M5 to M8 via stacks under the 1.6 um M8
+  straps. The grid now runs M5, M6, M7 and M8 straps and joins each layer to the next.
+- out_valid in the shift mode: fixed in the RTL (commit "Gate out_valid from the ISP
+  reset synchronizer flop").
+
+signoff-02: frozen outline, new grid
+------------------------------------
+
+Commit 4a4e4e8 (row ``final-01``): the frozen outline, 325.296 x 204.930 um, with the
+layer-by-layer grid and low-Vt BUFx4f buffers on the functional outputs.
+
+::
+
+    FAIL  structure    loop: (port_buffer_rx_ready); drivers: rx_ready
+    FAIL  equiv        outputs: 1 of 66 outputs differ from the synthesised netlist: rx_ready
+    FAIL  slack        output_setup/func/SS: -0.003125 ns, rx_rst_n to rx_ready
+    FAIL  rtl          outputs: rx_ready; loops: the loop through rx_ready
+    ERROR power        the workload fails on the final netlist: watchdog expired
+    ERROR ir           (same)
+    ERROR gatesim      final/build: circular logic
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL bronzewing (not signed off): 21 passed
+
+What it decided:
+
+- DRC passed with the new grid.
+- The port buffer step had moved the rx_ready port onto a new net and left the net named
+  rx_ready behind the buffer; read from the DEF, that is a loop through the buffer and a
+  fight on the port. Each output port now keeps the net of its own name, and the buffer's
+  input takes the driver and the inner loads.
+- The reset path from rx_rst_n to rx_ready missed its 179 ps by 3 ps. Kept output buffers
+  are now resized to the low-Vt BUFx4f too, and setup repair runs to a 15 ps margin. The
+  M8 and M9 pitches were halved, since those layers carry no signals.
+
+signoff-03: frozen outline, passing
+-----------------------------------
+
+Commit 35cc0eb (row ``final-02``). ``runs/signoff.csv`` holds this run's figures,
+written by ``--record``.
+
+::
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+          note: static, with ideal supplies: VDD over its 90 pin shapes on M9; VSS over its 90 pin shapes on M9
+    PASS  drc          3 of 3 items passed
+          note: the deck ran on 139 of the die's 693 windows; --seed draws others
+    PASS  power        4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    ...
+    SIGNOFF PASS bronzewing: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (from the command's report): setup slack +19.6 ps (func, SS), hold slack +2.7 ps
+(FF), power 129.2 mW with 107.3 mW in the macros, IR drop 4.0 mV (0.64%), DRC 0,
+utilization 52.45% over the whole core as the command counts it, clock skew 34.7 ps,
+lines 99.3% and branches 98.6% covered, mutants 93.3% killed (95.0% of control mutants).
+
+Worst setup path, func at SS::
+
+    Startpoint: rx_rst_n (input port)
+    Endpoint: rx_ready (output port clocked by rx_clk)
+         1    1.5677    0.0171    0.0034    0.0034 v rx_rst_n (in)
+         2    1.7869    0.0087    0.0215    0.0249 v input1979/Y (BUFx6f_ASAP7_75t_L)
+         1    1.2193    0.0325    0.0476    0.0726 v u_rx_reset_sync.hold_active$_DFF_PN1_/QN (DFFASRHQNx1_ASAP7_75t_L)
+         2    1.7418    0.0194    0.0151    0.0877 ^ _1870_/Y (INVx2_ASAP7_75t_L)
+         1    0.9691    0.0152    0.0138    0.1015 v _1871_/Y (NOR2x1_ASAP7_75t_L)
+         2    1.5003    0.0100    0.0231    0.1247 v u_rx_fifo/_3238_/Y (AND2x4_ASAP7_75t_L)
+         1   11.5054    0.0326    0.0305    0.1552 v output2047/Y (BUFx4f_ASAP7_75t_L)
+                                            0.1594   data arrival time
+                                  0.9090    0.9090   max_delay
+                                 -0.7300    0.1790   output external delay
+                                            0.0196   slack (MET)
+
+The worst register-to-register setup path at SS starts at
+``u_correct/unmix_low[0][0][1]`` with +29.6 ps.
+
+Worst hold path, func at FF::
+
+    Startpoint: u_line_buffers/write_data[5]$_DFFE_PP_
+    Endpoint: u_line_buffers/g_buffer[3].g_half[0].u_sram.u_ram
+                        0.1435    0.0577    0.2910 v .../u_sram.u_ram/wd_in[5] (fakeram_256x128)
+                                            0.2910   data arrival time
+                                  0.0500    0.2883   library hold time
+                                            0.0027   slack (MET)
+
+Left open by this run, as the command's notes say: the SRAM timing views are typical only,
+so paths through them are estimates; the DRC deck ran on 139 of 693 windows; the
+equivalence of the final netlist with the RTL rests on random simulation for 816 of
+49,518 compare points; power leaves out glitches. The hold margin at the SRAM write data
+inputs is 2.7 ps.
