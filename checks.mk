@@ -58,7 +58,7 @@ check-reset-x-fails: $(RESET_X_NETLIST)
 
 # CI sequence
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/ci/bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) place
 	$(MAKE) check-placed
 	$(MAKE) equiv

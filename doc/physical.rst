@@ -30,7 +30,7 @@ fifteenth of the core, so the core area follows from the cell and macro areas as
    A_\mathrm{core} = \frac{15}{14} \cdot \frac{A_\mathrm{macros} + A_\mathrm{cells}}{0.54},
    \qquad H = \sqrt{A_\mathrm{core} / 1.6}, \qquad W = 1.6\,H
 
-The outline was frozen with the RTL, in run ``outline-01`` (``runs/outline.rst``). At the
+The outline was frozen with the RTL, in run ``outline-01`` (run record "Frozen outline"). At the
 floorplan of the frozen netlist, the macros take 12 x 1,404.5 + 2 x 2,792.9 =
 22,439.8 um2 and the standard cells 10,003.8 um2, so the core is
 15/14 x 32,443.6 / 0.54 = 64,372 um2, or 320.9 x 200.6 um. The core is then snapped to
@@ -274,8 +274,8 @@ One guide is set in the floorplan step. The cells between rx_rst_n and rx_ready,
 as the fan-out of the one that is also fan-in of the other, and the rx reset
 synchronizer go into an inclusive region of 15 x 15 um at the south-west corner. Other
 cells may still use that corner. A region for the whole west band made the reset path
-and the isp_clk paths worse and broke detailed placement, as ``runs/place_rx_reset_path.rst``
-records.
+and the isp_clk paths worse and broke detailed placement, as the run record "Reset path to
+rx_ready at placement" records.
 
 Placed timing at the SS corner, with ideal clocks, scan flops, the 5% derates and the
 locked uncertainties, in run ``place-07``:
@@ -433,7 +433,7 @@ adds no diode.
    :width: 100%
 
 The picture shows the routed design of run ``final-02`` (the layout that signoff-03 passed,
-``runs/signoff.rst``) without the power grid.
+run record "Whole sign-off runs") without the power grid.
 
 
 GDS

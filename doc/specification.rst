@@ -11,10 +11,22 @@ and hands one corrected quad per beat to the remosaic block. It runs at
 1.1 GHz on ASAP7 as one flat level named ``bronzewing``, with about 50,000
 standard cells and fourteen SRAM macros.
 
-The ports, registers, flag code and packet formats are given in the interface
-specification (doc/interface.rst). This document covers the function, the
+The ports, registers, flag code and packet formats are given in the
+Bronzewing-XTC interface document. This document covers the function, the
 units, the clocking and the physical plan. It is the reference for the
 bit-exact model in model/ and for the testbench.
+
+RTL freeze
+----------
+
+The RTL is frozen. The outline of the physical plan was computed for 54%
+utilization from the RTL of commit 3771a54, after scan insertion. Since then,
+an RTL change needs a reason from a report, a review or a failing test, and is
+listed here:
+
+- 394062f: out_valid is gated from the ISP reset synchronizer flop, past the
+  scan bypass. Reason: the first whole sign-off run (run record signoff-01)
+  timed isp_rst_n to out_valid in the shift mode at -1.348 ns.
 
 Data flow
 ---------

@@ -23,3 +23,4 @@ route-10,983c909df9e5,route,-277.38,-3846.53,-39.85,0,0,33752,73139
 outline-01,48ed4b50b1cf,route,16.47,0.00,9.95,0,0,33739,73315
 final-01,4a4e4e8a6d05,route,-3.33,-3.33,,0,0,33575,71838
 final-02,35cc0eb8e6ef,route,18.83,0.00,2.74,0,0,33775,73592
+place-08,35cc0eb8e6ef,placement,13.68,0.00,,,,,
