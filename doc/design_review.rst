@@ -81,6 +81,7 @@ First review
      - Power and drop are taken at SS, and the strap pitches are derived for
        18.9 mV with SS currents.
      - Sign-off ir check at SS with the macro powers of the requirements
+       (run signoff-03: 4.0 mV, 0.64%)
    * - DR-8
      - Overlapping floorplan regions put the coefficient engine and the
        output stage inside the datapath's region.
