@@ -120,3 +120,30 @@ so paths through them are estimates; the DRC deck ran on 139 of 693 windows; the
 equivalence of the final netlist with the RTL rests on random simulation for 816 of
 49,518 compare points; power leaves out glitches. The hold margin at the SRAM write data
 inputs is 2.7 ps.
+
+Own checks on the same layout
+-----------------------------
+
+On the build of commit 35cc0eb, each make target was run on its own after
+signoff-03:
+
+- ``make check-floorplan``: passed, 54.00% of the core less the keep-out (50.40% over the
+  whole core), top signal layer M7, nothing in the keep-out.
+- ``make check-slvt`` on the final netlist: passed, 0.00% SLVT of 64,103 cells.
+- ``make check-reset-x`` on the final netlist with scan_out unchecked: passed, no checked
+  output X or Z in 200 cycles of each clock after reset.
+- ``make check-scan``: passed, all 16 chains shift their pattern.
+
+make signoff from a fresh clone
+-------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` was run in a fresh clone of commit 1df0ca1 (the layout
+inputs are those of 35cc0eb), with an empty HOME and an empty build folder. It rebuilt the
+netlist and the layout to GDS, and the sign-off command printed::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` was not applicable there only because the clone has no shared lock folder beside
+it. The four own checks that follow in the target passed as listed above, and the whole
+target took 21 min 39 s.
