@@ -81,3 +81,9 @@ max = 4
 figure = "line_rate_ratio"
 value = "bench_line_quads_per_kclk / (250 * bench_lanes)"
 min = 1.0
+
+# Frozen outline: 325.296 x 204.930 um, 1.6:1, at 54% utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 66662.0
+max = 66664.0
