@@ -1,10 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who had only the requirements and the plan. Each row below is a case
-that the reviewed plan got wrong, worked through step by step, with the fix
-that the specification now carries and the bench run or flow step that
+The plan was reviewed against the requirements before design work. Each row
+below is a case that the plan got wrong, worked through step by step, with the
+fix that the specification now carries and the bench run or flow step that
 covers it. Runs are named as the sign-off command names them
 (``test=NAME``). No requirement was eased.
 
