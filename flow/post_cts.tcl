@@ -72,10 +72,15 @@ proc late_arrival {pin clock} {
   return ""
 }
 
-# Move a macro's buffer one level up the tree where the macro is over 20 ps later than the registers,
-# as it was for about half of them from the leaf's feed (up to 46 ps)
-set moved 0
-foreach clock [lsort -unique [dict values $::sram_clocks]] {
+# Return the late arrival at the driver of a clock net, zero at the clock port
+proc net_arrival {net clock} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return 0.0 }
+  late_arrival [sta::db_to_sta_pin $driver] $clock
+}
+
+# Return the register mean of a clock's late arrival, without the macros
+proc register_mean {clock} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
@@ -85,23 +90,69 @@ foreach clock [lsort -unique [dict values $::sram_clocks]] {
     set total [expr {$total + $late}]
     incr count
   }
-  set mean [expr {$total / max($count, 1)}]
-  dict for {name root} $::sram_clocks {
-    if {$root ne $clock} continue
-    set clock_pin [[$block findInst $name] findITerm clk]
-    set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
-    set late [late_arrival [sta::db_to_sta_pin $clock_pin] $clock]
-    if {$late eq "" || $late - $mean <= 20.0} continue
-    set feed [[$buffer findITerm A] getNet]
-    set upper [$feed getFirstOutput]
-    if {$upper eq "NULL" || ![string match BUF* [[[$upper getInst] getMaster] getName]]} continue
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect [[[$upper getInst] findITerm A] getNet]
-    puts [format "Clock tree: %s %.1f ps after the register mean, fed one level up" $name [expr {$late - $mean}]]
-    incr moved
-  }
+  expr {$total / max($count, 1)}
 }
-if {$moved > 0} { estimate_parasitics -placement }
+
+# Clock each macro about 10 ps ahead of the registers' mean. Its buffer is fed from the net of the tree, on
+# the path from its leaf up to the root, that comes closest, and is placed beside that net's driver so that
+# the upper net carries no long branch. The macro's 50 ps hold time is typical only, and a macro clocked
+# after the write-data registers' leaves gave the thinnest hold paths of the block (2.7 ps at FF in
+# signoff-03), while its inputs and outputs keep about 100 ps of setup slack at SS.
+set candidates {}
+dict for {name root} $::sram_clocks {
+  set buffer [[[[[$block findInst $name] findITerm clk] getNet] getFirstOutput] getInst]
+  set net [[$buffer findITerm A] getNet]
+  set path [list $net]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend path $net
+  }
+  dict set candidates $name $path
+}
+
+set moved 0
+foreach pass {1 2} {
+  foreach clock [lsort -unique [dict values $::sram_clocks]] {
+    set target [expr {[register_mean $clock] - 10.0}]
+    dict for {name root} $::sram_clocks {
+      if {$root ne $clock} continue
+      set clock_pin [[$block findInst $name] findITerm clk]
+      set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+      set feed [[$buffer findITerm A] getNet]
+      set late [late_arrival [sta::db_to_sta_pin $clock_pin] $clock]
+      if {$late eq ""} continue
+      set own_delay [expr {$late - [net_arrival $feed $clock]}]
+
+      # Keep the candidate whose predicted arrival lies nearest the target
+      set best $feed
+      set best_error [expr {abs($late - $target)}]
+      foreach net [dict get $candidates $name] {
+        set predicted [expr {[net_arrival $net $clock] + $own_delay}]
+        if {abs($predicted - $target) < $best_error} {
+          set best $net
+          set best_error [expr {abs($predicted - $target)}]
+        }
+      }
+      if {$best eq $feed} continue
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $best
+      set driver [$best getFirstOutput]
+      if {$driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+        $buffer setLocation $x $y
+      }
+      puts [format "Clock tree: pass %d, %s %+.1f ps from the register mean, fed from %s" $pass $name \
+        [expr {$late - $target - 10.0}] [$best getName]]
+      incr moved
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Clock tree: $moved macro feeds moved"
+
 report_clock_skew -digits 1
 
 # Repair setup and hold, then legalize
