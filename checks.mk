@@ -104,3 +104,22 @@ signoff:
 	$(MAKE) check-slvt SLVT_DESIGN=$(LAYOUT_DIR)/final.v
 	$(MAKE) check-reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_PLUSARGS=+scan_out_unchecked
 	$(MAKE) check-scan
+
+# Flops behind a clock gate in the routed netlist, by unit
+CLOCK_GATING_NETLIST ?= $(LAYOUT_DIR)/final.v
+CELL_LIBERTY := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*)) \
+  $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram7_256x256.lib)
+CLOCK_GATING = python3 scripts/clock_gating.py $(1) --clock-ports isp_clk rx_clk --liberty $(CELL_LIBERTY)
+
+.PHONY: check-clock-gating check-clock-gating-fails
+
+check-clock-gating:
+	@mkdir -p $(CHECK_DIR)
+	@$(call CLOCK_GATING,$(CLOCK_GATING_NETLIST) --list-ungated) | tee $(CHECK_DIR)/clock_gating.txt
+
+# The same count on a netlist in which one flop's clock has no driver, which must fail on that flop
+check-clock-gating-fails:
+	python3 tests/cases/dangling_clock.py $(CLOCK_GATING_NETLIST) $(TEST_DIR)/dangling_clock.v
+	@$(call CLOCK_GATING,$(TEST_DIR)/dangling_clock.v) 2>&1 | tee $(TEST_DIR)/clock_gating.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "clock net dangling_clock has no driver" $(TEST_DIR)/clock_gating.log && \
+	  echo "check-clock-gating-fails: failed on the undriven clock, as expected"
