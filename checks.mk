@@ -70,7 +70,11 @@ SCAN_NETLIST ?= $(LAYOUT_DIR)/final.v
 SCAN_ORDER ?= $(LAYOUT_DIR)/scan_chains.tsv
 SCAN_BROKEN_CHAIN ?= 9
 
-.PHONY: check-scan check-scan-fails
+.PHONY: check-scan check-scan-fails scan-lengths
+
+# Length and clock of every chain
+scan-lengths:
+	python3 scripts/scan_lengths.py $(SCAN_ORDER) $(CHECK_DIR)/scan_shift/scan_lengths.svh
 
 # Chain lengths from the chain order, and the netlist on the RVT cell models as for the reset check
 define scan_shift

@@ -53,7 +53,10 @@ def main():
         sys.exit(1)
 
     lengths = [len(positions[chain]) for chain in range(CHAIN_COUNT)]
-    names = ", ".join('"' + clocks[chain].pop() + '"' for chain in range(CHAIN_COUNT))
+    clock_names = [next(iter(clocks[chain])) for chain in range(CHAIN_COUNT)]
+    for chain in range(CHAIN_COUNT):
+        print(f"scan_lengths: chain {chain:2d} {clock_names[chain]:<8} {lengths[chain]:5d} flops")
+    names = ", ".join(f'"{name}"' for name in clock_names)
     text = (
         f"// Scan chain lengths of {args.chains}\n"
         f"localparam int CHAIN_COUNT = {CHAIN_COUNT};\n"
