@@ -1,6 +1,9 @@
 # Clock skew and insertion delay
 
 set corners {SS TT FF}
+if {[info exists ::env(CLOCK_CORNERS)] && $::env(CLOCK_CORNERS) ne ""} {
+  set corners $::env(CLOCK_CORNERS)
+}
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
 
 # Read each corner's libraries; the SRAM views are typical only and serve every corner
@@ -43,6 +46,8 @@ proc summary {values} {
 
 # Sort the clock pins of each clock into registers and macros
 set scenes [lmap scene [sta::scenes] {$scene name}]
+set figures {}
+set missing 0
 puts [format "%-8s %-6s %-9s %6s %8s %8s %8s %7s" Clock Corner Sinks Count Min Mean Max Spread]
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set registers {}
@@ -57,15 +62,25 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
 
   # Report the late arrival at every corner, and the macros against the registers' mean
   foreach corner $scenes {
+    set range(macros) none
     foreach kind {registers macros} {
       set late {}
       foreach pin [set $kind] {
         set times [rise_arrival $pin $clock $corner]
-        if {[llength $times] == 2} { lappend late [lindex $times 1] }
+        if {[llength $times] == 2} {
+          lappend late [lindex $times 1]
+        } else {
+          puts "Error: no arrival of $clock at [get_full_name $pin] at $corner"
+          incr missing
+        }
       }
       if {![llength $late]} continue
       lassign [summary $late] low mean high
-      if {$kind eq "registers"} { set register_mean $mean }
+      set range($kind) [format "%.1f to %.1f" $low $high]
+      if {$kind eq "registers"} {
+        set register_mean $mean
+        set skew [expr {$high - $low}]
+      }
       puts [format "%-8s %-6s %-9s %6d %8.1f %8.1f %8.1f %7.1f" $clock $corner $kind [llength $late] \
         $low $mean $high [expr {$high - $low}]]
       if {$kind eq "macros"} {
@@ -73,9 +88,32 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
           [expr {$low - $register_mean}] "" [expr {$high - $register_mean}]]
       }
     }
+    if {![llength $registers]} {
+      puts "Error: $clock reaches no register"
+      incr missing
+      continue
+    }
+    lappend figures [format "%-8s %-6s %-19s %-19s %5.1f" $clock $corner $range(registers) $range(macros) $skew]
   }
 }
 
+# Print one line a clock and corner: insertion delay at the registers and macros, and the registers' skew
+puts ""
+puts [format "figures: %-8s %-6s %-19s %-19s %s" Clock Corner "Registers (ps)" "Macros (ps)" "Skew (ps)"]
+foreach line $figures {
+  puts "figures: $line"
+}
+puts ""
+
 # Skew between launching and capturing registers, with derates and reconvergence pessimism removed
-report_clock_skew -digits 1
-report_clock_skew -hold -digits 1
+foreach corner $scenes {
+  puts "Setup skew at $corner"
+  report_clock_skew -scenes $corner -digits 1
+  puts "Hold skew at $corner"
+  report_clock_skew -hold -scenes $corner -digits 1
+}
+
+if {$missing} {
+  puts "Error: $missing clock pins without an arrival"
+  exit 1
+}
