@@ -294,17 +294,26 @@ Scan chains
 
 The scan flops form 16 chains. A chain never mixes the two clock domains, so the rx_clk
 domain gets chains of its own, in proportion to its flops, and those come first. Every
-SDFH has only QN, so each flop inverts the bit that it shifts on.
+SDFH has only QN, so each flop inverts the bit that it shifts on. Chains 0 to 7 use the
+west group of scan ports and chains 8 to 15 the east group (scan_in[n] and scan_out[n]
+for chain n).
 
-======== ======== ============ ==========================================
-Chains   Clock    Flops        Scan ports
-======== ======== ============ ==========================================
-0, 1     rx_clk   1,036, 1,040 scan_in[1:0], scan_out[1:0] (west group)
-2 to 7   isp_clk  964 to 980   scan_in[7:2], scan_out[7:2] (west group)
-8 to 15  isp_clk  969 to 978   scan_in[15:8], scan_out[15:8] (east group)
-======== ======== ============ ==========================================
+===== ======== ====== ===== ======== ======
+Chain Clock    Flops  Chain Clock    Flops
+===== ======== ====== ===== ======== ======
+0     rx_clk   1,036  8     isp_clk  978
+1     rx_clk   1,040  9     isp_clk  978
+2     isp_clk  966    10    isp_clk  978
+3     isp_clk  978    11    isp_clk  978
+4     isp_clk  978    12    isp_clk  974
+5     isp_clk  977    13    isp_clk  978
+6     isp_clk  978    14    isp_clk  966
+7     isp_clk  978    15    isp_clk  977
+===== ======== ====== ===== ======== ======
 
-The counts are those of run ``route-10`` (15,738 scan flops).
+The lengths are those of run ``clocks-01`` on the final layout of commit 57f6a31, 15,738
+scan flops in all. ``make scan-lengths`` prints them from ``scan_chains.tsv``. Walking
+each chain in ``final.v`` from its scan_in port through SI and QN gives the same lengths.
 
 ``flow/scan_stitch.tcl`` stitches the chains after the first global placement, in the
 ``POST_GLOBAL_PLACE_TCL`` step, so that repair and detailed placement see the scan nets:
@@ -378,20 +387,28 @@ isp_clk     13,664    390.0 to 409.9  19.9      2,788, the trunk's 2 and 14 for
 rx_clk      2,078     373.1 to 381.6  8.5       333
 =========== ========= =============== ========= ===============================
 
-``make clocks`` (``scripts/clock_report.tcl``) reports the late arrival of the rising
-edge at every register and SRAM clock pin, at all three corners. On the final layout of
-``route-10`` with extracted parasitics it gives:
+``scripts/clock_report.tcl`` reports the late arrival of the rising edge at every register
+and SRAM clock pin, with the 5% derate and the extracted parasitics of the final layout.
+``make clock-figures`` runs it once for each corner, SS and FF, each in a session of its
+own, and gathers the figures in ``build/bronzewing/layout/clock_figures.txt``. Insertion
+delay is the range of that arrival over the registers and, apart from them, over the SRAM
+clock pins. Skew is the spread of the arrival over the registers. Run ``clocks-01``
+on the final layout of commit 57f6a31 gave:
 
-======= ====== ============== ========= =========== ========================
-Clock   Corner Registers (ps) Mean (ps) Spread (ps) SRAMs from the mean (ps)
-======= ====== ============== ========= =========== ========================
-isp_clk SS     389.4 to 421.8 401.1     32.4        -18.7 to +19.4
-isp_clk TT     276.3 to 302.0 284.8     25.7        -8.2 to +17.6
-isp_clk FF     210.4 to 234.4 219.1     24.0        -3.8 to +19.9
-rx_clk  SS     360.4 to 382.8 375.0     22.3
-rx_clk  TT     256.1 to 272.3 264.3     16.2
-rx_clk  FF     192.7 to 209.5 201.3     16.8
-======= ====== ============== ========= =========== ========================
+======== ====== =================== =================== =========
+Clock    Corner Registers (ps)      Macros (ps)         Skew (ps)
+======== ====== =================== =================== =========
+isp_clk  SS     351.4 to 385.8      345.4 to 386.7      34.3
+isp_clk  FF     189.7 to 222.6      188.2 to 231.7      32.9
+rx_clk   SS     369.1 to 383.8      none                14.7
+rx_clk   FF     201.3 to 221.7      none                20.3
+======== ====== =================== =================== =========
+
+The same script also prints the skew that the timer finds on each clock's timed paths,
+with the uncertainty added and the reconvergence pessimism removed. Its largest values are at the enable checks of
+the clock gates, whose clock pins sit earlier in the tree than the registers that launch
+the enables, so that figure does not describe the skew between registers. ``make clocks`` runs
+all three corners in one session on the latest saved stage.
 
 The SRAM clock pins are taken off the tree before it is built (``flow/clock_tree.tcl``),
 so that the tree is balanced for the registers alone and each macro can then be clocked
@@ -409,6 +426,75 @@ mean has its buffer moved one level up the tree. Thirteen of the fourteen moved 
 arrival, repairs setup and hold at the slow and fast corners, and legalizes. The clock
 tree step's own repair is off (``SKIP_CTS_REPAIR_TIMING``). Hold is repaired to a margin of
 10 ps, and the SRAM inputs, which need about 50 ps of hold, get their buffers here.
+
+
+Clock gating
+------------
+
+Clock gates are ICGx1 cells. The input FIFO and the output FIFO have one gate per row,
+instantiated through ``bwx_clock_gate``, and synthesis adds a gate for each group of
+registers that share an enable. In scan shift, scan_en holds every gate open.
+
+``make check-clock-gating`` (``scripts/clock_gating.py``) reads ``final.v`` and the cell
+libraries. It traces the clock pin of every flop back through buffers and inverters to
+the output of a clock gate or to a clock port, and counts the flops of each unit. A flop
+whose clock reaches neither, a clock path through any other cell, a cell that no library
+holds or a netlist without flops makes it fail. ``make check-clock-gating-fails`` moves
+one flop's clock to a net with no driver (``tests/cases/dangling_clock.py``) and expects
+the check to fail on that flop. Run ``clocks-01`` on the final layout of commit 57f6a31
+gave:
+
+===================== ======== ======== ======== ===========
+Unit                  Flops    Gated    Ungated  Gated (%)
+===================== ======== ======== ======== ===========
+u_rx_fifo             2,099    2,048    51       97.6
+u_splitter            636      0        636      0.0
+u_regs                284      0        284      0.0
+u_line_buffers        882      814      68       92.3
+u_window              1,243    1,127    116      90.7
+u_coef_engine         6,742    6,506    236      96.5
+u_correct             2,456    1,612    844      65.6
+u_out_stage           1,392    1,344    48       96.6
+Reset synchronizers   4        0        4        0.0
+Reset crossings       4        0        4        0.0
+Total                 15,742   13,451   2,291    85.4
+===================== ======== ======== ======== ===========
+
+The reset synchronizers are u_isp_reset_sync and u_rx_reset_sync, and the reset crossings
+u_isp_reset_to_rx and u_rx_reset_to_isp. The top level has no flops of its own. The
+ungated flops fall into these groups:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Reason
+   * - ``bwx_sync`` stages of the FIFO pointers and the two reset crossings
+     - 34
+     - A synchronizer samples on every edge, so it has no enable.
+   * - Reset synchronizers
+     - 4
+     - They shift on every edge and hold an asynchronous reset, with no enable.
+   * - Datapath stages of u_correct, the lane_difference shifter and settings copies of u_coef_engine, the input FIFO's write pointer, the line-buffer slot delay and the status counters of u_regs
+     - 1,053
+     - The RTL writes them on every clock. The write pointer adds each accepted beat, and the counters add each event.
+   * - Read pointer of the input FIFO, slots and count of the output FIFO
+     - 58
+     - They have a synchronous reset ahead of the enable, which synthesis keeps as a multiplexer.
+   * - Control of the window, the coefficient engine and the line buffers
+     - 260
+     - State, counters and valid flags. Most have a synchronous reset, which synthesis keeps ahead of the enable as a multiplexer, and the rest have one-bit enables.
+   * - Frame settings of u_regs (shadow, input and output copies)
+     - 246
+     - No reason in the design. They load at most once a frame, behind a synchronous reset.
+   * - u_splitter
+     - 636
+     - No reason in the design. Most of its bits (head_data, lb_wr_data, grid_gather, grid_tail) have an enable.
+
+In this netlist only 8 of the 527 register bits with both a synchronous reset and an enable
+are behind a gate. ``make check-clock-gating`` also lists the ungated registers of each
+unit, bit counts included.
 
 
 Routing
@@ -462,6 +548,9 @@ Command                     Result
 ``make route``              ``build/bronzewing/layout/routed.odb``, detailed route and fill
 ``make final``              ``final.odb``, ``final.def``, ``final.v`` and ``final.gds``
 ``make clocks``             Skew and insertion delay of the latest tree, ``*_clocks.txt``
+``make clock-figures``      Clock figures of the final layout at SS and FF, ``clock_figures.txt``
+``make check-clock-gating`` Flops behind a clock gate in ``final.v``, by unit
+``make scan-lengths``       Length and clock of every scan chain
 ``make picture``            ``build/bronzewing/layout/placed.png``
 ``make picture-routed``     ``build/bronzewing/layout/routed.png``
 ``make check-floorplan``    The floorplan check on the floorplan and placed DEFs
