@@ -63,9 +63,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export CONSTRAINTS_SDC := $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
-# Repair setup to 15 ps of margin: the flow's final slack and the sign-off's differed by 0.2 ps on the
-# worst path, and the margin keeps placement changes from tipping the reset-to-rx_ready path
-export SETUP_SLACK_MARGIN = 15
+# Repair setup to 30 ps of margin, so that the base keeps room for the kit update's higher wire capacitance.
+# The reset-to-rx_ready path stops near 20 ps, since its six cells are already sized.
+export SETUP_SLACK_MARGIN = 30
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl

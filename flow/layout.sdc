@@ -7,8 +7,8 @@ source $::env(PROJECT_DIR)/constraints/func.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# Repair hold into the SRAMs to 10 ps more than elsewhere, because their timing views are typical only and
+# Repair hold into the SRAMs to 15 ps more than elsewhere, because their timing views are typical only and
 # the flow's parasitics read a few ps more hold slack there than the sign-off's extraction.
 set sram_clock_pins [get_pins -of_objects [get_cells -hier -filter "ref_name =~ fakeram*"] \
   -filter "direction == input && name == clk"]
-set_clock_uncertainty -hold 20 $sram_clock_pins
+set_clock_uncertainty -hold 25 $sram_clock_pins
