@@ -21,7 +21,7 @@ UTIL_BAND ?= 53.5 54.5
 include tools/tools.mk
 
 .PHONY: all synth floorplan place cts grt route final timing clocks picture picture-routed \
-  check-floorplan check-floorplan-fails early FORCE
+  check-floorplan check-floorplan-fails early kit-eco kit-eco-fails FORCE
 all: final
 
 # Rewrite a stage's stamp only when the hash of its inputs and settings changes
@@ -160,6 +160,28 @@ check-floorplan-fails: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 # Constraints and taps of the placed layout, before routing
 early: $(LAYOUT_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $<
+
+# Kit update: banned cells and raised wire capacitance, written to a copy of the platform
+KIT_DIR := build/kit
+KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
+KIT_INPUTS := scripts/kit_update.py flow/layer_rc.tcl $(KIT_SOURCE)/config.mk $(KIT_SOURCE)/setRC.tcl \
+  $(KIT_SOURCE)/rcx_patterns.rules $(sort $(wildcard $(KIT_SOURCE)/lef/*.lef $(KIT_SOURCE)/lib/NLDM/*.lib*))
+
+kit-eco: $(KIT_DIR)/changes.txt
+
+$(STAMP_DIR)/kit.sha: FORCE
+	@$(call update_stamp,$(KIT_INPUTS),$(KIT_SOURCE))
+
+$(KIT_DIR)/changes.txt: $(STAMP_DIR)/kit.sha
+	python3 scripts/kit_update.py --platform $(KIT_SOURCE) --out $(KIT_DIR) --threads 2
+
+# The same update on a technology LEF without M3, which must stop on that layer
+kit-eco-fails:
+	python3 tests/cases/tech_lef_without_m3.py $(KIT_SOURCE)/lef/asap7_tech_1x_201209.lef $(BUILD)/tests/tech_without_m3.lef
+	python3 scripts/kit_update.py --platform $(KIT_SOURCE) --out $(BUILD)/tests/kit --tech-lef $(BUILD)/tests/tech_without_m3.lef \
+	  2>&1 | tee $(BUILD)/tests/kit_without_m3.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "kit update FAILED: .*lacks routing layer M3" $(BUILD)/tests/kit_without_m3.log && \
+	  echo "kit-eco-fails: stopped on the missing M3, as expected"
 
 include checks.mk
 
