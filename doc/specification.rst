@@ -474,3 +474,100 @@ chains invert. test_mode makes the reset synchronizers pass the port resets
 through and holds the cross-domain reset synchronizers inactive, and the
 clock gates pass the clock while scan_en is high. No chain ends on the first
 stage of a synchronizer.
+
+Kit update
+----------
+
+After the first sign-off the kit changes in two ways. Some cells are banned,
+and wire capacitance rises on the signal layers. Resistance, M1, M8 and M9
+are unchanged. ``make kit-eco`` writes the updated platform to
+``build/kit/asap7`` and the flow's layer RC file to ``build/kit/layer_rc.tcl``,
+and never changes the installed kit. You point the ECO at the update with
+``PLATFORM_DIR=build/kit/asap7``. ``build/kit/changes.txt`` lists the old and
+new value of every changed figure, and ``build/kit/asap7/banned_cells.txt``
+lists every banned master.
+
+Banned cells
+~~~~~~~~~~~~
+
+A banned cell is left out of every Liberty file of the update, so an instance
+of it cannot link. The cell LEFs keep it, because the base database still
+holds such instances until the ECO replaces them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Flavors
+     - Cells
+   * - Smallest-drive SLVT inverters and buffers
+     - SL
+     - INVxp33, INVxp67, BUFx2, HB1xp67, CKINVDCx5p33
+   * - AOI with three input groups
+     - R, L, SL
+     - AOI211x1, AOI211xp5, AOI221x1, AOI221xp5, AOI222xp33, AOI311xp33,
+       AOI321xp33, AOI322xp5, AOI331xp33, AOI332xp33, AOI333xp33
+   * - OAI with three input groups
+     - R, L, SL
+     - OAI211xp5, OAI221xp5, OAI222xp33, OAI311xp33, OAI321xp33, OAI322xp33,
+       OAI331xp33, OAI332xp33, OAI333xp33
+   * - Nested compound gates with three or more input groups
+     - R, L, SL
+     - A2O1A1Ixp33, A2O1A1O1Ixp25, O2A1O1Ixp33, O2A1O1Ixp5
+
+The nested compound gates are banned because each is a single inverting
+stage whose inputs form three or four groups, the same series stack that the
+AOI and OAI rule removes. The cell names carry the suffix of their flavor
+(``_ASAP7_75t_R``, ``_L`` or ``_SL``), which gives 24 banned masters in each
+of R and L and 29 in SL, 77 in all. The non-inverting AO and OA cells with
+three groups (AO211x2, OA333x2 and the like) are not covered by the rule and
+stay in the kit. BUFx2 stays in R and L, where the flow uses it as the hold
+buffer.
+
+Wire capacitance
+~~~~~~~~~~~~~~~~
+
+The update raises every capacitance of a wire on the listed layers by its
+factor. In the extraction rules these are the coupling and fringe columns of
+each OVER, UNDER, OVERUNDER and DIAGUNDER table of the layer. Its resistance
+tables are kept. The layer values that placement and routing use for their
+estimates rise alike.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Factor
+     - Estimate before (fF/um)
+     - Estimate after (fF/um)
+   * - M2
+     - 1.10
+     - 0.184542
+     - 0.202996
+   * - M3
+     - 1.10
+     - 0.153955
+     - 0.169351
+   * - M4
+     - 1.10
+     - 0.189434
+     - 0.208377
+   * - M5
+     - 1.06
+     - 0.171593
+     - 0.181889
+   * - M6
+     - 1.06
+     - 0.176146
+     - 0.186715
+   * - M7
+     - 1.06
+     - 0.147030
+     - 0.155852
+
+The flow's average wire capacitance rises by the ratio of the mean layer
+values over the layers that each net class routes on. Signal nets use M2 to
+M7 and rise by 8.06% (0.173323 to 0.187301 fF/um). Clock nets use M4 to M7
+and rise by 7.11% (0.144549 to 0.154823 fF/um). The technology LEF of the kit
+gives no CPERSQDIST or EDGECAPACITANCE on any layer, so it is copied without
+change apart from a header line.
