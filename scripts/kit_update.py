@@ -340,10 +340,8 @@ def update_liberty(platform, lib_out, threads, changes):
             corner = next((c for c in CORNERS if f"_{c}_" in name), None)
             if corner is None:
                 fail(f"{name}: no corner in the file name")
-            if path.is_symlink():
-                real = path.resolve()
-                if real.parent != source_dir.resolve():
-                    fail(f"{path}: links outside lib/NLDM")
+            real = path.resolve()
+            if path.is_symlink() and real.parent == source_dir.resolve() and real.name != name:
                 links[name] = real.name
                 jobs[real.name] = (source_dir / real.name, corner, flavour)
             else:
