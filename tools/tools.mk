@@ -22,3 +22,7 @@ ORFS = $(MAKE) $(ORFS_FLAGS)
 LAYOUT_TO_DEF = $(LAYPNR) -exit -no_init flow/write_def.tcl
 REPORT_TIMING = $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_timing.tcl
 CLOCK_REPORT = $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) scripts/clock_report.tcl
+
+# Hand-off views of a routed database, one view or corner a session
+HANDOFF_THREADS ?= 4
+HANDOFF_VIEWS = $(LAYPNR) -exit -no_init -threads $(HANDOFF_THREADS)
