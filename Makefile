@@ -162,5 +162,6 @@ early: $(LAYOUT_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
 include checks.mk
+include handoff.mk
 
 FORCE:
