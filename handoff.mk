@@ -82,3 +82,37 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/$(HANDOFF_NAME)-model-%.sha
 	sed -i '1s|.*|/* $(call handoff_note, at $*) */|' $(HANDOFF_DIR)/$(DESIGN)_$*.lib
 
 $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/$(DESIGN)_%.lib ;
+
+# Committed copies of the small views
+HANDOFF_VIEWS_DIR ?= views
+
+.PHONY: views views-eco
+views: $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+	@mkdir -p $(HANDOFF_VIEWS_DIR)
+	cp $^ $(HANDOFF_VIEWS_DIR)/
+
+views-eco:
+	$(MAKE) views HANDOFF_NAME=handoff-eco HANDOFF_DB=$(HANDOFF_ECO_DB) HANDOFF_PLATFORM=$(HANDOFF_ECO_PLATFORM) \
+	  HANDOFF_DIR=$(BUILD)/handoff-eco HANDOFF_VIEWS_DIR=views/eco
+
+# View check: the models' arcs against the constraints of their mode, the abstract's pins against the layout's
+CHECK_VIEWS = python3 scripts/check_views.py --sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc --def $(HANDOFF_SOURCE).def
+
+.PHONY: check-views check-views-eco check-views-fails
+check-views: $(HANDOFF_FILES)
+	$(CHECK_VIEWS) --lef $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
+
+check-views-eco:
+	$(MAKE) check-views HANDOFF_NAME=handoff-eco HANDOFF_DB=$(HANDOFF_ECO_DB) HANDOFF_PLATFORM=$(HANDOFF_ECO_PLATFORM) \
+	  HANDOFF_DIR=$(BUILD)/handoff-eco
+
+# The same check on a model with one setup arc dropped and an abstract with one pin moved, which must fail on both
+check-views-fails: $(HANDOFF_FILES)
+	@mkdir -p $(TEST_DIR)/views
+	python3 tests/cases/break_views.py $(HANDOFF_DIR)/$(DESIGN)_$(HANDOFF_BUDGET_CORNER).lib $(HANDOFF_DIR)/$(DESIGN).lef \
+	  $(TEST_DIR)/views/$(DESIGN)_$(HANDOFF_BUDGET_CORNER).lib $(TEST_DIR)/views/$(DESIGN).lef
+	$(CHECK_VIEWS) --lef $(TEST_DIR)/views/$(DESIGN).lef $(TEST_DIR)/views/$(DESIGN)_$(HANDOFF_BUDGET_CORNER).lib 2>&1 | \
+	  tee $(TEST_DIR)/views/check_views.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "arc missing: setup_rising of out_ready" $(TEST_DIR)/views/check_views.log
+	grep -q "pin out_valid shapes differ" $(TEST_DIR)/views/check_views.log && \
+	  echo "check-views-fails: failed on the dropped arc and the moved pin, as expected"
