@@ -53,3 +53,11 @@ mode = "func"
 workload = "test=workload"
 from_ns = "frames_start_ns"
 to_ns = "frames_end_ns"
+
+[[rebuilt]]
+committed = "views/bronzewing.lef"
+built = "build/bronzewing/handoff/bronzewing.lef"
+
+[[rebuilt]]
+committed = "views/bronzewing_*.lib"
+built = "build/bronzewing/handoff/bronzewing_*.lib"
