@@ -495,3 +495,107 @@ and bounding box of each unit, and it fails when:
 ``make place`` writes both DEFs. ``make check-floorplan-fails`` moves one placed cell into
 the keep-out with ``tests/cases/keepout_intruder.py`` and expects the check to fail on that
 cell.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that chip integration needs from the routed database
+``build/bronzewing/layout/final.odb``, without running the flow again. You must have run
+``make final`` first. The views land in ``build/bronzewing/handoff``:
+
+=========================== ==========================================================
+File                        Content
+=========================== ==========================================================
+``bronzewing.gds``          The final GDS, copied
+``bronzewing.v``            The routed netlist, copied
+``bronzewing.lef``          Abstract: outline, pins, supply straps and obstructions
+``bronzewing_SS.lib``       Timing model at SS, likewise ``_TT`` and ``_FF``
+``bronzewing_SS.spef``      Extracted parasitics read by the SS model, likewise TT and FF
+``bronzewing_func.sdc``     Self-contained constraints of the functional mode
+``bronzewing_shift.sdc``    Self-contained constraints of the scan shift mode
+=========================== ==========================================================
+
+The abstract has the signal pins on M4 (west and east edges) and M5 (south edge), and
+the M8 and M9 straps as pins of VDD and VSS, so that the chip grid lands on them
+directly. M1 to M5 and the threshold-voltage layers are obstructed over the whole die
+except the keep-out, which is left open because the chip places its process monitor and
+routes its analog wires there. M6 and M7 are obstructed over the whole die, keep-out
+included, since block signals cross it on those layers. M8 and M9 carry nothing but the
+straps and have no obstruction.
+
+Each timing model is written in a session that reads only its own corner's libraries,
+because a session with several corners gives the fast model the slow clock-to-output
+delays. The session extracts the layout with the kit's rules, writes the SPEF, reads it
+back and writes the model from the functional constraints less the ``set_driving_cell``
+lines, which the model would otherwise count into every arc. The model holds:
+
+- setup and hold arcs from every timed input to the clock that its budget names, with
+  the block's clock insertion delay and its 5% derates folded in;
+- clock-to-output arcs of every timed output, early and late, against output load, with
+  no derate, so the chip applies its own;
+- combinational arcs from ``isp_rst_n`` and ``rx_rst_n`` to ``rx_ready`` and
+  ``out_valid``, and setup arcs of the reset assertion that ``set_max_delay`` bounds;
+- pin capacitances, the limits of the port cells, and the clock pins' insertion delays.
+
+It leaves out the clock uncertainty, which the chip sets, the exceptions with ``-to``
+(the clock-domain bounds between ``isp_clk`` and ``rx_clk`` and their hold false paths),
+and everything inside the block that does not reach a port. ``scan_en`` and ``test_mode``
+have no arcs, because the functional mode holds them constant. The SRAM views are typical
+only, so every model's paths through the macros are estimates.
+
+The constraint files keep every clock, uncertainty, derate, case analysis and exception
+of ``constraints/func.sdc`` and ``constraints/shift.sdc`` with its comment, and source
+nothing. Their port budgets count from the clock port. The block's own budgets count from
+the clock arrival at a register near the mean of its clock, so each is written as the
+budget shifted by that register's arrival in the routed layout at SS. Inputs take the late
+arrival for ``-max`` and the early one for ``-min``, which gives exactly the slack that
+sign-off reads. Outputs take the early arrival for ``-max`` and the late one for ``-min``,
+which drops the common clock path credit that sign-off gives, so output budgets are about
+13 ps tighter. A ``set_max_delay -ignore_clock_latency`` from the reset ports reads an output
+budget without the clock arrival, so the file bounds the reset paths to ``rx_ready`` and
+``out_valid`` once more, each less that arrival. The arrivals used stand in the file's header.
+At commit 5321c17 they were:
+
+=========== ========== ========== ===========================================================
+Clock       Early (ps) Late (ps)  Register
+=========== ========== ========== ===========================================================
+isp_clk     305.3      362.0      ``u_coef_engine/g_field[10].accumulator[23]$_DFFE_PP_/CLK``
+rx_clk      322.2      375.6      ``u_rx_fifo/g_row[12].row_data[67]$_DFF_P_/CLK``
+=========== ========== ========== ===========================================================
+
+``make handoff-eco`` writes the same views into ``build/bronzewing/handoff-eco`` from the
+ECO database ``build/bronzewing/eco/eco.odb`` and the updated kit in ``build/kit/asap7``,
+whose Liberty and extraction rules it reads. Set ``HANDOFF_ECO_DB`` and
+``HANDOFF_ECO_PLATFORM`` to point it at another database or kit. ``make views`` and
+``make views-eco`` copy the abstract and the three models into ``views/`` and
+``views/eco/``, and the sign-off command compares those committed copies with the ones
+just built.
+
+``make check-views`` (``scripts/check_views.py``) reads every model back and fails when an
+input or output with a budget in the functional constraints has no arc on that budget's
+clock, when a model has an arc that no budget covers, or when a constant port has arcs.
+On the model of the corner that the budgets are resolved at, it also computes each
+budget's slack from the arcs at zero transition and the constraint file's load, and fails
+on a negative one. It then compares the names, directions, layers and shapes of the
+abstract's pins with the DEF's pins. ``make check-views-fails`` drops the setup arc of
+``out_ready`` from the SS model and moves ``out_valid`` by 1.44 um in the abstract with
+``tests/cases/break_views.py``, and expects the check to fail on both. The worst slacks
+that the check read from the SS model at commit 5321c17:
+
+======= ======== ====== ============== ==========
+Ports   Clock    Check  Port           Slack (ps)
+======= ======== ====== ============== ==========
+input   isp_clk  setup  out_ready      51.8
+input   isp_clk  hold   out_ready      52.2
+input   rx_clk   setup  rx_valid       417.9
+input   rx_clk   hold   rx_data[94]    26.1
+output  isp_clk  setup  out_valid      115.2
+output  isp_clk  hold   out_data[36]   42.1
+output  rx_clk   setup  rx_ready       712.7
+output  rx_clk   hold   rx_ready       48.8
+======= ======== ====== ============== ==========
+
+The input slacks equal those that the SS model's session reports on the same layout and
+constraints without driving cells, and the output slacks lie within 2.5 ps of them. Note that
+these differ from sign-off's, which drives the clock ports too through ``set_driving_cell``.
