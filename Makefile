@@ -205,5 +205,6 @@ kit-eco-fails:
 	  echo "kit-eco-fails: stopped on the missing M3, as expected"
 
 include checks.mk
+include handoff.mk
 
 FORCE:
