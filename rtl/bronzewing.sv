@@ -366,4 +366,27 @@ module bronzewing #(
   // Chains are stitched in the layout
   assign scan_out = '0;
 
+  // Check the latency bound
+  // A beat holds its credit from the cycle it leaves the window register until
+  // two cycles after the port takes it, and credits come back in issue order.
+  // Once the port has been empty and out_ready has stayed high since, no beat
+  // waits in the output FIFO, so every beat still holding a credit must have
+  // left the window register within the last 16 cycles. That is 14 cycles to
+  // out_valid. The credit count is read from the window because no net of this
+  // level carries it.
+  latency_bound: assert property (@(posedge isp_clk) disable iff (!isp_rst_n_s)
+    !((!$past(out_valid, 16) || !$past(out_valid, 17))
+      && out_ready && $past(out_ready, 1) && $past(out_ready, 2) && $past(out_ready, 3)
+      && $past(out_ready, 4) && $past(out_ready, 5) && $past(out_ready, 6) && $past(out_ready, 7)
+      && $past(out_ready, 8) && $past(out_ready, 9) && $past(out_ready, 10) && $past(out_ready, 11)
+      && $past(out_ready, 12) && $past(out_ready, 13) && $past(out_ready, 14) && $past(out_ready, 15)
+      && $past(out_ready, 16) && $past(out_ready, 17)
+      && u_window.CREDITS - u_window.credits > $countones({
+        win_valid, $past(win_valid, 1), $past(win_valid, 2), $past(win_valid, 3),
+        $past(win_valid, 4), $past(win_valid, 5), $past(win_valid, 6), $past(win_valid, 7),
+        $past(win_valid, 8), $past(win_valid, 9), $past(win_valid, 10), $past(win_valid, 11),
+        $past(win_valid, 12), $past(win_valid, 13), $past(win_valid, 14), $past(win_valid, 15)
+      })))
+    else $error("a beat took more than 14 cycles from the window register to out_valid");
+
 endmodule
