@@ -53,3 +53,7 @@ mode = "func"
 workload = "test=workload"
 from_ns = "frames_start_ns"
 to_ns = "frames_end_ns"
+
+[[fault]]
+patch = "tests/faults/deeper_pipeline.patch"
+fails = "bench"
