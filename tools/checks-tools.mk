@@ -14,3 +14,7 @@ include tools/equiv.mk
 SCAN_SHIFT_SEED ?= 1
 SCAN_SHIFT_THREADS ?= 4
 SCAN_SHIFT_SIM = $(POPPY) sim -f $(1) --top scan_shift_tb --seed $(SCAN_SHIFT_SEED) -nospecify --threads $(SCAN_SHIFT_THREADS)
+
+# RTL runs of the top-level testbench with the latency probes bound in
+LATENCY_THREADS ?= 4
+LATENCY_SIM = $(POPPY) sim -f $(1) --top bronzewing_tb --seed 1 --threads $(LATENCY_THREADS) --build-threads $(LATENCY_THREADS)
