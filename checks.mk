@@ -59,6 +59,7 @@ check-reset-x-fails: $(RESET_X_NETLIST)
 # CI sequence
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(MAKE) check-latency
 	$(MAKE) place
 	$(MAKE) check-placed
 	$(MAKE) equiv
@@ -91,6 +92,36 @@ check-scan-fails: $(LAYOUT_DIR)/final.odb
 	test $$(grep -c ' FAIL$$' $(TEST_DIR)/scan_shift/sim.log) -eq 1
 	grep -Eq 'chain +$(SCAN_BROKEN_CHAIN) .* FAIL$$' $(TEST_DIR)/scan_shift/sim.log && \
 	  echo "check-scan-fails: chain $(SCAN_BROKEN_CHAIN) failed alone, as expected"
+
+# Latency per quad from the window register to out_valid, on the RTL
+LATENCY_RUNS ?= workload:1 stalls:1 status_credits:9
+LATENCY_FAULT := tests/faults/deeper_pipeline.patch
+
+.PHONY: check-latency check-latency-fails
+
+define latency_files
+mkdir -p $(1)
+printf '%s\n' $(MACRO_MODELS) $(2) model/bwx_model_pkg.sv tb/bwx_tb_pkg.sv tb/bronzewing_tb.sv \
+  tests/latency_probe.sv $(addprefix -v ,$(CELL_MODELS)) > $(1)/files.f
+endef
+
+check-latency:
+	$(call latency_files,$(CHECK_DIR)/latency,$(RTL_FILES))
+	for run in $(LATENCY_RUNS); do \
+	  echo "check-latency: test=$${run%%:*} seed=$${run##*:}"; \
+	  $(call LATENCY_SIM,$(CHECK_DIR)/latency/files.f) +test=$${run%%:*} +seed=$${run##*:} 2>&1 | \
+	    tee $(CHECK_DIR)/latency/$${run%%:*}.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	  grep -q '^latency: ' $(CHECK_DIR)/latency/$${run%%:*}.log || exit 1; \
+	done
+
+check-latency-fails:
+	mkdir -p $(TEST_DIR)/latency
+	patch -p1 -s -o - rtl/bwx_correct.sv < $(LATENCY_FAULT) > $(TEST_DIR)/latency/bwx_correct.sv
+	$(call latency_files,$(TEST_DIR)/latency,$(subst rtl/bwx_correct.sv,$(TEST_DIR)/latency/bwx_correct.sv,$(RTL_FILES)))
+	$(call LATENCY_SIM,$(TEST_DIR)/latency/files.f) +test=workload 2>&1 | tee $(TEST_DIR)/latency/workload.log; \
+	  test $${PIPESTATUS[0]} -ne 0
+	grep -q 'latency: quad took 15 cycles' $(TEST_DIR)/latency/workload.log && \
+	  echo "check-latency-fails: 15 cycles found, as expected"
 
 # Whole sign-off: the layout to GDS, the sign-off command, and the project's own checks on the routed netlist
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
