@@ -27,6 +27,10 @@ listed here:
 - 394062f: out_valid is gated from the ISP reset synchronizer flop, past the
   scan bypass. Reason: the first whole sign-off run (run record signoff-01)
   timed isp_rst_n to out_valid in the shift mode at -1.348 ns.
+- 0e1089d: the latency assertion ``latency_bound`` is added to
+  ``bronzewing``. The change is an assertion only. It adds no register or net,
+  and synthesis gives the same netlist as before. Reason: the latency bound
+  had no check in simulation.
 
 Data flow
 ---------
@@ -377,6 +381,22 @@ FIFO and out_ready high, against the bound of 14, at either lane count. At two
 lanes each lane computes subpixels 0 and 1 in the first cycle of a quad and 2
 and 3 in the second, and the second pass merges steps so that the whole quad
 still leaves after 9 cycles.
+
+Latency is counted in isp_clk cycles, from the cycle in which a quad is held
+in the window register (win_valid high) to the first cycle in which the same
+quad is valid at the out_ port (out_valid high). It is counted for a quad
+whose passage sees out_ready high in every cycle, starting from a cycle in
+which the port was empty. A quad that waits behind beats left in the output
+FIFO by a stall is not counted, because the stall sets its delay and not the
+datapath.
+
+.. list-table:: Latency, window register to out_valid
+   :header-rows: 1
+
+   * - Bound
+     - Design
+   * - 14 cycles
+     - 10 cycles
 
 Output stage and credits
 ~~~~~~~~~~~~~~~~~~~~~~~~

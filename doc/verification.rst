@@ -63,6 +63,65 @@ RTL. Lines and branches reached 99.3% and 98.6% of the RTL. The workload
 measured 500 quads per 1,000 clocks along every full-width line with two
 lanes, against the goal of 250 per lane.
 
+Latency
+-------
+
+The latency bound of the specification (section Correction datapath and
+latency) is checked in two places, because the testbench sees only the ports
+and the window register lies inside the block.
+
+The assertion ``latency_bound`` in ``bronzewing`` checks the bound in every
+testbench run on the RTL. It reads the window's credit count, which gives the
+number of beats in flight, and compares it with the beats that left the
+window register in the last 16 cycles. A beat holds its credit until two
+cycles after the port takes it, and credits come back in issue order, so the
+comparison fails exactly when some beat takes more than 14 cycles to reach
+out_valid. The assertion is evaluated in each cycle in which out_ready has
+been high for the last 18 cycles and the port was empty 16 or 17 cycles
+before, because then no beat waits in the output FIFO. It checks the bound
+and prints no figure. A count added to a scratch copy of commit f3c2d88 found
+that condition true 16 cycles after 16,381 of the 16,384 quads of
+test=workload (the last three fall after the run ends), 7,616 of 8,192 in
+test=stalls and 980 of 1,024 in test=status_credits.
+
+``make check-latency`` measures every quad. It runs the testbench on the RTL
+in the simulator with two probes bound in (``tests/latency_probe.sv``), one
+at the window register and one at the port, and matches the beats in order.
+A quad is judged when out_ready stayed high from the issue of the oldest beat
+in flight ahead of it until the quad reached the port. A quad that waits
+behind beats left in the output FIFO by a stall is not judged, because the
+stall sets its delay. Each run fails when a judged quad exceeds 14 cycles,
+when the beats leave out of order, or when no quad was judged. The sign-off
+command does not allow a testbench to reach inside the design, so the probes
+are not part of the sign-off runs.
+
+.. list-table:: make check-latency on commit f3c2d88
+   :header-rows: 1
+
+   * - Run
+     - Quads judged
+     - Not judged (after a stall)
+     - Largest latency
+   * - test=workload
+     - 16,384
+     - 0
+     - 10 cycles
+   * - test=stalls, seed 1
+     - 7,626
+     - 566
+     - 10 cycles
+   * - test=status_credits, seed 9
+     - 979
+     - 45
+     - 10 cycles
+
+The fault ``tests/faults/deeper_pipeline.patch`` adds five stages to the
+correction datapath and keeps every output value. The sign-off command's
+fault check plants it and expects the bench to fail. With the patch applied
+to a copy of commit 8d94ae9, all 12 sign-off runs failed on
+``latency_bound``. ``make check-latency-fails`` applies the same patch, and
+the workload then passes its data checks while every quad takes 15 cycles.
+
 Mutants
 -------
 
@@ -123,6 +182,10 @@ target rebuilds.
    * - Scan shift through every chain of the routed netlist
      - ``make check-scan``
      - ``make check-scan-fails`` (one flop skipped in chain 9)
+   * - Latency of every quad from the window register to out_valid, on
+       the RTL
+     - ``make check-latency``
+     - ``make check-latency-fails`` (five extra correction stages)
 
 Not covered
 -----------
@@ -138,3 +201,6 @@ Not covered
 - In the functional mode scan_out carries the last flop of each chain,
   which has no reset, so the reset check skips scan_out on stitched
   netlists.
+- The latency is checked on the RTL only. The assertion is not part of the
+  netlists, and the window register has no name of its own in the routed
+  netlist, so the gate-level runs do not check it.
