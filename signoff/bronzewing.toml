@@ -61,3 +61,7 @@ built = "build/bronzewing/handoff/bronzewing.lef"
 [[rebuilt]]
 committed = "views/bronzewing_*.lib"
 built = "build/bronzewing/handoff/bronzewing_*.lib"
+
+[[fault]]
+patch = "tests/faults/deeper_pipeline.patch"
+fails = "bench"
