@@ -24,6 +24,6 @@ outline-01,48ed4b50b1cf,route,16.47,0.00,9.95,0,0,33739,73315
 final-01,4a4e4e8a6d05,route,-3.33,-3.33,,0,0,33575,71838
 final-02,35cc0eb8e6ef,route,18.83,0.00,2.74,0,0,33775,73592
 place-08,35cc0eb8e6ef,placement,13.68,0.00,,,,,
-final-03,-,route,11.83,0.00,14.2,0,0,,
-final-04,f187d351a068,route,16.35,0.00,20.2,0,0,,
+final-03,-,route,11.83,0.00,,0,0,,
+final-04,f187d351a068,route,16.35,0.00,,0,0,,
 final-05,cd3d8567fdac,route,20.21,0.00,9.6,0,0,33709,63432
