@@ -134,11 +134,15 @@ SIGNOFF_RECORD ?=
 .PHONY: signoff
 signoff:
 	$(MAKE) final
+	$(MAKE) handoff
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(if $(SIGNOFF_RECORD),--record)
 	$(MAKE) check-floorplan
 	$(MAKE) check-slvt SLVT_DESIGN=$(LAYOUT_DIR)/final.v
 	$(MAKE) check-reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_PLUSARGS=+scan_out_unchecked
 	$(MAKE) check-scan
+	$(MAKE) check-views
+	$(MAKE) check-clock-gating
+	$(MAKE) check-latency
 
 # Flops behind a clock gate in the routed netlist, by unit
 CLOCK_GATING_NETLIST ?= $(LAYOUT_DIR)/final.v
