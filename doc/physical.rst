@@ -304,14 +304,14 @@ Chain Clock    Flops  Chain Clock    Flops
 0     rx_clk   1,036  8     isp_clk  978
 1     rx_clk   1,040  9     isp_clk  978
 2     isp_clk  966    10    isp_clk  978
-3     isp_clk  978    11    isp_clk  978
-4     isp_clk  978    12    isp_clk  974
+3     isp_clk  978    11    isp_clk  975
+4     isp_clk  978    12    isp_clk  966
 5     isp_clk  977    13    isp_clk  978
-6     isp_clk  978    14    isp_clk  966
-7     isp_clk  978    15    isp_clk  977
+6     isp_clk  978    14    isp_clk  976
+7     isp_clk  978    15    isp_clk  978
 ===== ======== ====== ===== ======== ======
 
-The lengths are those of run ``clocks-01`` on the final layout of commit 57f6a31, 15,738
+The lengths are those of run ``clocks-02`` on the final layout of commit 56f4304, 15,738
 scan flops in all. ``make scan-lengths`` prints them from ``scan_chains.tsv``. Walking
 each chain in ``final.v`` from its scan_in port through SI and QN gives the same lengths.
 
@@ -392,17 +392,20 @@ and SRAM clock pin, with the 5% derate and the extracted parasitics of the final
 ``make clock-figures`` runs it once for each corner, SS and FF, each in a session of its
 own, and gathers the figures in ``build/bronzewing/layout/clock_figures.txt``. Insertion
 delay is the range of that arrival over the registers and, apart from them, over the SRAM
-clock pins. Skew is the spread of the arrival over the registers. Run ``clocks-01``
-on the final layout of commit 57f6a31 gave:
+clock pins. Skew is the spread of the arrival over the registers. Run ``clocks-02``
+on the final layout of commit 56f4304 (the layout of sign-off run signoff-04) gave:
 
 ======== ====== =================== =================== =========
 Clock    Corner Registers (ps)      Macros (ps)         Skew (ps)
 ======== ====== =================== =================== =========
-isp_clk  SS     351.4 to 385.8      345.4 to 386.7      34.3
-isp_clk  FF     189.7 to 222.6      188.2 to 231.7      32.9
-rx_clk   SS     369.1 to 383.8      none                14.7
-rx_clk   FF     201.3 to 221.7      none                20.3
+isp_clk  SS     382.4 to 415.4      328.4 to 393.8      33.0
+isp_clk  FF     212.3 to 231.1      197.5 to 222.1      18.8
+rx_clk   SS     330.5 to 348.4      none                17.9
+rx_clk   FF     181.4 to 193.6      none                12.2
 ======== ====== =================== =================== =========
+
+Run ``clocks-01``, on the layout of commit 57f6a31 before the SRAM clock balance below,
+had the macros at 188.2 to 231.7 ps at FF against registers at 189.7 to 222.6 ps.
 
 The same script also prints the skew that the timer finds on each clock's timed paths,
 with the uncertainty added and the reconvergence pessimism removed. Its largest values are at the enable checks of
@@ -416,16 +419,29 @@ with the registers around it. After the tree, ``flow/post_cts.tcl``
 hangs each macro on the register tree of its clock. It finds the nearest leaf buffer of
 an ungated branch and drives the macro pin from that buffer's input net with a BUFx16f of
 its own. The macro pin loads 25 fF, several times the flops of a leaf, so sharing a leaf
-made the macro and that leaf's flops about 90 ps late (run ``route-02``). Once the
-constraints are read again, a macro that is still over 20 ps later than the registers'
-mean has its buffer moved one level up the tree. Thirteen of the fourteen moved in
-``route-10``.
+made the macro and that leaf's flops about 90 ps late (run ``route-02``).
+
+Once the constraints are read again, each macro is balanced against the registers. Its
+clock should arrive about 10 ps before the registers' mean at SS, so that the write-data
+registers, which sit on early leaves, launch well after the macro captures. The script
+follows the tree from the macro's leaf up to the root, predicts the macro's arrival from
+each net on that path plus the delay of its own buffer, feeds the buffer from the net
+that lands nearest the target, and places the buffer beside that net's driver, so that
+the upper net carries no long branch. Two passes correct the prediction. The macros'
+inputs and outputs keep about 100 ps of setup slack at SS, so they can take the earlier
+edge. Before this balance, the latest macro was 32 ps after the registers' mean and hold
+into its write data was 2.7 ps at FF (signoff-03). The record "Hold at the SRAM inputs
+and setup margin for the kit update" in runs/ has the paths and figures.
 
 ``flow/post_cts.tcl`` then sets ``::clock_tree_built``, reads the constraints again from
 ``CONSTRAINTS_SDC``, so that the port budgets count from the registers' mean clock
 arrival, repairs setup and hold at the slow and fast corners, and legalizes. The clock
 tree step's own repair is off (``SKIP_CTS_REPAIR_TIMING``). Hold is repaired to a margin of
-10 ps, and the SRAM inputs, which need about 50 ps of hold, get their buffers here.
+10 ps, and the SRAM inputs, which need about 50 ps of hold, get their buffers here. The
+flow's constraints (``flow/layout.sdc``) give the SRAM clock pins 25 ps of hold
+uncertainty, 15 ps over the block's, because the macros' views are typical only. Setup
+is repaired to a margin of 30 ps, which leaves room for the kit update's higher wire
+capacitance.
 
 
 Clock gating
@@ -441,7 +457,7 @@ the output of a clock gate or to a clock port, and counts the flops of each unit
 whose clock reaches neither, a clock path through any other cell, a cell that no library
 holds or a netlist without flops makes it fail. ``make check-clock-gating-fails`` moves
 one flop's clock to a net with no driver (``tests/cases/dangling_clock.py``) and expects
-the check to fail on that flop. Run ``clocks-01`` on the final layout of commit 57f6a31
+the check to fail on that flop. Run ``clocks-02`` on the final layout of commit 56f4304
 gave:
 
 ===================== ======== ======== ======== ===========
