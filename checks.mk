@@ -104,3 +104,4 @@ signoff:
 	$(MAKE) check-slvt SLVT_DESIGN=$(LAYOUT_DIR)/final.v
 	$(MAKE) check-reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_PLUSARGS=+scan_out_unchecked
 	$(MAKE) check-scan
+	$(MAKE) equiv-routed
