@@ -112,6 +112,11 @@ target rebuilds.
        mode
      - ``make equiv``
      - ``make equiv-fails`` (two inputs of one gate swapped)
+   * - Equivalence of the routed netlist with the RTL, in the functional
+       mode
+     - ``make equiv-routed``
+     - ``make equiv-routed-fails`` (two inputs of a register bank gate
+       swapped, which ends without a proof)
    * - SLVT share of instances, at most 35%
      - ``make check-slvt``
      - ``make check-slvt-fails`` (a netlist with every second cell SLVT)
