@@ -60,6 +60,7 @@ check-reset-x-fails: $(RESET_X_NETLIST)
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) check-latency
+	$(MAKE) equiv-routed
 	$(MAKE) place
 	$(MAKE) check-placed
 	$(MAKE) equiv
