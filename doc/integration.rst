@@ -1,0 +1,446 @@
+Bronzewing-XTC integration notes
+================================
+
+``bronzewing`` is a hard block of 325.296 x 204.930 um on ASAP7 (layout final-02,
+commit 35cc0eb), with fourteen SRAM macros inside. Its signals are routed on M1 to M7,
+and M8 and M9 carry its supply mesh. It takes the sensor receiver's stream on its west
+edge at 550 MHz (rx_clk) and drives the remosaic block from its east edge at 1.1 GHz
+(isp_clk). Clocks, resets and scan enter on its south edge, and the northeast corner is
+kept free for the chip's process monitor. The ports and their protocol are specified in
+the Bronzewing-XTC interface document.
+
+
+Views
+-----
+
+``make handoff`` builds the views from the routed database of ``make final``, which you
+must run first. ``make handoff-eco`` builds the same views from the ECO database
+(``build/bronzewing/eco/eco.odb``) and reads the updated kit's Liberty and extraction
+rules from ``build/kit/asap7`` (``make kit-eco``). The views land in
+``build/bronzewing/handoff`` and ``build/bronzewing/handoff-eco``:
+
+=========================== ==============================================================
+File                        Content
+=========================== ==============================================================
+``bronzewing.gds``          GDS of the routed block, copied from ``make final``
+``bronzewing.v``            Routed netlist, copied
+``bronzewing.lef``          Abstract: outline, signal pins, VDD and VSS pins, obstructions
+``bronzewing_SS.lib``       Timing model at SS, likewise ``_TT`` and ``_FF``
+``bronzewing_SS.spef``      Parasitics of the routed block at SS, likewise TT and FF
+``bronzewing_func.sdc``     Constraints of the functional mode, self-contained
+``bronzewing_shift.sdc``    Constraints of the scan shift mode, self-contained
+=========================== ==============================================================
+
+The abstract and the three models of the base layout are committed in ``views/``, and
+``make views-eco`` copies those of the ECO into ``views/eco/``. Their first line names
+the command and the database they were made from. The sign-off command compares the
+committed copies with those in ``build/bronzewing/handoff``, so a passing run shows that
+they match its layout. The GDS, the netlist, the SPEF and the SDC are not committed, and you get them
+from ``make handoff``. The kit has one set of extraction rules, so the three SPEF files
+carry the same parasitics.
+
+Each timing model is written in a session that loads only the libraries of its own
+corner, from the functional constraints without their driving cells. Its arcs are
+tables over input transition and output load, so your own drivers and loads apply. The
+model contains:
+
+- Setup and hold arcs from every timed input to its clock. They include the block's
+  clock insertion delay and its 5% derates.
+- Clock-to-output arcs of every timed output. They include the insertion delay but no
+  derate, so you must apply your own.
+- Combinational arcs from rx_rst_n to rx_ready and from isp_rst_n to out_valid, and
+  setup arcs of the reset assertion.
+- The pin capacitances, the limits of the port cells, and the insertion delay of each
+  clock pin as clock-tree-path arcs.
+
+The model leaves out the clock uncertainty, which you set in the chip, and the bounds on
+the crossings between isp_clk and rx_clk, since the model writer drops every exception
+with ``-through`` or ``-to``. Nothing inside the block that does not reach a port is in
+it. scan_en and test_mode have no arcs, because the functional mode holds them at 0.
+The models are of the functional mode only. For the shift mode, use the netlist, the
+SPEF and ``bronzewing_shift.sdc`` in a flat run.
+
+
+Supply pins and power grid
+--------------------------
+
+VDD and VSS are pins on the block's M8 and M9 straps. Each strap runs across the whole
+die and reaches its boundary, the M8 straps to the west and east edges and the M9 straps
+to the south and north edges, over the keep-out too. The geometry is set in
+``flow/pdn.tcl`` (offsets from the core origin at 2.16, 2.16 um) and appears in the
+abstract as below, with strap centres in block coordinates:
+
+===== =========== ========= ========= =========== =============================== ==============
+Layer Direction   Width     Spacing   Pitch       Centres (um)                    Straps per net
+===== =========== ========= ========= =========== =============================== ==============
+M8    horizontal  1.6 um    1.1 um    5.4 um      VSS y = 4.16 + 5.4k,            37
+                                                  VDD y = 6.86 + 5.4k
+M9    vertical    1.6 um    1.6 um    10.8 um     VSS x = 6.16 + 10.8k,           30
+                                                  VDD x = 9.36 + 10.8k
+===== =========== ========= ========= =========== =============================== ==============
+
+The pitch is the distance between two straps of the same net. Below M8 the block has its
+own straps on M5, M6 and M7 and the cell rails on M1 and M2, all inside the abstract's
+obstructions.
+
+Your grid must meet these rules:
+
+- Feed the block on M9, with every strap of both nets connected. Land on the block's M9
+  straps where they are, from the layer above M9 or with M9 straps of your own at the same
+  positions and width that abut the block's at the south and north edges.
+- Keep your M8 and M9 shapes over the block to those positions. The abstract has no
+  obstruction on M8 and M9 beside the straps, but the block's plan keeps both layers for
+  the supply, so route no chip signals over the block on them.
+
+The limit on static drop is 3% of the supply on each rail at SS, 18.9 mV, for the block
+and the chip together, because their drops add. The sign-off command measures the
+block's share with an ideal supply on each M9 pin shape, which holds every M9 strap at
+the supply over its whole length. It takes the macros at 4 mW (256x128) and 8 mW
+(256x256).
+
+======================================================= =============== ========================
+Figure                                                  Value           Run, commit
+======================================================= =============== ========================
+Block's static drop, worst rail at SS, from the M9 pins 0.64% (4.0 mV)  signoff-03, 35cc0eb
+Block's share of the 3% limit                           21%             from the figure above
+Left to the chip, from its supply to the M9 straps      2.36% (14.9 mV) from the figure above
+======================================================= =============== ========================
+
+Note that the drop along the block's own M9 straps falls in the chip's share, because
+the block's figure holds them ideal.
+
+
+Keep-out
+--------
+
+The northeast corner of the block is left to the chip's process monitor and its analog
+routes. The keep-out spans x = 258.930 to 325.296 um and y = 135.864 to 204.930 um in
+block coordinates (``KEEPOUT_AREA`` in ``flow/config.mk``), 66.366 x 69.066 um out to the
+north and east edges of the die. The block has no rows, cells or taps inside it and no
+shapes on M1 to M5, neither signals nor grid. Block signals cross it on M6 and M7, and
+the M8 and M9 straps cross it.
+
+The abstract describes this with its obstructions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Obstruction in the abstract
+   * - M1 to M5, and the threshold-voltage layers LVTN, LVTP, RVTN and RVTP
+     - The die less the keep-out, as two rectangles: (0, 0) to (325.296, 135.864) and
+       (0, 135.864) to (258.930, 204.930)
+   * - M6 and M7
+     - The whole die, keep-out included
+   * - M8 and M9
+     - None, the layers hold only the VDD and VSS pins
+
+You can place the monitor in the keep-out and route it on M1 to M5. Bring its routes in
+across the north or east edge of the block, because M6 and M7 are closed above the
+keep-out and nothing on M1 to M5 may cross the rest of the block. The east-edge pins end
+at y = 133.512 um, below the keep-out. The monitor needs its own supply on M1 to M5,
+since the block's straps above it are out of reach behind M6 and M7.
+
+
+Pins
+----
+
+The signal pins are fixed by ``flow/floorplan.tcl`` and appear in the abstract as below.
+Coordinates are in block coordinates, at the lower left of each pin shape, and each
+group is spread evenly over its span. Pins on the west and east edges are 0.084 um deep
+and 0.024 um wide along the edge on M4, and pins on the south edge are the same size on
+M5. The north edge has no pins.
+
+======= ===== ============================== ===== ================================
+Side    Layer Ports                          Pins  Position (um)
+======= ===== ============================== ===== ================================
+West    M4    rx_ready, rx_valid             2     y = 3.648, 4.656
+West    M4    rx_data[127:0]                 128   y = 6.912 (bit 0) to 198.000
+East    M4    out_data[63:0]                 64    y = 86.496 (bit 0) to 132.048
+East    M4    out_valid, out_ready           2     y = 132.768, 133.488
+South   M5    rx_clk, rx_rst_n               2     x = 11.664, 14.640
+South   M5    scan_in[7:0], scan_out[7:0]    16    x = 18.672 to 34.632
+South   M5    isp_clk, isp_rst_n             2     x = 189.648, 192.672
+South   M5    scan_en, test_mode             2     x = 196.128, 198.144
+South   M5    scan_in[15:8], scan_out[15:8]  16    x = 285.696 to 302.616
+======= ===== ============================== ===== ================================
+
+That is 130 pins on the west edge, 66 on the east edge and 38 on the south edge, 234 in
+all. In each scan group, scan_in[n] and scan_out[n] alternate from the lowest chain
+number at the west end. rx_ready sits at the south end of the west edge, near rx_rst_n,
+because the reset's assertion must reach it within 179 ps (see Resets).
+
+
+Clocks
+------
+
+isp_clk (0.909 ns, 1.1 GHz) drives everything but the write side of the input FIFO,
+which rx_clk (1.818 ns, 550 MHz) drives together with rx_ready. Each has a tree of its
+own. Run clocks-01 on the final layout of commit 57f6a31 gave these insertion delays
+from the clock pin, late rising arrival with the 5% derate and extracted parasitics:
+
+======== ====== =================== =================== ===========================
+Clock    Corner Registers (ps)      SRAMs (ps)          Skew between registers (ps)
+======== ====== =================== =================== ===========================
+isp_clk  SS     351.4 to 385.8      345.4 to 386.7      34.3
+isp_clk  FF     189.7 to 222.6      188.2 to 231.7      32.9
+rx_clk   SS     369.1 to 383.8      none                14.7
+rx_clk   FF     201.3 to 221.7      none                20.3
+======== ====== =================== =================== ===========================
+
+The figures assume each clock pin driven by a BUFx4_ASAP7_75t_R, as the constraints
+drive every input.
+
+The port budgets count from the mean clock arrival at the block's registers, not from
+the clock pin. Balance your registers on the receiver and remosaic interfaces against
+the block's clock pin plus its insertion delay. The model gives that delay as the
+clock-tree-path arcs of each clock pin, which your clock tree builder can take as the
+pin's insertion delay. If you balance against the pin itself, your registers are clocked
+some 350 to 390 ps before the block's at SS, and the output budgets and the hold margin
+of the inputs lose that much. Your timer needs no correction of its own, because the
+model's arcs already include the insertion delay.
+
+isp_clk and rx_clk are asynchronous. You can derive them from one source or from two,
+because the block needs no phase or frequency relation between them. Every crossing
+lies inside the block: the input FIFO's Gray-coded pointers through 3-stage
+synchronizers, the FIFO words that the synchronized pointer qualifies, and the reset
+indications through 2-stage synchronizers. Every port but scan_en and test_mode, which
+are constant in functional use, is timed against one clock. No path at the boundary
+therefore crosses between the two, and the model holds none.
+
+
+Port budgets and timing model
+-----------------------------
+
+The specification's budgets, in the block's own constraints for the functional mode,
+are the part of each period that the chip takes outside the block. An input delay is the
+time from your launching edge to the block's pin, and an output delay is the time that
+you need from the block's pin to your capturing edge, setup included. Every minimum is
+0, so you need no minimum delay outside the block once the clocks are balanced as
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (ps)
+     - Output delay (ps)
+   * - rx_valid, rx_data[127:0]
+     - rx_clk
+     - 730
+     -
+   * - rx_ready
+     - rx_clk
+     -
+     - 730
+   * - out_ready
+     - isp_clk
+     - 450
+     -
+   * - out_valid, out_data[63:0]
+     - isp_clk
+     -
+     - 410
+   * - scan_in[1:0], scan_out[1:0]
+     - rx_clk
+     - 727.2 (40%)
+     - 727.2 (40%)
+   * - scan_in[15:2], scan_out[15:2]
+     - isp_clk
+     - 363.6 (40%)
+     - 363.6 (40%)
+   * - scan_en, test_mode
+     - both
+     - 363.6 and 727.2 (40%)
+     -
+   * - isp_rst_n, rx_rst_n
+     - none
+     - 909 from the pin to any endpoint, no hold check
+     -
+
+In shift mode every clocked port takes 40% of the 5.0 ns period, 2,000 ps. The block's
+constraints state each budget with ``set_input_delay`` or ``set_output_delay`` and a
+reference pin at a register near the mean arrival of its clock. The hand-off SDC resolves
+them at SS to numbers counted from the clock pin: an input delay plus that register's
+late arrival for ``-max`` and its early arrival for ``-min``, an output delay less the
+early arrival for ``-max`` and less the late one for ``-min``. The arrivals are listed
+in the file's header. With those of ``make handoff`` at commit 5321c17 (isp_clk 305.3 ps
+early and 362.0 ps late, rx_clk 322.2 and 375.6 ps), the main budgets read:
+
+=========================== ======== ========== ==========
+Ports                       Clock    -max (ps)  -min (ps)
+=========================== ======== ========== ==========
+rx_valid, rx_data, input    rx_clk   1,105.6    322.2
+rx_ready, output            rx_clk   407.8      -375.6
+out_ready, input            isp_clk  812.0      305.3
+out_valid, out_data, output isp_clk  104.7      -362.0
+=========================== ======== ========== ==========
+
+The inputs then give exactly the slack that sign-off reads. The outputs are about 13 ps
+tighter (commit 5321c17), because sign-off credits the clock path that the launching
+register shares with the reference register, which a number in the SDC cannot. The
+reset bounds, which ignore clock latency, are written once more for rx_ready and
+out_valid, less the arrival, so that they keep 179 ps and 499 ps.
+
+The models do not state the budgets. They hold the block's side of each port path as
+arcs (see Views), which your timer checks against your own clocks and paths. The block's
+constraints use a setup uncertainty of 27 ps on isp_clk and 55 ps on rx_clk and a hold
+uncertainty of 10 ps. The models carry none of these, so set your own.
+
+
+Resets
+------
+
+Each domain has its own active-low reset. A reset is asserted asynchronously, and its
+domain leaves reset through a synchronizer on the second clock edge after the pin is
+released.
+It also reaches the other domain through a 2-stage synchronizer of that domain's clock,
+so both its assertion and its release are synchronous there. A reset must stay asserted
+for at least 8 rx_clk cycles (14.5 ns) with both clocks running. While the logic behind
+a port is in reset, rx_ready and out_valid are low and the port takes nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - At the ports
+     - Inside the block
+   * - isp_rst_n asserted alone
+     - out_valid falls at once, within 499 ps of the pin. rx_ready falls two or three
+       rx_clk cycles later. The output frame ends there.
+     - The whole ISP domain is reset, the registers return to their reset values and
+       the grid is marked not loaded (CTRL.GRID_EN is 0). The FIFO write side is reset
+       with rx_ready, and beats accepted before the reset never reach the splitter.
+   * - rx_rst_n asserted alone
+     - rx_ready falls at once, within 179 ps of the pin. out_valid keeps running.
+     - Two or three isp_clk cycles later the FIFO read side is emptied and the frame in
+       progress is aborted. Rows already started are completed at the output, and the
+       next status beat sets ABORTED. A grid write cut by the reset is dropped. The
+       registers and the grid are kept.
+   * - Both released
+     - rx_ready rises on the first rx_clk edge after both resets are released in the rx
+       domain.
+     - The release of isp_rst_n reaches the rx domain through its 2-stage
+       synchronizer, two or three rx_clk cycles later.
+
+The assertion paths to rx_ready and out_valid are in the model as combinational arcs, so
+your timer follows them into your receiver and remosaic logic. If that logic must see
+the fall at a known edge, assert the reset from a register of the same clock.
+
+Use this order in the chip:
+
+1. Start both clocks and hold test_mode and scan_en at 0.
+2. Assert isp_rst_n and rx_rst_n together for at least 8 rx_clk cycles.
+3. Release them in either order. The block waits for both.
+4. Wait for rx_ready to rise, rather than counting cycles.
+5. Send the register writes and the 468 grid writes as packets, with a register write
+   that sets CTRL.GRID_EN to 1, then the first frame start beat.
+
+The first beat that you offer while rx_ready is high is taken and decoded normally,
+whether it is a packet or a frame start beat. Register writes take effect at the next
+frame start beat, so the first frame uses them. The first beat on out_data is the
+status beat of frame 0.
+
+After isp_rst_n alone you must load the registers and the grid again, as in step 5.
+After rx_rst_n alone the configuration stands, and you restart the stream with a frame
+start beat. Any beat in flight when a reset asserts is lost, so resend from a frame
+start after either reset.
+
+
+Scan
+----
+
+The block has full scan in 16 chains. Chains 0 and 1 hold the rx_clk flops and chains 2
+to 15 the isp_clk flops, and chain n runs from scan_in[n] to scan_out[n]. The lengths
+from run clocks-01 on the final layout of commit 57f6a31, 15,738 scan flops in all, are:
+
+===== ======== ====== ======= ===== ======== ====== =======
+Chain Clock    Flops  Inverts Chain Clock    Flops  Inverts
+===== ======== ====== ======= ===== ======== ====== =======
+0     rx_clk   1,036  no      8     isp_clk  978    no
+1     rx_clk   1,040  no      9     isp_clk  978    no
+2     isp_clk  966    no      10    isp_clk  978    no
+3     isp_clk  978    no      11    isp_clk  978    no
+4     isp_clk  978    no      12    isp_clk  974    no
+5     isp_clk  977    yes     13    isp_clk  978    no
+6     isp_clk  978    no      14    isp_clk  966    no
+7     isp_clk  978    no      15    isp_clk  977    yes
+===== ======== ====== ======= ===== ======== ====== =======
+
+Every scan flop has only an inverted output, so a chain of odd length inverts the bits
+that it shifts. The lengths and so the polarities follow the layout. ``make final``
+writes the order of every chain to ``build/bronzewing/layout/scan_chains.tsv``, one flop
+a line, and ``make scan-lengths`` prints the lengths. The four flops of the reset
+synchronizers are in no chain.
+
+To shift, set these levels:
+
+================== ============================================= ======================
+Port               Shift                                         Functional use
+================== ============================================= ======================
+scan_en            1                                             0
+test_mode          1                                             0
+isp_clk, rx_clk    5.0 ns (200 MHz) each, in any phase           0.909 ns and 1.818 ns
+isp_rst_n          1 (released)                                  Functional
+rx_rst_n           1 (released)                                  Functional
+scan_in[n]         Changed between rising edges                  0 or your test logic
+scan_out[n]        Sampled before the next rising edge           Not used
+================== ============================================= ======================
+
+The scan shift simulation drives scan_in and samples scan_out at the falling edge of
+both clocks, and the first bit reaches scan_out after as many rising edges as the chain
+has flops. A full load takes 1,040 shifts, 5.2 us at 200 MHz. scan_en holds every clock
+gate open. test_mode makes the reset synchronizers pass the port resets straight
+through and holds the cross-domain reset synchronizers inactive, so in functional use it
+must stay at 0. scan_out toggles in functional use, because the last flop of each chain
+is a functional register.
+
+
+Power
+-----
+
+Sign-off run signoff-03 measured the power at SS over the testbench's sustained
+workload, two frames of 4,096-pixel lines at the full input rate:
+
+================================ ============ ============================
+Figure                           Value        Run, commit
+================================ ============ ============================
+Power at SS over the workload    129.2 mW     signoff-03, 35cc0eb
+Of it in the fourteen SRAMs      107.3 mW     signoff-03, 35cc0eb
+Supply current at 0.63 V         205 mA       from the power above
+================================ ============ ============================
+
+The figure leaves out glitches. The SRAM share rests on the macros' views, which are
+typical only, so it is an estimate.
+
+
+Known limits
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - What it means for you
+   * - The SRAM timing views are typical only.
+     - Every path through the macros is an estimate, in sign-off and in the models. The
+       block's constraints derate the macros by 10% instead of 5%.
+   * - The DRC deck ran on 139 of the die's 693 windows (signoff-03, 35cc0eb).
+     - The rest of the die has not been checked by the deck.
+   * - The SRAMs have no layout in the kit.
+     - The GDS holds the fourteen macros as empty cells, which sign-off treats as black
+       boxes.
+   * - The equivalence of the routed netlist with the RTL rests on random simulation for
+       816 of 49,518 compare points (signoff-03, 35cc0eb).
+     - The rest is proven.
+   * - The drop figure rests on the workload's activity.
+     - The flow's own static estimate, with its default activity, reads several times
+       higher (Bronzewing-XTC physical design, section Power grid).
+   * - Only the functional and the shift modes are constrained.
+     - Capture, with scan_en at 0 and test_mode at 1, is not timed.
+   * - The scan shift simulation has no delays.
+     - Hold on the scan paths rests on static timing alone.
+   * - The last flop of each chain has no reset.
+     - scan_out is unknown after reset until a chain has been shifted, so leave it out
+       of a four-state reset check.
