@@ -9,16 +9,22 @@ SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_D
 
 # Place and route, through the stock flow
 LAYPNR ?= /usr/local/bin/laypnr
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS_FLAGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/config.mk) \
   WORK_HOME=$(abspath $(PNR_DIR)) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(PNR_THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/bronzewing.v) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*'
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
 ORFS = $(MAKE) $(ORFS_FLAGS)
 
 # Saved databases as DEF, and their timing
 LAYOUT_TO_DEF = $(LAYPNR) -exit -no_init flow/write_def.tcl
 REPORT_TIMING = $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/report_timing.tcl
 CLOCK_REPORT = $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) scripts/clock_report.tcl
+
+# Kit update ECO on the routed database, with the flow's cells left out of repair as in the flow. Hold repair
+# pads only the endpoints that miss the margin.
+ECO_LAYOUT = DONT_USE_CELLS='$(FLOW_DONT_USE)' HOLD_REPAIR_ARGS='-hold_missed_only' \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/eco.tcl
