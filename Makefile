@@ -184,5 +184,6 @@ kit-eco-fails:
 	  echo "kit-eco-fails: stopped on the missing M3, as expected"
 
 include checks.mk
+include eco.mk
 
 FORCE:
