@@ -43,8 +43,11 @@ $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb
 # Change report: every changed instance with its cause
 ECO_REPORT = python3 scripts/eco_report.py --base $(LAYOUT_DIR)/final.def --log $(ECO_DIR)/eco_log.csv
 
+ECO_RUN ?=
+
 eco-report: $(ECO_DIR)/eco.def $(LAYOUT_DIR)/final.def
-	$(ECO_REPORT) --eco $(ECO_DIR)/eco.def --csv runs/eco_changes.csv --rst runs/eco.rst
+	$(ECO_REPORT) --eco $(ECO_DIR)/eco.def --csv runs/eco_changes.csv --rst runs/eco.rst --timing $(ECO_DIR)/eco.log \
+	  $(if $(ECO_RUN),--run "$(ECO_RUN)")
 
 # The report on an ECO DEF with one unchanged cell moved, which must fail on that cell
 eco-report-fails: $(ECO_DIR)/eco.def $(LAYOUT_DIR)/final.def

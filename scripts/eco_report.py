@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--log", required=True, help="change log of the ECO script")
     parser.add_argument("--csv", required=True, help="change table to write")
     parser.add_argument("--rst", required=True, help="summary to write")
+    parser.add_argument("--timing", help="output of the ECO script, whose timing tables go into the summary")
+    parser.add_argument("--run", default="", help="name of the run, for the summary")
     args = parser.parse_args()
 
     print(f"eco_report: reading {args.base}")
@@ -115,6 +117,10 @@ def main():
         "ECO changes",
         "===========",
         "",
+    ]
+    if args.run:
+        lines += [f"Run {args.run}.", ""]
+    lines += [
         f"The ECO database has {len(eco_logic):,} logic cells against {len(base_logic):,} in the base. Fill, decap",
         f"and tap cells are laid again by the ECO and are not listed ({physical(base):,} in the base,",
         f"{physical(eco):,} in the ECO). Every change below is listed with its cause in the change table",
@@ -127,6 +133,23 @@ def main():
     for kind in ("removed", "added", "resized", "vt_swap", "swapped", "moved"):
         lines.append(f"{kind:<11} {counts.get(kind, 0):>7}")
     lines += ["=========== =======", ""]
+
+    if args.timing:
+        tables = []
+        keep = False
+        for line in Path(args.timing).read_text().splitlines():
+            if line.startswith("ECO timing"):
+                keep = True
+                tables += ["", "   " + line]
+            elif keep and line.startswith("  "):
+                tables.append("   " + line)
+            else:
+                keep = False
+        if not tables:
+            print(f"eco_report: FAILED, no timing table in {args.timing}")
+            return 1
+        lines += ["Setup and hold at both corners, as the ECO script printed them, on extracted parasitics at",
+                  "the raised capacitance:", "", "::"] + tables + [""]
 
     by_cause = Counter()
     for row in table:
