@@ -14,7 +14,7 @@ ECO_CELL_GDS := $(addprefix $(KIT_PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds as
 
 .PHONY: eco eco-report eco-report-fails check-banned check-banned-fails check-eco-frozen check-eco-frozen-fails signoff-eco
 
-eco: $(ECO_DIR)/eco.gds
+eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/banned_views/banned_cells_SS.lib
 
 $(STAMP_DIR)/eco.sha: $(LAYOUT_DIR)/final.odb $(KIT_DIR)/changes.txt FORCE
 	@$(call update_stamp,$(LAYOUT_DIR)/final.odb $(STAMP_DIR)/kit.sha flow/eco.tcl flow/config.mk flow/global_route.tcl \
@@ -39,6 +39,10 @@ $(ECO_DIR)/eco.gds: $(ECO_DIR)/eco.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/gds.log
 	! grep -i "warning\|error" $(ECO_DIR)/gds.log | grep -v "DEF UNITS does not match\|Matches GDS_ALLOW_EMPTY\|purpose 'BLK'"
 	mv $(ECO_DIR)/eco_merged.gds $@
+
+# Views of the banned cells from the installed kit, by which the sign-off reads the base's synthesized netlist
+$(ECO_DIR)/banned_views/banned_cells_SS.lib: scripts/banned_liberty.py $(KIT_DIR)/changes.txt
+	python3 scripts/banned_liberty.py --installed $(KIT_SOURCE)/lib/NLDM --banned $(BANNED_CELLS) --out $(dir $@)
 
 # Change report: every changed instance with its cause
 ECO_REPORT = python3 scripts/eco_report.py --base $(LAYOUT_DIR)/final.def --log $(ECO_DIR)/eco_log.csv

@@ -447,6 +447,107 @@ kept (V1 to V8 are all present). The SRAMs have no layout and stay as empty cell
 the sign-off command treats as black boxes.
 
 
+Kit update ECO
+--------------
+
+The kit update bans some cells and raises wire capacitance (Bronzewing-XTC specification,
+requirement on the kit update). ``make kit-eco`` writes the updated platform to
+``build/kit``, and ``make eco`` then runs ``flow/eco.tcl`` on the base's routed database,
+``build/bronzewing/layout/final.odb``. The script never re-synthesizes, re-places or
+re-routes the block and never rebuilds a clock tree. It works in two rounds, each ended by
+legalization, an incremental route and an extraction with the updated rules:
+
+#. Each banned instance is replaced by allowed cells of the same function, placed beside
+   it. A cell of the same function and pins in the same flavour is taken first, then one in
+   another flavour. An AND-OR-invert or OR-AND-invert gate that has no allowed twin
+   becomes its AND-OR or OR-AND gate followed by an inverter.
+#. Slew, capacitance and fanout are repaired first, then setup at SS to the flow's 15 ps
+   margin and hold at FF to its 10 ps margin (``SETUP_SLACK_MARGIN`` and
+   ``HOLD_SLACK_MARGIN`` of ``flow/config.mk``). Repair may size cells, swap their Vt and
+   add buffers, and it never uses a banned master.
+
+Before each replacement the script compares the output function of the banned cell,
+taken from the installed kit's Liberty, with that of the replacement over every input
+combination, and it stops if no replacement matches. The mapping is:
+
+============================== ===============================================
+Banned master (every flavour)  Replacement (same flavour)
+============================== ===============================================
+AOI211, AOI221, AOI222,        AO211, AO221, AO222, AO322, AO331, AO332 or
+AOI322, AOI331, AOI332, AOI333 AO333 of the same inputs, then INVx1
+OAI211, OAI221, OAI222,        OA211, OA221, OA222, OA331, OA332 or OA333 of
+OAI331, OAI332, OAI333         the same inputs, then INVx1
+INVxp33, INVxp67, BUFx2,       The same cell in another flavour, or another
+HB1xp67, CKINVDCx5p33 (SL)     size of the same function and pins
+AOI311, AOI321, OAI311,        None. The script stops, because the kit has no
+OAI321, OAI322, A2O1A1I,       non-inverting twin of these
+A2O1A1O1I, O2A1O1I
+============================== ===============================================
+
+In run ``eco-01`` (``runs/eco.rst``) the base of signoff-03 held only AOI211x1 (2 in RVT
+and 10 in LVT) and AOI221x1 (2 in LVT) of the banned masters, so the AO211x2 and AO221x1
+mappings were the only ones used.
+
+Every instance that is not new or changed is locked while the legalizer runs, so only the
+replacements and the repaired cells move. The wires of every net on a changed cell are
+removed before the incremental route. The outline, pins, macros, rows and power grid are
+never edited, and ``make check-eco-frozen`` compares them with the base DEF.
+
+Timing is taken at the start, after the replacement and at the end, on extracted
+parasitics at both corners, and the script prints setup and hold WNS and TNS for each.
+It records every change, with its cause, in ``build/bronzewing/eco/eco_log.csv`` as it
+makes it. For a timing repair the cause names the worst endpoint through the cell, with
+its slack before the repair and after the ECO.
+
+=============================== ========================================================
+Command                         Result
+=============================== ========================================================
+``make eco``                    ``eco.odb``, ``eco.def``, ``eco.v``, ``eco.sdc``,
+                                ``eco.gds`` and ``eco_log.csv`` in ``build/bronzewing/eco``
+``make eco-report``             ``runs/eco_changes.csv`` and ``runs/eco.rst``: every added,
+                                removed, resized, Vt-swapped or moved instance with its
+                                cause. It fails on a change without a recorded cause
+``make check-banned``           Fails on any instance of a banned master in the ECO DEF
+``make check-eco-frozen``       Fails where the power grid wiring, a macro, a pin, the
+                                outline, a row, a region or a blockage differs from the base
+``make signoff-eco``            ``make eco``, the whole sign-off of
+                                ``signoff/bronzewing_eco.toml``, then the checks above, the
+                                SLVT share and the scan shift simulation of ``eco.v``
+=============================== ========================================================
+
+Each check has a target ending in ``-fails`` that plants a fault in a copy of the ECO DEF
+(an unrecorded move, a banned master, a moved M5 strap) and expects the check to fail on
+it. Fill, decap and tap cells are laid again by the ECO and are left out of the change
+report. The base DEF of the stock flow has no routing blockages in the keep-out, while
+the ECO DEF, written from the database, has them on M1 to M5, so the frozen check
+accepts added blockages but fails on a missing one.
+
+The ECO sign-off configuration, ``signoff/bronzewing_eco.toml``, has the base's limits,
+modes and crossings, the updated Liberty and extraction rules for each corner and the
+updated technology LEF. Its [frozen] table holds the ports, pins, outline and clock tree
+of the base DEF, and the M8 and M9 mesh with the V7 and V8 vias, which carry no signal.
+The equivalence check compares the ECO with the base's synthesized netlist, which still
+holds banned cells, so ``make eco`` also writes their installed Liberty views to
+``build/bronzewing/eco/banned_views`` (``scripts/banned_liberty.py``), and each corner
+reads them as an extra library. ``make check-banned`` keeps them out of the ECO itself.
+
+Run ``eco-01`` (``make eco`` at commit 06287f0, on the base layout of signoff-03) changed
+46 instances. The sign-off command's timing group on the same ECO gave these worst slacks,
+with its own extraction:
+
+=============== ============= ============= ==========================================
+Figure          Base          ECO           Path
+=============== ============= ============= ==========================================
+Setup at SS     +19.6 ps      +19.1 ps      rx_rst_n to rx_ready (set_max_delay)
+Hold at FF      +2.7 ps       +6.1 ps       Write data into a line-buffer SRAM
+=============== ============= ============= ==========================================
+
+The base figures are those of signoff-03. The ECO figures come from
+``signoff run signoff/bronzewing_eco.toml --only timing``, both modes and all three
+corners. The ECO script's own figures at the end (+17.7 ps setup at SS, +10.2 ps hold at
+FF) are within 4 ps of these.
+
+
 Running the flow
 ----------------
 
