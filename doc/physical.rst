@@ -451,7 +451,7 @@ Kit update ECO
 --------------
 
 The kit update bans some cells and raises wire capacitance (Bronzewing-XTC specification,
-requirement on the kit update). ``make kit-eco`` writes the updated platform to
+section Kit update). ``make kit-eco`` writes the updated platform to
 ``build/kit``, and ``make eco`` then runs ``flow/eco.tcl`` on the base's routed database,
 ``build/bronzewing/layout/final.odb``. The script never re-synthesizes, re-places or
 re-routes the block and never rebuilds a clock tree. It works in two rounds, each ended by
