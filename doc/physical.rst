@@ -545,7 +545,10 @@ Hold at FF      +2.7 ps       +6.1 ps       Write data into a line-buffer SRAM
 The base figures are those of signoff-03. The ECO figures come from
 ``signoff run signoff/bronzewing_eco.toml --only timing``, both modes and all three
 corners. The ECO script's own figures at the end (+17.7 ps setup at SS, +10.2 ps hold at
-FF) are within 4 ps of these.
+FF) are within 4 ps of these. The groups frozen, equiv, placement, routing, structure,
+crossings, grid, macros and faults also passed on run ``eco-01``, each run alone with
+``--only``, and the routing check found no marker. The whole ECO sign-off, with the bench,
+gate simulation, power, drop, DRC and LVS, has not been run yet.
 
 
 Running the flow
