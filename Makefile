@@ -206,5 +206,6 @@ kit-eco-fails:
 
 include checks.mk
 include handoff.mk
+include eco.mk
 
 FORCE:
