@@ -61,6 +61,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) check-latency
 	$(MAKE) equiv-routed
+	$(MAKE) signoff-eco
 	$(MAKE) place
 	$(MAKE) check-placed
 	$(MAKE) equiv
@@ -128,7 +129,8 @@ check-latency-fails:
 	grep -q 'latency: quad took 15 cycles' $(TEST_DIR)/latency/workload.log && \
 	  echo "check-latency-fails: 15 cycles found, as expected"
 
-# Whole sign-off: the layout to GDS, the sign-off command, and the project's own checks on the routed netlist
+# Whole sign-off: the layout to GDS, the sign-off command, the project's own checks on the routed netlist, then
+# the same for the kit update ECO
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_RECORD ?=
 

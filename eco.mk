@@ -86,9 +86,12 @@ check-eco-frozen-fails: $(ECO_DIR)/eco.def $(LAYOUT_DIR)/final.def
 # Whole ECO sign-off, then the project's own checks of the ECO
 signoff-eco:
 	$(MAKE) eco
-	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(MAKE) handoff-eco
+	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  $(if $(SIGNOFF_RECORD),--record)
 	$(MAKE) check-banned
 	$(MAKE) check-eco-frozen
 	$(MAKE) eco-report
 	$(MAKE) check-slvt SLVT_DESIGN=$(ECO_DIR)/eco.v
 	$(MAKE) check-scan SCAN_NETLIST=$(ECO_DIR)/eco.v
+	$(MAKE) check-views-eco

@@ -138,3 +138,11 @@ build = "python3 tests/cases/eco_moved_strap.py build/bronzewing/eco/eco.def bui
 command = "python3 scripts/check_eco_frozen.py --base build/bronzewing/layout/final.def --eco build/bronzewing/eco/eco.def"
 says = "FAILED, power grid VDD: 1 missing, 1 new"
 needs = ["build/bronzewing/eco/eco.def", "build/bronzewing/layout/final.def"]
+
+[[rebuilt]]
+committed = "views/eco/bronzewing.lef"
+built = "build/bronzewing/handoff-eco/bronzewing.lef"
+
+[[rebuilt]]
+committed = "views/eco/bronzewing_*.lib"
+built = "build/bronzewing/handoff-eco/bronzewing_*.lib"
