@@ -147,3 +147,59 @@ netlist and the layout to GDS, and the sign-off command printed::
 ``lock`` was not applicable there only because the clone has no shared lock folder beside
 it. The four own checks that follow in the target passed as listed above, and the whole
 target took 21 min 39 s.
+
+signoff-04: SRAM clock balance, 30 ps setup margin, lock compared
+------------------------------------------------------------------
+
+Commit 56f4304, the layout of ``final-05`` (record "Hold at the SRAM inputs and setup
+margin for the kit update"), with the locked limits copied in, the latency assertion, the
+hand-off views compared by ``rebuilt``, and the deeper-pipeline fault. Recorded with
+``--record``::
+
+    PASS  lock         2 of 2 items passed
+    PASS  rebuilt      4 of 4 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 139 of the die's 693 windows; --seed draws others
+    PASS  goals        5 of 5 items passed
+    PASS  faults       1 of 1 items passed
+    SIGNOFF PASS bronzewing: 30 passed; not applicable: frozen, antenna, levels, record
+
+=============================== ================== ==================
+Figure                          signoff-03         signoff-04
+=============================== ================== ==================
+Setup slack (func, SS)          +19.6 ps           +20.7 ps
+Hold slack (func, FF)           +2.7 ps (SRAM)     +9.6 ps (register)
+Worst hold into an SRAM (FF)    +2.7 ps            over +13.4 ps
+Static IR drop                  4.0 mV (0.64%)     3.2 mV (0.50%)
+Power over the workload (SS)    129.2 mW           129.7 mW
+Register skew                   34.7 ps            29.9 ps
+Die area                        66,662.9 um2       66,662.9 um2
+=============================== ================== ==================
+
+The worst setup path is still rx_rst_n to rx_ready. The worst hold path at FF now ends at
+a register, ``u_line_buffers/channel_data[372]``, and no SRAM pin is among the ten worst
+hold paths of the report, the tenth of which has +13.4 ps. The layout timer, given the
+sign-off's FF parasitics, reads +22.2 ps at the SRAM write-data pins.
+
+DRC draws of the signoff-04 layout
+----------------------------------
+
+The drc check was run four more times on the same GDS, each
+``signoff run signoff/bronzewing.toml --only drc --seed N --out build/signoff/drc-seedN``:
+
+========== ======= ================ ============== ======================
+Run        Seed    Windows checked  Markers judged Markers in stock rules
+========== ======= ================ ============== ======================
+signoff-04 default 139 of 693       0              135,699
+drc-seed1  1       139 of 693       0              134,498
+drc-seed2  2       139 of 693       0              136,038
+drc-seed3  3       139 of 693       0              134,456
+drc-seed4  4       139 of 693       0              133,549
+========== ======= ================ ============== ======================
+
+Together the five draws checked 627 distinct windows of the 693 (90.5%), counted by the
+content of the window files that the check writes. No marker was judged, so nothing in
+the flow needed a fix. The stock-rule markers are the classes that the command leaves
+unjudged for every ASAP7 block.
