@@ -1,8 +1,8 @@
 Bronzewing-XTC integration notes
 ================================
 
-``bronzewing`` is a hard block of 325.296 x 204.930 um on ASAP7 (layout final-02,
-commit 35cc0eb), with fourteen SRAM macros inside. Its signals are routed on M1 to M7,
+``bronzewing`` is a hard block of 325.296 x 204.930 um on ASAP7 (layout final-05,
+commit 56f4304, and its kit update ECO, run eco-02), with fourteen SRAM macros inside. Its signals are routed on M1 to M7,
 and M8 and M9 carry its supply mesh. It takes the sensor receiver's stream on its west
 edge at 550 MHz (rx_clk) and drives the remosaic block from its east edge at 1.1 GHz
 (isp_clk). Clocks, resets and scan enter on its south edge, and the northeast corner is
@@ -101,9 +101,9 @@ the supply over its whole length. It takes the macros at 4 mW (256x128) and 8 mW
 ======================================================= =============== ========================
 Figure                                                  Value           Run, commit
 ======================================================= =============== ========================
-Block's static drop, worst rail at SS, from the M9 pins 0.64% (4.0 mV)  signoff-03, 35cc0eb
-Block's share of the 3% limit                           21%             from the figure above
-Left to the chip, from its supply to the M9 straps      2.36% (14.9 mV) from the figure above
+Block's static drop, worst rail at SS, from the M9 pins 0.50% (3.2 mV)  signoff-04, 56f4304
+Block's share of the 3% limit                           17%             from the figure above
+Left to the chip, from its supply to the M9 straps      2.50% (15.7 mV) from the figure above
 ======================================================= =============== ========================
 
 Note that the drop along the block's own M9 straps falls in the chip's share, because
@@ -176,16 +176,16 @@ Clocks
 
 isp_clk (0.909 ns, 1.1 GHz) drives everything but the write side of the input FIFO,
 which rx_clk (1.818 ns, 550 MHz) drives together with rx_ready. Each has a tree of its
-own. Run clocks-01 on the final layout of commit 57f6a31 gave these insertion delays
+own. Run clocks-02 on the final layout of commit 56f4304 gave these insertion delays
 from the clock pin, late rising arrival with the 5% derate and extracted parasitics:
 
 ======== ====== =================== =================== ===========================
 Clock    Corner Registers (ps)      SRAMs (ps)          Skew between registers (ps)
 ======== ====== =================== =================== ===========================
-isp_clk  SS     351.4 to 385.8      345.4 to 386.7      34.3
-isp_clk  FF     189.7 to 222.6      188.2 to 231.7      32.9
-rx_clk   SS     369.1 to 383.8      none                14.7
-rx_clk   FF     201.3 to 221.7      none                20.3
+isp_clk  SS     382.4 to 415.4      328.4 to 393.8      33.0
+isp_clk  FF     212.3 to 231.1      197.5 to 222.1      18.8
+rx_clk   SS     330.5 to 348.4      none                17.9
+rx_clk   FF     181.4 to 193.6      none                12.2
 ======== ====== =================== =================== ===========================
 
 The figures assume each clock pin driven by a BUFx4_ASAP7_75t_R, as the constraints
@@ -265,20 +265,21 @@ reference pin at a register near the mean arrival of its clock. The hand-off SDC
 them at SS to numbers counted from the clock pin: an input delay plus that register's
 late arrival for ``-max`` and its early arrival for ``-min``, an output delay less the
 early arrival for ``-max`` and less the late one for ``-min``. The arrivals are listed
-in the file's header. With those of ``make handoff`` at commit 5321c17 (isp_clk 305.3 ps
-early and 362.0 ps late, rx_clk 322.2 and 375.6 ps), the main budgets read:
+in the file's header. With those of ``make handoff`` on the layout of commit 56f4304
+(isp_clk 336.8 ps early and 398.7 ps late, rx_clk 293.7 and 344.8 ps), the main budgets
+read:
 
 =========================== ======== ========== ==========
 Ports                       Clock    -max (ps)  -min (ps)
 =========================== ======== ========== ==========
-rx_valid, rx_data, input    rx_clk   1,105.6    322.2
-rx_ready, output            rx_clk   407.8      -375.6
-out_ready, input            isp_clk  812.0      305.3
-out_valid, out_data, output isp_clk  104.7      -362.0
+rx_valid, rx_data, input    rx_clk   1,074.8    293.7
+rx_ready, output            rx_clk   436.3      -344.8
+out_ready, input            isp_clk  848.7      336.8
+out_valid, out_data, output isp_clk  73.2       -398.7
 =========================== ======== ========== ==========
 
 The inputs then give exactly the slack that sign-off reads. The outputs are about 13 ps
-tighter (commit 5321c17), because sign-off credits the clock path that the launching
+tighter, because sign-off credits the clock path that the launching
 register shares with the reference register, which a number in the SDC cannot. The
 reset bounds, which ignore clock latency, are written once more for rx_ready and
 out_valid, less the arrival, so that they keep 179 ps and 499 ps.
@@ -353,7 +354,7 @@ Scan
 
 The block has full scan in 16 chains. Chains 0 and 1 hold the rx_clk flops and chains 2
 to 15 the isp_clk flops, and chain n runs from scan_in[n] to scan_out[n]. The lengths
-from run clocks-01 on the final layout of commit 57f6a31, 15,738 scan flops in all, are:
+from run clocks-02 on the final layout of commit 56f4304, 15,738 scan flops in all, are:
 
 ===== ======== ====== ======= ===== ======== ====== =======
 Chain Clock    Flops  Inverts Chain Clock    Flops  Inverts
@@ -361,11 +362,11 @@ Chain Clock    Flops  Inverts Chain Clock    Flops  Inverts
 0     rx_clk   1,036  no      8     isp_clk  978    no
 1     rx_clk   1,040  no      9     isp_clk  978    no
 2     isp_clk  966    no      10    isp_clk  978    no
-3     isp_clk  978    no      11    isp_clk  978    no
-4     isp_clk  978    no      12    isp_clk  974    no
+3     isp_clk  978    no      11    isp_clk  975    yes
+4     isp_clk  978    no      12    isp_clk  966    no
 5     isp_clk  977    yes     13    isp_clk  978    no
-6     isp_clk  978    no      14    isp_clk  966    no
-7     isp_clk  978    no      15    isp_clk  977    yes
+6     isp_clk  978    no      14    isp_clk  976    no
+7     isp_clk  978    no      15    isp_clk  978    no
 ===== ======== ====== ======= ===== ======== ====== =======
 
 Every scan flop has only an inverted output, so a chain of odd length inverts the bits
@@ -400,15 +401,15 @@ is a functional register.
 Power
 -----
 
-Sign-off run signoff-03 measured the power at SS over the testbench's sustained
+Sign-off run signoff-04 measured the power at SS over the testbench's sustained
 workload, two frames of 4,096-pixel lines at the full input rate:
 
 ================================ ============ ============================
 Figure                           Value        Run, commit
 ================================ ============ ============================
-Power at SS over the workload    129.2 mW     signoff-03, 35cc0eb
-Of it in the fourteen SRAMs      107.3 mW     signoff-03, 35cc0eb
-Supply current at 0.63 V         205 mA       from the power above
+Power at SS over the workload    129.7 mW     signoff-04, 56f4304
+Of it in the fourteen SRAMs      107.3 mW     signoff-04, 56f4304
+Supply current at 0.63 V         206 mA       from the power above
 ================================ ============ ============================
 
 The figure leaves out glitches. The SRAM share rests on the macros' views, which are
@@ -426,14 +427,16 @@ Known limits
    * - The SRAM timing views are typical only.
      - Every path through the macros is an estimate, in sign-off and in the models. The
        block's constraints derate the macros by 10% instead of 5%.
-   * - The DRC deck ran on 139 of the die's 693 windows (signoff-03, 35cc0eb).
-     - The rest of the die has not been checked by the deck.
+   * - The DRC deck runs on 139 of the die's 693 windows a draw. Five draws of the base
+       layout (signoff-04 and drc-seed1 to 4, 56f4304) covered 627 windows.
+     - The other 66 windows of the base have not been checked by the deck.
    * - The SRAMs have no layout in the kit.
      - The GDS holds the fourteen macros as empty cells, which sign-off treats as black
        boxes.
    * - The equivalence of the routed netlist with the RTL rests on random simulation for
-       816 of 49,518 compare points (signoff-03, 35cc0eb).
-     - The rest is proven.
+       821 of 49,518 compare points of the sign-off command's comparison (signoff-04).
+     - The project's own proof (``make equiv-routed``) proves the routed netlist equal
+       to the RTL.
    * - The drop figure rests on the workload's activity.
      - The flow's own static estimate, with its default activity, reads several times
        higher (Bronzewing-XTC physical design, section Power grid).
