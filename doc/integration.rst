@@ -428,8 +428,9 @@ Known limits
      - Every path through the macros is an estimate, in sign-off and in the models. The
        block's constraints derate the macros by 10% instead of 5%.
    * - The DRC deck runs on 139 of the die's 693 windows a draw. Five draws of the base
-       layout (signoff-04 and drc-seed1 to 4, 56f4304) covered 627 windows.
-     - The other 66 windows of the base have not been checked by the deck.
+       layout (signoff-04 and drc-seed1 to 4, 56f4304) covered 313 windows, and the same
+       five draws of the ECO the same 313.
+     - The other 380 windows have not been checked by the deck.
    * - The SRAMs have no layout in the kit.
      - The GDS holds the fourteen macros as empty cells, which sign-off treats as black
        boxes.

@@ -199,7 +199,49 @@ drc-seed3  3       139 of 693       0              134,456
 drc-seed4  4       139 of 693       0              133,549
 ========== ======= ================ ============== ======================
 
-Together the five draws checked 627 distinct windows of the 693 (90.5%), counted by the
-content of the window files that the check writes. No marker was judged, so nothing in
-the flow needed a fix. The stock-rule markers are the classes that the command leaves
-unjudged for every ASAP7 block.
+The draws overlap. Together they checked 313 distinct windows of the 693 (45%), counted
+by ``scripts/drc_windows.py`` from the window files that the check writes
+(``$PYTHON_EXE scripts/drc_windows.py build/signoff/signoff-04 build/signoff/drc-seed1``
+and so on). No marker was judged in any draw, so nothing in the flow needed a fix. The
+stock-rule markers are the classes that the command leaves unjudged for every ASAP7
+block. The other 380 windows have not been checked by the deck.
+
+bronzewing_eco-01: the kit update ECO
+-------------------------------------
+
+``signoff run signoff/bronzewing_eco.toml`` in full at commit 51a1423, on the ECO database
+that ``make eco`` built from the signoff-04 layout (run eco-02, record "ECO changes").
+Every locked corner reads the updated kit's Liberty and extraction rules, and
+``[frozen]`` compares the layout with the base DEF. Recorded with ``--record``::
+
+    PASS  lock         1 of 1 items passed
+    PASS  frozen       9 of 9 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  faults       3 of 3 items passed
+    SIGNOFF PASS bronzewing_eco: 31 passed; not applicable: antenna, levels, record
+
+================================ ============== =================
+Figure                           signoff-04     bronzewing_eco-01
+================================ ============== =================
+Setup slack (func, SS)           +20.7 ps       +20.3 ps
+Hold slack (func, FF)            +9.6 ps        +10.4 ps
+Static IR drop                   3.2 mV (0.50%) 3.2 mV (0.50%)
+Power over the workload (SS)     129.7 mW       129.9 mW
+Register skew                    29.9 ps        30.3 ps
+Cells added, removed, resized    (base)         39, 18, 11
+Cells moved, nets rerouted       (base)         1, 218
+================================ ============== =================
+
+The four more DRC draws of the ECO GDS (``--only drc --seed N``, N = 1 to 4, each in
+``build/signoff/eco-drc-seedN``) each checked 139 windows and judged no marker. The five
+draws of the ECO checked the same 313 windows as those of the base.
+
+Release runs
+------------
+
+``signoff run signoff/bronzewing.toml --release`` at commit 0a13064, on the signoff-04
+layout, compared every figure with the record::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
