@@ -60,8 +60,6 @@ check-reset-x-fails: $(RESET_X_NETLIST)
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) check-latency
-	$(MAKE) equiv-routed
-	$(MAKE) signoff-eco
 	$(MAKE) place
 	$(MAKE) check-placed
 	$(MAKE) equiv
@@ -146,6 +144,8 @@ signoff:
 	$(MAKE) check-views
 	$(MAKE) check-clock-gating
 	$(MAKE) check-latency
+	$(MAKE) equiv-routed
+	$(MAKE) signoff-eco
 
 # Flops behind a clock gate in the routed netlist, by unit
 CLOCK_GATING_NETLIST ?= $(LAYOUT_DIR)/final.v
