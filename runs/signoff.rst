@@ -245,3 +245,9 @@ layout, compared every figure with the record::
 
     PASS  record       21 of 21 items passed
     SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff run signoff/bronzewing_eco.toml --release`` at the same commit, on the ECO
+database of run eco-02::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
