@@ -4,7 +4,7 @@ Hold at the SRAM inputs and setup margin for the kit update
 Run signoff-03 passed with +2.7 ps of hold at FF into ``wd_in`` of a line-buffer macro,
 whose timing view is typical only. Runs ``final-03`` to ``final-05`` in ``runs.csv`` built
 the layout from the frozen netlist with ``make final`` (8 threads), and the paths below
-come from the laypnr timer with the final SPEF at FF and the functional constraints.
+come from the layout tool's timer with the final SPEF at FF and the functional constraints.
 
 Cause
 -----

@@ -144,7 +144,7 @@ netlist and the layout to GDS, and the sign-off command printed::
     PASS  record       21 of 21 items passed
     SIGNOFF PASS bronzewing: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-``lock`` was not applicable there only because the clone has no shared lock folder beside
+``lock`` was not applicable there only because the clone had no lock folder beside
 it. The four own checks that follow in the target passed as listed above, and the whole
 target took 21 min 39 s.
 
