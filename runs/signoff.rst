@@ -251,3 +251,26 @@ database of run eco-02::
 
     PASS  record       21 of 21 items passed
     SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+
+make signoff from a fresh clone, base and ECO
+---------------------------------------------
+
+``make signoff SIGNOFF_JOBS=8`` was run in a fresh clone of commit 07e94c6, with an empty
+HOME and an empty build folder, beside the project's lock folder. It rebuilt the netlist,
+the base layout, the hand-off views, the kit update and the ECO, and printed::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+    PASS  lock         1 of 1 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+
+The own checks that follow each run passed: floorplan, SLVT share (0.00% in both), the
+four-state reset simulation, the scan shift simulation of all 16 chains (base and ECO),
+the view checks, the clock-gating count (85.4%), the latency check (largest 10 cycles),
+the routed netlist's equivalence proof (EQUIVALENT), the banned-cell check, the frozen
+grid check and the ECO report (69 changes, each with its cause). The base DEF was equal
+to the byte to the one signed off in signoff-04, and the figures equal those of the
+README: setup +20.7 ps and hold +9.6 ps (base), +20.3 ps and +10.4 ps (ECO), IR drop
+3.2 mV, power 129.7 and 129.9 mW. The target took 44 min 45 s.
