@@ -28,3 +28,4 @@ final-03,-,route,11.83,0.00,,0,0,,
 final-04,f187d351a068,route,16.35,0.00,,0,0,,
 final-05,cd3d8567fdac,route,20.21,0.00,9.6,0,0,33709,63432
 place-09,cd3d8567fdac,placement,14.31,0.00,,,,,
+eco-02,07e94c697c49,eco,20.29,0.00,10.37,0,0,10995,63453
