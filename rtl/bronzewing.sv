@@ -225,6 +225,7 @@ module bronzewing #(
   bwx_line_buffers u_line_buffers (
     .clk          (isp_clk),
     .rst_n        (isp_rst_n_s),
+    .scan_en      (scan_en),
     .wr_ready     (lb_wr_ready),
     .wr_en        (lb_wr_en),
     .wr_group     (lb_wr_group),
@@ -298,6 +299,7 @@ module bronzewing #(
   bwx_coef_engine u_coef_engine (
     .clk          (isp_clk),
     .rst_n        (isp_rst_n_s),
+    .scan_en      (scan_en),
     .cfa_phase    (out_cfa_phase),
     .grid_sx      (out_grid_sx),
     .grid_sy      (out_grid_sy),

@@ -3,6 +3,7 @@
 module bwx_coef_engine (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [1:0]        cfa_phase,
   input  logic [11:0]       grid_sx,
   input  logic [11:0]       grid_sy,
@@ -204,21 +205,23 @@ module bwx_coef_engine (
   assign ram_addr = grid_wr_en ? grid_wr_addr : access_addr;
 
   bwx_sram_256x256 u_grid_green (
-    .clk   (clk),
-    .ce    (ram_ce[0]),
-    .we    (ram_we[0]),
-    .addr  (ram_addr),
-    .wdata (grid_wr_data),
-    .rdata (ram_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ram_ce[0]),
+    .we          (ram_we[0]),
+    .addr        (ram_addr),
+    .wdata       (grid_wr_data),
+    .rdata       (ram_rdata[0])
   );
 
   bwx_sram_256x256 u_grid_red_blue (
-    .clk   (clk),
-    .ce    (ram_ce[1]),
-    .we    (ram_we[1]),
-    .addr  (ram_addr),
-    .wdata (grid_wr_data),
-    .rdata (ram_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (ram_ce[1]),
+    .we          (ram_we[1]),
+    .addr        (ram_addr),
+    .wdata       (grid_wr_data),
+    .rdata       (ram_rdata[1])
   );
 
   // Capture the chunk's fields, color 0 being the color at even qx

@@ -3,6 +3,7 @@
 module bwx_line_buffers (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   output logic              wr_ready,
   input  logic              wr_en,
   input  logic [8:0]        wr_group,
@@ -151,12 +152,13 @@ module bwx_line_buffers (
 
     for (genvar h = 0; h < 2; h++) begin : g_half
       bwx_sram_256x128 u_sram (
-        .clk   (clk),
-        .ce    (macro_enable[h]),
-        .we    (write_select[b]),
-        .addr  (macro_address),
-        .wdata (write_data),
-        .rdata (macro_data[h])
+        .clk         (clk),
+        .test_enable (scan_en),
+        .ce          (macro_enable[h]),
+        .we          (write_select[b]),
+        .addr        (macro_address),
+        .wdata       (write_data),
+        .rdata       (macro_data[h])
       );
     end
 
