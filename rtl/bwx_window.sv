@@ -461,4 +461,9 @@ module bwx_window #(
   no_credit_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(credit_return && !(fire || token_fire) && credits == 5'(CREDITS)));
 
+  // Keep every read of lb_first and lb_parity inside the six line buffers, where synthesis and simulation agree
+  ring_index_bound: assert property (@(posedge clk) disable iff (!rst_n)
+    lb_tail < 3'd6 && ring_buffer_next[0] < 3'd6 && ring_buffer_next[1] < 3'd6
+    && ring_buffer_next[2] < 3'd6 && ring_buffer_next[3] < 3'd6);
+
 endmodule
