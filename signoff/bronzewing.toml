@@ -65,3 +65,7 @@ built = "build/bronzewing/handoff/bronzewing_*.lib"
 [[fault]]
 patch = "tests/faults/deeper_pipeline.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_index_past_end.patch"
+fails = "bench"
