@@ -207,5 +207,6 @@ kit-eco-fails:
 include checks.mk
 include handoff.mk
 include eco.mk
+include power.mk
 
 FORCE:

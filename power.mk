@@ -1,0 +1,23 @@
+# Power by group from sign-off runs
+
+POWER_RUNS ?= signoff-04=build/signoff/signoff-04
+POWER_COMMITS ?= signoff-04=56f4304
+POWER_FAULT_RUN ?= $(lastword $(subst =, ,$(firstword $(POWER_RUNS))))
+POWER_REPORT = python3 scripts/power_report.py --limits signoff/$(DESIGN).limits.toml
+
+.PHONY: power-report power-report-fails
+
+power-report:
+	$(POWER_REPORT) $(addprefix --run ,$(POWER_RUNS)) $(addprefix --commit ,$(POWER_COMMITS)) --rst runs/power.rst
+
+# The report on a run without the clock tree's figure, and on a run whose groups miss its total by 1 mW
+power-report-fails:
+	python3 tests/cases/power_run_broken.py $(POWER_FAULT_RUN) $(TEST_DIR)/power/no_clock_figure --fault no-clock-figure
+	$(POWER_REPORT) --run broken=$(TEST_DIR)/power/no_clock_figure --rst $(TEST_DIR)/power/no_clock_figure.rst 2>&1 | \
+	  tee $(TEST_DIR)/power/no_clock_figure.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "FAILED, .*figures missing: clock_power_mw" $(TEST_DIR)/power/no_clock_figure.log
+	python3 tests/cases/power_run_broken.py $(POWER_FAULT_RUN) $(TEST_DIR)/power/macro_total --fault macro-total
+	$(POWER_REPORT) --run broken=$(TEST_DIR)/power/macro_total --rst $(TEST_DIR)/power/macro_total.rst 2>&1 | \
+	  tee $(TEST_DIR)/power/macro_total.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "FAILED, run broken: the groups add up to .* but power_mw is" $(TEST_DIR)/power/macro_total.log && \
+	  echo "power-report-fails: failed on the missing figure and on the total, as expected"
