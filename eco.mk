@@ -17,8 +17,8 @@ ECO_CELL_GDS := $(addprefix $(KIT_PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds as
 eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/banned_views/banned_cells_SS.lib
 
 $(STAMP_DIR)/eco.sha: $(LAYOUT_DIR)/final.odb $(KIT_DIR)/changes.txt FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/final.odb $(STAMP_DIR)/kit.sha flow/eco.tcl flow/config.mk flow/global_route.tcl \
-	  flow/layout.sdc constraints/func.sdc tools/tools.mk,)
+	@$(call update_stamp,$(LAYOUT_DIR)/final.odb $(STAMP_DIR)/kit.sha flow/eco.tcl flow/eco_replace.tcl \
+	  flow/eco_decompositions.tcl flow/config.mk flow/global_route.tcl flow/layout.sdc constraints/func.sdc tools/tools.mk,)
 
 $(ECO_DIR)/eco.odb: $(STAMP_DIR)/eco.sha
 	@mkdir -p $(ECO_DIR)

@@ -4,6 +4,8 @@ set project $::env(PROJECT_DIR)
 set kit $::env(KIT_DIR)
 set out $::env(ECO_DIR)
 file mkdir $out
+source $project/flow/eco_replace.tcl
+source $project/flow/eco_decompositions.tcl
 
 # Margins and routing layers of the flow
 set config [read [open $project/flow/config.mk]]
@@ -39,24 +41,14 @@ source $::env(KIT_LAYER_RC)
 source $project/flow/global_route.tcl
 
 # Keep repair off the banned masters and off the cells that the flow leaves out
-set banned {}
-foreach line [split [read [open $kit/banned_cells.txt]] \n] {
-  set line [string trim $line]
-  if {$line ne "" && ![string match #* $line]} { lappend banned $line }
-}
+set banned [read_banned $kit/banned_cells.txt]
 set dont_use [concat $::env(DONT_USE_CELLS) $banned]
 foreach pattern $dont_use {
   set cells [get_lib_cells -quiet */$pattern]
   if {[llength $cells]} { set_dont_use $cells }
 }
 puts "ECO: [llength $banned] banned masters, margins $setup_margin ps setup and $hold_margin ps hold"
-
-# Change log
-set log_rows {}
-proc log_change {step instance change before after cause {endpoint ""} {slack_before ""}} {
-  global log_rows
-  lappend log_rows [list $step $instance $change $before $after $cause $endpoint $slack_before]
-}
+prove_replacements
 
 # Extract the routed wires with the updated rules and hand them to the timer
 proc extract {name} {
@@ -107,107 +99,6 @@ proc endpoint_slacks {min_max corner bound} {
   return $slacks
 }
 
-# Evaluate a Liberty function for one set of input values, given as name and value pairs
-proc liberty_value {function pairs} {
-  array set values $pairs
-  set expression [string map {* && + || ' ""} $function]
-  set expression [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $expression {$values(&)}]
-  expr "$expression ? 1 : 0"
-}
-
-# Return the input names and the output function of a cell from the updated kit's views
-proc kit_cell {master_name} {
-  set cell [lindex [get_lib_cells */$master_name] 0]
-  set inputs {}
-  foreach pin [get_lib_pins -of_objects $cell] {
-    switch [get_property $pin direction] {
-      input { lappend inputs [get_property $pin name] }
-      output { set function [get_property $pin function] }
-    }
-  }
-  list [lsort $inputs] $function
-}
-
-# Return the same for a banned cell, which the updated kit no longer describes, from the installed kit's
-# slow Liberty file that holds it
-proc installed_cell {master_name} {
-  regexp {_ASAP7_75t_(\w+)$} $master_name -> flavour
-  set vt [dict get {R RVT L LVT SL SLVT} $flavour]
-  foreach path [lsort [glob $::env(INSTALLED_LIB_DIR)/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*]] {
-    set channel [open $path rb]
-    if {[string match *.gz $path]} { zlib push gunzip $channel }
-    set text [read $channel]
-    close $channel
-    set start [string first "cell ($master_name)" $text]
-    if {$start < 0} continue
-    set end [string first "\n  cell (" $text [expr {$start + 1}]]
-    set body [string range $text $start [expr {$end < 0 ? "end" : $end}]]
-    set inputs {}
-    foreach {match pin} [regexp -all -inline {\n\s*pin \((\w+)\)} $body] {
-      set at [string first $match $body]
-      set section [string range $body $at [expr {$at + 400}]]
-      if {[regexp {direction : input} $section]} { lappend inputs $pin }
-      if {[regexp {direction : output;\s*function : "([^"]+)"} $section -> function]} {}
-    }
-    return [list [lsort $inputs] $function]
-  }
-  error "ECO: $master_name is in no installed Liberty file"
-}
-
-# Compare a banned cell's function with the replacement's over every input combination. The replacement
-# is one cell, or a cell whose output feeds an inverter (invert 1).
-proc same_function {banned_master master invert} {
-  lassign [installed_cell $banned_master] inputs reference
-  lassign [kit_cell $master] candidate_inputs candidate
-  if {$inputs ne $candidate_inputs} { return 0 }
-  set count [llength $inputs]
-  for {set row 0} {$row < (1 << $count)} {incr row} {
-    set values {}
-    foreach name $inputs bit [split [format %0${count}b $row] ""] { lappend values $name $bit }
-    set expected [liberty_value $reference $values]
-    set got [liberty_value $candidate $values]
-    if {$invert} { set got [expr {!$got}] }
-    if {$expected != $got} { return 0 }
-  }
-  return 1
-}
-
-# Find the allowed replacement of a banned master: a cell of the same function and pins in the same
-# flavour, then in another, or else the non-inverting twin of the gate followed by an inverter
-proc replacement_of {banned_master} {
-  global db banned
-  regexp {^(.*)_ASAP7_75t_(\w+)$} $banned_master -> stem flavour
-  set allowed {}
-  foreach lib [$db getLibs] {
-    foreach master [$lib getMasters] {
-      set name [$master getName]
-      if {$name in $banned || ![regexp {_ASAP7_75t_} $name]} continue
-      if {[llength [get_lib_cells -quiet */$name]] == 0} continue
-      lappend allowed [list $name [expr {[$master getWidth] * [$master getHeight]}]]
-    }
-  }
-  set allowed [lsort -integer -index 1 $allowed]
-  foreach preferred [list $flavour {}] {
-    foreach entry $allowed {
-      set name [lindex $entry 0]
-      if {$preferred ne "" && ![string match *_$preferred $name]} continue
-      regexp {^(.*?)(x[0-9p]+f?)?_ASAP7_75t_} $name -> family
-      regexp {^(.*?)(x[0-9p]+f?)?_ASAP7_75t_} $banned_master -> banned_family
-      if {$family ne $banned_family} continue
-      if {[same_function $banned_master $name 0]} { return [list $name] }
-    }
-  }
-  if {[regexp {^(AO|OA)I(\d+)} $stem -> kind groups]} {
-    set inverter INVx1_ASAP7_75t_$flavour
-    foreach entry $allowed {
-      set name [lindex $entry 0]
-      if {![regexp "^${kind}${groups}x\[0-9p\]+_ASAP7_75t_$flavour\$" $name]} continue
-      if {[same_function $banned_master $name 1]} { return [list $name $inverter] }
-    }
-  }
-  error "ECO: no allowed replacement of the same function for $banned_master"
-}
-
 # Base timing at the raised capacitance, with the banned instances still in place and untimed,
 # since the updated kit has no view of them
 set banned_instances {}
@@ -219,103 +110,13 @@ report_corners "base at the raised capacitance ([llength $banned_instances] bann
 
 # Round 1: replace the banned instances
 remove_fillers
-set status {}
-set origin {}
-foreach inst [$block getInsts] {
-  dict set status [$inst getName] [$inst getPlacementStatus]
-  dict set origin [$inst getName] [$inst getLocation]
-}
-
+remember_placement
 global_route -start_incremental
-set touched {}
-set replaced 0
-foreach inst $banned_instances {
-  set name [$inst getName]
-  set banned_master [[$inst getMaster] getName]
-  set choice [replacement_of $banned_master]
-  lassign [$inst getLocation] x y
-  if {[llength $choice] == 1} {
-    $inst swapMaster [$db findMaster [lindex $choice 0]]
-    log_change replace $name swapped $banned_master [lindex $choice 0] "banned master $banned_master"
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} { lappend touched [$iterm getNet] }
-    }
-  } else {
-    lassign $choice gate_master inverter_master
-    incr replaced
-    set gate [odb::dbInst_create $block [$db findMaster $gate_master] "eco_banned_${replaced}_gate"]
-    set inverter [odb::dbInst_create $block [$db findMaster $inverter_master] "eco_banned_${replaced}_invert"]
-    set middle [odb::dbNet_create $block "eco_banned_${replaced}_net"]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] ne "SIGNAL"} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      set pin [[$iterm getMTerm] getName]
-      $iterm disconnect
-      if {[$iterm isOutputSignal]} {
-        [$inverter findITerm Y] connect $net
-      } else {
-        [$gate findITerm $pin] connect $net
-      }
-      lappend touched $net
-    }
-    [$gate findITerm Y] connect $middle
-    [$inverter findITerm A] connect $middle
-    lappend touched $middle
-    set group [$inst getGroup]
-    odb::dbInst_destroy $inst
-    foreach new [list $gate $inverter] offset [list 0 [[$db findMaster $gate_master] getWidth]] {
-      $new setLocation [expr {$x + $offset}] $y
-      $new setPlacementStatus PLACED
-      if {$group ne "NULL"} { $group addInst $new }
-    }
-    set cause "banned master $banned_master, replaced by $gate_master and $inverter_master"
-    log_change replace $name removed $banned_master "" $cause
-    log_change replace [$gate getName] added "" $gate_master $cause
-    log_change replace [$inverter getName] added "" $inverter_master $cause
-  }
-  puts "ECO: $name ($banned_master) replaced by [join $choice { into }]"
-}
-puts "ECO: [llength $banned_instances] banned instances replaced, function checked over every input combination"
+set touched [replace_banned_instances $banned_instances]
 
-# Legalize only the new and changed cells, route them and time the result
+# Legalize the new and changed cells, then take the wires off every net on them and route again
 proc legalize_and_route {touched_nets} {
-  global block status origin log_rows
-  set free {}
-  foreach row $log_rows { dict set free [lindex $row 1] 1 }
-  foreach inst [$block getInsts] {
-    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] ne "NONE"} { $inst setPlacementStatus LOCKED }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $status $name]} {
-      $inst setPlacementStatus [dict get $status $name]
-    } else {
-      $inst setPlacementStatus PLACED
-      dict set status $name PLACED
-    }
-  }
-  check_placement
-
-  # Record the cells that legalization moved, and take the wires off every net on a changed cell
-  set nets $touched_nets
-  foreach name [dict keys $free] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    if {[dict exists $origin $name] && [dict get $origin $name] ne [$inst getLocation]} {
-      lassign [dict get $origin $name] x0 y0
-      lassign [$inst getLocation] x1 y1
-      log_change legalize $name moved "" "" \
-        [format "legalized from (%.3f, %.3f) to (%.3f, %.3f)" [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
-          [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
-      dict set origin $name [$inst getLocation]
-    }
-    if {![dict exists $origin $name]} { dict set origin $name [$inst getLocation] }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
-    }
-  }
+  set nets [concat $touched_nets [legalize_changed]]
   set destroyed 0
   foreach net [lsort -unique $nets] {
     if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} continue
@@ -433,9 +234,7 @@ extract eco
 report_corners "after the ECO"
 
 # Write the log with each endpoint's slack after the ECO
-set file [open $out/eco_log.csv w]
-puts $file "# Generated by flow/eco.tcl: each change of the ECO with its cause"
-puts $file "step,instance,change,master_before,master_after,cause,endpoint,slack_before_ps,slack_after_ps"
+set rows {}
 foreach row $log_rows {
   lassign $row step name change old new cause endpoint slack_before
   set slack_after ""
@@ -445,12 +244,9 @@ foreach row $log_rows {
     set worst [worst_path -path_delay $min_max -scenes $corner -to [get_pins $endpoint]]
     if {$worst ne ""} { set slack_after [lindex $worst 1] }
   }
-  set fields [lmap field [list $step $name $change $old $new $cause $endpoint $slack_before $slack_after] {
-    expr {[regexp {[,"]} $field] ? "\"[string map {\" \"\"} $field]\"" : $field}
-  }]
-  puts $file [join $fields ,]
+  lappend rows [list $step $name $change $old $new $cause $endpoint $slack_before $slack_after]
 }
-close $file
+write_change_log $out/eco_log.csv $rows
 puts "ECO: [llength $log_rows] changes logged in $out/eco_log.csv"
 
 # Database, DEF, netlist and constraints
