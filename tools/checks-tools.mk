@@ -5,6 +5,9 @@ RESET_XCHECK_SEED ?= 1
 
 CHECK_PLACED = $(LAYPNR) -exit -no_init scripts/check_placed.tcl
 
+# Banned cell replacement alone, on a layout in DEF, with the flow's cells left out as in the ECO
+ECO_REPLACE = DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LAYPNR) -exit -no_init -threads 4 flow/eco_replace_only.tcl
+
 # Gate-level simulation from X, with the timing checks of the cell models off
 RESET_XCHECK_SIM = $(POPPY) sim -f $(1) --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) -nospecify
 
