@@ -12,7 +12,8 @@ ECO_LEFS := $(KIT_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 ECO_CELL_GDS := $(addprefix $(KIT_PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
   asap7sc7p5t_28_SL_220121a.gds)
 
-.PHONY: eco eco-report eco-report-fails check-banned check-banned-fails check-eco-frozen check-eco-frozen-fails signoff-eco
+.PHONY: eco eco-report eco-report-fails check-banned check-banned-fails check-eco-frozen check-eco-frozen-fails \
+  eco-all-banned eco-all-banned-fails signoff-eco
 
 eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/banned_views/banned_cells_SS.lib
 
@@ -82,6 +83,41 @@ check-eco-frozen-fails: $(ECO_DIR)/eco.def $(LAYOUT_DIR)/final.def
 	  2>&1 | tee $(TEST_DIR)/check_eco_frozen.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q "FAILED, power grid VDD: 1 missing, 1 new" $(TEST_DIR)/check_eco_frozen.log && \
 	  echo "check-eco-frozen-fails: failed on the moved strap, as expected"
+
+# One cell of every banned family planted in a copy of the base, replaced and legalized there. The copy is
+# not routed. The planted cells take their inputs from nets around the cell that they stand on and drive
+# new nets of their own, so the copy's logic is unchanged.
+ALL_BANNED_DIR := $(TEST_DIR)/all_banned
+ECO_REPLACE_ENV = PROJECT_DIR=$(CURDIR) KIT_DIR=$(KIT_PLATFORM) INSTALLED_LIB_DIR=$(KIT_SOURCE)/lib/NLDM
+CHECK_REPLACEMENT = python3 scripts/check_eco_replacement.py --planted $(ALL_BANNED_DIR)/planted.tsv \
+  --log $(ALL_BANNED_DIR)/eco_log.csv --installed $(KIT_SOURCE)/lib/NLDM --banned $(BANNED_CELLS)
+
+$(ALL_BANNED_DIR)/planted.def: tests/cases/eco_all_banned.py $(LAYOUT_DIR)/final.def $(KIT_DIR)/changes.txt
+	python3 tests/cases/eco_all_banned.py --base $(LAYOUT_DIR)/final.def --banned $(BANNED_CELLS) \
+	  --installed $(KIT_SOURCE)/lib/NLDM --def $@ --list $(ALL_BANNED_DIR)/planted.tsv
+
+$(ALL_BANNED_DIR)/replaced.def: $(ALL_BANNED_DIR)/planted.def flow/eco_replace_only.tcl flow/eco_replace.tcl \
+  flow/eco_decompositions.tcl
+	$(ECO_REPLACE_ENV) ECO_DIR=$(ALL_BANNED_DIR) LAYOUT_DEF=$< $(ECO_REPLACE) 2>&1 | tee $(ALL_BANNED_DIR)/replace.log
+
+eco-all-banned: $(ALL_BANNED_DIR)/replaced.def
+	python3 scripts/check_banned.py $< --banned $(BANNED_CELLS)
+	$(CHECK_REPLACEMENT) --def $<
+
+# A decomposition that fails the proof must stop the replacement, and a wrong gate in the replaced copy
+# must fail the check
+eco-all-banned-fails: $(ALL_BANNED_DIR)/replaced.def
+	python3 tests/cases/eco_wrong_decomposition.py flow/eco_decompositions.tcl $(ALL_BANNED_DIR)/wrong/decompositions.tcl
+	$(ECO_REPLACE_ENV) ECO_DIR=$(ALL_BANNED_DIR)/wrong ECO_DECOMPOSITIONS=$(abspath $(ALL_BANNED_DIR)/wrong/decompositions.tcl) \
+	  LAYOUT_DEF=$(ALL_BANNED_DIR)/planted.def $(ECO_REPLACE) 2>&1 | tee $(ALL_BANNED_DIR)/wrong/replace.log; \
+	  test $${PIPESTATUS[0]} -ne 0
+	grep -q "ECO: the decomposition of A2O1A1I.* fails the proof" $(ALL_BANNED_DIR)/wrong/replace.log && \
+	  echo "eco-all-banned-fails: the replacement stopped on the wrong decomposition, as expected"
+	python3 tests/cases/eco_wrong_replacement.py $< $(ALL_BANNED_DIR)/wrong/replaced.def
+	$(CHECK_REPLACEMENT) --def $(ALL_BANNED_DIR)/wrong/replaced.def 2>&1 | tee $(ALL_BANNED_DIR)/wrong/check.log; \
+	  test $${PIPESTATUS[0]} -eq 1
+	grep -q "FAILED, 1 planted cells" $(ALL_BANNED_DIR)/wrong/check.log && \
+	  echo "eco-all-banned-fails: the check failed on the wrong gate, as expected"
 
 # Whole ECO sign-off, then the project's own checks of the ECO
 signoff-eco:
