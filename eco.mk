@@ -48,11 +48,19 @@ $(ECO_DIR)/banned_views/banned_cells_SS.lib: scripts/banned_liberty.py $(KIT_DIR
 # Change report: every changed instance with its cause
 ECO_REPORT = python3 scripts/eco_report.py --base $(LAYOUT_DIR)/final.def --log $(ECO_DIR)/eco_log.csv
 
-ECO_RUN ?=
+# The summary names the recorded run and the last commit that changed the layout's inputs, which are the
+# files in the project that the stamps of the base, the kit update and the ECO hash. HEAD is not taken, so
+# that committing the summary leaves the line as it was. Set ECO_RUN here to the new name when a new ECO
+# run is recorded.
+ECO_RUN ?= eco-03
+ECO_INPUTS := rtl design.json constraints tools/synth.tcl tools/tools.mk $(FLOORPLAN_FILES) flow/scan_stitch.tcl \
+  flow/repair.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_reorder.tcl scripts/kit_update.py flow/eco.tcl \
+  flow/eco_replace.tcl flow/eco_decompositions.tcl
+ECO_COMMIT = $(shell git log -1 --format=%H -- $(ECO_INPUTS) | cut -c1-7)
 
 eco-report: $(ECO_DIR)/eco.def $(LAYOUT_DIR)/final.def
 	$(ECO_REPORT) --eco $(ECO_DIR)/eco.def --csv runs/eco_changes.csv --rst runs/eco.rst --timing $(ECO_DIR)/eco.log \
-	  $(if $(ECO_RUN),--run "$(ECO_RUN)")
+	  --run "$(ECO_RUN)" --commit "$(ECO_COMMIT)"
 
 # The report on an ECO DEF with one unchanged cell moved, which must fail on that cell
 eco-report-fails: $(ECO_DIR)/eco.def $(LAYOUT_DIR)/final.def

@@ -59,8 +59,13 @@ def main():
     parser.add_argument("--csv", required=True, help="change table to write")
     parser.add_argument("--rst", required=True, help="summary to write")
     parser.add_argument("--timing", help="output of the ECO script, whose timing tables go into the summary")
-    parser.add_argument("--run", default="", help="name of the run, for the summary")
+    parser.add_argument("--run", help="name of the run, for the summary")
+    parser.add_argument("--commit", help="last commit that changed the layout's inputs, named beside the run")
     args = parser.parse_args()
+
+    if (args.run is not None or args.commit is not None) and not (args.run and args.commit):
+        print(f"eco_report: FAILED, the summary's run line needs both a run ({args.run!r}) and a commit ({args.commit!r})")
+        return 1
 
     print(f"eco_report: reading {args.base}")
     base = def_reader.components(args.base)
@@ -119,7 +124,7 @@ def main():
         "",
     ]
     if args.run:
-        lines += [f"Run {args.run}.", ""]
+        lines += [f"Run {args.run}, commit {args.commit}.", ""]
     lines += [
         f"The ECO database has {len(eco_logic):,} logic cells against {len(base_logic):,} in the base. Fill, decap",
         f"and tap cells are laid again by the ECO and are not listed ({physical(base):,} in the base,",
