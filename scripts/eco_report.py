@@ -12,6 +12,7 @@ import def_reader
 
 FLAVOUR = re.compile(r"^(.*)_ASAP7_75t_(R|L|SL|SRAM)$")
 SIZE = re.compile(r"^(.*?)(x[0-9p]+f?)?$")
+PROOF = re.compile(r"^ECO: (\S+) by (.+), proved over \d+ input combinations$", re.M)
 
 
 def classify(before, after):
@@ -49,6 +50,28 @@ def cause_text(rows):
         if text not in parts:
             parts.append(text)
     return " | ".join(parts)
+
+
+def replacement_lines(log_text):
+    """Table of the proved replacement of every banned master, one row a family and replacement."""
+    proved = re.search(r"^ECO: replacements of all (\d+) banned masters proved$", log_text, re.M)
+    if not proved:
+        return None
+    rows = defaultdict(lambda: (set(), set()))
+    for banned, cells in PROOF.findall(log_text):
+        stem, flavour = FLAVOUR.match(banned).groups()
+        replacement = tuple(FLAVOUR.match(cell).group(1) for cell in re.split(r", | and ", cells))
+        rows[replacement][0].add(stem)
+        rows[replacement][1].add(flavour)
+    lines = [f"Before it changed the layout, the ECO script found a replacement for each of the {proved.group(1)} banned",
+             "masters and proved it over every input combination against the installed kit's Liberty function.",
+             "Each flavour takes the cells of its own flavour:", "",
+             ".. list-table::", "   :header-rows: 1", "",
+             "   * - Banned masters", "     - Flavours", "     - Replacement"]
+    for replacement, (stems, flavours) in sorted(rows.items(), key=lambda item: sorted(item[1][0])[0]):
+        lines += [f"   * - {', '.join(sorted(stems))}", f"     - {', '.join(sorted(flavours, key=['R', 'L', 'SL'].index))}",
+                  f"     - {', '.join(replacement)}"]
+    return lines + [""]
 
 
 def main():
@@ -155,6 +178,11 @@ def main():
             return 1
         lines += ["Setup and hold at both corners, as the ECO script printed them, on extracted parasitics at",
                   "the raised capacitance:", "", "::"] + tables + [""]
+        replacements = replacement_lines(Path(args.timing).read_text())
+        if replacements is None:
+            print(f"eco_report: FAILED, {args.timing} does not say that every banned master's replacement was proved")
+            return 1
+        lines += replacements
 
     by_cause = Counter()
     for row in table:
