@@ -134,6 +134,7 @@ signoff-eco:
 	signoff run signoff/$(DESIGN)_eco.toml --out $(ECO_SIGNOFF_OUT) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
 	  $(if $(SIGNOFF_RECORD),--record)
 	$(MAKE) check-banned
+	$(MAKE) eco-all-banned
 	$(MAKE) check-eco-frozen
 	$(MAKE) eco-report
 	$(MAKE) check-slvt SLVT_DESIGN=$(ECO_DIR)/eco.v
