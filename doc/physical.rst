@@ -559,36 +559,77 @@ section Kit update). ``make kit-eco`` writes the updated platform to
 re-routes the block and never rebuilds a clock tree. It works in two rounds, each ended by
 legalization, an incremental route and an extraction with the updated rules:
 
-#. Each banned instance is replaced by allowed cells of the same function, placed beside
-   it. A cell of the same function and pins in the same flavour is taken first, then one in
-   another flavour. An AND-OR-invert or OR-AND-invert gate that has no allowed twin
-   becomes its AND-OR or OR-AND gate followed by an inverter.
-#. Slew, capacitance and fanout are repaired first, then setup at SS to the flow's 15 ps
+#. Each banned instance is replaced by allowed cells of the same function, placed where it
+   stood. A cell of the same family and pins in the same flavour is taken first, then one in
+   another flavour. An AND-OR-invert or OR-AND-invert gate whose AND-OR or OR-AND twin has
+   the same pins becomes that twin followed by an inverter. Every other banned family is
+   built from two or three allowed cells, as ``flow/eco_decompositions.tcl`` lists them.
+#. Slew, capacitance and fanout are repaired first, then setup at SS to the flow's 30 ps
    margin and hold at FF to its 10 ps margin (``SETUP_SLACK_MARGIN`` and
    ``HOLD_SLACK_MARGIN`` of ``flow/config.mk``). Repair may size cells, swap their Vt and
    add buffers, and it never uses a banned master.
 
-Before each replacement the script compares the output function of the banned cell,
-taken from the installed kit's Liberty, with that of the replacement over every input
-combination, and it stops if no replacement matches. The mapping is:
+Before it changes the layout, the script finds the replacement of every banned master of
+the kit, whether the base holds it or not. It evaluates the replacement stage by stage and
+compares its output with the banned cell's function from the installed kit's Liberty over
+every input combination. A banned master without a replacement, or a decomposition that
+fails the comparison, stops the script. A replacement keeps the banned cell's flavour and
+never uses a cell that the flow leaves out (``DONT_USE_CELLS``: the x1p and xp sizes, SDF,
+ICG and DFFHQx4). Of each family the smallest allowed size is taken. The mapping is:
 
-============================== ===============================================
-Banned master (every flavour)  Replacement (same flavour)
-============================== ===============================================
-AOI211, AOI221, AOI222,        AO211, AO221, AO222, AO322, AO331, AO332 or
-AOI322, AOI331, AOI332, AOI333 AO333 of the same inputs, then INVx1
-OAI211, OAI221, OAI222,        OA211, OA221, OA222, OA331, OA332 or OA333 of
-OAI331, OAI332, OAI333         the same inputs, then INVx1
-INVxp33, INVxp67, BUFx2,       The same cell in another flavour, or another
-HB1xp67, CKINVDCx5p33 (SL)     size of the same function and pins
-AOI311, AOI321, OAI311,        None. The script stops, because the kit has no
-OAI321, OAI322, A2O1A1I,       non-inverting twin of these
-A2O1A1O1I, O2A1O1I
-============================== ===============================================
+.. list-table::
+   :header-rows: 1
 
-In run ``eco-01`` (``runs/eco.rst``) the base of signoff-03 held only AOI211x1 (2 in RVT
+   * - Banned master (every flavour)
+     - Replacement (same flavour)
+   * - AOI211, AOI221, AOI222, AOI322, AOI331, AOI332, AOI333
+     - AO211x2, AO221x1, AO222x2, AO322x2, AO331x1, AO332x1 or AO333x1 of the same inputs, then INVx1
+   * - OAI211, OAI221, OAI222, OAI331, OAI332, OAI333
+     - OA211x2, OA221x2, OA222x2, OA331x1, OA332x1 or OA333x1 of the same inputs, then INVx1
+   * - AOI311
+     - AO31x2 of A1 to A3 and B, then NOR2x1 with C
+   * - AOI321
+     - AO32x1 of A1 to A3, B1 and B2, then NOR2x1 with C
+   * - OAI311
+     - OA31x2 of A1 to A3 and B1, then NAND2x1 with C1
+   * - OAI321
+     - OA31x2 of A1 to A3 and C, then OAI21x1 with B1 and B2
+   * - OAI322
+     - OR3x1 of A1 to A3 and OA22x2 of B1, B2, C1 and C2, both into NAND2x1
+   * - A2O1A1I
+     - AO21x1 of A1, A2 and B, then NAND2x1 with C
+   * - A2O1A1O1I
+     - AO21x1 of A1, A2 and B, then AOI21x1 with C and D
+   * - O2A1O1I
+     - OA21x2 of A1, A2 and B, then NOR2x1 with C
+   * - INVxp33, INVxp67, BUFx2, CKINVDCx5p33 (SL)
+     - INVx1, INVx1, BUFx3 and CKINVDCx8
+   * - HB1xp67 (SL)
+     - BUFx3
+
+AO331 names its single input C where AOI331 has C1, so that pair is listed with the
+decompositions. The flow leaves out the hold buffers HB2xp67 to HB4xp67, so a banned
+HB1xp67 becomes a plain buffer, and hold repair in the second round makes up any delay
+that it loses. The change report of each run lists the mapping that the script proved
+(``runs/eco.rst``).
+
+In run ``eco-01`` the base of signoff-03 held only AOI211x1 (2 in RVT
 and 10 in LVT) and AOI221x1 (2 in LVT) of the banned masters, so the AO211x2 and AO221x1
-mappings were the only ones used.
+mappings were the only ones used. Run ``eco-03`` repeated the ECO on the release 1.0 base
+after the replacement was extended to every banned master. It replaced the same 18
+instances as ``eco-02`` and wrote the same DEF, netlist and change log, byte for byte.
+
+The release 1.0 base holds two of the 25 banned families, so the others are shown on a
+copy. ``make eco-all-banned`` plants one cell of each family in a copy of the base DEF,
+turning through R, L and SL. Each planted cell stands on an existing cell, takes its
+inputs from nets around that cell and drives a new net of its own, so the copy's logic is
+unchanged and every input of the replacement can be followed. The replacement and the
+legalization then run alone on the copy (``flow/eco_replace_only.tcl``), without routing
+or timing. ``scripts/check_banned.py`` must find no banned instance in the result, and
+``scripts/check_eco_replacement.py`` follows each planted output back through the new
+cells to the planted inputs and compares it with the banned cell's Liberty function over
+every input combination. It also fails on a planted cell whose replacement is not in the
+change log. The 18 banned instances of the base are replaced on the copy as well.
 
 Every instance that is not new or changed is locked while the legalizer runs, so only the
 replacements and the repaired cells move. The wires of every net on a changed cell are
@@ -612,6 +653,9 @@ Command                         Result
 ``make check-banned``           Fails on any instance of a banned master in the ECO DEF
 ``make check-eco-frozen``       Fails where the power grid wiring, a macro, a pin, the
                                 outline, a row, a region or a blockage differs from the base
+``make eco-all-banned``         Plants one cell of every banned family in a copy of the
+                                base, replaces and legalizes them, and fails on a banned
+                                instance left or a replacement of another function
 ``make signoff-eco``            ``make eco``, the whole sign-off of
                                 ``signoff/bronzewing_eco.toml``, then the checks above, the
                                 SLVT share and the scan shift simulation of ``eco.v``
@@ -619,7 +663,9 @@ Command                         Result
 
 Each check has a target ending in ``-fails`` that plants a fault in a copy of the ECO DEF
 (an unrecorded move, a banned master, a moved M5 strap) and expects the check to fail on
-it. Fill, decap and tap cells are laid again by the ECO and are left out of the change
+it. ``make eco-all-banned-fails`` runs the replacement with an A2O1A1I decomposition that
+ends in AND2x2 in place of NAND2x1, which must stop it, and the replacement check on a
+replaced copy with that gate, which must fail. Fill, decap and tap cells are laid again by the ECO and are left out of the change
 report. The base DEF of the stock flow has no routing blockages in the keep-out, while
 the ECO DEF, written from the database, has them on M1 to M5, so the frozen check
 accepts added blockages but fails on a missing one.

@@ -544,6 +544,16 @@ three groups (AO211x2, OA333x2 and the like) are not covered by the rule and
 stay in the kit. BUFx2 stays in R and L, where the flow uses it as the hold
 buffer.
 
+Every banned master has a replacement of the same function in the update, in
+its own flavour and from cells that the flow does not leave out. It is a cell
+of the same family and pins, the non-inverting AO or OA twin followed by an
+inverter, or two or three smaller cells for the families that have no allowed
+twin (AOI311, AOI321, OAI311, OAI321, OAI322 and the nested gates). Before it
+changes a layout, the ECO proves the replacement of each of the 77 masters
+against the installed kit's function over every input combination, whether
+the layout holds that master or not (Bronzewing-XTC physical design, section
+Kit update ECO).
+
 Wire capacitance
 ~~~~~~~~~~~~~~~~
 
