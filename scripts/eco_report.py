@@ -12,6 +12,7 @@ import def_reader
 
 FLAVOUR = re.compile(r"^(.*)_ASAP7_75t_(R|L|SL|SRAM)$")
 SIZE = re.compile(r"^(.*?)(x[0-9p]+f?)?$")
+PROOF = re.compile(r"^ECO: (\S+) by (.+), proved over \d+ input combinations$", re.M)
 
 
 def classify(before, after):
@@ -51,6 +52,28 @@ def cause_text(rows):
     return " | ".join(parts)
 
 
+def replacement_lines(log_text):
+    """Table of the proved replacement of every banned master, one row a family and replacement."""
+    proved = re.search(r"^ECO: replacements of all (\d+) banned masters proved$", log_text, re.M)
+    if not proved:
+        return None
+    rows = defaultdict(lambda: (set(), set()))
+    for banned, cells in PROOF.findall(log_text):
+        stem, flavour = FLAVOUR.match(banned).groups()
+        replacement = tuple(FLAVOUR.match(cell).group(1) for cell in re.split(r", | and ", cells))
+        rows[replacement][0].add(stem)
+        rows[replacement][1].add(flavour)
+    lines = [f"Before it changed the layout, the ECO script found a replacement for each of the {proved.group(1)} banned",
+             "masters and proved it over every input combination against the installed kit's Liberty function.",
+             "Each flavour takes the cells of its own flavour:", "",
+             ".. list-table::", "   :header-rows: 1", "",
+             "   * - Banned masters", "     - Flavours", "     - Replacement"]
+    for replacement, (stems, flavours) in sorted(rows.items(), key=lambda item: sorted(item[1][0])[0]):
+        lines += [f"   * - {', '.join(sorted(stems))}", f"     - {', '.join(sorted(flavours, key=['R', 'L', 'SL'].index))}",
+                  f"     - {', '.join(replacement)}"]
+    return lines + [""]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="base DEF")
@@ -59,8 +82,13 @@ def main():
     parser.add_argument("--csv", required=True, help="change table to write")
     parser.add_argument("--rst", required=True, help="summary to write")
     parser.add_argument("--timing", help="output of the ECO script, whose timing tables go into the summary")
-    parser.add_argument("--run", default="", help="name of the run, for the summary")
+    parser.add_argument("--run", help="name of the run, for the summary")
+    parser.add_argument("--commit", help="last commit that changed the layout's inputs, named beside the run")
     args = parser.parse_args()
+
+    if (args.run is not None or args.commit is not None) and not (args.run and args.commit):
+        print(f"eco_report: FAILED, the summary's run line needs both a run ({args.run!r}) and a commit ({args.commit!r})")
+        return 1
 
     print(f"eco_report: reading {args.base}")
     base = def_reader.components(args.base)
@@ -119,7 +147,7 @@ def main():
         "",
     ]
     if args.run:
-        lines += [f"Run {args.run}.", ""]
+        lines += [f"Run {args.run}, commit {args.commit}.", ""]
     lines += [
         f"The ECO database has {len(eco_logic):,} logic cells against {len(base_logic):,} in the base. Fill, decap",
         f"and tap cells are laid again by the ECO and are not listed ({physical(base):,} in the base,",
@@ -150,6 +178,11 @@ def main():
             return 1
         lines += ["Setup and hold at both corners, as the ECO script printed them, on extracted parasitics at",
                   "the raised capacitance:", "", "::"] + tables + [""]
+        replacements = replacement_lines(Path(args.timing).read_text())
+        if replacements is None:
+            print(f"eco_report: FAILED, {args.timing} does not say that every banned master's replacement was proved")
+            return 1
+        lines += replacements
 
     by_cause = Counter()
     for row in table:
