@@ -3,17 +3,23 @@
 # Price clock wires as M5, where the tree is routed, rather than by the platform's signal estimate
 set_wire_rc -clock -layer M5
 
-# Take the SRAM clock pins off the tree, so that it is balanced for the registers alone. post_cts.tcl then
-# hangs each pin on the register tree beside its macro.
-set ::sram_clocks {}
+# Take the SRAM clock gates off the tree, so that it is balanced for the registers alone. post_cts.tcl then
+# hangs each gate on the register tree beside its macro. Each macro's clock pin is driven by its own gate.
+set ::sram_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pin [$inst findITerm clk]
   if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  dict set ::sram_clocks [$inst getName] [[$clock_pin getNet] getName]
-  $clock_pin disconnect
+  set driver [[$clock_pin getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    error "Clock tree: the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  set gate_clock [$gate findITerm CLK]
+  dict set ::sram_gates [$inst getName] [list [$gate getName] [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
-puts "Clock tree: [dict size $::sram_clocks] SRAM clock pins taken off the tree"
+puts "Clock tree: [dict size $::sram_gates] SRAM clock gates taken off the tree"
 
 # Build the isp_clk trunk from the pin north to the middle band, where the tree branches out. A strong buffer
 # at the pin drives the trunk wire, and the tree builder keeps both buffers, which are not to be touched.

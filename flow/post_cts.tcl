@@ -5,9 +5,9 @@ set block [ord::get_db_block]
 # Order the scan chains by clock leaf
 source $::env(FLOW_DIR)/scan_reorder.tcl
 
-# Hang each SRAM clock pin on the register tree of its clock, through a buffer of its own on the net that
-# feeds the nearest ungated leaf. The macro pin loads 25 fF, several times a leaf's flops, and on a shared
-# leaf it made the leaf and the macro some 90 ps late.
+# Hang each SRAM clock gate on the register tree of its clock, through a buffer of its own on the net that
+# feeds the nearest ungated leaf. The gate stands beside its macro's clock pin and drives the pin through a
+# clock buffer, because the gate alone gives the 25 fF pin a slew over the limit at SS.
 proc clock_root {net} {
   while {[llength [$net getBTerms]] == 0} {
     set driver [$net getFirstOutput]
@@ -28,12 +28,34 @@ foreach inst [$block getInsts] {
   lappend leaves [list {*}[[$inst findITerm CLK] getAvgXY] [$driver getInst] $root]
 }
 
-set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set feed_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set pin_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
 set hung 0
-dict for {name root} $::sram_clocks {
+set ::sram_feeds {}
+dict for {name entry} $::sram_gates {
+  lassign $entry gate_name root
   set inst [$block findInst $name]
+  set gate [$block findInst $gate_name]
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
+
+  # Place the gate and the pin's buffer beside the macro's clock pin
+  set gated_net [$clock_pin getNet]
+  set pin_buffer [odb::dbInst_create $block $pin_master "clkbuf_sram_pin_$hung"]
+  set pin_net [odb::dbNet_create $block "clknet_sram_pin_$hung"]
+  $pin_net setSigType CLOCK
+  $gated_net setSigType CLOCK
+  $clock_pin disconnect
+  [$pin_buffer findITerm A] connect $gated_net
+  [$pin_buffer findITerm Y] connect $pin_net
+  $clock_pin connect $pin_net
+  set site_x [expr {$pin_x - [ord::microns_to_dbu 2.0]}]
+  $pin_buffer setLocation $site_x $pin_y
+  $pin_buffer setPlacementStatus PLACED
+  $gate setLocation [expr {$site_x - [ord::microns_to_dbu 2.0]}] $pin_y
+  $gate setPlacementStatus PLACED
+
+  # Feed the gate from the tree
   set best_distance 1e12
   foreach leaf $leaves {
     lassign $leaf ok x y leaf_buffer leaf_root
@@ -45,16 +67,18 @@ dict for {name root} $::sram_clocks {
     }
   }
   set feed [[$best_buffer findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $buffer_master "clkbuf_sram_$hung"]
+  set buffer [odb::dbInst_create $block $feed_master "clkbuf_sram_$hung"]
   set net [odb::dbNet_create $block "clknet_sram_$hung"]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  $clock_pin connect $net
+  [$gate findITerm CLK] connect $net
   lassign [$best_buffer getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "Clock tree: %s fed from %s beside %s" [$inst getName] [$feed getName] [$best_buffer getName]]
+  dict set ::sram_feeds $name [list $buffer $root]
+  puts [format "Clock tree: %s gated by %s, fed from %s beside %s" $name $gate_name [$feed getName] \
+    [$best_buffer getName]]
   incr hung
 }
 global_connect
@@ -99,8 +123,8 @@ proc register_mean {clock} {
 # after the write-data registers' leaves gave the thinnest hold paths of the block (2.7 ps at FF in
 # signoff-03), while its inputs and outputs keep about 100 ps of setup slack at SS.
 set candidates {}
-dict for {name root} $::sram_clocks {
-  set buffer [[[[[$block findInst $name] findITerm clk] getNet] getFirstOutput] getInst]
+dict for {name entry} $::sram_feeds {
+  lassign $entry buffer root
   set net [[$buffer findITerm A] getNet]
   set path [list $net]
   while {1} {
@@ -114,12 +138,12 @@ dict for {name root} $::sram_clocks {
 
 set moved 0
 foreach pass {1 2} {
-  foreach clock [lsort -unique [dict values $::sram_clocks]] {
+  foreach clock [lsort -unique [lmap entry [dict values $::sram_feeds] {lindex $entry 1}]] {
     set target [expr {[register_mean $clock] - 10.0}]
-    dict for {name root} $::sram_clocks {
+    dict for {name entry} $::sram_feeds {
+      lassign $entry buffer root
       if {$root ne $clock} continue
       set clock_pin [[$block findInst $name] findITerm clk]
-      set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
       set feed [[$buffer findITerm A] getNet]
       set late [late_arrival [sta::db_to_sta_pin $clock_pin] $clock]
       if {$late eq ""} continue
