@@ -42,12 +42,23 @@ read_rtl -top bronzewing -parameter LANES=$lanes {*}$rtl_files
 link_design bronzewing
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Time test_mode and the reset ports as isp_clk inputs
+# Synthesis keeps the logic behind set_case_analysis, so it sees the reset ports through the scan bypass of
+# bwx_reset_sync behind every synchronous reset, and test_mode behind the rx reset indication. Under the delay
+# limits from the reset ports and the rx_clk budget of test_mode these count as untimed, and every enable that
+# they reach keeps its multiplexer instead of a clock gate. A zero input delay on isp_clk bounds the reset paths
+# about as the limit does. Layout and sign-off read constraints/func.sdc unchanged.
+unset_input_delay -clock rx_clk [get_ports test_mode]
+unset_path_exceptions -from [get_ports {isp_rst_n rx_rst_n}]
+set_input_delay 0 -clock isp_clk [get_ports {isp_rst_n rx_rst_n}]
+
 set_thread_count $::env(SYNTH_THREADS)
 synthesize -stages $out_dir/stages
 write_hints $out_dir/stages
 
 # Write the netlist and the reports
 write_netlist $out_dir/bronzewing.v
+write_netlist -flat $out_dir/bronzewing_flat.v
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cells.txt
 report_cell_usage -flat > $out_dir/cells_flat.txt
