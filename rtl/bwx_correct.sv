@@ -35,10 +35,31 @@ module bwx_correct #(
       valid <= {valid[LATENCY-1:1], in_valid};
   end
 
+  // Shift status and flags with their quad
   always_ff @(posedge clk) begin
-    status <= {status[LATENCY-1:1], in_status};
-    flag <= {flag[LATENCY-1:1], in_flag};
+    if (in_valid) begin
+      status[1] <= in_status;
+      flag[1] <= in_flag;
+    end
+
+    for (int stage = 2; stage <= LATENCY; stage++) begin
+      if (valid[stage-1]) begin
+        status[stage] <= status[stage-1];
+        flag[stage] <= flag[stage-1];
+      end
+    end
   end
+
+  // Stage loads
+  // A stage holds its last quad between quads. That is safe because each stage is read only in the cycle after
+  // its load, and out_pix only with out_valid. At two lanes the product registers load for both passes.
+  logic leak_product_load;
+  logic unmix_product_load;
+  logic gain_product_load;
+
+  assign leak_product_load = in_valid || (LANES == 2 && valid[1]);
+  assign unmix_product_load = valid[3] || (LANES == 2 && valid[4]);
+  assign gain_product_load = valid[6] || (LANES == 2 && valid[7]);
 
   assign out_valid = valid[LATENCY];
   assign out_status = status[LATENCY];
@@ -127,10 +148,12 @@ module bwx_correct #(
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int d = 0; d < 2; d++) begin
-        leak_low[lane][d] <= leak_weight[lane][d] * $signed({1'b0, leak_neighbor[lane][d][6:0]});
-        leak_high[lane][d] <= leak_weight[lane][d] * $signed({1'b0, leak_neighbor[lane][d][13:7]});
+    if (leak_product_load) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int d = 0; d < 2; d++) begin
+          leak_low[lane][d] <= leak_weight[lane][d] * $signed({1'b0, leak_neighbor[lane][d][6:0]});
+          leak_high[lane][d] <= leak_weight[lane][d] * $signed({1'b0, leak_neighbor[lane][d][13:7]});
+        end
       end
     end
   end
@@ -156,8 +179,10 @@ module bwx_correct #(
   logic signed [12:0] leak [LANES];
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++)
-      leak[lane] <= leak_of(leak_low[lane], leak_high[lane]);
+    if (valid[1]) begin
+      for (int lane = 0; lane < LANES; lane++)
+        leak[lane] <= leak_of(leak_low[lane], leak_high[lane]);
+    end
   end
 
   // Subtract the leakage
@@ -201,10 +226,12 @@ module bwx_correct #(
   logic signed [20:0] unmix_high [LANES][4];
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int k = 0; k < 4; k++) begin
-        unmix_low[lane][k] <= $signed(unmix_coef[3][4*k+lane]) * $signed({1'b0, q[lane][7:0]});
-        unmix_high[lane][k] <= $signed(unmix_coef[3][4*k+lane]) * $signed(q[lane][16:8]);
+    if (unmix_product_load) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int k = 0; k < 4; k++) begin
+          unmix_low[lane][k] <= $signed(unmix_coef[3][4*k+lane]) * $signed({1'b0, q[lane][7:0]});
+          unmix_high[lane][k] <= $signed(unmix_coef[3][4*k+lane]) * $signed(q[lane][16:8]);
+        end
       end
     end
   end
@@ -220,10 +247,12 @@ module bwx_correct #(
   logic signed [29:0] pair [4][2];
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      for (int half = 0; half < LANES / 2; half++) begin
-        pair[k][half] <= unmix_product(unmix_low[2*half][k], unmix_high[2*half][k])
-                       + unmix_product(unmix_low[2*half+1][k], unmix_high[2*half+1][k]);
+    if (valid[4]) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int half = 0; half < LANES / 2; half++) begin
+          pair[k][half] <= unmix_product(unmix_low[2*half][k], unmix_high[2*half][k])
+                         + unmix_product(unmix_low[2*half+1][k], unmix_high[2*half+1][k]);
+        end
       end
     end
   end
@@ -277,9 +306,11 @@ module bwx_correct #(
   end
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      gain_low[lane] <= $signed({1'b0, gain[lane]}) * $signed({1'b0, gain_input[lane][9:0]});
-      gain_high[lane] <= $signed({1'b0, gain[lane]}) * $signed(gain_input[lane][19:10]);
+    if (gain_product_load) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        gain_low[lane] <= $signed({1'b0, gain[lane]}) * $signed({1'b0, gain_input[lane][9:0]});
+        gain_high[lane] <= $signed({1'b0, gain[lane]}) * $signed(gain_input[lane][19:10]);
+      end
     end
   end
 
@@ -294,8 +325,10 @@ module bwx_correct #(
   logic signed [31:0] scaled [LANES];
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++)
-      scaled[lane] <= gain_product(gain_low[lane], gain_high[lane]);
+    if (valid[7]) begin
+      for (int lane = 0; lane < LANES; lane++)
+        scaled[lane] <= gain_product(gain_low[lane], gain_high[lane]);
+    end
   end
 
   // Add the offset, round and clamp
@@ -315,14 +348,16 @@ module bwx_correct #(
   endfunction
 
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++)
-      out_pix[lane] <= clamp_pixel(scaled[lane], offset_coef[8][lane]);
+    if (valid[8]) begin
+      for (int lane = 0; lane < LANES; lane++)
+        out_pix[lane] <= clamp_pixel(scaled[lane], offset_coef[8][lane]);
 
-    // Finish outputs 2 and 3 from the second-pass gain products
-    if (LANES == 2) begin
-      for (int lane = 0; lane < 2; lane++)
-        out_pix[lane+2] <= clamp_pixel(gain_product(gain_low[lane], gain_high[lane]),
-                                       offset_coef[8][lane+2]);
+      // Finish outputs 2 and 3 from the second-pass gain products
+      if (LANES == 2) begin
+        for (int lane = 0; lane < 2; lane++)
+          out_pix[lane+2] <= clamp_pixel(gain_product(gain_low[lane], gain_high[lane]),
+                                         offset_coef[8][lane+2]);
+      end
     end
   end
 
