@@ -60,21 +60,28 @@ module bwx_regs (
   settings_t output_side;
 
   // Write the shadow copy
+  settings_t shadow_written;
+
+  always_comb begin
+    shadow_written = shadow;
+    case (wr_addr)
+      12'h000: shadow_written.grid_en = wr_data[0];
+      12'h001: shadow_written.width = wr_data[12:0];
+      12'h002: shadow_written.height = wr_data;
+      12'h003: shadow_written.cfa_phase = wr_data[1:0];
+      12'h004: shadow_written.grid_sx = wr_data[11:0];
+      12'h005: shadow_written.grid_sy = wr_data[11:0];
+      12'h006: shadow_written.grid_rx = wr_data[11:0];
+      12'h007: shadow_written.grid_ry = wr_data;
+      default: ;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       shadow <= RESET_SETTINGS;
     end else if (wr_en) begin
-      case (wr_addr)
-        12'h000: shadow.grid_en <= wr_data[0];
-        12'h001: shadow.width <= wr_data[12:0];
-        12'h002: shadow.height <= wr_data;
-        12'h003: shadow.cfa_phase <= wr_data[1:0];
-        12'h004: shadow.grid_sx <= wr_data[11:0];
-        12'h005: shadow.grid_sy <= wr_data[11:0];
-        12'h006: shadow.grid_rx <= wr_data[11:0];
-        12'h007: shadow.grid_ry <= wr_data;
-        default: ;
-      endcase
+      shadow <= shadow_written;
     end
   end
 
