@@ -88,12 +88,20 @@ module bwx_splitter (
   end
 
   // Convert the frame settings to line units
+  // The input-side settings change only in reset and on a copy, so the conversion loads in the cycle after each.
+  logic        settings_loaded;
   logic [8:0]  last_group;
   logic [15:0] last_line;
 
   always_ff @(posedge clk) begin
-    last_group <= 9'(in_width[12:3] - 10'd1);
-    last_line <= in_height - 16'd1;
+    settings_loaded <= !rst_n || settings_in_copy;
+  end
+
+  always_ff @(posedge clk) begin
+    if (settings_loaded) begin
+      last_group <= 9'(in_width[12:3] - 10'd1);
+      last_line <= in_height - 16'd1;
+    end
   end
 
   logic        frame_active;
