@@ -449,7 +449,26 @@ Clock gating
 
 Clock gates are ICGx1 cells. The input FIFO and the output FIFO have one gate per row,
 instantiated through ``bwx_clock_gate``, and synthesis adds a gate for each group of
-registers that share an enable. In scan shift, scan_en holds every gate open.
+registers that share an enable. In scan shift, scan_en holds every gate open. At least 95% of
+the flops must be behind a gate, which leaves at most 787 of 15,742 on the free-running
+clocks.
+
+Synthesis gates an enable only where it is timed to the clock of its registers without an
+exception. It keeps the logic behind a case analysis, so with the functional constraints
+alone it sees the reset ports through the scan bypass of ``bwx_reset_sync`` in every
+synchronous reset, and test_mode, which is also timed on rx_clk for the rx scan chains, in
+the rx reset indication that the splitter reads. Such enables count as untimed, and in
+release 1.0 the splitter and the register unit had no gate at all. The synthesis script
+therefore times test_mode and the reset ports as plain isp_clk inputs, with no input delay
+in place of the reset ports' delay limit. Layout and sign-off read ``constraints/func.sdc``
+unchanged. A register with a synchronous reset ahead of its enable then gets a gate whose
+enable is widened by the reset, which 416 of the 527 such register bits have.
+
+The RTL gives enables where registers used to load on every clock. The correction
+datapath's stage registers load only with their stage's valid bit (Bronzewing-XTC
+specification, section Correction datapath and latency), the shadow registers load one
+decoded word under the write enable, and the splitter converts the frame settings to line
+units only in the cycle after a settings load.
 
 ``make check-clock-gating`` (``scripts/clock_gating.py``) reads ``final.v`` and the cell
 libraries. It traces the clock pin of every flop back through buffers and inverters to
@@ -457,27 +476,35 @@ the output of a clock gate or to a clock port, and counts the flops of each unit
 whose clock reaches neither, a clock path through any other cell, a cell that no library
 holds or a netlist without flops makes it fail. ``make check-clock-gating-fails`` moves
 one flop's clock to a net with no driver (``tests/cases/dangling_clock.py``) and expects
-the check to fail on that flop. Run ``clocks-02`` on the final layout of commit 56f4304
-gave:
+the check to fail on that flop. Synthesis also writes its netlist as one module, which
+you count with::
 
-===================== ======== ======== ======== ===========
-Unit                  Flops    Gated    Ungated  Gated (%)
-===================== ======== ======== ======== ===========
-u_rx_fifo             2,099    2,048    51       97.6
-u_splitter            636      0        636      0.0
-u_regs                284      0        284      0.0
-u_line_buffers        882      814      68       92.3
-u_window              1,243    1,127    116      90.7
-u_coef_engine         6,742    6,506    236      96.5
-u_correct             2,456    1,612    844      65.6
-u_out_stage           1,392    1,344    48       96.6
-Reset synchronizers   4        0        4        0.0
-Reset crossings       4        0        4        0.0
-Total                 15,742   13,451   2,291    85.4
-===================== ======== ======== ======== ===========
+   make check-clock-gating CLOCK_GATING_NETLIST=build/bronzewing/synth/bronzewing_flat.v
+
+The table below comes from the synthesized netlist of commit 38bd853, beside the final
+netlist of release 1.0 (run ``clocks-02``, commit 56f4304). It stands until the final
+netlist of a layout of this RTL is counted. For release 1.0 the synthesized and the final
+netlist gave the same counts.
+
+===================== ======== ======== ======== =========== ===========
+Unit                  Flops    Gated    Ungated  Gated (%)   Release 1.0
+===================== ======== ======== ======== =========== ===========
+u_rx_fifo             2,099    2,058    41       98.0        97.6
+u_splitter            637      612      25       96.1        0.0
+u_regs                284      278      6        97.9        0.0
+u_line_buffers        882      823      59       93.3        92.3
+u_window              1,243    1,186    57       95.4        90.7
+u_coef_engine         6,742    6,522    220      96.7        96.5
+u_correct             2,456    2,445    11       99.6        65.6
+u_out_stage           1,392    1,389    3        99.8        96.6
+Reset synchronizers   4        0        4        0.0         0.0
+Reset crossings       4        0        4        0.0         0.0
+Total                 15,743   15,313   430      97.3        85.4
+===================== ======== ======== ======== =========== ===========
 
 The reset synchronizers are u_isp_reset_sync and u_rx_reset_sync, and the reset crossings
 u_isp_reset_to_rx and u_rx_reset_to_isp. The top level has no flops of its own. The
+splitter has one flop more than in release 1.0, which marks the settings load. The
 ungated flops fall into these groups:
 
 .. list-table::
@@ -491,26 +518,34 @@ ungated flops fall into these groups:
      - A synchronizer samples on every edge, so it has no enable.
    * - Reset synchronizers
      - 4
-     - They shift on every edge and hold an asynchronous reset, with no enable.
-   * - Datapath stages of u_correct, the lane_difference shifter and settings copies of u_coef_engine, the input FIFO's write pointer, the line-buffer slot delay and the status counters of u_regs
-     - 1,053
-     - The RTL writes them on every clock. The write pointer adds each accepted beat, and the counters add each event.
-   * - Read pointer of the input FIFO, slots and count of the output FIFO
-     - 58
-     - They have a synchronous reset ahead of the enable, which synthesis keeps as a multiplexer.
-   * - Control of the window, the coefficient engine and the line buffers
-     - 260
-     - State, counters and valid flags. Most have a synchronous reset, which synthesis keeps ahead of the enable as a multiplexer, and the rest have one-bit enables.
-   * - Frame settings of u_regs (shadow, input and output copies)
-     - 246
-     - No reason in the design. They load at most once a frame, behind a synchronous reset.
-   * - u_splitter
-     - 636
-     - No reason in the design. Most of its bits (head_data, lb_wr_data, grid_gather, grid_tail) have an enable.
+     - They shift on every edge and hold an asynchronous set, with no enable.
+   * - Valid bits and pass selects of u_correct (``valid``, ``leak_phase``, ``gain_phase``)
+     - 11
+     - They shift on every clock and tell the stages when to load.
+   * - Write pointer and ready flag of the input FIFO (``write_count``, ``write_gray``,
+       ``ready_q``)
+     - 11
+     - They are computed on every rx_clk edge from the accepted beat and the read pointer.
+   * - Step lanes of u_coef_engine (``lane_difference``, ``lane_field``) and its copies of
+       GRID_RX and the grid row bases (``step_scale``, ``top_base``, ``bottom_base``)
+     - 141
+     - The RTL loads or shifts them on every clock.
+   * - Color and reload copies of each field of u_coef_engine (``field_parity``,
+       ``field_reload``)
+     - 64
+     - Synthesis gives them no gate, with or without row_start in their enable. They are
+       copies that keep the select fanout out of the accumulator loop.
+   * - Read slot delay of u_line_buffers (``slot_buffer_1``, ``slot_buffer_2``)
+     - 24
+     - The RTL copies rd_buf on every clock.
+   * - Control registers of the splitter, the register unit, the line buffers, the window,
+       the engine and the output stage
+     - 141
+     - States, valid and event flags, counters and credits. Most load on every clock, and
+       the other 29 bits share an enable with too few others to pay for a gate.
 
-In this netlist only 8 of the 527 register bits with both a synchronous reset and an enable
-are behind a gate. ``make check-clock-gating`` also lists the ungated registers of each
-unit, bit counts included.
+``make check-clock-gating`` also lists the ungated registers of each unit, bit counts
+included.
 
 
 Routing

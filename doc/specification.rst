@@ -32,6 +32,21 @@ listed here:
   and synthesis gives the same netlist as before. Reason: the latency bound
   had no check in simulation.
 
+The freeze was opened once more for clock gating, because the clock-gating count of the
+release 1.0 layout (run clocks-02) had 85.4% of the flops behind a gate, against the goal of
+95%. Most of the splitter and the register unit are gated by a synthesis setting
+(Bronzewing-XTC physical design, section Clock gating). The changes below give the other
+groups enables that synthesis gates:
+
+- c3f7c5a: the correction datapath's stage registers load only with their stage's valid
+  bit. Reason: 844 flops of ``bwx_correct`` loaded on every clock and had no gate.
+- 3e5c0d5: the shadow registers load one decoded word under the write enable. Reason:
+  synthesis gave none of the 82 shadow bits a gate while the field decode stood inside the
+  enabled branch.
+- 38bd853: the splitter converts the frame settings to line units only in the cycle after a
+  settings load, through one new flop. Reason: 25 bits were recomputed on every clock from
+  settings that change only in reset and on a copy.
+
 Data flow
 ---------
 
@@ -381,6 +396,12 @@ FIFO and out_ready high, against the bound of 14, at either lane count. At two
 lanes each lane computes subpixels 0 and 1 in the first cycle of a quad and 2
 and 3 in the second, and the second pass merges steps so that the whole quad
 still leaves after 9 cycles.
+
+Each stage register loads only in the cycles in which its stage holds a quad, as the
+stage's valid bit shows, and the product registers of the two-lane datapath in both cycles of
+a quad. Between quads a stage holds the last quad's values, so the datapath's outputs
+change only when a quad reaches them, and its clock gates stay shut while no quad is in
+flight. The valid bits themselves shift on every clock.
 
 Latency is counted in isp_clk cycles, from the cycle in which a quad is held
 in the window register (win_valid high) to the first cycle in which the same

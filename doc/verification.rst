@@ -59,7 +59,8 @@ BENCH PASS or BENCH FAIL.
        with GRID_EN at 0 and quad rows past the last node row
 
 The sign-off command ran the bench, coverage and mutants on the two-lane
-RTL. Lines and branches reached 99.3% and 98.6% of the RTL. The workload
+RTL. Lines and branches reached 99.3% and 98.6% of the RTL, and 99.4% and 99.0%
+on the clock-gated RTL of commit 38bd853 (run rg-bench-3). The workload
 measured 500 quads per 1,000 clocks along every full-width line with two
 lanes, against the goal of 250 per lane.
 
@@ -126,8 +127,9 @@ Mutants
 -------
 
 The mutant check caught 28 of 30 mutants in its draw over all modules and 19
-of 20 in control logic. Three survivors remain, and no legal input can make
-them visible at the ports:
+of 20 in control logic, on release 1.0 and again on the clock-gated RTL of
+commit 38bd853 (run rg-mutants). Three survivors remain, the same in both, and no
+legal input can make them visible at the ports:
 
 .. list-table::
    :header-rows: 1
@@ -145,6 +147,11 @@ them visible at the ports:
    * - ``u_coef_engine.interval_end`` stuck at 0 in the quad-parity logic
      - The term matters only for GRID_SX = 1, which the interface
        specification rules out (GRID_SX is even and at least 64).
+
+Two more mutants of run rg-mutants were proved equivalent and are not counted. One of
+them loads 1 into stage 8 of the flag shift in ``bwx_correct`` whenever stage 7 holds no
+quad, where the clock-gated RTL keeps the old value. No later stage reads that value, so
+only the switching differs.
 
 Own checks
 ----------
