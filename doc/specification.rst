@@ -32,12 +32,19 @@ listed here:
   and synthesis gives the same netlist as before. Reason: the latency bound
   had no check in simulation.
 
-The freeze was opened once more for clock gating, because the clock-gating count of the
-release 1.0 layout (run clocks-02) had 85.4% of the flops behind a gate, against the goal of
-95%. Most of the splitter and the register unit are gated by a synthesis setting
-(Bronzewing-XTC physical design, section Clock gating). The changes below give the other
-groups enables that synthesis gates:
+The freeze was opened once more for the power recovery of release 1.1, for two reasons.
+The power report of release 1.0 (Bronzewing-XTC power breakdown, run signoff-04) puts
+41.4 mW of the 129.7 mW in the SRAM clock pins, which toggle on every cycle while each
+macro is accessed in 3.9 to 8.5% of the cycles. The clock-gating count of the release 1.0
+layout (run clocks-02) had 85.4% of the flops behind a gate, against the goal of 95%. Most
+of the splitter and the register unit are gated by a synthesis setting (Bronzewing-XTC
+physical design, section Clock gating). The changes are:
 
+- 593643d: each SRAM wrapper clocks its macro through a clock gate enabled by the macro's
+  ce, held open by scan_en. Reason: the SRAM clock pins' share of the power report.
+- 547e30b: the assertion ``ring_index_bound`` in ``bwx_window`` checks that every read of
+  lb_first and lb_parity stays below entry 6. It is an assertion only. Reason: synthesis
+  warns (SV-276) that these reads can pass the end of the six entries.
 - c3f7c5a: the correction datapath's stage registers load only with their stage's valid
   bit. Reason: 844 flops of ``bwx_correct`` loaded on every clock and had no gate.
 - 3e5c0d5: the shadow registers load one decoded word under the write enable. Reason:
@@ -515,6 +522,48 @@ chains invert. test_mode makes the reset synchronizers pass the port resets
 through and holds the cross-domain reset synchronizers inactive, and the
 clock gates pass the clock while scan_en is high. No chain ends on the first
 stage of a synchronizer.
+
+Clock gating
+~~~~~~~~~~~~
+
+Every register that loads only under an enable sits behind an ICGx1 clock gate, so a
+register group that does not load sees no clock edge. Synthesis gives each enable group its
+own gate. The input FIFO and the output FIFO have one gate per row, and each SRAM wrapper
+has one gate for its macro, all instantiated through ``bwx_clock_gate``. The stage
+registers of the correction datapath load only with their stage's valid bit, so they are
+gated like the rest. In scan shift, scan_en holds every gate open. At least 95% of the
+flops must be behind a gate. Synchronizers, reset synchronizers and the registers that
+must load on every clock are not gated.
+
+The gate of an SRAM wrapper is enabled by the term that drives the macro's ce, so the
+macro's clock pin toggles only in cycles with a read or a write. The macro holds rd_out
+between accesses, and its read data is used only in the cycle after the read
+(``read_done`` in the line buffers, ``capture_valid`` in the coefficient engine), so the
+function is the same as with a free-running macro clock. The ICGx1 cannot drive the 25 fF
+macro clock pin within the slew limit at SS, so the gate drives the pin through a BUFx12f,
+and both stand beside the macro.
+
+The gate checks its enable at its own clock pin, which is earlier in the tree than the
+macro pin by the gate's and the buffer's insertion delay. The enable therefore has less
+time than ce_in had at the macro. At SS the budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - At SS
+   * - Insertion delay of the gate (ICGx1, CLK to GCLK)
+     - about 33 ps
+   * - Insertion delay of the buffer (BUFx12f into the macro pin, wire included)
+     - about 40 ps
+   * - Setup of the gate's enable, less the setup of the macro's ce_in (50 ps)
+     - about 29 ps
+   * - Time that the enable loses against the ce_in check
+     - about 102 ps
+
+The enable must meet setup at the gate with the flow's repair margin of 30 ps. The figures
+are from the layout of release 1.1 on placement estimates. Bronzewing-XTC physical design,
+section Clock trees, gives the sign-off slack of the fourteen gate enables.
 
 Kit update
 ----------
