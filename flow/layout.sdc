@@ -12,3 +12,8 @@ set_false_path -from [get_ports scan_en]
 set sram_clock_pins [get_pins -of_objects [get_cells -hier -filter "ref_name =~ fakeram*"] \
   -filter "direction == input && name == clk"]
 set_clock_uncertainty -hold 25 $sram_clock_pins
+
+# Hold the layout's slews 40 ps under the library's 320 ps limit. Hold buffers that repair put in front of
+# the line-buffer write data, one BUFx2 for twelve macro pins, read 347 ps in the sign-off's extraction
+# while the flow's estimate kept them under the limit.
+set_max_transition 280 [current_design]
