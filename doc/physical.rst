@@ -413,25 +413,33 @@ the clock gates, whose clock pins sit earlier in the tree than the registers tha
 the enables, so that figure does not describe the skew between registers. ``make clocks`` runs
 all three corners in one session on the latest saved stage.
 
-The SRAM clock pins are taken off the tree before it is built (``flow/clock_tree.tcl``),
-so that the tree is balanced for the registers alone and each macro can then be clocked
-with the registers around it. After the tree, ``flow/post_cts.tcl``
-hangs each macro on the register tree of its clock. It finds the nearest leaf buffer of
-an ungated branch and drives the macro pin from that buffer's input net with a BUFx16f of
-its own. The macro pin loads 25 fF, several times the flops of a leaf, so sharing a leaf
-made the macro and that leaf's flops about 90 ps late (run ``route-02``).
+Each SRAM macro is clocked through its own clock gate, which the SRAM wrapper instantiates
+(Bronzewing-XTC specification, section Clock gating). These fourteen gates are taken off
+the tree before it is built (``flow/clock_tree.tcl``), so that the tree is balanced for the
+registers alone and each macro can then be clocked with the registers around it. After the
+tree, ``flow/post_cts.tcl`` places each gate beside its macro's clock pin and puts a
+BUFx12f between the gate and the pin, because the ICGx1 alone would give the 25 fF pin a
+slew over the limit at SS. It then hangs the gate on the register tree of its clock: it
+finds the nearest leaf buffer of an ungated branch and drives the gate's clock pin from that
+buffer's input net with a BUFx16f of its own. The macro pin loads 25 fF, several times the
+flops of a leaf, so sharing a leaf made the macro and that leaf's flops about 90 ps late
+in release 1.0 (run ``route-02``), and the gate keeps that load off the tree.
 
 Once the constraints are read again, each macro is balanced against the registers. Its
 clock should arrive about 10 ps before the registers' mean at SS, so that the write-data
 registers, which sit on early leaves, launch well after the macro captures. The script
-follows the tree from the macro's leaf up to the root, predicts the macro's arrival from
-each net on that path plus the delay of its own buffer, feeds the buffer from the net
-that lands nearest the target, and places the buffer beside that net's driver, so that
-the upper net carries no long branch. Two passes correct the prediction. The macros'
-inputs and outputs keep about 100 ps of setup slack at SS, so they can take the earlier
-edge. Before this balance, the latest macro was 32 ps after the registers' mean and hold
-into its write data was 2.7 ps at FF (signoff-03). The record "Hold at the SRAM inputs
-and setup margin for the kit update" in runs/ has the paths and figures.
+follows the tree from the gate's leaf up to the root, predicts the macro pin's arrival from
+each net on that path plus the delay of its own feed buffer, gate and pin buffer, feeds the
+gate from the net that lands nearest the target, and places the feed buffer beside that
+net's driver, so that the upper net carries no long branch. Two passes correct the
+prediction. The gate and pin buffer add about 75 ps at SS, so each gate is fed one or two
+levels higher in the tree than the macro was in release 1.0, and the gate's clock pin sits
+that much ahead of the registers' mean. Its enable loses that time against the macro's
+ce_in check (the budget is in the specification), which the enables can afford: at the
+layout's finish the least enable slack at SS was 150 ps on placement estimates. Before this
+balance, in release 1.0, the latest macro was 32 ps after the registers' mean and hold into
+its write data was 2.7 ps at FF (signoff-03). The record "Hold at the SRAM inputs and setup
+margin for the kit update" in runs/ has the paths and figures of that change.
 
 ``flow/post_cts.tcl`` then sets ``::clock_tree_built``, reads the constraints again from
 ``CONSTRAINTS_SDC``, so that the port budgets count from the registers' mean clock
