@@ -69,3 +69,8 @@ export SETUP_SLACK_MARGIN = 30
 
 # Global route
 export FASTROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+
+# Keep the synthesized logic through timing repair: no pin swaps and no rebuilt cones of logic. Cones that
+# repair rebuilt in the datapath's stage registers made the sign-off's register-by-register comparison with
+# the RTL fail on 140 registers (signoff-06), while the equivalence proof passed.
+export SKIP_PIN_SWAP = 1
