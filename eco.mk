@@ -52,7 +52,7 @@ ECO_REPORT = python3 scripts/eco_report.py --base $(LAYOUT_DIR)/final.def --log 
 # files in the project that the stamps of the base, the kit update and the ECO hash. HEAD is not taken, so
 # that committing the summary leaves the line as it was. Set ECO_RUN here to the new name when a new ECO
 # run is recorded.
-ECO_RUN ?= eco-05
+ECO_RUN ?= eco-06
 ECO_INPUTS := rtl design.json constraints tools/synth.tcl tools/tools.mk $(FLOORPLAN_FILES) flow/scan_stitch.tcl \
   flow/repair.tcl flow/clock_tree.tcl flow/post_cts.tcl flow/scan_reorder.tcl scripts/kit_update.py flow/eco.tcl \
   flow/eco_replace.tcl flow/eco_decompositions.tcl
