@@ -301,17 +301,17 @@ for chain n).
 ===== ======== ====== ===== ======== ======
 Chain Clock    Flops  Chain Clock    Flops
 ===== ======== ====== ===== ======== ======
-0     rx_clk   1,036  8     isp_clk  978
+0     rx_clk   1,036  8     isp_clk  977
 1     rx_clk   1,040  9     isp_clk  978
 2     isp_clk  966    10    isp_clk  978
-3     isp_clk  978    11    isp_clk  975
-4     isp_clk  978    12    isp_clk  966
-5     isp_clk  977    13    isp_clk  978
-6     isp_clk  978    14    isp_clk  976
+3     isp_clk  978    11    isp_clk  978
+4     isp_clk  978    12    isp_clk  962
+5     isp_clk  978    13    isp_clk  978
+6     isp_clk  978    14    isp_clk  978
 7     isp_clk  978    15    isp_clk  978
 ===== ======== ====== ===== ======== ======
 
-The lengths are those of run ``clocks-02`` on the final layout of commit 56f4304, 15,738
+The lengths are those of run ``clocks-03`` on the final layout of commit 7ca0d3f, 15,739
 scan flops in all. ``make scan-lengths`` prints them from ``scan_chains.tsv``. Walking
 each chain in ``final.v`` from its scan_in port through SI and QN gives the same lengths.
 
@@ -392,17 +392,27 @@ and SRAM clock pin, with the 5% derate and the extracted parasitics of the final
 ``make clock-figures`` runs it once for each corner, SS and FF, each in a session of its
 own, and gathers the figures in ``build/bronzewing/layout/clock_figures.txt``. Insertion
 delay is the range of that arrival over the registers and, apart from them, over the SRAM
-clock pins. Skew is the spread of the arrival over the registers. Run ``clocks-02``
-on the final layout of commit 56f4304 (the layout of sign-off run signoff-04) gave:
+clock pins. Skew is the spread of the arrival over the registers. Run ``clocks-03``
+on the final layout of commit 7ca0d3f (release 1.1, the layout of sign-off run signoff-07)
+gave, beside run ``clocks-02`` on the final layout of release 1.0 (commit 56f4304):
 
-======== ====== =================== =================== =========
-Clock    Corner Registers (ps)      Macros (ps)         Skew (ps)
-======== ====== =================== =================== =========
-isp_clk  SS     382.4 to 415.4      328.4 to 393.8      33.0
-isp_clk  FF     212.3 to 231.1      197.5 to 222.1      18.8
-rx_clk   SS     330.5 to 348.4      none                17.9
-rx_clk   FF     181.4 to 193.6      none                12.2
-======== ====== =================== =================== =========
+======== ====== =================== =================== ========= ==========================
+Clock    Corner Registers (ps)      Macros (ps)         Skew (ps) Release 1.0 (ps)
+======== ====== =================== =================== ========= ==========================
+isp_clk  SS     380.3 to 424.2      365.9 to 409.8      43.9      382.4 to 415.4, macros
+                                                                  328.4 to 393.8, skew 33.0
+isp_clk  FF     210.3 to 235.2      203.8 to 232.1      24.9      212.3 to 231.1, macros
+                                                                  197.5 to 222.1, skew 18.8
+rx_clk   SS     338.1 to 348.5      none                10.5      330.5 to 348.4, skew 17.9
+rx_clk   FF     176.2 to 188.9      none                12.7      181.4 to 193.6, skew 12.2
+======== ====== =================== =================== ========= ==========================
+
+In release 1.1 the macro pins, clocked through their gates and pin buffers, arrive from
+14 ps before the earliest register to 14 ps before the latest at SS, and inside the
+registers' range at FF. The isp_clk skew over the registers rose from 33.0 to 43.9 ps
+at SS. The registers behind the new clock gates of the splitter, the register unit and the
+datapath's stage registers hang one gate deeper than before, and the tree builder balances
+gated against free branches only coarsely.
 
 Run ``clocks-01``, on the layout of commit 57f6a31 before the SRAM clock balance below,
 had the macros at 188.2 to 231.7 ps at FF against registers at 189.7 to 222.6 ps.
@@ -489,10 +499,9 @@ you count with::
 
    make check-clock-gating CLOCK_GATING_NETLIST=build/bronzewing/synth/bronzewing_flat.v
 
-The table below comes from the synthesized netlist of commit 38bd853, beside the final
-netlist of release 1.0 (run ``clocks-02``, commit 56f4304). It stands until the final
-netlist of a layout of this RTL is counted. For release 1.0 the synthesized and the final
-netlist gave the same counts.
+The table below comes from the final netlist of release 1.1 (run ``clocks-03``, commit
+7ca0d3f), beside the final netlist of release 1.0 (run ``clocks-02``, commit 56f4304). The
+synthesized netlist of the same RTL gives the same counts.
 
 ===================== ======== ======== ======== =========== ===========
 Unit                  Flops    Gated    Ungated  Gated (%)   Release 1.0
