@@ -1,0 +1,3 @@
+# Report command lines that change no layout, kept apart from tools.mk, which the layout stages hash
+
+SRAM_GATE_REPORT = $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) scripts/sram_gate_report.tcl
