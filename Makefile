@@ -19,9 +19,10 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 UTIL_BAND ?= 53.5 54.5
 
 include tools/tools.mk
+include tools/reports.mk
 
 .PHONY: all synth floorplan place cts grt route final timing clocks picture picture-routed \
-  clock-figures check-floorplan check-floorplan-fails early kit-eco kit-eco-fails FORCE
+  clock-figures sram-gates sram-gates-fails check-floorplan check-floorplan-fails early kit-eco kit-eco-fails FORCE
 all: final
 
 # Rewrite a stage's stamp only when the hash of its inputs and settings changes
@@ -126,6 +127,25 @@ CLOCK_SPEF ?= $(if $(findstring final,$(CLOCK_DB)),$(RESULTS)/6_final.spef)
 clocks:
 	LAYOUT_DB=$(CLOCK_DB) LAYOUT_SPEF=$(CLOCK_SPEF) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(CLOCK_REPORT) | tee $(basename $(CLOCK_DB))_clocks.txt
+
+# SRAM clock gates and macro pins on the sign-off's parasitics: enable slack and pin slew at SS, hold into
+# each macro at FF, and each pin's arrival against the registers' mean, one timer session a corner
+SRAM_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+
+sram-gates:
+	for corner in SS FF; do \
+	  SRAM_CORNER=$$corner LAYOUT_DB=$(LAYOUT_DIR)/final.odb LAYOUT_SPEF=$(SRAM_SPEF_DIR)/$$corner.spef \
+	    PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(SRAM_GATE_REPORT) \
+	    > $(LAYOUT_DIR)/sram_gates_$$corner.txt || exit 1; \
+	  grep -A15 '^sram_gate_report: ' $(LAYOUT_DIR)/sram_gates_$$corner.txt; \
+	  test $$(grep -c '^u_.*u_ram ' $(LAYOUT_DIR)/sram_gates_$$corner.txt) -eq 14 || exit 1; \
+	done
+
+# The same report with no parasitics, which must fail rather than report on estimates
+sram-gates-fails:
+	mkdir -p $(TEST_DIR)/no_parasitics
+	! $(MAKE) --no-print-directory sram-gates SRAM_SPEF_DIR=$(TEST_DIR)/no_parasitics > $(TEST_DIR)/sram_gates.log 2>&1
+	echo "sram-gates-fails: failed without parasitics, as expected"
 
 # Clock figures of the final layout for integration, one timer session a corner, gathered in one table
 CLOCK_FIGURE_CORNERS ?= SS FF

@@ -445,8 +445,26 @@ net's driver, so that the upper net carries no long branch. Two passes correct t
 prediction. The gate and pin buffer add about 75 ps at SS, so each gate is fed one or two
 levels higher in the tree than the macro was in release 1.0, and the gate's clock pin sits
 that much ahead of the registers' mean. Its enable loses that time against the macro's
-ce_in check (the budget is in the specification), which the enables can afford: at the
-layout's finish the least enable slack at SS was 150 ps on placement estimates. Before this
+ce_in check (the budget is in the specification), which the enables can afford.
+
+``make sram-gates`` reports each macro on the sign-off run's parasitics, one timer session
+a corner (``scripts/sram_gate_report.tcl``; ``make sram-gates-fails`` shows it stopping
+without parasitics). On the layout of commit 7ca0d3f with the parasitics of sign-off run
+signoff-07 it gave:
+
+=========================== ================ ================ ================ ===========
+Figure                      Least, SS        Most, SS         Least, FF        Most, FF
+=========================== ================ ================ ================ ===========
+Setup slack of the gate's   164.6 ps         288.7 ps         523.8 ps         587.5 ps
+enable
+Slew at the macro clock pin 30.1 ps          31.5 ps          14.9 ps          16.4 ps
+Macro pin against the       -46.8 ps         -0.2 ps          -22.2 ps         +5.3 ps
+registers' mean
+Hold slack into the macro   112.6 ps         139.0 ps         28.8 ps          41.9 ps
+=========================== ================ ================ ================ ===========
+
+Every macro input keeps at least +28.8 ps of hold at FF, against the 10 ps that the
+release asks, and every macro clock pin stays far under the 320 ps slew limit. Before this
 balance, in release 1.0, the latest macro was 32 ps after the registers' mean and hold into
 its write data was 2.7 ps at FF (signoff-03). The record "Hold at the SRAM inputs and setup
 margin for the kit update" in runs/ has the paths and figures of that change.
