@@ -1,8 +1,8 @@
 Bronzewing-XTC integration notes
 ================================
 
-``bronzewing`` is a hard block of 325.296 x 204.930 um on ASAP7 (layout final-05,
-commit 56f4304, and its kit update ECO, run eco-02), with fourteen SRAM macros inside. Its signals are routed on M1 to M7,
+``bronzewing`` is a hard block of 325.296 x 204.930 um on ASAP7 (release 1.1: the layout
+of commit 7ca0d3f and its kit update ECO, run eco-06), with fourteen SRAM macros inside. Its signals are routed on M1 to M7,
 and M8 and M9 carry its supply mesh. It takes the sensor receiver's stream on its west
 edge at 550 MHz (rx_clk) and drives the remosaic block from its east edge at 1.1 GHz
 (isp_clk). Clocks, resets and scan enter on its south edge, and the northeast corner is
@@ -176,17 +176,25 @@ Clocks
 
 isp_clk (0.909 ns, 1.1 GHz) drives everything but the write side of the input FIFO,
 which rx_clk (1.818 ns, 550 MHz) drives together with rx_ready. Each has a tree of its
-own. Run clocks-02 on the final layout of commit 56f4304 gave these insertion delays
+own. Run clocks-03 on the final layout of commit 7ca0d3f gave these insertion delays
 from the clock pin, late rising arrival with the 5% derate and extracted parasitics:
 
 ======== ====== =================== =================== ===========================
-Clock    Corner Registers (ps)      SRAMs (ps)          Skew between registers (ps)
+Clock    Corner Registers (ps)      SRAM pins (ps)      Skew between registers (ps)
 ======== ====== =================== =================== ===========================
-isp_clk  SS     382.4 to 415.4      328.4 to 393.8      33.0
-isp_clk  FF     212.3 to 231.1      197.5 to 222.1      18.8
-rx_clk   SS     330.5 to 348.4      none                17.9
-rx_clk   FF     181.4 to 193.6      none                12.2
+isp_clk  SS     380.3 to 424.2      365.9 to 409.8      43.9
+isp_clk  FF     210.3 to 235.2      203.8 to 232.1      24.9
+rx_clk   SS     338.1 to 348.5      none                10.5
+rx_clk   FF     176.2 to 188.9      none                12.7
 ======== ====== =================== =================== ===========================
+
+Each SRAM macro is clocked through a clock gate of its own, enabled only in cycles with a
+read or a write of that macro, and a BUFx12f beside the macro drives its clock pin. The
+SRAM pin figures above are taken at the macro's clock pin, behind the gate and buffer.
+In release 1.0 every macro clock pin toggled on every cycle. A power or activity analysis
+at the chip level should take the macro clocks from a simulation of the netlist, because a
+macro clocked at the isp_clk rate is charged about 3 mW more than it draws here. In scan
+shift, scan_en holds the SRAM gates open with all others.
 
 The figures assume each clock pin driven by a BUFx4_ASAP7_75t_R, as the constraints
 drive every input.
@@ -265,17 +273,17 @@ reference pin at a register near the mean arrival of its clock. The hand-off SDC
 them at SS to numbers counted from the clock pin: an input delay plus that register's
 late arrival for ``-max`` and its early arrival for ``-min``, an output delay less the
 early arrival for ``-max`` and less the late one for ``-min``. The arrivals are listed
-in the file's header. With those of ``make handoff`` on the layout of commit 56f4304
-(isp_clk 336.8 ps early and 398.7 ps late, rx_clk 293.7 and 344.8 ps), the main budgets
+in the file's header. With those of ``make handoff`` on the layout of commit 7ca0d3f
+(isp_clk 340.7 ps early and 402.0 ps late, rx_clk 295.1 and 342.4 ps), the main budgets
 read:
 
 =========================== ======== ========== ==========
 Ports                       Clock    -max (ps)  -min (ps)
 =========================== ======== ========== ==========
-rx_valid, rx_data, input    rx_clk   1,074.8    293.7
-rx_ready, output            rx_clk   436.3      -344.8
-out_ready, input            isp_clk  848.7      336.8
-out_valid, out_data, output isp_clk  73.2       -398.7
+rx_valid, rx_data, input    rx_clk   1,072.4    295.1
+rx_ready, output            rx_clk   434.9      -342.4
+out_ready, input            isp_clk  852.0      340.7
+out_valid, out_data, output isp_clk  69.3       -402.0
 =========================== ======== ========== ==========
 
 The inputs then give exactly the slack that sign-off reads. The outputs are about 13 ps
@@ -354,18 +362,18 @@ Scan
 
 The block has full scan in 16 chains. Chains 0 and 1 hold the rx_clk flops and chains 2
 to 15 the isp_clk flops, and chain n runs from scan_in[n] to scan_out[n]. The lengths
-from run clocks-02 on the final layout of commit 56f4304, 15,738 scan flops in all, are:
+from run clocks-03 on the final layout of commit 7ca0d3f, 15,739 scan flops in all, are:
 
 ===== ======== ====== ======= ===== ======== ====== =======
 Chain Clock    Flops  Inverts Chain Clock    Flops  Inverts
 ===== ======== ====== ======= ===== ======== ====== =======
-0     rx_clk   1,036  no      8     isp_clk  978    no
+0     rx_clk   1,036  no      8     isp_clk  977    yes
 1     rx_clk   1,040  no      9     isp_clk  978    no
 2     isp_clk  966    no      10    isp_clk  978    no
-3     isp_clk  978    no      11    isp_clk  975    yes
-4     isp_clk  978    no      12    isp_clk  966    no
-5     isp_clk  977    yes     13    isp_clk  978    no
-6     isp_clk  978    no      14    isp_clk  976    no
+3     isp_clk  978    no      11    isp_clk  978    no
+4     isp_clk  978    no      12    isp_clk  962    no
+5     isp_clk  978    no      13    isp_clk  978    no
+6     isp_clk  978    no      14    isp_clk  978    no
 7     isp_clk  978    no      15    isp_clk  978    no
 ===== ======== ====== ======= ===== ======== ====== =======
 

@@ -274,3 +274,47 @@ grid check and the ECO report (69 changes, each with its cause). The base DEF wa
 to the byte to the one signed off in signoff-04, and the figures equal those of the
 README: setup +20.7 ps and hold +9.6 ps (base), +20.3 ps and +10.4 ps (ECO), IR drop
 3.2 mV, power 129.7 and 129.9 mW. The target took 44 min 45 s.
+
+Release 1.1: power recovery
+---------------------------
+
+The runs below judge the release 1.1 design: the SRAM clock gates, the register gating of
+the synthesis settings and the RTL, and the flow changes that their layouts needed. The
+tests and the reference model are those of release 1.0, locked with the limits, so the
+``lock`` item now compares three files.
+
+signoff-05: first layout of the gated design
+--------------------------------------------
+
+Commit 88f29ff, the first layout of the gated RTL, with the SRAM gates hung on the tree
+beside their macros and the reset's path to rx_ready kept free of repair buffers::
+
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/SS: 2 pins over; worst u_line_buffers/hold28195/Y 0.3469 ns (at most 0.32)
+    PASS  power        4 of 4 items passed
+    SIGNOFF FAIL bronzewing (not signed off): 29 passed; failed: electrical
+
+Power over the workload was 87.6 mW, against 129.7 mW in signoff-04. The two slews were
+hold buffers (BUFx2) that the global-route repair put in front of the line-buffer write
+data, each driving the same bit of all twelve line-buffer macros. The flow's estimate
+kept them under the 320 ps limit. Fix: the layout's constraints limit slews to 280 ps
+(commit fe75cde).
+
+signoff-06: slew margin
+-----------------------
+
+Commit 7f7e1b3, with the 280 ps slew limit in the layout::
+
+    PASS  electrical   13 of 13 items passed
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 140 of 15149 registers' next states differ from the RTL: u_correct.leak[0][0], ...
+    SIGNOFF FAIL bronzewing (not signed off): 29 passed; failed: rtl
+
+The 140 registers are stage registers of the correction datapath (leak, q and unmixed),
+which load only with their stage's valid bit since commit c3f7c5a. The layout's setup
+repair had rebuilt 655 cones of logic. The project's equivalence proof of the same routed
+netlist (``make equiv-routed``) passed with registers free, so the function at the ports
+is unchanged, but the command compares each register's next state with the RTL. Fix: the
+repair swaps no pins and rebuilds no cones (``SKIP_PIN_SWAP``, commit 7ca0d3f). A trial
+layout of that commit then passed rtl (816 compare points on random runs), slack and
+electrical. Power was 87.9 mW.
