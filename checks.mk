@@ -143,6 +143,7 @@ signoff:
 	$(MAKE) check-scan
 	$(MAKE) check-views
 	$(MAKE) check-clock-gating
+	$(MAKE) sram-gates SRAM_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	$(MAKE) check-latency
 	$(MAKE) equiv-routed
 	$(MAKE) signoff-eco
