@@ -123,12 +123,20 @@ to a copy of commit 8d94ae9, all 12 sign-off runs failed on
 ``latency_bound``. ``make check-latency-fails`` applies the same patch, and
 the workload then passes its data checks while every quad takes 15 cycles.
 
+The assertion ``ring_index_bound`` in ``bwx_window`` checks on every clock of every bench
+run that the line-buffer tail and the four ring indices that the window reads lb_first
+and lb_parity with stay below 6, where synthesis warns (SV-276) that simulation and the
+netlist could part. The fault ``tests/faults/ring_index_past_end.patch`` wraps the ring
+at seven. With it applied, the workload and stall tests failed on ``ring_index_bound``
+(run sg-faults), and the sign-off command's fault check expects the bench to fail.
+
 Mutants
 -------
 
 The mutant check caught 28 of 30 mutants in its draw over all modules and 19
 of 20 in control logic, on release 1.0 and again on the clock-gated RTL of
-commit 38bd853 (run rg-mutants). Three survivors remain, the same in both, and no
+commit 38bd853 (run rg-mutants) and of release 1.1 (sign-off run signoff-07). Three
+survivors remain, the same in all, and no
 legal input can make them visible at the ports:
 
 .. list-table::
