@@ -23,17 +23,17 @@ bronzewing_eco,bench_frames_end_ns,38333
 bronzewing_eco,bench_frames_start_ns,2608
 bronzewing_eco,bench_lanes,2
 bronzewing_eco,bench_line_quads_per_kclk,500
-bronzewing_eco,cell_area_um2,10994.9
+bronzewing_eco,cell_area_um2,11121.4
 bronzewing_eco,core_area_um2,64391
 bronzewing_eco,die_area_um2,66662.9
-bronzewing_eco,excepted_endpoints,3428
+bronzewing_eco,excepted_endpoints,3328
 bronzewing_eco,exceptions,16
-bronzewing_eco,hold_slack_ns,0.010371
+bronzewing_eco,hold_slack_ns,0.009723
 bronzewing_eco,line_rate_ratio,1
 bronzewing_eco,max_delays_ns,0.909
 bronzewing_eco,period_ns,0.909
-bronzewing_eco,power_mw,129.933
-bronzewing_eco,setup_slack_ns,0.020288
-bronzewing_eco,synth_cells,50254
-bronzewing_eco,timed_endpoints,70858
-bronzewing_eco,wire_length_um,624924
+bronzewing_eco,power_mw,88.8246
+bronzewing_eco,setup_slack_ns,0.020777
+bronzewing_eco,synth_cells,49705
+bronzewing_eco,timed_endpoints,71546
+bronzewing_eco,wire_length_um,620335

@@ -318,3 +318,37 @@ is unchanged, but the command compares each register's next state with the RTL. 
 repair swaps no pins and rebuilds no cones (``SKIP_PIN_SWAP``, commit 7ca0d3f). A trial
 layout of that commit then passed rtl (816 compare points on random runs), slack and
 electrical. Power was 87.9 mW.
+
+signoff-07: release 1.1 base
+----------------------------
+
+Commit 0efa334, the layout of commit 7ca0d3f (no rebuilt cones in repair), with its
+views. Recorded with ``--record``::
+
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      4 of 4 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  rtl          7 of 7 items passed
+            note: not a full proof: 816 of 49535 compare points rest on 20000 random cycles
+    PASS  power        4 of 4 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  faults       2 of 2 items passed
+    SIGNOFF PASS bronzewing: 30 passed; not applicable: frozen, antenna, levels, record
+
+=============================== ================== ==================
+Figure                          signoff-04 (1.0)   signoff-07 (1.1)
+=============================== ================== ==================
+Setup slack (func, SS)          +20.7 ps           +21.3 ps
+Setup slack between registers   +45.3 ps           +41.6 ps
+Hold slack (func, FF)           +9.6 ps (register) +8.9 ps (input)
+Static IR drop                  3.2 mV (0.50%)     3.1 mV (0.49%)
+Power over the workload (SS)    129.7 mW           88.6 mW
+Port register skew (isp_clk)    9.5 ps             14.3 ps
+Standard cells after synthesis  50,254             49,705
+=============================== ================== ==================
+
+The worst setup path is rx_rst_n to rx_ready. The worst hold path at FF runs from
+rx_data[55] into the input FIFO. The power breakdown of both runs is in runs/power.rst
+(Bronzewing-XTC power breakdown): the SRAM clock pins fell from 41.4 to 2.2 mW, the
+registers from 6.5 to 5.0 mW and the clock tree from 8.1 to 7.8 mW.
