@@ -131,14 +131,17 @@ clocks:
 # SRAM clock gates and macro pins on the sign-off's parasitics: enable slack and pin slew at SS, hold into
 # each macro at FF, and each pin's arrival against the registers' mean, one timer session a corner
 SRAM_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+SRAM_LAYOUT_DB ?= $(LAYOUT_DIR)/final.odb
+SRAM_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SRAM_REPORT_DIR ?= $(LAYOUT_DIR)
 
 sram-gates:
 	for corner in SS FF; do \
-	  SRAM_CORNER=$$corner LAYOUT_DB=$(LAYOUT_DIR)/final.odb LAYOUT_SPEF=$(SRAM_SPEF_DIR)/$$corner.spef \
-	    PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(SRAM_GATE_REPORT) \
-	    > $(LAYOUT_DIR)/sram_gates_$$corner.txt || exit 1; \
-	  grep -A15 '^sram_gate_report: ' $(LAYOUT_DIR)/sram_gates_$$corner.txt; \
-	  test $$(grep -c '^u_.*u_ram ' $(LAYOUT_DIR)/sram_gates_$$corner.txt) -eq 14 || exit 1; \
+	  SRAM_CORNER=$$corner LAYOUT_DB=$(SRAM_LAYOUT_DB) LAYOUT_SPEF=$(SRAM_SPEF_DIR)/$$corner.spef \
+	    PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(SRAM_PLATFORM_DIR) $(SRAM_GATE_REPORT) \
+	    > $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt || exit 1; \
+	  grep -A15 '^sram_gate_report: ' $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt; \
+	  test $$(grep -c '^u_.*u_ram ' $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt) -eq 14 || exit 1; \
 	done
 
 # The same report with no parasitics, which must fail rather than report on estimates

@@ -140,3 +140,5 @@ signoff-eco:
 	$(MAKE) check-slvt SLVT_DESIGN=$(ECO_DIR)/eco.v
 	$(MAKE) check-scan SCAN_NETLIST=$(ECO_DIR)/eco.v
 	$(MAKE) check-views-eco
+	$(MAKE) sram-gates SRAM_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics SRAM_LAYOUT_DB=$(ECO_DIR)/eco.odb \
+	  SRAM_PLATFORM_DIR=$(KIT_PLATFORM) SRAM_REPORT_DIR=$(ECO_DIR)
