@@ -101,9 +101,9 @@ the supply over its whole length. It takes the macros at 4 mW (256x128) and 8 mW
 ======================================================= =============== ========================
 Figure                                                  Value           Run, commit
 ======================================================= =============== ========================
-Block's static drop, worst rail at SS, from the M9 pins 0.50% (3.2 mV)  signoff-04, 56f4304
-Block's share of the 3% limit                           17%             from the figure above
-Left to the chip, from its supply to the M9 straps      2.50% (15.7 mV) from the figure above
+Block's static drop, worst rail at SS, from the M9 pins 0.49% (3.1 mV)  signoff-07, 7ca0d3f
+Block's share of the 3% limit                           16%             from the figure above
+Left to the chip, from its supply to the M9 straps      2.51% (15.8 mV) from the figure above
 ======================================================= =============== ========================
 
 Note that the drop along the block's own M9 straps falls in the chip's share, because
@@ -409,19 +409,26 @@ is a functional register.
 Power
 -----
 
-Sign-off run signoff-04 measured the power at SS over the testbench's sustained
-workload, two frames of 4,096-pixel lines at the full input rate:
+Sign-off runs signoff-07 (base) and bronzewing_eco-02 (kit update ECO) measured the power
+at SS over the testbench's sustained workload, two frames of 4,096-pixel lines at the full
+input rate:
 
-================================ ============ ============================
-Figure                           Value        Run, commit
-================================ ============ ============================
-Power at SS over the workload    129.7 mW     signoff-04, 56f4304
-Of it in the fourteen SRAMs      107.3 mW     signoff-04, 56f4304
-Supply current at 0.63 V         206 mA       from the power above
-================================ ============ ============================
+================================ ============ ============ ============================
+Figure                           Base         ECO          Release 1.0 (signoff-04)
+================================ ============ ============ ============================
+Power at SS over the workload    88.6 mW      88.8 mW      129.7 mW
+Of it in the fourteen SRAMs      68.1 mW      68.1 mW      107.3 mW
+Of that, fixed by the limits     64.0 mW      64.0 mW      64.0 mW
+SRAM clock pins                  2.2 mW       2.2 mW       41.4 mW
+Supply current at 0.63 V         141 mA       141 mA       206 mA
+================================ ============ ============ ============================
 
-The figure leaves out glitches. The SRAM share rests on the macros' views, which are
-typical only, so it is an estimate.
+Each SRAM macro's clock pin toggles only in the cycles with a read or a write of that
+macro, 3.9 to 8.5% of the cycles in the workload, and 97.3% of the flops sit behind a
+clock gate. The power breakdown by group is in the Bronzewing-XTC power breakdown. The
+figures leave out glitches. The SRAM share rests on the macros' views, which are typical
+only, and on the fixed power that the limits add for each macro, so it is an estimate.
+Between frames, with no access, the macros draw their fixed power and leakage only.
 
 
 Known limits
@@ -435,15 +442,15 @@ Known limits
    * - The SRAM timing views are typical only.
      - Every path through the macros is an estimate, in sign-off and in the models. The
        block's constraints derate the macros by 10% instead of 5%.
-   * - The DRC deck runs on 139 of the die's 693 windows a draw. Five draws of the base
-       layout (signoff-04 and drc-seed1 to 4, 56f4304) covered 313 windows, and the same
-       five draws of the ECO the same 313.
-     - The other 380 windows have not been checked by the deck.
+   * - The DRC deck runs on 139 of the die's 693 windows a draw. Four draws of the base
+       layout (signoff-07 and drc11-seed19, 2 and 6, 7ca0d3f) covered 292 windows, and the
+       same four draws of the ECO @ECO_WINDOWS@.
+     - The other windows have not been checked by the deck.
    * - The SRAMs have no layout in the kit.
      - The GDS holds the fourteen macros as empty cells, which sign-off treats as black
        boxes.
    * - The equivalence of the routed netlist with the RTL rests on random simulation for
-       821 of 49,518 compare points of the sign-off command's comparison (signoff-04).
+       816 of 49,535 compare points of the sign-off command's comparison (signoff-07).
      - The project's own proof (``make equiv-routed``) proves the routed netlist equal
        to the RTL.
    * - The drop figure rests on the workload's activity.
