@@ -29,9 +29,9 @@ final-04,f187d351a068,route,16.35,0.00,,0,0,,
 final-05,cd3d8567fdac,route,20.21,0.00,9.6,0,0,33709,63432
 place-09,cd3d8567fdac,placement,14.31,0.00,,,,,
 eco-02,07e94c697c49,eco,20.29,0.00,10.37,0,0,10995,63453
-final-06,88f29ff8346f,route,33.58,0.00,,0,0,,
+final-06,88f29ff8346f,route,19.80,0.00,,0,0,,
 signoff-05,88f29ff8346f,signoff,20.65,0.00,8.55,0,0,10978,
-final-07,fe75cdecd0f8,route,28.64,0.00,,0,0,,
+final-07,fe75cdecd0f8,route,19.11,0.00,,0,0,,
 signoff-06,7f7e1b319864,signoff,19.96,0.00,9.74,0,0,11069,
 final-08,7ca0d3f6c66f,route,20.38,0.00,,0,0,33836,64761
 signoff-07,0efa3345df54,signoff,21.28,0.00,8.87,0,0,11120,64761
