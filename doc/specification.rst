@@ -562,7 +562,7 @@ time than ce_in had at the macro. At SS the budget is:
      - about 102 ps
 
 The enable must meet setup at the gate with the flow's repair margin of 30 ps. The figures
-are from the layout of release 1.1 on placement estimates. Bronzewing-XTC physical design,
+are from a layout of the release 1.1 RTL (commit 15fb59d) on placement estimates. Bronzewing-XTC physical design,
 section Clock trees, gives the sign-off slack of the fourteen gate enables.
 
 Kit update
