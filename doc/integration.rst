@@ -444,7 +444,7 @@ Known limits
        block's constraints derate the macros by 10% instead of 5%.
    * - The DRC deck runs on 139 of the die's 693 windows a draw. Four draws of the base
        layout (signoff-07 and drc11-seed19, 2 and 6, 7ca0d3f) covered 292 windows, and the
-       same four draws of the ECO @ECO_WINDOWS@.
+       same four draws of the ECO the same 292.
      - The other windows have not been checked by the deck.
    * - The SRAMs have no layout in the kit.
      - The GDS holds the fourteen macros as empty cells, which sign-off treats as black

@@ -352,3 +352,33 @@ The worst setup path is rx_rst_n to rx_ready. The worst hold path at FF runs fro
 rx_data[55] into the input FIFO. The power breakdown of both runs is in runs/power.rst
 (Bronzewing-XTC power breakdown): the SRAM clock pins fell from 41.4 to 2.2 mW, the
 registers from 6.5 to 5.0 mW and the clock tree from 8.1 to 7.8 mW.
+
+DRC draws of release 1.1
+------------------------
+
+The drc check was run three more times on each GDS of release 1.1, each
+``signoff run signoff/CONFIG.toml --only drc --seed N --out build/signoff/NAME``:
+
+================= ======= ================ ============== ======================
+Run               Seed    Windows checked  Markers judged Markers in stock rules
+================= ======= ================ ============== ======================
+signoff-07        default 139 of 693       0              134,785
+drc11-seed19      19      139 of 693       0              134,933
+drc11-seed2       2       139 of 693       0              136,904
+drc11-seed6       6       139 of 693       0              135,485
+bronzewing_eco-02 default 139 of 693       0              134,825
+eco-drc11-seed19  19      139 of 693       0              134,965
+eco-drc11-seed2   2       139 of 693       0              136,927
+eco-drc11-seed6   6       139 of 693       0              135,510
+================= ======= ================ ============== ======================
+
+The base draws checked 292 distinct windows of the 693 (42%) and the ECO draws
+the same 292, counted by ``scripts/drc_windows.py``. No marker was judged, so nothing in
+the flow needed a fix. The release asked for 95% of the windows, which was not reached.
+The seeds were chosen as those whose windows added most to the sign-off run's own draw:
+the window files of seeds 5 to 44 were cut by starting the check on an earlier layout of
+the same die (final-07, commit fe75cde) and stopping it once its windows were written,
+and none of those draws was run to its end or counted here. Those 40 seeds and the five draws of release 1.0 held about 565 distinct windows, because the command
+returns to the same windows draw after draw, so 95% would have needed many more than 45
+draws of about 90 minutes of CPU each. The other windows have not been checked by the
+deck.
