@@ -382,3 +382,46 @@ and none of those draws was run to its end or counted here. Those 40 seeds and t
 returns to the same windows draw after draw, so 95% would have needed many more than 45
 draws of about 90 minutes of CPU each. The other windows have not been checked by the
 deck.
+
+bronzewing_eco-02: the kit update ECO of release 1.1
+----------------------------------------------------
+
+``signoff run signoff/bronzewing_eco.toml`` in full at commit 9d82c28, on the ECO database that ``make eco`` built from the signoff-07 layout (run
+eco-06, record "ECO changes"). Recorded with ``--record``::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       9 of 9 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  faults       3 of 3 items passed
+    SIGNOFF PASS bronzewing_eco: 31 passed; not applicable: antenna, levels, record
+
+================================ ============== =================
+Figure                           signoff-07     bronzewing_eco-02
+================================ ============== =================
+Setup slack (func, SS)           +21.3 ps       +20.8 ps
+Hold slack (func, FF)            +8.9 ps        +9.7 ps
+Static IR drop                   3.1 mV (0.49%) 3.1 mV (0.49%)
+Power over the workload (SS)     88.6 mW        88.8 mW
+Port register skew (isp_clk)     14.3 ps        14.1 ps
+Changes                          (base)         32, each with its cause
+================================ ============== =================
+
+Release runs of release 1.1
+---------------------------
+
+``signoff run signoff/bronzewing.toml --release`` at commit e622c52, on the signoff-07
+layout, compared every figure with the record::
+
+    PASS  lock         3 of 3 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+
+``signoff run signoff/bronzewing_eco.toml --release`` at commit 4067d49, on the ECO
+database of run eco-06::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+
+The commits between e622c52 and 4067d49 change make targets and documents only.
