@@ -11,7 +11,7 @@ data flow are described in the Bronzewing-XTC specification.
 .. image:: images/placed.png
    :width: 100%
 
-The picture shows the placed design of run ``final-02`` (``runs/runs.csv``), at the frozen
+The picture shows the placed design of run ``final-08`` (``runs/runs.csv``, release 1.1), at the frozen
 325.296 x 204.930 um outline. The dark rectangle at the northeast corner is the keep-out, and the
 grey square at the south-west corner is the guide region of the reset path (see Placement).
 
@@ -604,8 +604,8 @@ adds no diode.
 .. image:: images/routed.png
    :width: 100%
 
-The picture shows the routed design of run ``final-02`` (the layout that signoff-03 passed,
-run record "Whole sign-off runs") without the power grid.
+The picture shows the routed design of release 1.1 (run ``final-08``, commit 7ca0d3f, the
+layout that signoff-07 passed, run record "Whole sign-off runs") without the power grid.
 
 
 GDS
@@ -688,6 +688,11 @@ and 10 in LVT) and AOI221x1 (2 in LVT) of the banned masters, so the AO211x2 and
 mappings were the only ones used. Run ``eco-03`` repeated the ECO on the release 1.0 base
 after the replacement was extended to every banned master. It replaced the same 18
 instances as ``eco-02`` and wrote the same DEF, netlist and change log, byte for byte.
+
+Run ``eco-06`` took the kit update on the release 1.1 base (commit 7ca0d3f). Its new
+synthesis again holds only AOI211x1 (7 in RVT and 2 in LVT) of the banned masters. The
+ECO replaced all nine and made 32 changes in all, each with its cause (``runs/eco.rst``),
+and the whole ECO sign-off passed in run ``bronzewing_eco-02``.
 
 The release 1.0 base holds two of the 25 banned families, so the others are shown on a
 copy. ``make eco-all-banned`` plants one cell of each family in a copy of the base DEF,
