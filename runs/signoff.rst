@@ -425,3 +425,28 @@ database of run eco-06::
     SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
 
 The commits between e622c52 and 4067d49 change make targets and documents only.
+
+make signoff from a fresh clone, release 1.1
+--------------------------------------------
+
+A fresh clone of commit c508a81 with an empty HOME and an empty build folder, beside the
+project's lock folder, ran ``make final``, ``make handoff``, ``make eco`` and
+``make handoff-eco``, and then ``make signoff SIGNOFF_JOBS=8``, which printed::
+
+    PASS  lock         3 of 3 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+    PASS  lock         2 of 2 items passed
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+
+The base DEF was equal to the byte to the one signed off in signoff-07. The own checks
+that follow each run passed: floorplan (54.01%), SLVT share (0.00% in both), the
+four-state reset simulation, the scan shift simulation of all 16 chains (base and ECO),
+the view checks, the clock-gating count (97.3%), the SRAM gate report (base and ECO), the
+latency check (largest 10 cycles), the routed netlist's equivalence proof (EQUIVALENT),
+the banned-cell check, the planted banned-family case, the frozen grid check and the ECO
+report (32 changes, each with its cause), which rewrote runs/eco.rst and
+runs/eco_changes.csv to the same bytes. The figures equal those of the README: setup
++21.3 ps and hold +8.9 ps (base), +20.8 ps and +9.7 ps (ECO), power 88.6 and 88.8 mW.
+``make signoff`` took 56 min 24 s after the builds.
