@@ -3,7 +3,8 @@
 # Take the output folder, LANES, the Vt list and the RTL files
 lassign $argv out_dir lanes vt_list
 set rtl_files [lrange $argv 3 end]
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set platform_dir $::env(SYNTH_PLATFORM)
+set lib_dir $platform_dir/lib/NLDM
 file mkdir $out_dir
 
 # Read the slow corner libraries, one set per Vt
@@ -14,13 +15,13 @@ foreach vt $vt_list {
   }
 }
 read_liberty $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_256x256.lib
-read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_list {
   set tag [string map {SLVT SL LVT L RVT R} $vt]
-  read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
-read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
+read_lef $platform_dir/lef/fakeram_256x128.lef
+read_lef $platform_dir/lef/fakeram7_256x256.lef
 
 # Bar the cells that the layout flow bars, the flop without a scan twin and the other clock gates
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}

@@ -5,13 +5,13 @@ PNR_THREADS ?= 8
 
 # Synthesis
 GATESYN ?= gatesyn
-SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) "$(VT)" $(RTL_FILES)
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PLATFORM=$(abspath $(PLATFORM_PATH)) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) "$(VT)" $(RTL_FILES)
 
 # Place and route, through the stock flow
 LAYPNR ?= /usr/local/bin/laypnr
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS_FLAGS = --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(PNR_DIR)) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(PNR_THREADS) \
