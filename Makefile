@@ -4,7 +4,29 @@ SHELL := bash
 .SHELLFLAGS := -o pipefail -c
 
 DESIGN := bronzewing
-BUILD := build/$(DESIGN)
+
+# Sign-off level: the base of release 1.1, or the compact derivative on the updated kit
+LEVEL ?= base
+# Kit update, shared by the ECO and the derivative
+KIT_DIR := build/kit
+KIT_STAMP := build/$(DESIGN)/stamps/kit.sha
+
+ifeq ($(LEVEL),compact)
+LEVEL_NAME := $(DESIGN)_compact
+FLOW_CONFIG := flow/compact.mk
+LEVEL_CONFIG := flow/config.mk flow/compact.mk
+PLATFORM_PATH := $(KIT_DIR)/asap7
+LEVEL_KIT := $(KIT_DIR)/changes.txt
+UTIL_BAND ?= 64.5 65.5
+else ifeq ($(LEVEL),base)
+LEVEL_NAME := $(DESIGN)
+FLOW_CONFIG := flow/config.mk
+LEVEL_CONFIG := flow/config.mk
+PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
+else
+$(error LEVEL must be base or compact, not $(LEVEL))
+endif
+BUILD := build/$(LEVEL_NAME)
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
 LAYOUT_DIR := $(BUILD)/layout
@@ -26,21 +48,21 @@ include tools/reports.mk
 all: final
 
 # Rewrite a stage's stamp only when the hash of its inputs and settings changes
-update_stamp = mkdir -p $(STAMP_DIR) && { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new && \
+update_stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
 synth: $(SYNTH_DIR)/bronzewing.v
 
-$(STAMP_DIR)/synth.sha: FORCE
-	@$(call update_stamp,$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk constraints/func.sdc,$(LANES) $(VT))
+$(STAMP_DIR)/synth.sha: $(LEVEL_KIT) FORCE
+	@$(call update_stamp,$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk constraints/func.sdc $(if $(LEVEL_KIT),$(KIT_STAMP)),$(LANES) $(VT))
 
 $(SYNTH_DIR)/bronzewing.v: $(STAMP_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Floorplan: outline, pins, keep-out, macros, scan flops, taps and power grid
-FLOORPLAN_FILES := constraints/func.sdc flow/layout.sdc flow/config.mk flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
+FLOORPLAN_FILES := constraints/func.sdc flow/layout.sdc $(LEVEL_CONFIG) flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
   flow/taps.tcl flow/pdn.tcl flow/layer_rc.tcl flow/global_route.tcl tools/tools.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def
@@ -57,7 +79,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha
 place: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 
 $(STAMP_DIR)/place.sha: $(LAYOUT_DIR)/floorplan.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/repair.tcl tools/tools.mk,)
+	@$(call update_stamp,$(LAYOUT_DIR)/floorplan.odb $(LEVEL_CONFIG) flow/scan_stitch.tcl flow/repair.tcl tools/tools.mk,)
 
 $(LAYOUT_DIR)/placed.odb: $(STAMP_DIR)/place.sha
 	$(ORFS) do-place
@@ -70,7 +92,7 @@ export SCAN_CHAINS := $(abspath $(LAYOUT_DIR)/scan_chains.tsv)
 cts: $(LAYOUT_DIR)/cts.odb
 
 $(STAMP_DIR)/cts.sha: $(LAYOUT_DIR)/placed.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/placed.odb flow/config.mk flow/clock_tree.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
+	@$(call update_stamp,$(LAYOUT_DIR)/placed.odb $(LEVEL_CONFIG) flow/clock_tree.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
 	  constraints/func.sdc flow/layout.sdc tools/tools.mk,)
 
 $(LAYOUT_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
@@ -81,7 +103,7 @@ $(LAYOUT_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
 grt: $(LAYOUT_DIR)/grt.odb
 
 $(STAMP_DIR)/grt.sha: $(LAYOUT_DIR)/cts.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/cts.odb flow/config.mk tools/tools.mk,)
+	@$(call update_stamp,$(LAYOUT_DIR)/cts.odb $(LEVEL_CONFIG) tools/tools.mk,)
 
 $(LAYOUT_DIR)/grt.odb: $(STAMP_DIR)/grt.sha
 	$(ORFS) do-5_1_grt
@@ -91,7 +113,7 @@ $(LAYOUT_DIR)/grt.odb: $(STAMP_DIR)/grt.sha
 route: $(LAYOUT_DIR)/routed.odb
 
 $(STAMP_DIR)/route.sha: $(LAYOUT_DIR)/grt.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/grt.odb flow/config.mk tools/tools.mk,)
+	@$(call update_stamp,$(LAYOUT_DIR)/grt.odb $(LEVEL_CONFIG) tools/tools.mk,)
 
 $(LAYOUT_DIR)/routed.odb: $(STAMP_DIR)/route.sha
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -101,7 +123,7 @@ $(LAYOUT_DIR)/routed.odb: $(STAMP_DIR)/route.sha
 final: $(LAYOUT_DIR)/final.gds
 
 $(STAMP_DIR)/final.sha: $(LAYOUT_DIR)/routed.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/routed.odb flow/config.mk tools/tools.mk,)
+	@$(call update_stamp,$(LAYOUT_DIR)/routed.odb $(LEVEL_CONFIG) tools/tools.mk,)
 
 $(LAYOUT_DIR)/final.odb: $(STAMP_DIR)/final.sha
 	$(ORFS) do-finish do-gds
@@ -117,7 +139,7 @@ $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
 
 # Setup timing of the placed layout at the slow corner
 timing: $(LAYOUT_DIR)/placed.odb
-	LAYOUT_DB=$< PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(REPORT_TIMING) | tee $(LAYOUT_DIR)/placed_timing.txt
+	LAYOUT_DB=$< PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(abspath $(PLATFORM_PATH)) $(REPORT_TIMING) | tee $(LAYOUT_DIR)/placed_timing.txt
 
 # Skew and insertion delay of each clock at its registers and macros, on the last stage saved: the final
 # layout with its extracted parasitics, or the clock tree with placement estimates
@@ -125,14 +147,14 @@ CLOCK_DB ?= $(lastword $(wildcard $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/final.odb)
 CLOCK_SPEF ?= $(if $(findstring final,$(CLOCK_DB)),$(RESULTS)/6_final.spef)
 
 clocks:
-	LAYOUT_DB=$(CLOCK_DB) LAYOUT_SPEF=$(CLOCK_SPEF) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	LAYOUT_DB=$(CLOCK_DB) LAYOUT_SPEF=$(CLOCK_SPEF) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(abspath $(PLATFORM_PATH)) \
 	  $(CLOCK_REPORT) | tee $(basename $(CLOCK_DB))_clocks.txt
 
 # SRAM clock gates and macro pins on the sign-off's parasitics: enable slack and pin slew at SS, hold into
 # each macro at FF, and each pin's arrival against the registers' mean, one timer session a corner
 SRAM_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 SRAM_LAYOUT_DB ?= $(LAYOUT_DIR)/final.odb
-SRAM_PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SRAM_PLATFORM_DIR ?= $(abspath $(PLATFORM_PATH))
 SRAM_REPORT_DIR ?= $(LAYOUT_DIR)
 
 sram-gates:
@@ -159,7 +181,7 @@ clock-figures:
 	for corner in $(CLOCK_FIGURE_CORNERS); do \
 	  echo "clock-figures: $$corner corner"; \
 	  CLOCK_CORNERS=$$corner LAYOUT_DB=$(LAYOUT_DIR)/final.odb LAYOUT_SPEF=$(RESULTS)/6_final.spef PROJECT_DIR=$(CURDIR) \
-	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(CLOCK_REPORT) > $(LAYOUT_DIR)/final_clocks_$$corner.txt || exit 1; \
+	    PLATFORM_DIR=$(abspath $(PLATFORM_PATH)) $(CLOCK_REPORT) > $(LAYOUT_DIR)/final_clocks_$$corner.txt || exit 1; \
 	done
 	{ echo "Generated by make clock-figures from $(LAYOUT_DIR)/final.odb and 6_final.spef"; \
 	  echo "$(clock_figure_rule)"; \
@@ -186,8 +208,9 @@ $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	convert $(LAYOUT_DIR)/routed_full.png -resize 1000x -colors 64 $@
 
 # Floorplan check: utilization on the floorplan after the scan swap, the rest on the placed layout
-FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config flow/config.mk --floorplan $(LAYOUT_DIR)/floorplan.def \
-  $(if $(UTIL_BAND),--util-band $(UTIL_BAND),--report-only)
+KEEPOUT_SIZE := 64.206 66.906
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --config $(FLOW_CONFIG) --floorplan $(LAYOUT_DIR)/floorplan.def \
+  $(if $(UTIL_BAND),--util-band $(UTIL_BAND),--report-only) --keepout-size $(KEEPOUT_SIZE)
 
 check-floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 	$(FLOORPLAN_CHECK) $(LAYOUT_DIR)/placed.def
@@ -206,17 +229,16 @@ early: $(LAYOUT_DIR)/placed.def
 	signoff run signoff/$(DESIGN).toml --early $<
 
 # Kit update: banned cells and raised wire capacitance, written to a copy of the platform
-KIT_DIR := build/kit
 KIT_SOURCE := $(FLOW_HOME)/platforms/asap7
 KIT_INPUTS := scripts/kit_update.py flow/layer_rc.tcl $(KIT_SOURCE)/config.mk $(KIT_SOURCE)/setRC.tcl \
   $(KIT_SOURCE)/rcx_patterns.rules $(sort $(wildcard $(KIT_SOURCE)/lef/*.lef $(KIT_SOURCE)/lib/NLDM/*.lib*))
 
 kit-eco: $(KIT_DIR)/changes.txt
 
-$(STAMP_DIR)/kit.sha: FORCE
+$(KIT_STAMP): FORCE
 	@$(call update_stamp,$(KIT_INPUTS),$(KIT_SOURCE))
 
-$(KIT_DIR)/changes.txt: $(STAMP_DIR)/kit.sha
+$(KIT_DIR)/changes.txt: $(KIT_STAMP)
 	python3 scripts/kit_update.py --platform $(KIT_SOURCE) --out $(KIT_DIR) --threads 2
 
 # The same update on a technology LEF without M3, which must stop on that layer
@@ -226,6 +248,15 @@ kit-eco-fails:
 	  2>&1 | tee $(BUILD)/tests/kit_without_m3.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q "kit update FAILED: .*lacks routing layer M3" $(BUILD)/tests/kit_without_m3.log && \
 	  echo "kit-eco-fails: stopped on the missing M3, as expected"
+
+# Compact derivative: each target runs the same target at that level
+COMPACT_TARGETS := synth-compact layout-compact handoff-compact signoff-compact views-compact check-views-compact
+.PHONY: $(COMPACT_TARGETS)
+layout-compact:
+	$(MAKE) LEVEL=compact final
+
+$(filter-out layout-compact,$(COMPACT_TARGETS)):
+	$(MAKE) LEVEL=compact $(@:-compact=)
 
 include checks.mk
 include handoff.mk

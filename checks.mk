@@ -129,14 +129,15 @@ check-latency-fails:
 
 # Whole sign-off: the layout to GDS, the sign-off command, the project's own checks on the routed netlist, then
 # the same for the kit update ECO
-SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SIGNOFF_OUT ?= build/signoff/$(LEVEL_NAME)
+COMPACT_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_compact
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final
 	$(MAKE) handoff
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(if $(SIGNOFF_RECORD),--record)
+	signoff run signoff/$(LEVEL_NAME).toml --out $(SIGNOFF_OUT) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(if $(SIGNOFF_RECORD),--record)
 	$(MAKE) check-floorplan
 	$(MAKE) check-slvt SLVT_DESIGN=$(LAYOUT_DIR)/final.v
 	$(MAKE) check-reset-x RESET_X_NETLIST=$(LAYOUT_DIR)/final.v RESET_X_PLUSARGS=+scan_out_unchecked
@@ -146,7 +147,12 @@ signoff:
 	$(MAKE) sram-gates SRAM_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	$(MAKE) check-latency
 	$(MAKE) equiv-routed
+ifeq ($(LEVEL),base)
 	$(MAKE) signoff-eco
+	$(MAKE) LEVEL=compact signoff SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT)
+else
+	$(MAKE) check-banned
+endif
 
 # Flops behind a clock gate in the routed netlist, by unit
 CLOCK_GATING_NETLIST ?= $(LAYOUT_DIR)/final.v

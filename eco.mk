@@ -18,7 +18,7 @@ ECO_CELL_GDS := $(addprefix $(KIT_PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds as
 eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/banned_views/banned_cells_SS.lib
 
 $(STAMP_DIR)/eco.sha: $(LAYOUT_DIR)/final.odb $(KIT_DIR)/changes.txt FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/final.odb $(STAMP_DIR)/kit.sha flow/eco.tcl flow/eco_replace.tcl \
+	@$(call update_stamp,$(LAYOUT_DIR)/final.odb $(KIT_STAMP) flow/eco.tcl flow/eco_replace.tcl \
 	  flow/eco_decompositions.tcl flow/config.mk flow/global_route.tcl flow/layout.sdc constraints/func.sdc tools/tools.mk,)
 
 $(ECO_DIR)/eco.odb: $(STAMP_DIR)/eco.sha
@@ -70,11 +70,13 @@ eco-report-fails: $(ECO_DIR)/eco.def $(LAYOUT_DIR)/final.def
 	grep -q "FAILED, 1 changed instances have no recorded cause" $(TEST_DIR)/eco_report.log && \
 	  echo "eco-report-fails: failed on the moved cell, as expected"
 
-# No banned instance in the ECO
-check-banned: $(ECO_DIR)/eco.def
+# No banned instance in the ECO, or in the derivative's final layout
+BANNED_DEF ?= $(if $(filter compact,$(LEVEL)),$(LAYOUT_DIR)/final.def,$(ECO_DIR)/eco.def)
+
+check-banned: $(BANNED_DEF)
 	python3 scripts/check_banned.py $< --banned $(BANNED_CELLS)
 
-check-banned-fails: $(ECO_DIR)/eco.def
+check-banned-fails: $(BANNED_DEF)
 	python3 tests/cases/eco_banned_instance.py $< $(TEST_DIR)/eco_banned_instance.def $(BANNED_CELLS)
 	python3 scripts/check_banned.py $(TEST_DIR)/eco_banned_instance.def --banned $(BANNED_CELLS) \
 	  2>&1 | tee $(TEST_DIR)/check_banned.log; test $${PIPESTATUS[0]} -eq 1

@@ -2,9 +2,9 @@
 
 # Routed database and kit of the views; the netlist, DEF and GDS lie beside the database under its name
 HANDOFF_DB ?= $(LAYOUT_DIR)/final.odb
-HANDOFF_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+HANDOFF_PLATFORM ?= $(PLATFORM_PATH)
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_NAME ?= handoff
+HANDOFF_NAME ?= $(if $(filter compact,$(LEVEL)),handoff-compact,handoff)
 
 # Database and updated kit of the ECO
 HANDOFF_ECO_DB ?= $(BUILD)/eco/eco.odb
@@ -15,8 +15,8 @@ HANDOFF_MODES := func shift
 HANDOFF_BUDGET_CORNER := SS
 HANDOFF_SOURCE := $(basename $(HANDOFF_DB))
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
-KEEPOUT_AREA := $(shell sed -n 's/^export KEEPOUT_AREA *= *//p' flow/config.mk)
-KEEPOUT_LAYERS := $(shell sed -n 's/^export KEEPOUT_LAYERS *= *//p' flow/config.mk)
+KEEPOUT_AREA := $(shell sed -n 's/^export KEEPOUT_AREA *= *//p' $(LEVEL_CONFIG) | tail -1)
+KEEPOUT_LAYERS := $(shell sed -n 's/^export KEEPOUT_LAYERS *= *//p' $(LEVEL_CONFIG) | tail -1)
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
@@ -48,7 +48,7 @@ $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_DIR)/$(DESIGN
 
 # Abstract
 $(STAMP_DIR)/$(HANDOFF_NAME)-abstract.sha: FORCE
-	@$(call update_stamp,$(HANDOFF_DB) scripts/write_abstract.tcl flow/config.mk tools/tools.mk,$(call handoff_note,))
+	@$(call update_stamp,$(HANDOFF_DB) scripts/write_abstract.tcl $(LEVEL_CONFIG) tools/tools.mk,$(call handoff_note,))
 
 $(HANDOFF_DIR)/$(DESIGN).lef: $(STAMP_DIR)/$(HANDOFF_NAME)-abstract.sha
 	@mkdir -p $(HANDOFF_LOGS)
@@ -84,7 +84,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/$(HANDOFF_NAME)-model-%.sha
 $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/$(DESIGN)_%.lib ;
 
 # Committed copies of the small views
-HANDOFF_VIEWS_DIR ?= views
+HANDOFF_VIEWS_DIR ?= $(if $(filter compact,$(LEVEL)),views/compact,views)
 
 .PHONY: views views-eco
 views: $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)

@@ -29,7 +29,7 @@ set trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 set port_net [[$block findBTerm isp_clk] getNet]
 set pin_box [[$block findBTerm isp_clk] getBBox]
 set trunk_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set trunk_y [list [$core yMin] [expr {[$core yMin] + [ord::microns_to_dbu 94.5]}]]
+set trunk_y [list [$core yMin] [expr {[$core yMin] + [ord::microns_to_dbu $::env(CLOCK_TRUNK_Y)]}]]
 set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 set net $port_net
 foreach name {clkbuf_trunk_south clkbuf_trunk_north} y $trunk_y {

@@ -29,6 +29,20 @@ export CORE_AREA = 2.16 2.16 323.136 202.77
 export KEEPOUT_AREA = 258.93 135.864 325.296 204.93
 export KEEPOUT_LAYERS = M1 M2 M3 M4 M5
 
+# Pins, as offsets in um from the core origin: along the south edge from west to east, and the lower end of
+# the remosaic pins on the east edge, whose upper end lies 2 um below the keep-out
+export PINS_RX_CLOCK = 8.0 14.0
+export PINS_SCAN_WEST = 16.0 33.0
+export PINS_ISP_CLOCK = 186.0 192.0
+export PINS_TEST = 193.0 197.0
+export PINS_SCAN_EAST = 283.0 301.0
+export PINS_OUT_FROM = 84.0
+
+# Macros: west ends of the line-buffer array and of the grid pair, and the channel that each pair faces
+export MACRO_ARRAY_X = 35.0
+export MACRO_GRID_X = 200.0
+export MACRO_CHANNEL = 15.0
+
 # Floorplan
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -58,6 +72,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# Height above the core's south edge of the isp_clk trunk's end, in the band between the macro tiers
+export CLOCK_TRUNK_Y = 94.5
 export CTS_ARGS = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -38,14 +38,17 @@ spread_pins [ports_by_index {rx_data[*]}] west M4 [expr {$core_y0 + 4.0}] [expr 
 
 # Remosaic port on the east edge, below the keep-out
 set out_pins [concat [ports_by_index {out_data[*]}] out_valid out_ready]
-spread_pins $out_pins east M4 [expr {$core_y0 + 84.0}] [expr {$keepout_y0 - 2.0}]
+spread_pins $out_pins east M4 [expr {$core_y0 + $::env(PINS_OUT_FROM)}] [expr {$keepout_y0 - 2.0}]
 
 # Receiver clock and reset at the west end of the south edge
-spread_pins {rx_clk rx_rst_n} south M5 [expr {$core_x0 + 8.0}] [expr {$core_x0 + 14.0}]
+lassign $::env(PINS_RX_CLOCK) from to
+spread_pins {rx_clk rx_rst_n} south M5 [expr {$core_x0 + $from}] [expr {$core_x0 + $to}]
 
 # ISP clock and reset in the gap between the line-buffer array and the grid pair
-spread_pins {isp_clk isp_rst_n} south M5 [expr {$core_x0 + 186.0}] [expr {$core_x0 + 192.0}]
-spread_pins {scan_en test_mode} south M5 [expr {$core_x0 + 193.0}] [expr {$core_x0 + 197.0}]
+lassign $::env(PINS_ISP_CLOCK) from to
+spread_pins {isp_clk isp_rst_n} south M5 [expr {$core_x0 + $from}] [expr {$core_x0 + $to}]
+lassign $::env(PINS_TEST) from to
+spread_pins {scan_en test_mode} south M5 [expr {$core_x0 + $from}] [expr {$core_x0 + $to}]
 
 # Scan ports, half under the west band and half under the south-east strip
 set scan_west {}
@@ -54,8 +57,10 @@ foreach index {0 1 2 3 4 5 6 7} {
   lappend scan_west "scan_in\[$index\]" "scan_out\[$index\]"
   lappend scan_east "scan_in\[[expr {$index + 8}]\]" "scan_out\[[expr {$index + 8}]\]"
 }
-spread_pins $scan_west south M5 [expr {$core_x0 + 16.0}] [expr {$core_x0 + 33.0}]
-spread_pins $scan_east south M5 [expr {$core_x0 + 283.0}] [expr {$core_x0 + 301.0}]
+lassign $::env(PINS_SCAN_WEST) from to
+spread_pins $scan_west south M5 [expr {$core_x0 + $from}] [expr {$core_x0 + $to}]
+lassign $::env(PINS_SCAN_EAST) from to
+spread_pins $scan_east south M5 [expr {$core_x0 + $from}] [expr {$core_x0 + $to}]
 
 # Trim the rows that run into the keep-out, so that no rail is drawn there. Trim also the rows
 # whose top rail lies within 1.08 um (four rows) below it: the grid ends its M5 straps 0.57 um

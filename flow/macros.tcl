@@ -7,7 +7,7 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set site_width 0.054
 set m4_pitch 0.048
-set channel 15.0
+set channel $::env(MACRO_CHANNEL)
 
 # Keep the backs of neighbouring pairs 0.2 um apart, because their M4 obstructions break the M4 spacing rule
 # when the pairs only round apart on the site grid (20 nm)
@@ -44,7 +44,7 @@ set line_master [[ord::get_db] findMaster fakeram_256x128]
 set line_width [ord::dbu_to_microns [$line_master getWidth]]
 set line_height [ord::dbu_to_microns [$line_master getHeight]]
 set tier_y [list [on_tracks $core_y0] [on_tracks [expr {$core_y1 - $line_height}]]]
-set array_x0 [on_sites [expr {$core_x0 + 35.0}]]
+set array_x0 [on_sites [expr {$core_x0 + $::env(MACRO_ARRAY_X)}]]
 
 foreach tier {0 1} {
   set x $array_x0
@@ -61,6 +61,6 @@ foreach tier {0 1} {
 set grid_macros [macros_of fakeram7_256x256]
 set grid_master [[ord::get_db] findMaster fakeram7_256x256]
 set grid_width [ord::dbu_to_microns [$grid_master getWidth]]
-set grid_x0 [on_sites [expr {$core_x0 + 200.0}]]
+set grid_x0 [on_sites [expr {$core_x0 + $::env(MACRO_GRID_X)}]]
 put_macro [lindex $grid_macros 0] $grid_x0 [lindex $tier_y 0] MY
 put_macro [lindex $grid_macros 1] [on_sites [expr {$grid_x0 + $grid_width + $channel}]] [lindex $tier_y 0] R0

@@ -22,6 +22,10 @@ def read_make_settings(path, platform_dir):
     settings = {}
     text = Path(path).read_text().replace("\\\n", " ")
     for line in text.splitlines():
+        included = re.match(r"\s*include\s+\$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)(\S+)", line)
+        if included:
+            settings.update(read_make_settings(Path(path).parent / included.group(1), platform_dir))
+            continue
         match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*[:?]?=\s*(.*)", line)
         if match:
             value = match.group(2).split("#")[0].strip()
@@ -46,6 +50,20 @@ def read_lef_sizes(paths):
             elif name and words[0] == "CLASS":
                 sizes[name][2] = " ".join(words[1:]).rstrip(" ;")
     return sizes
+
+
+def read_blockages(path):
+    """Boxes of each layer's blockages, and of the placement blockages, in a DEF file."""
+    text = Path(path).read_text()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    blocked = {}
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for entry in (section.group(1).split(";") if section else []):
+        match = re.search(r"-\s+(LAYER\s+(\S+)|PLACEMENT).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        if match:
+            layer = match.group(2) or "PLACEMENT"
+            blocked.setdefault(layer, []).append([int(v) / units for v in match.groups()[2:]])
+    return blocked
 
 
 def read_def(path):
@@ -84,7 +102,8 @@ def overlap(a, b):
     """Area shared by two boxes (x0, y0, x1, y1)."""
     width = min(a[2], b[2]) - max(a[0], b[0])
     height = min(a[3], b[3]) - max(a[1], b[1])
-    return width * height if width > 0 and height > 0 else 0.0
+    # Boxes that only abut share no area, within half a DEF unit of rounding
+    return width * height if width > 5e-4 and height > 5e-4 else 0.0
 
 
 def platform_sizes(settings, platform_dir):
@@ -119,6 +138,8 @@ def main():
     parser.add_argument("--util-band", nargs=2, type=float, default=[53.5, 54.5], metavar=("LOW", "HIGH"),
                         help="fail when the utilization in percent lies outside this band (default 53.5 54.5)")
     parser.add_argument("--report-only", action="store_true", help="report the utilization without the band")
+    parser.add_argument("--keepout-size", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="keep-out in the core in um, which must sit at the core's northeast corner")
     args = parser.parse_args()
 
     platform_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -201,6 +222,24 @@ def main():
             failures.append(f"pin {name} is on the {side} edge, not the {wanted} edge")
         if keepout[0] <= x <= keepout[2] and keepout[1] <= y <= keepout[3]:
             failures.append(f"pin {name} lies at the keep-out")
+
+    # Check the keep-out's size, corner and blockages
+    if args.keepout_size:
+        width, height = core[2] - keepout[0], core[3] - keepout[1]
+        print(f"  keep-out             {width:.3f} x {height:.3f} um in the core, "
+              f"{keepout[2] - keepout[0]:.3f} x {keepout[3] - keepout[1]:.3f} um to the die edges")
+        if abs(width - args.keepout_size[0]) > 1e-3 or abs(height - args.keepout_size[1]) > 1e-3:
+            failures.append(f"keep-out is {width:.3f} x {height:.3f} um in the core, not "
+                            f"{args.keepout_size[0]:.3f} x {args.keepout_size[1]:.3f} um")
+        if abs(keepout[2] - die[2]) > 1e-3 or abs(keepout[3] - die[3]) > 1e-3:
+            failures.append("keep-out does not reach the die's northeast corner")
+        blocked = read_blockages(args.def_file)
+        wanted_layers = settings.get("KEEPOUT_LAYERS", "").split()
+        for layer in wanted_layers + ["PLACEMENT"]:
+            box = keepout if layer != "PLACEMENT" else [keepout[0], keepout[1], core[2], core[3]]
+            if not any(all(abs(a - b) < 1e-3 for a, b in zip(found, box)) for found in blocked.get(layer, [])):
+                failures.append(f"no {layer} blockage over the keep-out")
+        print(f"  keep-out blockages   {', '.join(sorted(blocked))}")
 
     # Check the routing layers of the settings
     top_layer = settings.get("MAX_ROUTING_LAYER", "M7")

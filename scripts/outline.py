@@ -16,7 +16,7 @@ MARGIN = 2.16
 ASPECT = 1.6
 
 
-def snapped_outline(rows):
+def snapped_outline(rows, keepout_size=None):
     """Die, core and keep-out boxes of a core of the given rows, 1.6:1 on the site grid."""
     sites = round(ASPECT * rows * ROW / SITE)
     width, height = sites * SITE, rows * ROW
@@ -25,8 +25,12 @@ def snapped_outline(rows):
 
     # Round the keep-out up to whole sites and rows, and lift its lower edge 54 nm off the row
     # boundary so that the top rail of the last full row stays outside it
-    keepout_sites = math.ceil(sites / 5 - 1e-9)
-    keepout_rows = math.ceil(rows / 3 - 1e-9)
+    if keepout_size:
+        keepout_sites = math.ceil(keepout_size[0] / SITE - 1e-9)
+        keepout_rows = math.ceil((keepout_size[1] + SITE) / ROW - 1e-9)
+    else:
+        keepout_sites = math.ceil(sites / 5 - 1e-9)
+        keepout_rows = math.ceil(rows / 3 - 1e-9)
     keepout = (core[2] - keepout_sites * SITE, core[1] + (rows - keepout_rows) * ROW + SITE, die[2], die[3])
     return sites, die, core, keepout
 
@@ -36,6 +40,8 @@ def main():
     parser.add_argument("floorplan_def")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--target", type=float, default=54.0, help="utilization in percent")
+    parser.add_argument("--keepout", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="fixed keep-out in the core in um (default: a fifth of the width by a third of the height)")
     args = parser.parse_args()
 
     platform_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
@@ -54,16 +60,21 @@ def main():
     print(f"  standard cells  {areas['cells']:10.1f} um2 (taps {areas['taps']:.1f} um2)")
     print(f"  macros          {areas['macros']:10.1f} um2")
 
-    # Estimate the core from the keep-out's fifteenth
-    estimate = 15 / 14 * total / (args.target / 100)
+    # Estimate the core from the keep-out's fifteenth, or add the fixed keep-out
+    if args.keepout:
+        keepout_area = args.keepout[0] * args.keepout[1]
+        estimate = total / (args.target / 100) + keepout_area
+        print(f"  core estimate   {total:.1f} / {args.target / 100:.2f} + {keepout_area:.1f} = {estimate:.1f} um2, ", end="")
+    else:
+        estimate = 15 / 14 * total / (args.target / 100)
+        print(f"  core estimate   15/14 x {total:.1f} / {args.target / 100:.2f} = {estimate:.1f} um2, ", end="")
     height = math.sqrt(estimate / ASPECT)
-    print(f"  core estimate   15/14 x {total:.1f} / {args.target / 100:.2f} = {estimate:.1f} um2, "
-          f"{ASPECT * height:.1f} x {height:.1f} um")
+    print(f"{ASPECT * height:.1f} x {height:.1f} um")
 
     # Snap to whole rows, scale the taps with the core, and keep the rows nearest the target
     choices = []
     for rows in range(int(height / ROW) - 6, int(height / ROW) + 7):
-        sites, die, core, keepout = snapped_outline(rows)
+        sites, die, core, keepout = snapped_outline(rows, args.keepout)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         taps = areas["taps"] * core_area / core_now_area
         utilization = 100 * (total - areas["taps"] + taps) / (core_area - overlap(core, keepout))
