@@ -43,7 +43,7 @@ UTIL_BAND ?= 53.5 54.5
 include tools/tools.mk
 include tools/reports.mk
 
-.PHONY: all synth floorplan place cts grt route final timing clocks picture picture-routed \
+.PHONY: all synth floorplan place cts grt route final timing clocks picture picture-routed congestion-map \
   clock-figures sram-gates sram-gates-fails check-floorplan check-floorplan-fails early kit-eco kit-eco-fails FORCE
 all: final
 
@@ -206,6 +206,16 @@ picture-routed: $(LAYOUT_DIR)/routed.png
 $(LAYOUT_DIR)/routed.png: $(LAYOUT_DIR)/final.def flow/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_IMAGE=$(LAYOUT_DIR)/routed_full.png QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 	convert $(LAYOUT_DIR)/routed_full.png -resize 1000x -colors 64 $@
+
+# Congestion map at global route, with the macro outlines. The heat map needs the GUI, which runs offscreen.
+congestion-map: $(LAYOUT_DIR)/congestion.png
+
+$(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/grt.def flow/congestion_map.tcl scripts/congestion_map.py
+	LAYOUT_DEF=$< HEATMAP_CSV=$(LAYOUT_DIR)/congestion.csv PROJECT_DIR=$(CURDIR) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  MIN_CLK_ROUTING_LAYER=M4 QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads 4 -exit flow/congestion_map.tcl \
+	  > $(LAYOUT_DIR)/congestion.log 2>&1 || { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
+	python3 scripts/congestion_map.py $(LAYOUT_DIR)/congestion.csv $< --config $(FLOW_CONFIG) --out $(LAYOUT_DIR)/congestion.ppm
+	convert $(LAYOUT_DIR)/congestion.ppm -resize 1000x $@
 
 # Floorplan check: utilization on the floorplan after the scan swap, the rest on the placed layout
 KEEPOUT_SIZE := 64.206 66.906
