@@ -228,11 +228,20 @@ check-floorplan: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 # The same check on a placed layout with one cell moved into the keep-out, which must fail on that cell
 check-floorplan-fails: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 	@mkdir -p $(BUILD)/tests
-	python3 tests/cases/keepout_intruder.py $(LAYOUT_DIR)/placed.def $(BUILD)/tests/keepout_intruder.def
+	python3 tests/cases/keepout_intruder.py $(LAYOUT_DIR)/placed.def $(BUILD)/tests/keepout_intruder.def $(lastword $(LEVEL_CONFIG))
 	$(FLOORPLAN_CHECK) $(BUILD)/tests/keepout_intruder.def 2>&1 | tee $(BUILD)/tests/keepout_intruder.log; \
 	  test $${PIPESTATUS[0]} -eq 1
 	grep -q "instances lie in the keep-out" $(BUILD)/tests/keepout_intruder.log && \
 	  echo "check-floorplan-fails: failed on the keep-out, as expected"
+	$(FLOORPLAN_CHECK) --keepout-size 60.7 63.1 $(LAYOUT_DIR)/placed.def 2>&1 | tee $(BUILD)/tests/keepout_size.log; \
+	  test $${PIPESTATUS[0]} -eq 1
+	grep -q "keep-out is 64.206 x 66.906 um in the core, not 60.700 x 63.100 um" $(BUILD)/tests/keepout_size.log && \
+	  echo "check-floorplan-fails: failed on the keep-out's size, as expected"
+	sed '/^ *- LAYER M5 RECT/d' $(LAYOUT_DIR)/placed.def > $(BUILD)/tests/keepout_open_m5.def
+	$(FLOORPLAN_CHECK) $(BUILD)/tests/keepout_open_m5.def 2>&1 | tee $(BUILD)/tests/keepout_open_m5.log; \
+	  test $${PIPESTATUS[0]} -eq 1
+	grep -q "no M5 blockage over the keep-out" $(BUILD)/tests/keepout_open_m5.log && \
+	  echo "check-floorplan-fails: failed on the open M5, as expected"
 
 # Constraints and taps of the placed layout, before routing
 early: $(LAYOUT_DIR)/placed.def

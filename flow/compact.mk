@@ -24,5 +24,10 @@ export PINS_OUT_FROM = 80.0
 export MACRO_ARRAY_X = 21.0
 export MACRO_GRID_X = 186.0
 
+# Placement repair: keep the synthesized logic, as the later repairs do. The stock flow passes SKIP_PIN_SWAP to
+# the later stages only, and here placement repair rebuilt 102 cones, after which 140 registers of u_correct failed
+# the sign-off's register-by-register comparison with the RTL (compact-try1).
+export PLACE_REPAIR_ARGS = -skip_pin_swap
+
 # Clock tree
 export CLOCK_TRUNK_Y = 92.0

@@ -93,4 +93,4 @@ puts "Repair: $bypassed inverter pairs and $unbuffered buffers taken off the rx_
   $side_loads side loads buffered, $kept of its nets kept from buffering"
 
 estimate_parasitics -placement
-repair_timing_helper -setup
+repair_timing_helper -setup {*}[expr {[info exists ::env(PLACE_REPAIR_ARGS)] ? $::env(PLACE_REPAIR_ARGS) : ""}]
