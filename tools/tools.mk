@@ -3,9 +3,11 @@
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 
-# Synthesis
+# Synthesis, optimised over the unit borders at the compact level only
 GATESYN ?= gatesyn
-SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PLATFORM=$(abspath $(PLATFORM_PATH)) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) "$(VT)" $(RTL_FILES)
+SYNTH_ACROSS_BORDERS := $(if $(filter compact,$(LEVEL)),1,0)
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_ACROSS_BORDERS=$(SYNTH_ACROSS_BORDERS) \
+  SYNTH_PLATFORM=$(abspath $(PLATFORM_PATH)) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) "$(VT)" $(RTL_FILES)
 
 # Place and route, through the stock flow
 LAYPNR ?= /usr/local/bin/laypnr
