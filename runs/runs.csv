@@ -36,3 +36,5 @@ signoff-06,7f7e1b319864,signoff,19.96,0.00,9.74,0,0,11069,
 final-08,7ca0d3f6c66f,route,20.38,0.00,,0,0,33836,64761
 signoff-07,0efa3345df54,signoff,21.28,0.00,8.87,0,0,11120,64761
 eco-06,7ca0d3f6c66f,eco,20.78,0.00,9.72,0,0,11121,64772
+synth-03-base,3aec61ae723a,synthesis,-66,,,,,30593.2,49719
+synth-03-compact,71faeb11a313,synthesis,-55,,,,,30590.2,49734
