@@ -28,15 +28,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* ICGx2* ICGx3* ICGx4* ICGx5*
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Keep the units as modules so that placement can be read by unit
-# Within its own borders the coefficient engine takes the row_start port for a synchronous reset, which leaves
-# the one-bit flags that it clears (field_parity, field_reload) no enable to gate. The compact level optimises
-# over the borders so that these flags get their gates.
-set units {bwx_rx_fifo bwx_splitter bwx_regs bwx_line_buffers bwx_window bwx_coef_engine bwx_correct bwx_out_stage}
-if {$::env(SYNTH_ACROSS_BORDERS)} {
-  set_keep_hierarchy -across $units
-} else {
-  set_keep_hierarchy $units
-}
+set_keep_hierarchy {bwx_rx_fifo bwx_splitter bwx_regs bwx_line_buffers bwx_window bwx_coef_engine bwx_correct bwx_out_stage}
 
 # Keep every register of the RTL, storing its own value
 set_register_policy keep

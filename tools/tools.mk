@@ -3,11 +3,9 @@
 SYNTH_THREADS ?= 8
 PNR_THREADS ?= 8
 
-# Synthesis, optimised over the unit borders at the compact level only
+# Synthesis
 GATESYN ?= gatesyn
-SYNTH_ACROSS_BORDERS := $(if $(filter compact,$(LEVEL)),1,0)
-SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_ACROSS_BORDERS=$(SYNTH_ACROSS_BORDERS) \
-  SYNTH_PLATFORM=$(abspath $(PLATFORM_PATH)) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) "$(VT)" $(RTL_FILES)
+SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PLATFORM=$(abspath $(PLATFORM_PATH)) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) "$(VT)" $(RTL_FILES)
 
 # Place and route, through the stock flow
 LAYPNR ?= /usr/local/bin/laypnr
