@@ -43,36 +43,36 @@ Compact derivative
 ------------------
 
 The compact derivative takes the release 1.1 RTL at LANES = 2 and is synthesized against
-the updated kit, whose Liberty files lack the banned cells, with synthesis optimising over
-the unit borders. Run ``synth-03-compact`` is ``make LEVEL=compact synth SYNTH_THREADS=4``
-at commit 2ef06f0 (netlist sha256 71faeb11a313). Beside it stands the base synthesis of
-release 1.1, run ``synth-03-base``, which is ``make synth SYNTH_THREADS=4`` at the same
-commit and writes the release 1.1 netlist to the byte (sha256 3aec61ae723a). Areas include
-the fourteen macros (22,015.1 um2).
+the updated kit, whose Liberty files lack the banned cells, with the unit borders kept as in
+release 1.1. Run ``synth-04-compact`` is ``make LEVEL=compact synth`` at commit 79f9629
+(netlist sha256 c51955f127e5). Beside it stand the base synthesis of release 1.1, run
+``synth-03-base`` (``make synth``, which writes the release 1.1 netlist to the byte, sha256
+3aec61ae723a), and run ``synth-03-compact``, the compact synthesis optimised over the unit
+borders, which the derivative does not use (tools notes, section Synthesis log of release 1.2).
+Cell counts are those of the synthesis report and include the fourteen macros. The areas of
+the report take the macros at their Liberty area.
 
-================== ============ ============
-Unit               Base 1.1     Compact
-================== ============ ============
-bwx_coef_engine    20,976       21,011
-bwx_correct        13,977       13,948
-bwx_line_buffers   3,483        3,486
-bwx_rx_fifo        3,333        3,324
-bwx_window         3,135        3,136
-bwx_out_stage      2,360        2,361
-bwx_splitter       1,605        1,612
-bwx_regs           801          808
-top level          49           48
-Total cells        49,719       49,734
-Registers          15,743       15,746
-Clock gates        2,100        2,109
-Area (um2)         30,593.2     30,590.2
-LVT share          15.3%        15.7%
-SLVT share         0%           0%
-================== ============ ============
+================== ============ ============ ================
+Unit               Base 1.1     Compact      Compact, across
+================== ============ ============ ================
+bwx_coef_engine    20,976       21,145       21,011
+bwx_correct        13,977       13,572       13,948
+bwx_line_buffers   3,483        3,490        3,486
+bwx_rx_fifo        3,333        3,332        3,324
+bwx_window         3,135        3,144        3,136
+bwx_out_stage      2,360        2,361        2,361
+bwx_splitter       1,605        1,616        1,612
+bwx_regs           801          798          808
+top level          49           46           48
+Total cells        49,719       49,504       49,734
+Registers          15,743       15,743       15,746
+Clock gates        2,100        2,100        2,109
+Area (um2)         30,593.2     30,581.9     30,590.2
+LVT share          15.3%        14.4%        15.7%
+SLVT share         0%           0%           0%
+================== ============ ============ ================
 
-The two netlists differ by 15 cells and 3 um2. The compact netlist gates the 64 per-field
-flags of the coefficient engine, loses the gate of ``frame_number`` in the register unit and
-keeps three unread bits of its settings copies that the base drops, so it has three more
-registers and nine more clock gates. The clock gates include the 50 that the RTL places.
-The synthesis estimate misses 909 ps by 66 ps for the base and by 55 ps for the compact
-netlist, and no compact layout has been run on this netlist yet.
+The compact netlist has 215 cells and 11.3 um2 less than the base, with the same registers and
+clock gates. Without the banned cells, synthesis maps the correction unit's logic with 405
+cells fewer. The synthesis estimate misses 909 ps by 86 ps for the compact netlist and by 66
+ps for the base, and layout repair closes both.
