@@ -38,3 +38,9 @@ signoff-07,0efa3345df54,signoff,21.28,0.00,8.87,0,0,11120,64761
 eco-06,7ca0d3f6c66f,eco,20.78,0.00,9.72,0,0,11121,64772
 synth-03-base,3aec61ae723a,synthesis,-66,,,,,30593.2,49719
 synth-03-compact,71faeb11a313,synthesis,-55,,,,,30590.2,49734
+synth-04-compact,c51955f127e5,synthesis,-86,,,,,30581.9,49504
+compact-outline-01,888bbd486821,route,19.64,0.00,,0,0,,
+compact-try1,888bbd486821,signoff,19.54,0.00,9.32,0,0,11286,66368
+compact-final-02,1fb10cbedf94,route,18.00,0.00,,0,0,,
+compact-final-03,92cff379168e,route,-54.60,-1274.91,,0,0,,
+compact-place-04,92cff379168e,placement,-183.29,,,,,,
