@@ -44,3 +44,5 @@ compact-try1,888bbd486821,signoff,19.54,0.00,9.32,0,0,11286,66368
 compact-final-02,1fb10cbedf94,route,18.00,0.00,,0,0,,
 compact-final-03,92cff379168e,route,-54.60,-1274.91,,0,0,,
 compact-place-04,92cff379168e,placement,-183.29,,,,,,
+compact-try2,1fb10cbedf94,signoff,19.97,0.00,8.22,0,,11348,67050
+bronzewing_compact-01,2316c8974f73,signoff,19.97,0.00,8.22,0,0,11348,67050

@@ -18,6 +18,26 @@ bronzewing,setup_slack_ns,0.021281
 bronzewing,synth_cells,49705
 bronzewing,timed_endpoints,71546
 bronzewing,wire_length_um,620317
+bronzewing_compact,bench_cycles,42171
+bronzewing_compact,bench_frames_end_ns,38333
+bronzewing_compact,bench_frames_start_ns,2608
+bronzewing_compact,bench_lanes,2
+bronzewing_compact,bench_line_quads_per_kclk,500
+bronzewing_compact,cell_area_um2,11347.9
+bronzewing_compact,core_area_um2,54093.1
+bronzewing_compact,core_aspect,1.6
+bronzewing_compact,die_area_um2,56177
+bronzewing_compact,excepted_endpoints,3328
+bronzewing_compact,exceptions,16
+bronzewing_compact,hold_slack_ns,0.008221
+bronzewing_compact,line_rate_ratio,1
+bronzewing_compact,max_delays_ns,0.909
+bronzewing_compact,period_ns,0.909
+bronzewing_compact,power_mw,88.9361
+bronzewing_compact,setup_slack_ns,0.01997
+bronzewing_compact,synth_cells,49490
+bronzewing_compact,timed_endpoints,71546
+bronzewing_compact,wire_length_um,662912
 bronzewing_eco,bench_cycles,42171
 bronzewing_eco,bench_frames_end_ns,38333
 bronzewing_eco,bench_frames_start_ns,2608

@@ -450,3 +450,62 @@ report (32 changes, each with its cause), which rewrote runs/eco.rst and
 runs/eco_changes.csv to the same bytes. The figures equal those of the README: setup
 +21.3 ps and hold +8.9 ps (base), +20.8 ps and +9.7 ps (ECO), power 88.6 and 88.8 mW.
 ``make signoff`` took 56 min 24 s after the builds.
+
+Release 1.2: compact derivative
+-------------------------------
+
+The runs below judge the compact derivative, ``signoff run signoff/bronzewing_compact.toml``
+on the layout of ``make LEVEL=compact final`` (run record "Closure of the compact
+derivative"). Its configuration reads the updated kit's Liberty and extraction rules, as the
+ECO's does, with no extra library, and includes the locked limits of the derivative.
+
+compact-try1: first layout
+--------------------------
+
+Commit 888bbd4, not recorded::
+
+    PASS  slack        42 of 42 items passed
+    FAIL  rtl          5 of 6 items passed
+            fail registers: 140 of 15149 registers' next states differ from the RTL: u_correct.leak[0][0], ...
+    PASS  ir           2 of 2 items passed
+
+The placement repair had rebuilt 102 cones of logic. Fix: ``PLACE_REPAIR_ARGS =
+-skip_pin_swap`` (commit 1fb10cb). compact-try2 on the fixed layout passed the comparison
+(7 of 7 items) and every other item that ran to its end; its mutants and drc items stopped
+with errors when the disk filled, so it is not used.
+
+bronzewing_compact-01: release 1.2 derivative
+---------------------------------------------
+
+``signoff run signoff/bronzewing_compact.toml --record`` in full at commit 2316c89, on the
+layout of compact-final-02. A first attempt at commit 364d54b passed every item but faults,
+whose planted banned cell found no AO211 to turn into an AOI211 in this netlist; the case
+now falls back to an AO221, and that attempt's figures were not kept::
+
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      4 of 4 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  faults       3 of 3 items passed
+    SIGNOFF PASS bronzewing_compact: 30 passed; not applicable: frozen, antenna, levels, record
+
+================================ ============== =====================
+Figure                           signoff-07     bronzewing_compact-01
+================================ ============== =====================
+Die area                         66,662.9 um2   56,177.0 um2
+Core width over height           1.600          1.600
+Setup slack (func, SS)           +21.3 ps       +20.0 ps
+Hold slack (func, FF)            +8.9 ps        +8.2 ps
+Static IR drop                   3.1 mV (0.49%) 5.2 mV (0.82%)
+Power over the workload (SS)     88.6 mW        88.9 mW
+Port register skew (isp_clk)     14.3 ps        18.0 ps
+Standard cells after synthesis   49,705         49,490
+Cells placed                     64,761         67,050
+RTL compare points left random   816 of 49,535  818 of 49,535
+================================ ============== =====================
+
+The DRC deck ran on 114 of the derivative's 570 windows, with no marker judged and 116,351
+markers in the rules that stock blocks break too.
