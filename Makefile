@@ -215,7 +215,7 @@ $(LAYOUT_DIR)/congestion.png: $(LAYOUT_DIR)/grt.def flow/congestion_map.tcl scri
 	  MIN_CLK_ROUTING_LAYER=M4 QT_QPA_PLATFORM=offscreen openroad -no_init -gui -threads 4 -exit flow/congestion_map.tcl \
 	  > $(LAYOUT_DIR)/congestion.log 2>&1 || { tail -20 $(LAYOUT_DIR)/congestion.log; exit 1; }
 	python3 scripts/congestion_map.py $(LAYOUT_DIR)/congestion.csv $< --config $(FLOW_CONFIG) --out $(LAYOUT_DIR)/congestion.ppm
-	convert $(LAYOUT_DIR)/congestion.ppm -resize 1000x $@
+	convert $(LAYOUT_DIR)/congestion.ppm -resize 1000x -colors 64 $@
 
 # Floorplan check: utilization on the floorplan after the scan swap, the rest on the placed layout
 KEEPOUT_SIZE := 64.206 66.906

@@ -774,6 +774,196 @@ crossings, grid, macros and faults also passed on run ``eco-01``, each run alone
 gate simulation, power, drop, DRC and LVS, has not been run yet.
 
 
+Compact derivative
+------------------
+
+The compact derivative (level ``bronzewing_compact``, release 1.2) is the block of release
+1.1 in a smaller outline: the same RTL, ports, clocks, modes, port budgets, testbench and
+reference model, laid out at 65% utilization of the core less the keep-out. It is
+synthesized and laid out on the updated kit from the start (``build/kit/asap7``, see Kit
+update ECO), so no kit ECO follows it and no banned master enters it. You build it with
+``make LEVEL=compact final`` (or ``make layout-compact``) into ``build/bronzewing_compact``.
+``flow/compact.mk`` takes every setting of ``flow/config.mk`` and changes the platform, the
+outline, the pins, the macro positions, the clock trunk and one placement repair option.
+
+.. image:: images/compact_placed.png
+   :width: 100%
+
+The picture shows the placed derivative of run ``compact-final-02`` at the frozen
+298.512 x 188.190 um outline.
+
+Outline
+~~~~~~~
+
+The keep-out holds the chip's process monitor and its analog routes, which do not shrink
+with the block, so the derivative keeps the base's keep-out of 64.206 x 66.906 um in the
+core (66.366 x 69.066 um out to the die edges) at the northeast corner. The core then
+follows from the areas at the floorplan as
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{macros} + A_\mathrm{cells}}{0.65} + A_\mathrm{keep\text{-}out},
+   \qquad H = \sqrt{A_\mathrm{core} / 1.6}, \qquad W = 1.6\,H
+
+With 22,439.8 um2 of macros and 9,975.2 um2 of standard cells, the core is
+32,415.0 / 0.65 + 4,295.8 = 54,165 um2, or 294.4 x 184.0 um. ``scripts/outline.py`` snaps
+it to 681 rows of 8 sites a row and took the outline of the run record "Compact outline"
+(run ``compact-outline-01``):
+
+============================ ===================== ==================================
+Figure                       Value                 Grid
+============================ ===================== ==================================
+Core width                   294.192 um            5,448 sites of 0.054 um
+Core height                  183.870 um            681 rows of 0.27 um
+Core margin                  2.16 um on each side  as in the base
+Die                          298.512 x 188.190 um  56,177.0 um2, 15.7% below the base
+Keep-out within the core     64.206 x 66.906 um    1,189 sites by 248 rows, 4,295.8 um2
+Core less the keep-out       49,797.3 um2
+Utilization                  65.09%                59.92% over the whole core
+============================ ===================== ==================================
+
+The keep-out spans x = 232.146 to 298.512 um and y = 119.124 to 188.190 um of the die and
+is built as in the base: placement blockage, routing blockages on M1 to M5, no rows, and the
+four rows below it trimmed at its west edge. ``make LEVEL=compact check-floorplan`` checks
+its size, its corner and its blockages as well as the utilization band of 64.5% to 65.5%.
+
+Floorplan
+~~~~~~~~~
+
+The macros are 84 um tall, so the two tiers take 168 um of the 183.87 um core and the band
+between them shrinks from 32.6 um to 15.84 um. The grid pair cannot join the upper tier,
+which ends at the keep-out, so the arrangement of the base stays, moved west and shortened.
+The regions are read from the placement of ``compact-final-02`` (the middle 80% of each
+unit's cells), in core coordinates. As in the base they are a plan for reading the
+placement, not fences:
+
+=================== ====================== ======================= ============================================
+Region              x (um)                 y (um)                  Contents
+=================== ====================== ======================= ============================================
+West band           0 to 21                0 to 183.9              rx pins, input FIFO, splitter, registers
+Line-buffer array   21 to 166.9            0 to 84, 99.8 to 183.9  Twelve line-buffer macros, three pairs a tier
+Array channels      three a tier, 15 um    as the tiers            Line control, write data, hold buffers
+Middle band         21 to 166.9            84 to 99.8              Window, read data out, buses between tiers
+Gap                 166.9 to 186           0 to 84                 isp_clk and isp_rst_n pins, clock entry
+Grid pair           186 to 267.6           0 to 84                 Two grid macros facing one channel
+Coefficient engine  95 to 230              86 to 166               East of the array, over the band and west of
+                                                                   the keep-out
+Correction datapath 143 to 263             16 to 104               Around the grid pair and in its channel
+South-east strip    267.6 to 294.2         0 to 117                Output stage, out pins, scan pins
+Keep-out            230 to 294.2           117 to 183.9            Nothing on M1 to M5
+=================== ====================== ======================= ============================================
+
+The west band is 14 um narrower than the base's. In the base most of the input FIFO's
+flops already sat in the array's channels and the band, so the narrower band holds the rx
+pins, the reset corner and the rest. The gap between the array and the grid pair keeps its
+19 um, and the south-east strip is 27 um wide, 12 um less than the base's.
+
+The band can no longer carry all the nets that leave the array's east end, so buses also
+cross over the macros. Over a macro M1 to M4 are obstructed and M5 and M7 run north-south,
+so M6 is the only east-west layer there, and it also carries the straps that join the
+macros' M5 straps to the mesh. The grid keeps every M6 and M7 strap over the macros (see
+Power grid below), and the buses use the M6 tracks between them. The routed picture under
+Placement and closure shows them.
+
+=========================================== =========== ========== ============ ===========
+Macro                                       x (um)      y (um)     Orientation  Channel
+=========================================== =========== ========== ============ ===========
+Line buffers 0 and 3, first half            23.166      2.160,     MY           15.032 um
+                                                        102.000
+Line buffers 0 and 3, second half           54.918      as above   R0
+Line buffers 1 and 4, first half            71.874      as above   MY           15.032 um
+Line buffers 1 and 4, second half           103.626     as above   R0
+Line buffers 2 and 5, first half            120.582     as above   MY           15.032 um
+Line buffers 2 and 5, second half           152.334     as above   R0
+Grid, green colors                          188.190     2.160      MY           15.026 um
+Grid, red and blue                          236.466     2.160      R0
+=========================================== =========== ========== ============ ===========
+
+Positions are in die coordinates, rounded as in the base (``MACRO_ARRAY_X = 21`` and
+``MACRO_GRID_X = 186`` in ``flow/compact.mk``). The upper tier's lower edge is
+``floor((186.03 - 84) / 0.048) x 0.048`` = 102.000 um.
+
+Pins
+~~~~
+
+The pins keep the base's edges, layers and order. The offsets below are from the core
+origin and are the ``PINS_*`` settings of ``flow/compact.mk``:
+
+================================== ======= ======================== ===============================
+Ports                              Edge    Span (um)                Reason
+================================== ======= ======================== ===============================
+rx_ready, rx_valid                 west    1 to 3                   Next to rx_rst_n
+rx_data[127:0]                     west    4 to 179.9               Along the west band
+out_data[63:0], out_valid,         east    80 to 115                Below the keep-out
+out_ready
+rx_clk, rx_rst_n                   south   8 to 14                  West end
+scan_in[7:0], scan_out[7:0]        south   14.5 to 20               Under the west band
+isp_clk, isp_rst_n                 south   171 to 177               Gap between the arrays
+scan_en, test_mode                 south   178 to 182               Gap between the arrays
+scan_in[15:8], scan_out[15:8]      south   270 to 288               Under the south-east strip
+================================== ======= ======================== ===============================
+
+The 66 remosaic pins fill 35 um of east edge, 0.53 um apart. The rx reset path keeps its
+15 x 15 um guide region at the south-west corner, and the clock trunk of isp_clk ends
+92 um above the core's south edge (``CLOCK_TRUNK_Y``), in the middle of the band.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the base's, on the new outline (``flow/pdn.tcl`` is shared): rails, M5 straps at
+5.4 um over the rows and the macros alike, M6 and M7 straps at 5.4 and 10.8 um over every
+macro as elsewhere, and the M8 and M9 mesh. No strap is removed for the buses, because with
+about 55 um between M6 feeds a 256x128 macro's M5 strap alone would drop some 36 mV. The
+sign-off's ir check reads 5.2 mV (0.82%) on the worst rail at SS in run
+``bronzewing_compact-01``, against the 18.9 mV limit, where the base reads 3.1 mV. The
+static drop grows with the current density, which is higher in the smaller core.
+
+Placement and closure
+~~~~~~~~~~~~~~~~~~~~~
+
+Placement, the clock trees, the SRAM clock gates and their balance, repair and routing run
+as for the base. One setting differs: ``PLACE_REPAIR_ARGS = -skip_pin_swap`` keeps the
+synthesized logic in the placement repair of ``flow/repair.tcl``. The stock flow passes
+``SKIP_PIN_SWAP`` only to the later stages. In the base the placement repair rebuilt no
+cone, but in the derivative it rebuilt 102, and in the first sign-off run
+(``compact-try1``) 140 registers of ``u_correct`` then failed the register-by-register
+comparison with the RTL while the equivalence proof passed.
+
+The placement repair ends at -33.9 ps at SS with ideal clocks (``make LEVEL=compact timing``,
+``u_correct/unmixed[57]``), within the -45 ps that the base allows itself there, and the
+repair after the clock tree closes it. At global route the layout had no overflow, 16.9% of
+the tracks in use and 20.1% of M6. The congestion map below (``make LEVEL=compact
+congestion-map``) is heaviest over the second pair of the lower tier, where the buses cross
+the macros, at up to 100% of the capacity left there, with no gcell over. The routed picture
+follows it: the light blue M6 wires cross both tiers between the straps.
+
+.. image:: images/compact_congestion.png
+   :width: 100%
+
+.. image:: images/compact_routed.png
+   :width: 100%
+
+The figures of the sign-off run ``bronzewing_compact-01`` and of the project's own checks on
+its layout:
+
+=================================== ========================= ============================
+Figure                              Derivative                Base (signoff-07)
+=================================== ========================= ============================
+Setup, SS, rx_rst_n to rx_ready     +20.0 ps                  +21.3 ps
+Setup, SS, between registers        +27.5 ps                  +41.6 ps
+Hold, FF                            +8.2 ps                   +8.9 ps
+Port register skew, SS              18.0 ps                   14.3 ps
+Static drop, worst rail, SS         5.2 mV (0.82%)            3.1 mV (0.49%)
+Power at SS over the workload       88.9 mW                   88.6 mW
+Placed cells                        67,050                    64,761
+Standard-cell area                  11,347.9 um2              11,120 um2
+Router violations, DRC markers      0, 0                      0, 0
+=================================== ========================= ============================
+
+The SRAM gates, the clock figures and the chains are in the integration notes, section
+Compact derivative.
+
+
 Running the flow
 ----------------
 
