@@ -2,7 +2,9 @@ Bronzewing-XTC integration notes
 ================================
 
 ``bronzewing`` is a hard block of 325.296 x 204.930 um on ASAP7 (release 1.1: the layout
-of commit 7ca0d3f and its kit update ECO, run eco-06), with fourteen SRAM macros inside. Its signals are routed on M1 to M7,
+of commit 7ca0d3f and its kit update ECO, run eco-06), with fourteen SRAM macros inside.
+Release 1.2 adds a compact derivative of 298.512 x 188.190 um, described in its own section
+below. Its signals are routed on M1 to M7,
 and M8 and M9 carry its supply mesh. It takes the sensor receiver's stream on its west
 edge at 550 MHz (rx_clk) and drives the remosaic block from its east edge at 1.1 GHz
 (isp_clk). Clocks, resets and scan enter on its south edge, and the northeast corner is
@@ -429,6 +431,121 @@ clock gate. The power breakdown by group is in the Bronzewing-XTC power breakdow
 figures leave out glitches. The SRAM share rests on the macros' views, which are typical
 only, and on the fixed power that the limits add for each macro, so it is an estimate.
 Between frames, with no access, the macros draw their fixed power and leakage only.
+
+
+Compact derivative
+------------------
+
+The compact derivative, ``bronzewing_compact`` (release 1.2), is the same block in a
+smaller outline: the same RTL, ports, clocks, modes, port budgets, resets and scan, laid out
+at 65% utilization and signed off on the updated kit (Liberty without the banned cells and
+the raised wire capacitance, ``build/kit/asap7``) from synthesis on. No kit ECO follows it.
+Everything in the sections above holds for it, except the figures of this section.
+``make handoff-compact`` builds its views in ``build/bronzewing_compact/handoff``, under the
+same file names, from the routed database of ``make layout-compact``. The abstract and the
+timing models are committed in ``views/compact``.
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+The die is 298.512 x 188.190 um (56,177.0 um2), with the core 2.16 um inside it on every
+side. The keep-out keeps the base's size, 66.366 x 69.066 um out to the north and east edges
+of the die, and spans x = 232.146 to 298.512 um and y = 119.124 to 188.190 um, so a process
+monitor laid out for the base's opening fits it. The abstract's M1 to M5 obstruction is the
+die less the keep-out, (0, 0) to (298.512, 119.124) and (0, 119.124) to (232.146, 188.190),
+and M6 and M7 are obstructed over the whole die, as in the base.
+
+Supply pins
+~~~~~~~~~~~
+
+VDD and VSS are pins on the M8 and M9 straps, with the base's widths, pitches and offsets
+from the core origin:
+
+===== =========== ========= =========== =============================== ==============
+Layer Direction   Width     Pitch       Centres (um)                    Straps per net
+===== =========== ========= =========== =============================== ==============
+M8    horizontal  1.6 um    5.4 um      VSS y = 4.16 + 5.4k,            34
+                                        VDD y = 6.86 + 5.4k
+M9    vertical    1.6 um    10.8 um     VSS x = 6.16 + 10.8k,           27
+                                        VDD x = 9.36 + 10.8k
+===== =========== ========= =========== =============================== ==============
+
+The rules for your grid are those of the base. The block's own drop, from the M9 pins at
+SS, is 0.82% (5.2 mV) (run bronzewing_compact-01), which leaves 2.18% (13.7 mV) of the 3% limit to the chip.
+
+Pins
+~~~~
+
+The pins keep the base's edges, layers, sizes and order, at these positions (lower left of
+each shape, block coordinates):
+
+======= ===== ============================== ===== ================================
+Side    Layer Ports                          Pins  Position (um)
+======= ===== ============================== ===== ================================
+West    M4    rx_ready, rx_valid             2     y = 3.648, 4.656
+West    M4    rx_data[127:0]                 128   y = 6.816 (bit 0) to 181.344
+East    M4    out_data[63:0]                 64    y = 82.416 (bit 0) to 115.776
+East    M4    out_valid, out_ready           2     y = 116.304, 116.832
+South   M5    rx_clk, rx_rst_n               2     x = 11.664, 14.640
+South   M5    scan_in[7:0], scan_out[7:0]    16    x = 16.800 to 21.984
+South   M5    isp_clk, isp_rst_n             2     x = 174.672, 177.648
+South   M5    scan_en, test_mode             2     x = 181.152, 183.168
+South   M5    scan_in[15:8], scan_out[15:8]  16    x = 272.688 to 289.584
+======= ===== ============================== ===== ================================
+
+The east-edge pins end at y = 116.856 um, below the keep-out.
+
+Clocks, budgets and scan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delays from the clock pin, late rising arrival with the 5% derate and extracted
+parasitics (``make LEVEL=compact clock-figures`` on the layout of bronzewing_compact-01):
+
+======== ====== =================== =================== ===========================
+Clock    Corner Registers (ps)      SRAM pins (ps)      Skew between registers (ps)
+======== ====== =================== =================== ===========================
+isp_clk  SS     433.5 to 483.6      438.8 to 477.8      50.1
+isp_clk  FF     237.1 to 272.6      236.2 to 274.6      35.5
+rx_clk   SS     315.3 to 330.3      none                15.0
+rx_clk   FF     171.8 to 184.5      none                12.7
+======== ====== =================== =================== ===========================
+
+The isp_clk registers are clocked about 55 ps later than the base's at SS, and their skew is
+6 ps larger. Each SRAM macro keeps its own clock gate and pin buffer. On the parasitics of
+bronzewing_compact-01 (``make LEVEL=compact sram-gates``), every gate's enable meets setup
+with at least 120.5 ps at SS against the flow's 30 ps margin, every macro clock pin's slew is
+at most 32.7 ps, and hold into every macro is at least +28.2 ps at FF. The port budgets are those of the base
+(Port budgets and timing model). Resolved at SS from the clock pin, with the arrivals of the
+derivative's reference registers (isp_clk 391.2 ps early and 457.7 ps late, rx_clk 275.9
+and 320.4 ps), they read:
+
+=========================== ======== ========== ==========
+Ports                       Clock    -max (ps)  -min (ps)
+=========================== ======== ========== ==========
+rx_valid, rx_data, input    rx_clk   1,050.4    275.9
+rx_ready, output            rx_clk   454.1      -320.4
+out_ready, input            isp_clk  907.7      391.2
+out_valid, out_data, output isp_clk  18.8       -457.7
+=========================== ======== ========== ==========
+
+Balance your registers against the clock pin plus the model's insertion delay, as for the
+base. Against the pin alone, out_valid and out_data leave you 18.8 ps at SS.
+
+The 16 scan chains have the same lengths as the base's: chains 0 and 1 on
+rx_clk with 1,036 and 1,040 flops, chains 2 to 15 on isp_clk with 962 to 980.
+
+Power
+~~~~~
+
+================================ ============ ============
+Figure                           Derivative   Base
+================================ ============ ============
+Power at SS over the workload    88.9 mW      88.6 mW
+Of it in the fourteen SRAMs      68.1 mW      68.1 mW
+Supply current at 0.63 V         141 mA       141 mA
+================================ ============ ============
+
+The derivative's figure is from bronzewing_compact-01 and the base's from signoff-07.
 
 
 Known limits
