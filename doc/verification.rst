@@ -176,7 +176,11 @@ target rebuilds.
    * - Floorplan: utilization, keep-out, pin sides, macro orientation,
        routing layers, unit areas and boxes
      - ``make check-floorplan``
-     - ``make check-floorplan-fails`` (a cell moved into the keep-out)
+     - ``make check-floorplan-fails`` (a cell moved into the keep-out, a keep-out size
+       other than 64.206 x 66.906 um, and a DEF without the keep-out's M5 blockage)
+   * - No banned master in the ECO, or in the derivative's final layout
+     - ``make check-banned``, ``make LEVEL=compact check-banned``
+     - ``make check-banned-fails`` (an AO211 or AO221 turned into its banned AOI twin)
    * - Placed design: unconstrained endpoints, unmatched constraints,
        illegal macros, unconnected supply pins
      - ``make check-placed``
@@ -206,6 +210,13 @@ target rebuilds.
        the RTL
      - ``make check-latency``
      - ``make check-latency-fails`` (five extra correction stages)
+
+Each of these checks runs at the derivative's level too (``make LEVEL=compact TARGET``), and
+``make signoff`` runs them there after the derivative's sign-off. In run
+bronzewing_compact-01 the sign-off ran the locked testbench on the RTL (16 of 16) and on the
+derivative's netlists (gatesim 24 of 24), coverage (99.4% of lines, 99.0% of branches) and the
+mutants (28 of 30, 19 of 20, the same three survivors), since the RTL and the bench are those
+of release 1.1.
 
 Not covered
 -----------
