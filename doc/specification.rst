@@ -54,6 +54,8 @@ physical design, section Clock gating). The changes are:
   settings load, through one new flop. Reason: 25 bits were recomputed on every clock from
   settings that change only in reset and on a copy.
 
+Release 1.2, the compact derivative, changes no RTL.
+
 Data flow
 ---------
 
@@ -671,3 +673,29 @@ M7 and rise by 8.06% (0.173323 to 0.187301 fF/um). Clock nets use M4 to M7
 and rise by 7.11% (0.144549 to 0.154823 fF/um). The technology LEF of the kit
 gives no CPERSQDIST or EDGECAPACITANCE on any layer, so it is copied without
 change apart from a header line.
+
+Compact derivative
+------------------
+
+The compact derivative, sign-off level ``bronzewing_compact``, is this design with the same
+RTL, ports, clocks, modes, port budgets and reset order, in a smaller outline and on the
+updated kit from synthesis on. Synthesis reads the kit's Liberty, without the banned cells,
+and layout and sign-off take its raised wire capacitance, so no banned master enters the
+netlist and no kit ECO follows. Its targets are those of the base, except the outline:
+
+============================== ===============================================
+Figure                         Target
+============================== ===============================================
+Utilization                    65%, within 64.5% to 65.5%, of the core less
+                               the keep-out, on the floorplan after the scan
+                               swap
+Core width over height         1.595 to 1.605
+Die area                       54,500 to 57,500 um2
+Keep-out                       64.206 x 66.906 um in the core at the northeast
+                               corner, as in the base, with no cells and no M1
+                               to M5 shapes
+Power at SS over the workload  at most 97 mW
+============================== ===============================================
+
+The outline, floorplan and results are in the Bronzewing-XTC physical design, section
+Compact derivative.
