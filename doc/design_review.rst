@@ -222,7 +222,7 @@ limits and the floorplan scripts that the base shares.
        strap is removed for a bus. Buses over the macros use the M6 tracks between the
        straps, and the band between the tiers carries the rest.
      - The sign-off's ir check at SS on VDD and VSS of the derivative (run
-       RECORD_RUN); the global-route overflow and the congestion map over the line-buffer
+       bronzewing_compact-01: 5.1 and 5.2 mV); the global-route overflow (none) and the congestion map over the line-buffer
        tiers before detailed routing (Bronzewing-XTC physical design, section Compact
        derivative)
    * - CD-2
@@ -244,7 +244,7 @@ limits and the floorplan scripts that the base shares.
      - medium
      - The locked limits bracket the die at 54,500 to 57,500 um2 and hold the core at 1.6:1
        (width over height 1.595 to 1.605). The 65% band stays the project's own check.
-     - The sign-off's goals ``die_area_um2`` and ``core_aspect`` (run RECORD_RUN); the
+     - The sign-off's goals ``die_area_um2`` and ``core_aspect`` (run bronzewing_compact-01); the
        floorplan check's utilization band
    * - CD-4
      - The floorplan scripts held the base's coordinates (scan pins at core x = 283 to
