@@ -507,5 +507,22 @@ Cells placed                     64,761         67,050
 RTL compare points left random   816 of 49,535  818 of 49,535
 ================================ ============== =====================
 
-The DRC deck ran on 114 of the derivative's 570 windows, with no marker judged and 116,351
-markers in the rules that stock blocks break too.
+DRC draws of the derivative
+---------------------------
+
+The drc check was run three more times on the derivative's GDS, with the seeds of release
+1.1, each ``signoff run signoff/bronzewing_compact.toml --only drc --seed N --out
+build/signoff/NAME``:
+
+===================== ======= ================ ============== ======================
+Run                   Seed    Windows checked  Markers judged Markers in stock rules
+===================== ======= ================ ============== ======================
+bronzewing_compact-01 default 114 of 570       0              116,351
+compact-drc-seed19    19      114 of 570       0              114,906
+compact-drc-seed2     2       114 of 570       0              112,801
+compact-drc-seed6     6       114 of 570       0              113,571
+===================== ======= ================ ============== ======================
+
+The four draws checked 263 distinct windows of the 570 (46%), counted by
+``scripts/drc_windows.py``. No marker was judged. The other windows have not been checked by
+the deck.
