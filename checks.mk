@@ -59,6 +59,7 @@ check-reset-x-fails: $(RESET_X_NETLIST)
 # CI sequence
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(MAKE) kit-eco
 	signoff run signoff/$(DESIGN)_compact.toml --only lock,design --out build/ci/compact_lock
 	$(MAKE) check-latency
 	$(MAKE) place
