@@ -526,3 +526,17 @@ compact-drc-seed6     6       114 of 570       0              113,571
 The four draws checked 263 distinct windows of the 570 (46%), counted by
 ``scripts/drc_windows.py``. No marker was judged. The other windows have not been checked by
 the deck.
+
+Release run of release 1.2
+--------------------------
+
+``signoff run signoff/bronzewing_compact.toml --release`` at commit 77be18e, on the layout of
+compact-final-02, compared every figure with the record of bronzewing_compact-01::
+
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      4 of 4 items passed
+    PASS  faults       3 of 3 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS bronzewing_compact: 31 passed; not applicable: frozen, antenna, levels
+
+The commits after 77be18e up to the release commit change CI's make target only.
