@@ -5,7 +5,7 @@ Bronzewing-XTC physical design
 keep-out at the northeast corner and signals on M1 to M7. This document gives the
 outline, the floorplan, the pins and the power grid, with the figures that they are
 derived from, the scan chains, the clock trees and the routing, and tells you how to run the
-flow to the GDS. The units and their
+flow to the GDS. The compact derivative of release 1.2 has a section of its own. The units and their
 data flow are described in the Bronzewing-XTC specification.
 
 .. image:: images/placed.png
