@@ -540,3 +540,31 @@ compact-final-02, compared every figure with the record of bronzewing_compact-01
     SIGNOFF PASS bronzewing_compact: 31 passed; not applicable: frozen, antenna, levels
 
 The commits after 77be18e up to the release commit change CI's make target only.
+
+make signoff from a fresh clone, release 1.2
+--------------------------------------------
+
+A fresh clone of commit b748bdd with an empty HOME and an empty build folder, beside the
+project's lock folder, ran ``make signoff SIGNOFF_JOBS=8``, which built every level and
+printed::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS bronzewing_compact: 31 passed; not applicable: frozen, antenna, levels
+
+The base DEF was equal to the byte to signoff-07's (sha256 35efe32bc33a), the ECO DEF to
+bronzewing_eco-02's (7a8e5de826fd) and the derivative's to bronzewing_compact-01's
+(3ebd28dc04dd). The own checks that follow each run passed: floorplan (54.01% and 65.09%,
+keep-out checked at both levels), SLVT share (0.00%), the four-state reset simulation, the
+scan shift simulation of all 16 chains, the view checks, the clock-gating count (97.3% at
+both levels), the SRAM gate report (derivative: enable at least 120.5 ps at SS, hold at
+least +28.2 ps at FF), the latency check (largest 10 cycles), the routed netlists'
+equivalence proofs (EQUIVALENT, base and derivative), the banned-cell check (ECO and
+derivative), the planted banned-family case, the frozen grid check and the ECO report (32
+changes, each with its cause). The ECO report wrote runs/eco.rst with the commit line
+d37da69 in place of 7ca0d3f, because files that the ECO's stamps hash changed in release
+1.2 without changing its result; the rest of the file and runs/eco_changes.csv were the
+same bytes. ``make signoff`` took 81 min 21 s.
