@@ -82,11 +82,12 @@ figure = "line_rate_ratio"
 value = "bench_line_quads_per_kclk / (250 * bench_lanes)"
 min = 1.0
 
-# Derivative outline: core 1.6:1 at 65% utilization of the core less the keep-out, die of at most 57,500 um2
+# Derivative outline, frozen at its first layout at 65% utilization of the core less the keep-out:
+# die 298.512 x 188.190 um (56,177.0 um2), core 1.6:1
 [[goal]]
 figure = "die_area_um2"
-min = 54500.0
-max = 57500.0
+min = 56176.0
+max = 56178.0
 
 [[goal]]
 figure = "core_aspect"
