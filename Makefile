@@ -5,7 +5,7 @@ SHELL := bash
 
 DESIGN := bronzewing
 
-# Sign-off level: the base of release 1.1, or the compact derivative on the updated kit
+# Sign-off level: the base of release 1.1, the compact derivative on the updated kit, or its faster speed grade
 LEVEL ?= base
 # Kit update, shared by the ECO and the derivative
 KIT_DIR := build/kit
@@ -18,14 +18,32 @@ LEVEL_CONFIG := flow/config.mk flow/compact.mk
 PLATFORM_PATH := $(KIT_DIR)/asap7
 LEVEL_KIT := $(KIT_DIR)/changes.txt
 UTIL_BAND ?= 64.5 65.5
+else ifeq ($(LEVEL),fast)
+LEVEL_NAME := $(DESIGN)_fast
+FLOW_CONFIG := flow/fast.mk
+LEVEL_CONFIG := flow/config.mk flow/compact.mk flow/fast.mk
+PLATFORM_PATH := $(KIT_DIR)/asap7
+LEVEL_KIT := $(KIT_DIR)/changes.txt
+DESIGN_JSON := designs/$(LEVEL_NAME).json
+VT ?= RVT LVT SLVT
+# Utilization is only reported: faster cells and repair raise it above the compact derivative's
+UTIL_BAND ?=
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 FLOW_CONFIG := flow/config.mk
 LEVEL_CONFIG := flow/config.mk
 PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
 else
-$(error LEVEL must be base or compact, not $(LEVEL))
+$(error LEVEL must be base, compact or fast, not $(LEVEL))
 endif
+# ISP clock period in ps, which the functional constraints read in synthesis, layout and every report: the
+# faster speed grade's (flow/fast.mk), and at the other levels none, so that they read the constraints' own 909 ps
+ifeq ($(LEVEL),fast)
+export ISP_PERIOD := $(shell sed -n 's/^export ISP_PERIOD *= *//p' flow/fast.mk)
+else
+unexport ISP_PERIOD
+endif
+DESIGN_JSON ?= design.json
 BUILD := build/$(LEVEL_NAME)
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
@@ -35,7 +53,7 @@ RESULTS := $(PNR_DIR)/results/asap7/$(DESIGN)/base
 
 LANES ?= 2
 VT ?= RVT LVT
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Utilization band of the floorplan check in percent, empty to report only
 UTIL_BAND ?= 53.5 54.5
@@ -43,7 +61,7 @@ UTIL_BAND ?= 53.5 54.5
 include tools/tools.mk
 include tools/reports.mk
 
-.PHONY: all synth floorplan place cts grt route final timing clocks picture picture-routed congestion-map \
+.PHONY: all synth floorplan place cts grt route final timing path-groups clocks picture picture-routed congestion-map \
   clock-figures sram-gates sram-gates-fails check-floorplan check-floorplan-fails early kit-eco kit-eco-fails FORCE
 all: final
 
@@ -55,7 +73,7 @@ update_stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } | sha256sum > 
 synth: $(SYNTH_DIR)/bronzewing.v
 
 $(STAMP_DIR)/synth.sha: $(LEVEL_KIT) FORCE
-	@$(call update_stamp,$(RTL_FILES) design.json tools/synth.tcl tools/tools.mk constraints/func.sdc $(if $(LEVEL_KIT),$(KIT_STAMP)),$(LANES) $(VT))
+	@$(call update_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func.sdc $(if $(LEVEL_KIT),$(KIT_STAMP)),$(LANES) $(VT)$(if $(filter fast,$(LEVEL)), $(ISP_PERIOD)))
 
 $(SYNTH_DIR)/bronzewing.v: $(STAMP_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
@@ -140,6 +158,16 @@ $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb
 # Setup timing of the placed layout at the slow corner
 timing: $(LAYOUT_DIR)/placed.odb
 	LAYOUT_DB=$< PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(abspath $(PLATFORM_PATH)) $(REPORT_TIMING) | tee $(LAYOUT_DIR)/placed_timing.txt
+
+# Worst setup slack by path group at the slow corner, on the last stage saved, or on PATH_GROUP_DB with the
+# parasitics of PATH_GROUP_SPEF
+PATH_GROUP_DB ?= $(lastword $(wildcard $(LAYOUT_DIR)/placed.odb $(LAYOUT_DIR)/cts.odb $(LAYOUT_DIR)/grt.odb))
+PATH_GROUP_SPEF ?=
+
+path-groups:
+	LAYOUT_DB=$(PATH_GROUP_DB) LAYOUT_SPEF=$(PATH_GROUP_SPEF) PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(abspath $(PLATFORM_PATH)) \
+	  $(PATH_GROUP_REPORT) > $(basename $(PATH_GROUP_DB))_path_groups.txt 2>&1 || { tail -20 $(basename $(PATH_GROUP_DB))_path_groups.txt; exit 1; }
+	sed -n '/^path_groups: .*SS/,/^$$/p' $(basename $(PATH_GROUP_DB))_path_groups.txt
 
 # Skew and insertion delay of each clock at its registers and macros, on the last stage saved: the final
 # layout with its extracted parasitics, or the clock tree with placement estimates
@@ -276,6 +304,15 @@ layout-compact:
 
 $(filter-out layout-compact,$(COMPACT_TARGETS)):
 	$(MAKE) LEVEL=compact $(@:-compact=)
+
+# Faster speed grade: each target runs the same target at that level
+FAST_TARGETS := synth-fast layout-fast handoff-fast signoff-fast views-fast check-views-fast
+.PHONY: $(FAST_TARGETS)
+layout-fast:
+	$(MAKE) LEVEL=fast final
+
+$(filter-out layout-fast,$(FAST_TARGETS)):
+	$(MAKE) LEVEL=fast $(@:-fast=)
 
 include checks.mk
 include handoff.mk

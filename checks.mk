@@ -61,6 +61,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out build/ci/bench $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) kit-eco
 	signoff run signoff/$(DESIGN)_compact.toml --only lock,design --out build/ci/compact_lock
+	signoff run signoff/$(DESIGN)_fast.toml --only lock,design --out build/ci/fast_lock
 	$(MAKE) check-latency
 	$(MAKE) place
 	$(MAKE) check-placed
@@ -130,9 +131,10 @@ check-latency-fails:
 	  echo "check-latency-fails: 15 cycles found, as expected"
 
 # Whole sign-off: the layout to GDS, the sign-off command, the project's own checks on the routed netlist, then
-# the same for the kit update ECO
+# the same for the kit update ECO, the compact derivative and the faster speed grade
 SIGNOFF_OUT ?= build/signoff/$(LEVEL_NAME)
 COMPACT_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_compact
+FAST_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_fast
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff
@@ -152,6 +154,7 @@ signoff:
 ifeq ($(LEVEL),base)
 	$(MAKE) signoff-eco
 	$(MAKE) LEVEL=compact signoff SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT)
+	$(MAKE) LEVEL=fast signoff SIGNOFF_OUT=$(FAST_SIGNOFF_OUT)
 else
 	$(MAKE) check-banned
 endif

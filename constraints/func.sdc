@@ -1,7 +1,16 @@
 # Functional mode constraints
 
-set isp_period 909
+# ISP clock period: the sign-off level's (ISP_PERIOD, 800 ps for the faster speed grade), else the 1.1 GHz of
+# the base, the kit-update ECO and the compact derivative
+if {[info exists ::env(ISP_PERIOD)]} {
+  set isp_period $::env(ISP_PERIOD)
+} else {
+  set isp_period 909
+}
 set rx_period 1818
+# Bound on rx_rst_n's assertion paths: 909 ps at every level, because its path to rx_ready lies wholly on the
+# receiver's side (730 ps of its output budget) and does not scale with the ISP clock
+set rx_reset_bound 909
 
 # Clocks
 create_clock -name isp_clk -period $isp_period [get_ports isp_clk]
@@ -89,9 +98,11 @@ set_output_delay {*}$isp_outside -min 0 $isp_scan_outputs
 # Time the assertion through the synchronizers' clear pins, which the timer skips by default, because rx_ready
 # and out_valid must fall within the port budgets once a reset asserts.
 set ::sta_preset_clear_arcs_enabled 1
-# Both resets assert asynchronously and release through the reset synchronizers. Bound the assertion paths,
-# which also reach rx_ready and out_valid, to one ISP period.
-set_max_delay $isp_period -ignore_clock_latency -from [get_ports {isp_rst_n rx_rst_n}]
+# Both resets assert asynchronously and release through the reset synchronizers. Bound isp_rst_n's assertion
+# paths, which also reach out_valid, to one ISP period, so that out_valid falls within a period of the reset.
+set_max_delay $isp_period -ignore_clock_latency -from [get_ports isp_rst_n]
+# Bound rx_rst_n's assertion paths, which also reach rx_ready, to the receiver-side bound above.
+set_max_delay $rx_reset_bound -ignore_clock_latency -from [get_ports rx_rst_n]
 # Hold has no meaning for an asynchronous assertion, and the release is retimed by the synchronizers.
 set_false_path -hold -from [get_ports {isp_rst_n rx_rst_n}]
 

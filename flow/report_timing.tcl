@@ -1,7 +1,7 @@
 # Timing of a saved layout at the slow corner
 
 set platform $::env(PLATFORM_DIR)/lib/NLDM
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [lindex [lsort [glob $platform/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
   }

@@ -6,10 +6,10 @@ if {[info exists ::env(CLOCK_CORNERS)] && $::env(CLOCK_CORNERS) ne ""} {
 }
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-# Read each corner's libraries; the SRAM views are typical only and serve every corner
+# Read each corner's libraries of every Vt; the SRAM views are typical only and serve every corner
 define_corners {*}$corners
 foreach corner $corners {
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       read_liberty -corner $corner [lindex [lsort [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }

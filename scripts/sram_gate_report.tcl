@@ -3,8 +3,8 @@
 set corner $::env(SRAM_CORNER)
 set library_dir $::env(PLATFORM_DIR)/lib/NLDM
 
-# Read one corner's libraries; the SRAM views are typical only and serve every corner
-foreach vt {RVT LVT} {
+# Read one corner's libraries of every Vt; the SRAM views are typical only and serve every corner
+foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [lindex [lsort [glob $library_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
