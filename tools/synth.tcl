@@ -36,8 +36,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {isp_rst_n rx_rst_n}
 
-# Infer clock gates on enable groups
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# Infer clock gates on enable groups, except for the registers that the level leaves ungated (SYNTH_UNGATED)
+if {[info exists ::env(SYNTH_UNGATED)] && $::env(SYNTH_UNGATED) ne ""} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R -except $::env(SYNTH_UNGATED)
+} else {
+  set_clock_gating -cells ICGx1_ASAP7_75t_R
+}
 
 read_rtl -top bronzewing -parameter LANES=$lanes {*}$rtl_files
 link_design bronzewing
