@@ -25,6 +25,7 @@ LEVEL_CONFIG := flow/config.mk flow/compact.mk flow/fast.mk
 PLATFORM_PATH := $(KIT_DIR)/asap7
 LEVEL_KIT := $(KIT_DIR)/changes.txt
 DESIGN_JSON := designs/$(LEVEL_NAME).json
+LEVEL_FLOORPLAN := flow/floorplan_fast.tcl
 VT ?= RVT LVT SLVT
 # Utilization is only reported: faster cells and repair raise it above the compact derivative's
 UTIL_BAND ?=
@@ -36,12 +37,15 @@ PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
 else
 $(error LEVEL must be base, compact or fast, not $(LEVEL))
 endif
-# ISP clock period in ps, which the functional constraints read in synthesis, layout and every report: the
-# faster speed grade's (flow/fast.mk), and at the other levels none, so that they read the constraints' own 909 ps
+# ISP and receiver clock periods in ps, which the functional constraints read in synthesis, layout and every report, and the
+# registers that synthesis leaves without a clock gate: the faster speed grade's (flow/fast.mk), and at the
+# other levels none, so that they read the constraints' own 909 ps and gate every enable as before
 ifeq ($(LEVEL),fast)
 export ISP_PERIOD := $(shell sed -n 's/^export ISP_PERIOD *= *//p' flow/fast.mk)
+export RX_PERIOD := $(shell sed -n 's/^export RX_PERIOD *= *//p' flow/fast.mk)
+export SYNTH_UNGATED := $(shell sed -n 's/^export SYNTH_UNGATED *= *//p' flow/fast.mk)
 else
-unexport ISP_PERIOD
+unexport ISP_PERIOD RX_PERIOD SYNTH_UNGATED
 endif
 DESIGN_JSON ?= design.json
 BUILD := build/$(LEVEL_NAME)
@@ -73,14 +77,14 @@ update_stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } | sha256sum > 
 synth: $(SYNTH_DIR)/bronzewing.v
 
 $(STAMP_DIR)/synth.sha: $(LEVEL_KIT) FORCE
-	@$(call update_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func.sdc $(if $(LEVEL_KIT),$(KIT_STAMP)),$(LANES) $(VT)$(if $(filter fast,$(LEVEL)), $(ISP_PERIOD)))
+	@$(call update_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func.sdc $(if $(LEVEL_KIT),$(KIT_STAMP)),$(LANES) $(VT)$(if $(filter fast,$(LEVEL)), $(ISP_PERIOD) $(RX_PERIOD) $(SYNTH_UNGATED)))
 
 $(SYNTH_DIR)/bronzewing.v: $(STAMP_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Floorplan: outline, pins, keep-out, macros, scan flops, taps and power grid
-FLOORPLAN_FILES := constraints/func.sdc flow/layout.sdc $(LEVEL_CONFIG) flow/floorplan.tcl flow/macros.tcl flow/scan_swap.tcl \
+FLOORPLAN_FILES := constraints/func.sdc flow/layout.sdc $(LEVEL_CONFIG) flow/floorplan.tcl $(LEVEL_FLOORPLAN) flow/macros.tcl flow/scan_swap.tcl \
   flow/taps.tcl flow/pdn.tcl flow/layer_rc.tcl flow/global_route.tcl tools/tools.mk
 
 floorplan: $(LAYOUT_DIR)/floorplan.def

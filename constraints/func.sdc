@@ -7,7 +7,13 @@ if {[info exists ::env(ISP_PERIOD)]} {
 } else {
   set isp_period 909
 }
-set rx_period 1818
+# Receiver clock period: the level's (RX_PERIOD: the faster speed grade times the receiver at the 1,600 ps that
+# its bench runs, so that the workload's activity and the timing agree), else 550 MHz
+if {[info exists ::env(RX_PERIOD)]} {
+  set rx_period $::env(RX_PERIOD)
+} else {
+  set rx_period 1818
+}
 # Bound on rx_rst_n's assertion paths: 909 ps at every level, because its path to rx_ready lies wholly on the
 # receiver's side (730 ps of its output budget) and does not scale with the ISP clock
 set rx_reset_bound 909

@@ -61,11 +61,12 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x256"
 
-# The functional constraints take the ISP period from ISP_PERIOD, as the layout flow of this level does
+# The functional constraints take the clock periods from ISP_PERIOD and RX_PERIOD, as the layout flow of this
+# level does: the receiver at the 1.600 ns that the bench runs, so that the workload's power is known
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
-vars = { ISP_PERIOD = "800" }
+vars = { ISP_PERIOD = "800", RX_PERIOD = "1600" }
 
 [[mode]]
 name = "shift"
