@@ -28,6 +28,11 @@ GROUPS = [
 ]
 
 
+# Threshold voltages of the standard cells, by the suffix of their names
+VT_FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+
+
 class InputError(Exception):
     pass
 
@@ -147,6 +152,22 @@ def read_macro_rows(path, cells):
     return rows
 
 
+def read_cell_leakage(path, macro_cells):
+    """Return the leakage in mW of the standard cells by threshold voltage (R, L, SL)."""
+    leakage = {flavour: 0.0 for flavour in VT_FLAVOURS}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        next(reader, None)
+        for count, row in enumerate(reader, 2):
+            if row[1] in macro_cells:
+                continue
+            match = VT_SUFFIX.search(row[1])
+            if not match:
+                raise InputError(f"{path}:{count}: cell {row[1]} has no threshold-voltage suffix")
+            leakage[match.group(1)] += number(row[4], f"{path}:{count}") * 1e3
+    return leakage
+
+
 def read_run(name, folder, macro_mw, clock, enable_pin):
     folder = Path(folder)
     print(f"power_report: reading run {name} in {folder}")
@@ -184,6 +205,7 @@ def read_run(name, folder, macro_mw, clock, enable_pin):
         if not path.is_file():
             raise InputError(f"{path} is missing")
     macros = read_macro_rows(instances_path, set(macro_mw))
+    cell_leakage = read_cell_leakage(instances_path, set(macro_mw))
     print(f"power_report: {len(macros)} macro instances in {instances_path.name}")
     activity = read_activity(activity_path)
     print(f"power_report: {len(activity)} pins in {activity_path.name}")
@@ -226,7 +248,8 @@ def read_run(name, folder, macro_mw, clock, enable_pin):
                          f"(tolerance {TOTAL_TOLERANCE_MW} mW)")
 
     return {"name": name, "folder": str(folder), "figures": figures, "clock": clock, "enable_pin": enable_pin,
-            "period_ns": period_ns, "macros": macros, "groups": groups, "total": total, "clock_pins": clock_pins}
+            "period_ns": period_ns, "macros": macros, "groups": groups, "total": total, "clock_pins": clock_pins,
+            "cell_leakage": cell_leakage}
 
 
 def simple_table(header, rows, align):
@@ -312,6 +335,9 @@ def write_report(path, runs, commits, limits_path, corner, plan_mw):
     rows = [[label] + [f"{run['groups'][key]:.3f}" for run in runs] for key, label in GROUPS]
     rows.append(["Total"] + [f"{run['total']:.3f}" for run in runs])
     rows.append(["Sign-off total (power_mw)"] + [f"{run['figures']['power_mw']:.3f}" for run in runs])
+    rows.append(["Standard-cell leakage"] + [f"{sum(run['cell_leakage'].values()):.3f}" for run in runs])
+    for flavour, name in VT_FLAVOURS.items():
+        rows.append([f"  of {name} cells"] + [f"{run['cell_leakage'][flavour]:.3f}" for run in runs])
     lines += simple_table(["Group"] + [run["name"] for run in runs], rows, "l" + "r" * len(runs)) + [""]
     for run in runs:
         macro_text = (f"In {run['name']} the {len(run['macros'])} macros take {macro_groups(run):.1f} mW in the first "
@@ -331,6 +357,9 @@ def write_report(path, runs, commits, limits_path, corner, plan_mw):
         "- Clock tree, registers and other logic are the sign-off's clock_power_mw,",
         "  sequential_power_mw and combinational_power_mw. The clock tree includes the buffers",
         "  in front of the macro clock pins.",
+        "- Standard-cell leakage is the leakage of every other instance in power/instances.tsv, by",
+        "  the threshold voltage that its cell name ends in. It lies within the clock tree, register",
+        "  and logic groups above and is shown apart, not added to the total.",
         "",
         "You regenerate the page with ``make power-report``, and add runs with ``POWER_RUNS``",
         "(pairs of name and folder) and ``POWER_COMMITS``. The script stops with an error when the",
