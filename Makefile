@@ -26,6 +26,7 @@ PLATFORM_PATH := $(KIT_DIR)/asap7
 LEVEL_KIT := $(KIT_DIR)/changes.txt
 DESIGN_JSON := designs/$(LEVEL_NAME).json
 LEVEL_FLOORPLAN := flow/floorplan_fast.tcl
+LEVEL_GRT := flow/vt_recovery.tcl
 VT ?= RVT LVT SLVT
 # Utilization is only reported: faster cells and repair raise it above the compact derivative's
 UTIL_BAND ?=
@@ -125,7 +126,7 @@ $(LAYOUT_DIR)/cts.odb: $(STAMP_DIR)/cts.sha
 grt: $(LAYOUT_DIR)/grt.odb
 
 $(STAMP_DIR)/grt.sha: $(LAYOUT_DIR)/cts.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/cts.odb $(LEVEL_CONFIG) tools/tools.mk,)
+	@$(call update_stamp,$(LAYOUT_DIR)/cts.odb $(LEVEL_CONFIG) $(LEVEL_GRT) tools/tools.mk,)
 
 $(LAYOUT_DIR)/grt.odb: $(STAMP_DIR)/grt.sha
 	$(ORFS) do-5_1_grt
