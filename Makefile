@@ -26,6 +26,7 @@ PLATFORM_PATH := $(KIT_DIR)/asap7
 LEVEL_KIT := $(KIT_DIR)/changes.txt
 DESIGN_JSON := designs/$(LEVEL_NAME).json
 LEVEL_FLOORPLAN := flow/floorplan_fast.tcl
+LEVEL_CTS := flow/post_cts_fast.tcl
 LEVEL_GRT := flow/vt_recovery.tcl
 VT ?= RVT LVT SLVT
 # Utilization is only reported: faster cells and repair raise it above the compact derivative's
@@ -115,7 +116,7 @@ export SCAN_CHAINS := $(abspath $(LAYOUT_DIR)/scan_chains.tsv)
 cts: $(LAYOUT_DIR)/cts.odb
 
 $(STAMP_DIR)/cts.sha: $(LAYOUT_DIR)/placed.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/placed.odb $(LEVEL_CONFIG) flow/clock_tree.tcl flow/post_cts.tcl flow/scan_reorder.tcl \
+	@$(call update_stamp,$(LAYOUT_DIR)/placed.odb $(LEVEL_CONFIG) flow/clock_tree.tcl flow/post_cts.tcl $(LEVEL_CTS) flow/scan_reorder.tcl \
 	  constraints/func.sdc flow/layout.sdc tools/tools.mk,)
 
 $(LAYOUT_DIR)/cts.odb: $(STAMP_DIR)/cts.sha

@@ -30,6 +30,8 @@ export OUT_PORT_BAND = 12.0 3.0
 # buffers' inputs spread by 9.7 ps (one sigma), and the skew at SS was 52.0 ps (fast-final-01). With the rule it
 # was 38.4 ps, against 45.8 ps without it on the same netlist (fast-final-03, fast-x5).
 export CTS_ARGS = -max_skew 30 -apply_ndr full
+# After the tree's timing repair, a repair of slew and capacitance on the test_mode nets too
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts_fast.tcl
 
 # After global routing, cells go back to the next higher Vt of the same footprint where their paths keep their
 # slack, down to 60 ps; no path falls under this margin or the slack that it had (flow/vt_recovery.tcl). SLVT
