@@ -57,3 +57,23 @@ bronzewing_eco,setup_slack_ns,0.020777
 bronzewing_eco,synth_cells,49705
 bronzewing_eco,timed_endpoints,71546
 bronzewing_eco,wire_length_um,620335
+bronzewing_fast,bench_cycles,42171
+bronzewing_fast,bench_frames_end_ns,33737
+bronzewing_fast,bench_frames_start_ns,2295
+bronzewing_fast,bench_lanes,2
+bronzewing_fast,bench_line_quads_per_kclk,500
+bronzewing_fast,cell_area_um2,11350.6
+bronzewing_fast,core_area_um2,54093.1
+bronzewing_fast,core_aspect,1.6
+bronzewing_fast,die_area_um2,56177
+bronzewing_fast,excepted_endpoints,3308
+bronzewing_fast,exceptions,17
+bronzewing_fast,hold_slack_ns,0.008387
+bronzewing_fast,line_rate_ratio,1
+bronzewing_fast,max_delays_ns,1.709
+bronzewing_fast,period_ns,0.8
+bronzewing_fast,power_mw,94.5733
+bronzewing_fast,setup_slack_ns,0.020433
+bronzewing_fast,synth_cells,50430
+bronzewing_fast,timed_endpoints,71514
+bronzewing_fast,wire_length_um,705529
