@@ -1,8 +1,9 @@
 # Power by group from sign-off runs
 
 POWER_RUNS ?= signoff-04=build/signoff/signoff-04 signoff-07=build/signoff/signoff-07 \
-  bronzewing_eco-02=build/signoff/bronzewing_eco-02 bronzewing_compact-01=build/signoff/bronzewing_compact-01
-POWER_COMMITS ?= signoff-04=56f4304 signoff-07=7ca0d3f bronzewing_eco-02=7ca0d3f bronzewing_compact-01=1fb10cb
+  bronzewing_eco-02=build/signoff/bronzewing_eco-02 bronzewing_compact-01=build/signoff/bronzewing_compact-01 \
+  bronzewing_fast-02=build/signoff/bronzewing_fast-02
+POWER_COMMITS ?= signoff-04=56f4304 signoff-07=7ca0d3f bronzewing_eco-02=7ca0d3f bronzewing_compact-01=1fb10cb bronzewing_fast-02=5e0567d
 POWER_FAULT_RUN ?= $(lastword $(subst =, ,$(firstword $(POWER_RUNS))))
 POWER_REPORT = python3 scripts/power_report.py --limits signoff/$(DESIGN).limits.toml
 

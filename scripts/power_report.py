@@ -276,6 +276,8 @@ def saving_text(run, first, plan_mw):
     frequency = 1 / run["period_ns"]
     count = len(macros)
     saving = now - enabled
+    if abs(saving) < 0.005:
+        saving = 0.0
     text = []
     if least >= FREE_RUNNING_TOGGLES:
         text.append(f"In {run['name']} the clock pin of every macro toggles {toggles} times a cycle at "
