@@ -259,3 +259,90 @@ limits and the floorplan scripts that the base shares.
      - ``make signoff`` from a fresh clone, which rebuilt the base DEF and the ECO's DEF
        equal to the byte to those of signoff-07 and bronzewing_eco-02, with the ECO's
        frozen check passing (README, section Release 1.2)
+
+Speed grade review
+------------------
+
+The plan of release 1.3, the faster speed grade, was reviewed before its design work. Its
+rows cover the remosaic port's budgets at the faster clock, how an RTL change would be
+selected, the fault patches that the other levels plant, the bench's receiver period and the
+reset and crossing bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FS-1
+     - Draft limits stated the remosaic budgets as shares of the period (49.5% and 45.1%),
+       which at 0.800 ns hold the constraints to 396 and 361 ps instead of the
+       requirements' 450 and 410 ps. With 450 ps, out_ready keeps 323 ps from the pin to
+       the port register and the output FIFO's read, against 432 ps at 1.1 GHz, and misses
+       unless its path is worked on.
+     - high
+     - The limits hold ``out_*`` at 0.45 and 0.41 ns as at every level. The out_ready cone
+       and the port registers are placed in a band beside the remosaic pins, and the
+       registers that out_ready enables keep their multiplexers instead of clock gates,
+       whose clock pins lie about 170 ps ahead of the registers' mean (out_ready to a gate
+       missed by 17.7 ps in run fast-x2). The output stage's RTL and protocol are
+       unchanged, so DR-1's behaviour stands.
+     - The sign-off's sdc and setup items at SS in func mode (run bronzewing_fast-02:
+       out_ready's worst path, below); ``make LEVEL=fast path-groups`` at placement and on
+       the final layout (run records "Speed grade trial" and "Closure of the faster speed
+       grade"); test=stalls in the bench item
+   * - FS-2
+     - The plan put an RTL change behind a parameter whose default is release 1.1's RTL.
+       The locked bench instantiates the block with no override, and the sign-off
+       simulates and compares the design's own RTL, so the bench, coverage, mutants and
+       RTL comparison would see the old RTL and a netlist built with the parameter would
+       fail the comparison.
+     - high
+     - A define in the level's own design description would select the change, and the
+       parameter would take its default from it. The trial and the closure found no path
+       that needs an RTL change, so the speed grade has no define and runs release 1.1's
+       RTL, and bench, comparison and synthesis read the same files.
+     - ``signoff run signoff/bronzewing_fast.toml --only design,bench`` before the first
+       layout (run fast-db, PASS); the rtl item of bronzewing_fast-02; the trial's table
+       (run record "Speed grade trial")
+   * - FS-3
+     - The base and the derivative plant ``tests/faults/deeper_pipeline.patch``, which
+       edits the correction unit's latency parameter and clamp lines. A register added
+       there would change those lines, so the patch would no longer apply and the released
+       levels' fault items would fail with their netlists unchanged.
+     - medium
+     - The patches would be rewritten with any RTL change, and a fault added that takes the
+       fast variant past 14 cycles. With no RTL change the patches apply to every level as
+       they are, and the speed grade plants the same two.
+     - The fault items of bronzewing_fast-02 (3 of 3); ``make signoff`` from a fresh clone
+       with the base, the ECO and the derivative in SIGNOFF PASS and their DEFs equal to
+       the byte to signoff-07, bronzewing_eco-02 and bronzewing_compact-01 (README,
+       section Release 1.3); ``make LEVEL=fast check-latency`` (10 cycles)
+   * - FS-4
+     - The sign-off requires some bench run to apply each clock's period within 1%. The
+       locked bench drives the receiver at twice the ISP period, 1.600 ns at the new
+       clock, so a design description with rx_clk at 1.818 ns fails the bench item.
+     - medium
+     - The level's design description gives rx_clk the 1.600 ns that the bench applies,
+       with a target of 1.818 ns. The plan then timed the receiver at 1.818 ns, but the
+       sign-off computes the workload's power only at the periods that the mode signs off
+       (power failed in run fast-try1). The speed grade's constraints therefore time the
+       receiver at 1.600 ns, tighter than the limits' 1.818 ns.
+     - ``--only design,bench`` on the fast configuration (run fast-db); the power and ir
+       items of bronzewing_fast-02; the README and the integration notes, which state that
+       the bench runs the receiver at 625 MHz and the constraints time it there
+   * - FS-5
+     - The constraints bounded both reset ports by one ISP period. Keeping 0.909 ns for
+       both lets isp_rst_n reach out_valid 548 ps from pin to pin, so the output can stay
+       valid a full 1.1 GHz period after the reset asserts, and the limits' cap of
+       0.909 ns also admits crossing bounds above the new period.
+     - medium
+     - isp_rst_n and every crossing into or out of isp_clk are bounded by the ISP period,
+       0.800 ns, and rx_rst_n keeps 0.909 ns in a bound of its own, with the reason beside
+       it. The other levels read the same constraints as before (written out by the timer,
+       equal line for line).
+     - The sdc, constrained and setup items of bronzewing_fast-02, with isp_rst_n to
+       out_valid at SS; its ``--record``, which records what the exceptions cover

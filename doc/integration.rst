@@ -3,8 +3,8 @@ Bronzewing-XTC integration notes
 
 ``bronzewing`` is a hard block of 325.296 x 204.930 um on ASAP7 (release 1.1: the layout
 of commit 7ca0d3f and its kit update ECO, run eco-06), with fourteen SRAM macros inside.
-Release 1.2 adds a compact derivative of 298.512 x 188.190 um, described in its own section
-below. Its signals are routed on M1 to M7,
+Release 1.2 adds a compact derivative of 298.512 x 188.190 um, and release 1.3 its faster
+speed grade at 1.25 GHz, each described in its own section below. Its signals are routed on M1 to M7,
 and M8 and M9 carry its supply mesh. It takes the sensor receiver's stream on its west
 edge at 550 MHz (rx_clk) and drives the remosaic block from its east edge at 1.1 GHz
 (isp_clk). Clocks, resets and scan enter on its south edge, and the northeast corner is
@@ -546,6 +546,78 @@ Supply current at 0.63 V         141 mA       141 mA
 ================================ ============ ============
 
 The derivative's figure is from bronzewing_compact-01 and the base's from signoff-07.
+
+
+Faster speed grade
+------------------
+
+The faster speed grade, ``bronzewing_fast`` (release 1.3), is the compact derivative with
+``isp_clk`` at 1.25 GHz (0.800 ns). It has the compact derivative's outline (298.512 x
+188.190 um), keep-out, pins, supply pins, port budgets, resets, scan and kit, so it drops
+into the compact derivative's place in the chip, and release 1.1's function and RTL.
+Everything in the section Compact derivative holds for it except the figures of this
+section. ``make handoff-fast`` builds its views in ``build/bronzewing_fast/handoff``, under
+the same file names, from the routed database of ``make layout-fast``; the abstract and the
+timing models are committed in ``views/fast``.
+
+What differs from the compact derivative:
+
+=============================== ============================== ===============================
+Figure                          Speed grade                    Compact derivative
+=============================== ============================== ===============================
+isp_clk period                  0.800 ns (1.25 GHz)            0.909 ns (1.1 GHz)
+rx_clk period in the            1.600 ns (625 MHz)             1.818 ns (550 MHz)
+constraints and views
+Throughput                      625 million quads a second     550 million quads a second
+SLVT cells                      10.47% of the instances        none
+Power at SS over the workload   94.6 mW, 2.41 mW of it         88.9 mW
+                                leakage
+=============================== ============================== ===============================
+
+The receiver's rate in the chip stays 550 MHz. The bench clocks the receiver at twice the
+ISP period, so at this grade it judges function with the receiver at 625 MHz, and the
+sign-off computes the workload's power only at the periods that the constraints sign off, so
+the block's constraints and views time rx_clk at 1.600 ns as well. A block that meets
+1.600 ns meets 1.818 ns; if your constraints give rx_clk 1.818 ns, the receiver's paths only
+gain slack.
+
+Insertion delays from the clock pin, late rising arrival with the 5% derate and extracted
+parasitics (``make LEVEL=fast clock-figures`` on the layout of bronzewing_fast-02):
+
+======== ====== =================== =================== =========================== ==========================
+Clock    Corner Registers (ps)      SRAM pins (ps)      Skew between registers (ps) Compact derivative (ps)
+======== ====== =================== =================== =========================== ==========================
+isp_clk  SS     410.9 to 447.7      386.0 to 451.2      36.8                        433.5 to 483.6, skew 50.1
+isp_clk  FF     229.9 to 253.2      218.0 to 253.0      23.3                        237.1 to 272.6, skew 35.5
+rx_clk   SS     326.4 to 342.4      none                16.0                        315.3 to 330.3, skew 15.0
+rx_clk   FF     171.6 to 184.4      none                12.8                        171.8 to 184.5, skew 12.7
+======== ====== =================== =================== =========================== ==========================
+
+The isp_clk registers are clocked about 22 ps earlier than the compact derivative's at SS,
+with 13 ps less skew: every level of the tree above the register nets carries a wide,
+spaced wire. Each SRAM macro keeps its own clock gate and pin buffer. On the parasitics of
+bronzewing_fast-02 (``make LEVEL=fast sram-gates``), every gate's enable meets setup with at
+least 57.3 ps at SS against the flow's 30 ps margin, every macro clock pin's slew is at most
+31.6 ps, and hold into every macro is at least +22.0 ps at FF. The macro clock pins lie
+51.8 ps before to 14.6 ps after the registers' mean at SS. The port budgets are the requirements': 730 ps on the receiver
+bus, 450 ps of ready input delay and 410 ps of output delay on the remosaic port, which
+leaves out_ready 323 ps inside the block. Resolved at SS from the clock pin, with the
+arrivals of the speed grade's reference registers (isp_clk 367.0 ps early and 431.8 ps late,
+rx_clk 286.7 and 338.5 ps), they read:
+
+=========================== ======== ========== ==========
+Ports                       Clock    -max (ps)  -min (ps)
+=========================== ======== ========== ==========
+rx_valid, rx_data, input    rx_clk   1,068.5    286.7
+rx_ready, output            rx_clk   443.3      -338.5
+out_ready, input            isp_clk  881.8      367.0
+out_valid, out_data, output isp_clk  43.0       -431.8
+=========================== ======== ========== ==========
+
+Against the clock pin alone, out_valid and out_data leave you 43.0 ps at SS. The resets and
+crossings keep the compact derivative's scheme, with isp_rst_n's paths and the crossings
+bounded by 0.800 ns and rx_rst_n's by 0.909 ns. The 16 scan chains hold 966 to 1,039 flops
+(chains 0 and 1 on rx_clk with 1,039 and 1,037), and scan shift stays at 200 MHz.
 
 
 Known limits

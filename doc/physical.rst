@@ -964,6 +964,119 @@ The SRAM gates, the clock figures and the chains are in the integration notes, s
 Compact derivative.
 
 
+Faster speed grade
+------------------
+
+The faster speed grade (level ``bronzewing_fast``, release 1.3) is the compact derivative with
+``isp_clk`` at 0.800 ns, on the same outline, keep-out, pins, macro placement and power grid,
+and release 1.1's RTL. You build it with ``make LEVEL=fast final`` (or ``make layout-fast``)
+into ``build/bronzewing_fast``. ``flow/fast.mk`` takes every setting of ``flow/compact.mk``
+and adds the clock periods, SLVT cells, a band for the remosaic port's cells, the registers
+left ungated, the tree's wire rule, the slew repair of the test_mode nets and the Vt recovery.
+The trial that decided these is the run record "Speed grade trial", and each change has its
+cause and run in the record "Closure of the faster speed grade".
+
+.. image:: images/fast_placed.png
+   :width: 100%
+
+The picture shows the placed speed grade (run ``fast-final-05``); the dark box at the east
+edge, level with the remosaic pins, is the band of the output stage's port cells.
+
+Placement plan
+~~~~~~~~~~~~~~
+
+The regions of the compact derivative stand, read as a plan and not as fences, with one
+exception. The out_ready cone (the fan-out of out_ready to its first registers and clock
+gates, 199 cells with the port registers at the floorplan) is kept in an inclusive band of
+12 x 39.9 um that ends 3 um from the east edge, from 4 um below the lowest remosaic pin to
+1.08 um below the keep-out (``flow/floorplan_fast.tcl``, ``OUT_PORT_BAND``). The strip between
+the band and the edge holds the port buffers, which placement adds later and which the band
+would push out. In the trial the cone stood 35 to 75 um south of the pin.
+
+The correction datapath and the coefficient engine keep free placement. A guide region for
+the correction unit moved 994 other cells by up to 176 um in release 1.2 (compact-place-04),
+and here free placement held over three netlists, with the correction datapath's worst path
+at +6.5 to +17.6 ps and the coefficient engine's at +24.8 ps or more in every layout of the
+closure (flow parasitics). The rx reset path keeps its 15 x 15 um region at the south-west
+corner.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis maps with RVT, LVT and SLVT cells, and RVT stays first, so flops, clock buffers,
+taps and fill are RVT. The repairs after the tree and on the global routes add SLVT cells,
+17.6% of the standard cells in fast-final-03. ``flow/vt_recovery.tcl`` then runs after global
+routing, before detailed routing: in rounds from 200 down to 60 ps of slack, every SLVT or LVT
+cell whose paths keep that slack goes to the next higher Vt of the same footprint, and each
+swap on or beside a path that then falls under 30 ps (or under the slack before the recovery,
+if less) is taken back. In fast-final-05 9,612 cells moved up and one was taken back; the
+layout holds 10.47% SLVT instances, whose leakage at SS is 0.418 mW of the standard cells'
+0.609 mW (Bronzewing-XTC power breakdown).
+
+Clock tree
+~~~~~~~~~~
+
+The trees are built as in the base: the isp_clk trunk, the SRAM clock gates taken off the
+tree and hung on the register tree beside their macros, and a 30 ps skew limit. Every level
+of the tree above the register nets carries a non-default rule of double width and spacing
+(``-apply_ndr full``), where the stock setting rules half the levels. On the trial layout
+the arrivals at the leaf buffers' inputs spread by 9.7 ps (one sigma) against 5.7 ps for the
+leaf stages, and the skew was 52.0 ps at SS; with the rule it was 38.4 ps against 45.8 ps
+without it on the same netlist. The figures of the release layout (``make LEVEL=fast
+clock-figures``, flow parasitics):
+
+======== ====== =================== =================== ========= ==========================
+Clock    Corner Registers (ps)      Macros (ps)         Skew (ps) Compact derivative (ps)
+======== ====== =================== =================== ========= ==========================
+isp_clk  SS     410.9 to 447.7      386.0 to 451.2      36.8      433.5 to 483.6, skew 50.1
+isp_clk  FF     229.9 to 253.2      218.0 to 253.0      23.3      237.1 to 272.6, skew 35.5
+rx_clk   SS     326.4 to 342.4      none                16.0      315.3 to 330.3, skew 15.0
+rx_clk   FF     171.6 to 184.4      none                12.8      171.8 to 184.5, skew 12.7
+======== ====== =================== =================== ========= ==========================
+
+The sign-off reads 37.3 ps of isp_clk skew (bronzewing_fast-02). After the tree, the
+test_mode nets get a repair of slew and capacitance with test_mode's case analysis released
+(``flow/post_cts_fast.tcl``): held constant, they carried no slew in the flow, and an INVx1
+drove 76 um of wire at 323.5 ps in bronzewing_fast-01, over the library's 320 ps.
+
+Routing and results
+~~~~~~~~~~~~~~~~~~~
+
+At global route the layout uses 19.1% of the tracks (the rule on the tree takes the rest of
+the 2.2 points over the compact derivative's 16.9%), with no overflow after the router's
+iterations; the detailed router left no violation.
+
+.. image:: images/fast_routed.png
+   :width: 100%
+
+=================================== ========================= ============================
+Figure                              Speed grade               Compact derivative
+=================================== ========================= ============================
+Setup, SS                           +20.4 ps                  +20.0 ps
+out_ready to the output stage, SS   +42.3 ps                  (not recorded)
+rx_rst_n to rx_ready, SS            +27.4 ps                  +20.0 ps
+isp_rst_n to out_valid, SS          +122.9 ps                 (not recorded)
+Hold, FF                            +8.4 ps, out_ready to     +8.2 ps
+                                    ``fifo_count[3]``
+SRAM gate enables, SS               at least +57.3 ps         at least +120.5 ps
+Hold into the SRAMs, FF             at least +22.0 ps         at least +28.2 ps
+Static drop, worst rail, SS         7.7 mV (1.22%)            5.2 mV (0.82%)
+Power at SS over the workload       94.6 mW                   88.9 mW
+Flops behind a clock gate           96.7% (15,224)            97.3% (15,313)
+SLVT share of instances             10.47%                    0%
+Utilization                         65.25% at the floorplan,  65.09% at the floorplan
+                                    68.0% routed, of the core
+                                    less the keep-out
+Placed cells                        67,939                    67,050
+Router violations, DRC markers      0, 0                      0, 0
+=================================== ========================= ============================
+
+The sign-off figures are those of bronzewing_fast-02; the path figures of ``make LEVEL=fast
+path-groups`` on its SS parasitics, the SRAM figures of ``make LEVEL=fast sram-gates`` on
+them, and the gating and SLVT figures of ``make LEVEL=fast check-clock-gating`` and
+``check-slvt`` on the routed netlist.
+
+
 Running the flow
 ----------------
 

@@ -699,3 +699,44 @@ Power at SS over the workload  at most 97 mW
 
 The outline, floorplan and results are in the Bronzewing-XTC physical design, section
 Compact derivative.
+
+Faster speed grade
+------------------
+
+The faster speed grade, sign-off level ``bronzewing_fast`` (release 1.3), is the compact
+derivative with ``isp_clk`` at 1.25 GHz (0.800 ns). Its function is release 1.1's: the RTL
+is the same, with no define and no parameter of its own, so the latency stays at 10 cycles
+of isp_clk from the window register to ``out_valid`` (at most 14), the coefficient accumulate
+stays a one-cycle loop, and the throughput is 500 quads per 1,000 isp_clk cycles, 625 million
+quads per second. Ports, pins, outline, keep-out, supply pins and kit are the compact
+derivative's, so the speed grade takes the compact derivative's place in the chip.
+
+============================== ===============================================
+Figure                         Target
+============================== ===============================================
+isp_clk period                 0.800 ns, uncertainty 27 ps setup and 10 ps
+                               hold, as at 1.1 GHz
+rx_clk period                  1.600 ns in the constraints, the period at
+                               which the bench runs the receiver beside the
+                               ISP clock; the receiver's target stays 550 MHz
+                               (1.818 ns), which a block that meets 1.600 ns
+                               meets
+Port budgets                   as in Clocks, resets and modes: 730 ps on the
+                               receiver bus, 450 ps of ready input delay and
+                               410 ps of output delay on the remosaic port
+Bounds                         isp_rst_n and every crossing into or out of
+                               isp_clk at most 0.800 ns; rx_rst_n at most
+                               0.909 ns, since its path to rx_ready lies on the
+                               receiver's side
+Scan shift                     200 MHz
+SLVT share                     at most 35% of the instances
+Power at SS over the workload  at most 101 mW
+Die, core and keep-out         those of the compact derivative
+============================== ===============================================
+
+The functional constraints take the ISP and receiver periods from the level (``ISP_PERIOD``
+and ``RX_PERIOD``); the other levels leave them unset and read 0.909 and 1.818 ns as before.
+The bench judges function with the receiver at 625 MHz, since it clocks the receiver at twice
+the ISP period. The register enables that ``out_ready`` drives keep their multiplexers in
+this level's netlist instead of clock gates, which changes no function. The layout and its
+results are in the Bronzewing-XTC physical design, section Faster speed grade.
