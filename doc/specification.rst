@@ -414,7 +414,7 @@ flight. The valid bits themselves shift on every clock.
 
 Latency is counted in isp_clk cycles, from the cycle in which a quad is held
 in the window register (win_valid high) to the first cycle in which the same
-quad is valid at the out_ port (out_valid high). It is counted for a quad
+quad is valid at the ``out_*`` port (out_valid high). It is counted for a quad
 whose passage sees out_ready high in every cycle, starting from a cycle in
 which the port was empty. A quad that waits behind beats left in the output
 FIFO by a stall is not counted, because the stall sets its delay and not the
