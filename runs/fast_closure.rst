@@ -19,8 +19,9 @@ Run                Commit  Change                                               
 fast-trial-01      2ba5eda Trial: synth-05-fast, placed                           placed +8.0 ps, ideal clocks
 fast-final-01      2ba5eda First layout of synth-05-fast to GDS                   +7.0 ps, skew 52.0 ps
 fast-try1          2ba5eda Sign-off of fast-final-01, not recorded                FAIL power, ERROR ir
-fast-x1            2ba5eda Tree with -max_skew 15 -may_skew 0                     the same tree, not used
-fast-x2            2ba5eda Band for the out_ready cone and port registers         -17.7 ps, skew 43.6 ps
+fast-x1            2ba5eda Tree with -max_skew 15 -may_skew 0                     +7.0 ps, the same tree, not used
+fast-x2            2ba5eda Band for the out_ready cone and port registers         -1.0 ps, out_ready group -17.7 ps,
+                                                                                  skew 43.6 ps
 fast-x4            2ba5eda As fast-x2, tree with -max_slew 25                     -21.4 ps, not used
 fast-final-02      none    synth-06-fast (out_ready registers ungated), band,     +6.5 ps, skew 34.7 ps
                            rule on the whole tree
@@ -68,7 +69,8 @@ remosaic port in an inclusive band of 12 x 39.9 um that ends 3 um from the east 
 with the pins, where the port buffers stay (``flow/floorplan_fast.tcl``, ``OUT_PORT_BAND``).
 At placement the out_ready path went from +78.7 to +105.0 ps and the worst path between
 registers from +8.0 to +23.1 ps. With the tree built, out_ready's path to the enable of the
-read pointer's clock gate ``clockgate$_5`` missed by 17.7 ps: the path took only 97 ps from
+read pointer's clock gate ``clockgate$_5`` missed by 17.7 ps (``make LEVEL=fast path-groups``
+on the flow's parasitics; the flow's own final report read -1.0 ps at its worst endpoint): the path took only 97 ps from
 the pin, but the gate's clock pin was reached 170 ps ahead of the registers' mean arrival,
 from which the port's 450 ps count, and its setup was 62 ps.
 

@@ -46,3 +46,19 @@ compact-final-03,92cff379168e,route,-54.60,-1274.91,,0,0,,
 compact-place-04,92cff379168e,placement,-183.29,,,,,,
 compact-try2,1fb10cbedf94,signoff,19.97,0.00,8.22,0,,11348,67050
 bronzewing_compact-01,2316c8974f73,signoff,19.97,0.00,8.22,0,0,11348,67050
+synth-05-fast,54a83a8f0005,synthesis,-56,,,,,30611.2,50241
+synth-06-fast,f1efcb8efc69,synthesis,-75,,,,,30618.9,50206
+synth-07-fast,4d934096b62d,synthesis,-63,,,,,30635.2,50444
+fast-trial-01,2ba5eda8b24f,placement,8.00,,,,,,
+fast-final-01,2ba5eda8b24f,route,7.01,0.00,,0,0,,
+fast-try1,2ba5eda8b24f,signoff,7.60,0.00,9.60,0,,,
+fast-x1,2ba5eda8b24f,route,7.01,0.00,,,,,
+fast-x2,2ba5eda8b24f,route,-1.01,-1.85,,,,,
+fast-x4,2ba5eda8b24f,route,-21.40,-92.61,,,,,
+fast-final-02,none,route,6.54,0.00,,0,0,,
+fast-final-03,e954886330cb,route,17.60,0.00,,0,0,,
+fast-x5,e954886330cb,route,13.21,0.00,,0,0,,
+fast-final-04,b32dfc34b30d,route,16.34,0.00,,0,0,,
+bronzewing_fast-01,39bf8daa92dc,signoff,22.07,0.00,2.83,0,0,11414,68620
+fast-final-05,5e0567dca582,route,16.77,0.00,,0,0,,
+bronzewing_fast-02,952a458c4c7b,signoff,20.43,0.00,8.39,0,0,11351,67939

@@ -76,3 +76,41 @@ The compact netlist has 215 cells and 11.3 um2 less than the base, with the same
 clock gates. Without the banned cells, synthesis maps the correction unit's logic with 405
 cells fewer. The synthesis estimate misses 909 ps by 86 ps for the compact netlist and by 66
 ps for the base, and layout repair closes both.
+
+Faster speed grade
+------------------
+
+The speed grade takes the same RTL at LANES = 2, synthesized against the updated kit with
+RVT, LVT and SLVT cells and ``isp_clk`` at 800 ps, the unit borders kept. Run
+``synth-05-fast`` is the trial's netlist, ``make LEVEL=fast synth`` at commit 2ba5eda (netlist
+sha256 54a83a8f0005; run record "Speed grade trial"). Run ``synth-07-fast`` is the release
+netlist, at commit e954886 and later (sha256 4d934096b62d), with the receiver at 1,600 ps and
+the 89 registers that out_ready enables left without a clock gate. Counts include the
+fourteen macros, as above.
+
+================== ============ ============ ============
+Unit               Compact      Trial        Release
+================== ============ ============ ============
+bwx_coef_engine    21,145       21,332       21,567
+bwx_correct        13,572       14,126       13,982
+bwx_line_buffers   3,490        3,483        3,478
+bwx_rx_fifo        3,332        3,332        3,389
+bwx_window         3,144        3,139        3,129
+bwx_out_stage      2,361        2,360        2,437
+bwx_splitter       1,616        1,618        1,612
+bwx_regs           798          803          803
+top level          46           48           47
+Total cells        49,504       50,241       50,444
+Registers          15,743       15,743       15,743
+Clock gates        2,100        2,100        2,084
+Area (um2)         30,581.9     30,611.2     30,635.2
+LVT share          14.4%        14.7%        14.1%
+SLVT share         0%           10.2%        11.3%
+================== ============ ============ ============
+
+At 800 ps synthesis puts about a tenth of the cells on SLVT and adds 737 to 940 cells and
+29 to 53 um2 over the compact netlist at 909 ps; its estimate misses the clock by 56 ps (trial)
+and 63 ps (release) before layout repair. The output stage grows by 76 cells in the
+release netlist, the multiplexers of its 89 ungated registers. After layout the release
+layout holds 67,939 placed cells (bronzewing_fast-02), 10.47% of them SLVT once the Vt
+recovery has run.
