@@ -218,6 +218,15 @@ derivative's netlists (gatesim 24 of 24), coverage (99.4% of lines, 99.0% of bra
 mutants (28 of 30, 19 of 20, the same three survivors), since the RTL and the bench are those
 of release 1.1.
 
+The speed grade (``LEVEL=fast``) runs them too. In run bronzewing_fast-02 the sign-off ran the
+locked testbench with isp_clk at 0.800 ns and, as the bench derives it, rx_clk at 1.600 ns, on
+the RTL (16 of 16) and on the speed grade's netlists (gatesim 24 of 24), coverage (99.4% of
+lines, 99.0% of branches) and the mutants (28 of 30, 19 of 20, the same three survivors).
+The RTL has no change and no define of its own, so the two fault patches apply unchanged and
+both fail the bench there as at the other levels (faults 3 of 3, with the banned-cell case).
+Its netlist differs by the 89 output-stage registers that keep their enable multiplexers,
+which gatesim and the sign-off's RTL comparison cover.
+
 Not covered
 -----------
 

@@ -568,3 +568,80 @@ changes, each with its cause). The ECO report wrote runs/eco.rst with the commit
 d37da69 in place of 7ca0d3f, because files that the ECO's stamps hash changed in release
 1.2 without changing its result; the rest of the file and runs/eco_changes.csv were the
 same bytes. ``make signoff`` took 81 min 21 s.
+
+Release 1.3: faster speed grade
+-------------------------------
+
+The runs below judge the faster speed grade, ``signoff run signoff/bronzewing_fast.toml`` on
+the layout of ``make LEVEL=fast final`` (run record "Closure of the faster speed grade"). Its
+configuration reads the updated kit's Liberty and extraction rules, as the compact
+derivative's does, its own design description (``designs/bronzewing_fast.json``: isp_clk
+0.800 ns, rx_clk 1.600 ns with a target of 1.818 ns), and the locked limits of the speed
+grade. Its functional mode sets ``ISP_PERIOD`` and ``RX_PERIOD``.
+
+fast-db: design and bench before the first layout
+-------------------------------------------------
+
+Commit 2ba5eda, ``signoff run signoff/bronzewing_fast.toml --only design,bench --out
+build/signoff/fast-db``::
+
+    PASS  design       14 of 14 items passed, 13 s
+    PASS  bench        16 of 16 items passed, 71 s
+    SIGNOFF PARTIAL bronzewing_fast (not signed off): 2 passed; not run: lock, ...
+
+The bench ran release 1.1's RTL with isp_clk at 0.800 ns and rx_clk at 1.600 ns, 500 quads
+per 1,000 clocks in the workload.
+
+fast-try1 and bronzewing_fast-01
+--------------------------------
+
+fast-try1 (commit 2ba5eda, not recorded) failed power and could not run ir, because the
+workload's receiver ran at 1.600 ns and the mode signed it off at 1.818 ns; it was stopped
+before its last items. bronzewing_fast-01 (commit 39bf8da, ``--record``) passed every item
+but electrical::
+
+    FAIL  electrical   11 of 13 items passed, 322 s
+            fail slew/func/SS: 2 pins over; worst rebuffer13472/A 0.3235 ns (at most 0.32), ...
+    SIGNOFF FAIL bronzewing_fast (not signed off): 29 passed; failed: electrical; ...
+
+The figures that it wrote to runs/signoff.csv were taken back. The causes and fixes are in
+the closure record.
+
+bronzewing_fast-02: release 1.3 speed grade
+-------------------------------------------
+
+``signoff run signoff/bronzewing_fast.toml --record`` in full at commit 952a458, on the
+layout of fast-final-05::
+
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      4 of 4 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        8 of 8 items passed
+    PASS  faults       3 of 3 items passed
+    SIGNOFF PASS bronzewing_fast: 30 passed; not applicable: frozen, antenna, levels, record
+
+================================ ===================== ==================
+Figure                           bronzewing_compact-01 bronzewing_fast-02
+================================ ===================== ==================
+isp_clk period                   0.909 ns              0.800 ns
+Setup slack (func, SS)           +20.0 ps              +20.4 ps
+Hold slack (func, FF)            +8.2 ps               +8.4 ps
+isp_clk skew (sign-off)          not kept here         37.3 ps
+Static IR drop                   5.2 mV (0.82%)        7.7 mV (1.22%)
+Power over the workload (SS)     88.9 mW               94.6 mW
+Leakage (SS)                     not kept here         2.41 mW
+Port register skew               18.0 ps               17.5 ps
+Standard cells after synthesis   49,490                50,430
+Cells placed                     67,050                67,939
+RTL compare points left random   818 of 49,535         845 of 49,535
+Windows checked by the DRC deck  114 of 570            114 of 570
+================================ ===================== ==================
+
+RELEASE13_TEXT
