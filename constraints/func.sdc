@@ -104,11 +104,19 @@ set_output_delay {*}$isp_outside -min 0 $isp_scan_outputs
 # Time the assertion through the synchronizers' clear pins, which the timer skips by default, because rx_ready
 # and out_valid must fall within the port budgets once a reset asserts.
 set ::sta_preset_clear_arcs_enabled 1
-# Both resets assert asynchronously and release through the reset synchronizers. Bound isp_rst_n's assertion
-# paths, which also reach out_valid, to one ISP period, so that out_valid falls within a period of the reset.
-set_max_delay $isp_period -ignore_clock_latency -from [get_ports isp_rst_n]
-# Bound rx_rst_n's assertion paths, which also reach rx_ready, to the receiver-side bound above.
-set_max_delay $rx_reset_bound -ignore_clock_latency -from [get_ports rx_rst_n]
+# Both resets assert asynchronously and release through the reset synchronizers. Where the two bounds are
+# equal (909 ps at 1.1 GHz), one limit serves both ports, as before the speed grade, so that these levels keep
+# the exceptions that their sign-off records count.
+if {$rx_reset_bound == $isp_period} {
+  # Bound the assertion paths, which also reach rx_ready and out_valid, to one ISP period.
+  set_max_delay $isp_period -ignore_clock_latency -from [get_ports {isp_rst_n rx_rst_n}]
+} else {
+  # Bound isp_rst_n's assertion paths, which also reach out_valid, to one ISP period, so that out_valid falls
+  # within a period of the reset.
+  set_max_delay $isp_period -ignore_clock_latency -from [get_ports isp_rst_n]
+  # Bound rx_rst_n's assertion paths, which also reach rx_ready, to the receiver-side bound above.
+  set_max_delay $rx_reset_bound -ignore_clock_latency -from [get_ports rx_rst_n]
+}
 # Hold has no meaning for an asynchronous assertion, and the release is retimed by the synchronizers.
 set_false_path -hold -from [get_ports {isp_rst_n rx_rst_n}]
 
