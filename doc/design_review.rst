@@ -343,6 +343,7 @@ reset and crossing bounds.
      - isp_rst_n and every crossing into or out of isp_clk are bounded by the ISP period,
        0.800 ns, and rx_rst_n keeps 0.909 ns in a bound of its own, with the reason beside
        it. The other levels read the same constraints as before (written out by the timer,
-       equal line for line).
+       equal line for line) with one bound for both ports, so that their records keep 16
+       exceptions.
      - The sdc, constrained and setup items of bronzewing_fast-02, with isp_rst_n to
        out_valid at SS; its ``--record``, which records what the exceptions cover

@@ -644,4 +644,35 @@ RTL compare points left random   818 of 49,535         845 of 49,535
 Windows checked by the DRC deck  114 of 570            114 of 570
 ================================ ===================== ==================
 
-RELEASE13_TEXT
+Release run of release 1.3
+--------------------------
+
+``signoff run signoff/bronzewing_fast.toml --release`` at commit 1db024d, on the layout of
+fast-final-05, compared every figure with the record of bronzewing_fast-02::
+
+    PASS  lock         3 of 3 items passed
+    PASS  rebuilt      4 of 4 items passed
+    PASS  faults       3 of 3 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS bronzewing_fast: 31 passed; not applicable: frozen, antenna, levels
+
+The release commit, eb8eda2, differs from 1db024d in ``constraints/func.sdc`` only, in the
+branch that the speed grade does not take (next section).
+
+make signoff from a fresh clone, release 1.3
+--------------------------------------------
+
+A first fresh clone, of commit 1db024d (run fresh14), stopped at the base::
+
+    FAIL  record       20 of 21 items passed, 0 s
+            fail exceptions: 17, recorded as 16 (within 0.02)
+    SIGNOFF FAIL bronzewing (not signed off): 30 passed; failed: record; ...
+
+The constraints had split the reset ports' bound into two ``set_max_delay`` commands at every
+level. Written out by the timer they were the same constraints, but the sign-off's record
+counts exceptions. Commit eb8eda2 keeps one command for both ports where the two bounds are
+equal, as at 1.1 GHz, and two at the speed grade;
+``signoff run signoff/bronzewing.toml --only exceptions,record`` on the base then read 16
+exceptions and passed its record items.
+
+FRESH15_TEXT
