@@ -675,4 +675,25 @@ equal, as at 1.1 GHz, and two at the speed grade;
 ``signoff run signoff/bronzewing.toml --only exceptions,record`` on the base then read 16
 exceptions and passed its record items.
 
-FRESH15_TEXT
+A second fresh clone, of the release commit eb8eda2 (run fresh15), with an empty HOME and an
+empty build folder beside the project's lock folder, ran ``make signoff SIGNOFF_JOBS=8``::
+
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+    PASS  record       21 of 21 items passed
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+
+The base DEF was equal to the byte to signoff-07's (sha256 35efe32bc33a) and the ECO DEF to
+bronzewing_eco-02's (7a8e5de826fd), and the own checks after each run passed: floorplan,
+SLVT share (0.00%), the four-state reset simulation, the scan shift of all 16 chains, the view
+checks, clock gating (97.3%), the SRAM gate report, latency (largest 10 cycles), the routed
+netlist's equivalence proof (EQUIVALENT), the banned-cell checks and the ECO report, which
+again rewrote only the commit line of runs/eco.rst (to eb8eda2). It then rebuilt the compact
+derivative's layout with its DEF equal to bronzewing_compact-01's (3ebd28dc04dd). While the
+compact derivative's sign-off ran, a second clone of eb8eda2 (run fresh16, ``make kit-eco``
+and ``make LEVEL=fast signoff``) rebuilt the speed grade's layout with its DEF equal to
+fast-final-05's (a5fc05a0986d). The two sign-off runs then filled the disk and stopped
+with "OSError: [Errno 28] No space left on device" in their drc, ir and timing items; no
+verdict of theirs stands. Scratch build folders were removed and both sign-offs were started
+again in the same clones (runs fresh15b and fresh16b); they had not ended when this record was
+written.
