@@ -695,5 +695,14 @@ and ``make LEVEL=fast signoff``) rebuilt the speed grade's layout with its DEF e
 fast-final-05's (a5fc05a0986d). The two sign-off runs then filled the disk and stopped
 with "OSError: [Errno 28] No space left on device" in their drc, ir and timing items; no
 verdict of theirs stands. Scratch build folders were removed and both sign-offs were started
-again in the same clones (runs fresh15b and fresh16b); they had not ended when this record was
-written.
+again in the same clones (runs fresh15b and fresh16b)::
+
+    PASS  faults       3 of 3 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS bronzewing_compact: 31 passed; not applicable: frozen, antenna, levels
+    PASS  faults       3 of 3 items passed
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS bronzewing_fast: 31 passed; not applicable: frozen, antenna, levels
+
+The own checks that ``make signoff`` runs after these two sign-offs had not ended when this
+record was written.
