@@ -7,6 +7,14 @@ PNR_THREADS ?= 8
 GATESYN ?= gatesyn
 SYNTHESIZE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PLATFORM=$(abspath $(PLATFORM_PATH)) $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(LANES) "$(VT)" $(RTL_FILES)
 
+# Functional ECO: the base's synthesis repeated to write its choices of operators, then the patched RTL
+# built like them, so that the logic that the patch leaves alone keeps the base's forms
+SYNTH_REFERENCE_DIR = build/$(DESIGN)_clip_eco/synth_reference
+SYNTHESIZE_REFERENCE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PLATFORM=$(abspath $(PLATFORM_PATH)) $(GATESYN) tools/synth_clip_eco.tcl \
+  reference - $(SYNTH_REFERENCE_DIR) $(LANES) "$(VT)" $(BASE_RTL_FILES)
+SYNTHESIZE_LIKE = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_PLATFORM=$(abspath $(PLATFORM_PATH)) $(GATESYN) tools/synth_clip_eco.tcl \
+  patched $(SYNTH_REFERENCE_DIR) $(SYNTH_DIR) $(LANES) "$(VT)" $(RTL_FILES)
+
 # Place and route, through the stock flow
 LAYPNR ?= /usr/local/bin/laypnr
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
