@@ -314,10 +314,50 @@ since the previous status beat (or since the ISP reset), and saturate.
    * - 42
      - GRID_EN of the frame that follows
    * - 63:43
-     - 0
+     - CLIPPED (functional ECO level only; 0 at every other level): the number
+       of output subpixels, over the pixel quads since the previous status
+       beat (or since the ISP reset), whose rounded value before the final
+       clamp was below 0 or above 16,383; saturates at 2,097,151
 
 An event counts in the first status beat that the output stage fills in
 after the event, so a test sums the counters over status beats.
+
+Clipped-subpixel count
+~~~~~~~~~~~~~~~~~~~~~~
+
+CLIPPED exists only at the functional ECO level of release 1.4
+(``bronzewing_clip_eco``). The base, the kit-update ECO, the compact
+derivative and the faster speed grade read 0 in bits 63:43 of every status
+beat, as before.
+
+- What counts: each of the four subpixels of a pixel quad whose rounded value
+  before the final clamp of the correction datapath, that is
+  (gain product + offset x 1024 + 2048) / 4096 taken towards minus infinity,
+  is below 0 or above 16,383. Such a subpixel leaves the block as 0 or 16,383.
+  A subpixel whose rounded value is exactly 0 or 16,383 does not count. A quad
+  adds 0 to 4.
+- What does not count: the clamp of the coefficient engine (the gains and the
+  unmixing coefficients it forms), status beats, and anything that does not
+  leave the block as a pixel quad.
+- When it is taken: the status token travels through the datapath behind the
+  last quad of the frame before it, and the output stage fills in CLIPPED when
+  the token reaches its FIFO. The status beat that leads frame N+1 therefore
+  holds exactly the count of frame N's quads, with no quad split between two
+  beats, and the count restarts at 0 with the next quad. A stall on out_ready
+  changes nothing: quads are counted as they enter the output FIFO, in order.
+- Saturation: the count stops at 2,097,151 (all 21 bits set) and stays there
+  until the next status beat takes it.
+- ISP reset: the count is cleared, and quads still inside the block are lost
+  with the reset and not counted. The first status beat after the reset holds
+  the quads that entered the output FIFO between the reset and that beat; since
+  a status beat leads every frame and the reset ends the frame in flight, that
+  is 0.
+- Receiver reset: the count is kept. The rows of the aborted frame that are
+  completed at the output count like any other quads, and the next status beat
+  (the one that sets ABORTED) holds them together with the rest of that frame's
+  quads.
+- Aborted frame: as for a receiver reset, every quad that leaves the block is
+  counted in the next status beat; quads that never reach the output are not.
 
 Reset and abort
 ---------------

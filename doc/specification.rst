@@ -740,3 +740,49 @@ The bench judges function with the receiver at 625 MHz, since it clocks the rece
 the ISP period. The register enables that ``out_ready`` drives keep their multiplexers in
 this level's netlist instead of clock gates, which changes no function. The layout and its
 results are in the Bronzewing-XTC physical design, section Faster speed grade.
+
+Functional ECO: clipped-subpixel count
+--------------------------------------
+
+Sign-off level ``bronzewing_clip_eco`` (release 1.4) adds the status field CLIPPED
+(Bronzewing-XTC interface, section Clipped-subpixel count) as a functional ECO on the
+routed database of the kit-update ECO, with the outline, pins, macros, power grid and clock
+tree held. The RTL, reference model and testbench of the release stay as they are; the
+change is a set of patches that make applies to copies of them for this level alone, so
+every other level reads 0 in bits 63:43.
+
+Where the logic sits:
+
+- Clip flags: the correction datapath's last stage registers a flag for each output
+  subpixel beside ``out_pix``, from the clamp's own two tests on the rounded sum (its sign
+  bit, and any of bits 30:26 set), so the flag adds no logic depth to the stage. The four
+  flags ``out_clip`` load with ``out_pix`` (stage valid 8) and sit behind the same clock
+  gate; at two lanes flags 2 and 3 come from the second-pass gain products, as ``out_pix``
+  2 and 3 do. Status tokens pass the stage like quads; their flags are ignored.
+- Counter: a 21-bit saturating counter ``clip_count`` at the write side of the output FIFO
+  adds the flags of each quad that enters the FIFO (0 to 4, a quad every second clock at
+  two lanes). A status token entering the FIFO writes the count into bits 63:43 of its beat
+  and restarts the count at 0 (a token and a quad never enter in the same cycle). The ISP
+  reset clears the count.
+- Clock gates: the counter has a gate of its own, ``u_out_stage.u_clip_gate``, enabled by
+  the ISP reset, a status token, or a quad with at least one flag set, with scan_en as its
+  test enable. No existing gate has that enable. The FIFO rows and the port register keep
+  their gates; bits 63:62 and 47:46 of each row and of the port register, constant before,
+  now store the count's upper bits.
+- Latency and rate: unchanged. The flags travel with their quad and the count enters the
+  status beat at the FIFO's write side, so latency stays 10 cycles of isp_clk from the
+  window register to out_valid (at most 14), the coefficient accumulate stays a one-cycle
+  loop, and the throughput stays 500 quads per 1,000 clocks. Every new flop is scanned.
+
+============================== ===============================================
+Figure                         Target
+============================== ===============================================
+Clocks, modes, port budgets    those of the kit-update ECO (1.1 GHz)
+Power at SS over the workload  at most 97 mW
+Outline, pins, keep-out, grid  those of the kit-update ECO, unchanged
+Spare cells                    about 1% of the instances, every functional
+                               register within 25 um of a group
+============================== ===============================================
+
+How the change is taken on the database, the spare cells and the results are in the
+Bronzewing-XTC physical design, section Functional ECO.
