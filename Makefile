@@ -31,13 +31,23 @@ LEVEL_GRT := flow/vt_recovery.tcl
 VT ?= RVT LVT SLVT
 # Utilization is only reported: faster cells and repair raise it above the compact derivative's
 UTIL_BAND ?=
+else ifeq ($(LEVEL),clip_eco)
+# Functional ECO on the kit-update ECO's database: the patched RTL is synthesized as the base is, on the
+# installed kit with the base's settings, from the copy that clip_eco.mk patches
+LEVEL_NAME := $(DESIGN)_clip_eco
+FLOW_CONFIG := flow/config.mk
+LEVEL_CONFIG := flow/config.mk
+PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
+DESIGN_JSON := designs/$(LEVEL_NAME).json
+LEVEL_SRC := build/$(LEVEL_NAME)/src/patched.sha
+LEVEL_SYNTH_REFERENCE := build/$(LEVEL_NAME)/synth_reference/choices.txt
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 FLOW_CONFIG := flow/config.mk
 LEVEL_CONFIG := flow/config.mk
 PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
 else
-$(error LEVEL must be base, compact or fast, not $(LEVEL))
+$(error LEVEL must be base, compact, fast or clip_eco, not $(LEVEL))
 endif
 # ISP and receiver clock periods in ps, which the functional constraints read in synthesis, layout and every report, and the
 # registers that synthesis leaves without a clock gate: the faster speed grade's (flow/fast.mk), and at the
@@ -78,12 +88,13 @@ update_stamp = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; } | sha256sum > 
 # Synthesis
 synth: $(SYNTH_DIR)/bronzewing.v
 
-$(STAMP_DIR)/synth.sha: $(LEVEL_KIT) FORCE
-	@$(call update_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func.sdc $(if $(LEVEL_KIT),$(KIT_STAMP)),$(LANES) $(VT)$(if $(filter fast,$(LEVEL)), $(ISP_PERIOD) $(RX_PERIOD) $(SYNTH_UNGATED)))
+$(STAMP_DIR)/synth.sha: $(LEVEL_KIT) $(LEVEL_SRC) $(LEVEL_SYNTH_REFERENCE) FORCE
+	@$(call update_stamp,$(RTL_FILES) $(DESIGN_JSON) tools/synth.tcl tools/tools.mk constraints/func.sdc $(if $(LEVEL_KIT),$(KIT_STAMP)) \
+	  $(LEVEL_SYNTH_REFERENCE),$(LANES) $(VT)$(if $(filter fast,$(LEVEL)), $(ISP_PERIOD) $(RX_PERIOD) $(SYNTH_UNGATED)))
 
 $(SYNTH_DIR)/bronzewing.v: $(STAMP_DIR)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(if $(LEVEL_SYNTH_REFERENCE),$(SYNTHESIZE_LIKE),$(SYNTHESIZE)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 
 # Floorplan: outline, pins, keep-out, macros, scan flops, taps and power grid
 FLOORPLAN_FILES := constraints/func.sdc flow/layout.sdc $(LEVEL_CONFIG) flow/floorplan.tcl $(LEVEL_FLOORPLAN) flow/macros.tcl flow/scan_swap.tcl \
@@ -323,6 +334,7 @@ $(filter-out layout-fast,$(FAST_TARGETS)):
 include checks.mk
 include handoff.mk
 include eco.mk
+include clip_eco.mk
 include power.mk
 
 FORCE:
