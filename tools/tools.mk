@@ -40,3 +40,7 @@ HANDOFF_VIEWS = $(LAYPNR) -exit -no_init -threads $(HANDOFF_THREADS)
 # pads only the endpoints that miss the margin.
 ECO_LAYOUT = DONT_USE_CELLS='$(FLOW_DONT_USE)' HOLD_REPAIR_ARGS='-hold_missed_only' \
   $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/eco.tcl
+
+# Functional ECO on the kit-update ECO's database, with repair kept off the same cells
+CLIP_ECO_LAYOUT = DONT_USE_CELLS='$(FLOW_DONT_USE)' HOLD_REPAIR_ARGS='-hold_missed_only' \
+  $(LAYPNR) -exit -no_init -threads $(PNR_THREADS) flow/clip_eco.tcl
