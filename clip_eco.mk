@@ -34,3 +34,64 @@ $(CLIP_BUILD)/synth_reference/choices.txt: $(CLIP_REFERENCE_STAMP)
 	$(SYNTHESIZE_REFERENCE) 2>&1 | tee $(@D)/synth.log
 	$(MAKE) --no-print-directory LEVEL=base synth
 	cmp $(@D)/bronzewing.v build/$(DESIGN)/synth/bronzewing.v && echo "synth-reference: the base's netlist, to the byte"
+
+# The functional patch: every register input, gate enable and port whose function differs between the
+# patched netlist and the kit-update ECO's database, with the cells that the difference needs
+CLIP_ECO_DIR := $(CLIP_BUILD)/eco
+CLIP_START_DIR := build/$(DESIGN)/eco
+CLIP_NETLIST := $(CLIP_BUILD)/synth/bronzewing_flat.v
+SPARE_PITCH ?= 34
+SPARE_PLACE_REACH ?= 20
+
+.PHONY: clip-eco clip-eco-layout
+
+clip-eco:
+	$(MAKE) --no-print-directory LEVEL=base eco
+	$(MAKE) --no-print-directory LEVEL=clip_eco synth
+	$(MAKE) --no-print-directory clip-eco-layout
+
+clip-eco-layout: $(CLIP_ECO_DIR)/clip_eco.gds
+
+$(CLIP_ECO_DIR)/patch.tsv: $(CLIP_NETLIST) $(CLIP_START_DIR)/eco.v scripts/clip_patch.py scripts/netlist.py scripts/liberty_functions.py
+	@mkdir -p $(@D)
+	python3 scripts/clip_patch.py --new $(CLIP_NETLIST) --database $(CLIP_START_DIR)/eco.v \
+	  --liberty $(KIT_SOURCE)/lib/NLDM --patch $@ --report $(CLIP_ECO_DIR)/points.tsv
+
+$(CLIP_BUILD)/stamps/clip_eco.sha: $(CLIP_ECO_DIR)/patch.tsv FORCE
+	@$(call update_stamp,$(CLIP_ECO_DIR)/patch.tsv $(CLIP_START_DIR)/eco.odb build/$(DESIGN)/layout/scan_chains.tsv \
+	  $(KIT_STAMP) flow/clip_eco.tcl flow/clip_eco_spares.tcl flow/eco_replace.tcl flow/eco_decompositions.tcl flow/config.mk \
+	  flow/global_route.tcl flow/layout.sdc constraints/func.sdc tools/tools.mk,$(SPARE_PITCH) $(SPARE_PLACE_REACH))
+
+$(CLIP_ECO_DIR)/clip_eco.odb: $(CLIP_BUILD)/stamps/clip_eco.sha
+	PROJECT_DIR=$(CURDIR) KIT_DIR=$(KIT_PLATFORM) KIT_LAYER_RC=$(KIT_DIR)/layer_rc.tcl ECO_DIR=$(CLIP_ECO_DIR) \
+	  START_DB=$(CLIP_START_DIR)/eco.odb PATCH=$(CLIP_ECO_DIR)/patch.tsv SCAN_CHAINS_IN=build/$(DESIGN)/layout/scan_chains.tsv \
+	  SPARE_PITCH=$(SPARE_PITCH) SPARE_PLACE_REACH=$(SPARE_PLACE_REACH) INSTALLED_LIB_DIR=$(KIT_SOURCE)/lib/NLDM \
+	  $(CLIP_ECO_LAYOUT) 2>&1 | tee $(CLIP_ECO_DIR)/clip_eco.log
+
+$(CLIP_ECO_DIR)/clip_eco.def $(CLIP_ECO_DIR)/clip_eco.v $(CLIP_ECO_DIR)/clip_eco_log.csv $(CLIP_ECO_DIR)/scan_chains.tsv: \
+  $(CLIP_ECO_DIR)/clip_eco.odb ;
+
+# Merge the GDS as the kit-update ECO does
+$(CLIP_ECO_DIR)/clip_eco.gds: $(CLIP_ECO_DIR)/clip_eco.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(CLIP_ECO_DIR)/klayout.lyt --lef-files $(abspath $(ECO_LEFS)) --reference-dir $(abspath $(CLIP_ECO_DIR))
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(CLIP_ECO_DIR)/clip_eco.def \
+	  -rd in_files="$(ECO_CELL_GDS)" -rd seal_file="" -rd out_file=$(CLIP_ECO_DIR)/clip_eco_merged.gds \
+	  -rd tech_file=$(CLIP_ECO_DIR)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(CLIP_ECO_DIR)/gds.log
+	! grep -i "warning\|error" $(CLIP_ECO_DIR)/gds.log | grep -v "DEF UNITS does not match\|Matches GDS_ALLOW_EMPTY\|purpose 'BLK'"
+	mv $(CLIP_ECO_DIR)/clip_eco_merged.gds $@
+
+# Hand-off views of the functional ECO, at the base level's settings
+CLIP_HANDOFF = VT="RVT LVT SLVT" HANDOFF_NAME=handoff-clip-eco HANDOFF_DB=$(CLIP_ECO_DIR)/clip_eco.odb HANDOFF_PLATFORM=build/kit/asap7 \
+  HANDOFF_DIR=$(CLIP_BUILD)/handoff
+
+.PHONY: handoff-clip-eco views-clip-eco check-views-clip-eco
+
+handoff-clip-eco: $(CLIP_ECO_DIR)/clip_eco.gds
+	$(MAKE) --no-print-directory LEVEL=base handoff $(CLIP_HANDOFF)
+
+views-clip-eco:
+	$(MAKE) --no-print-directory LEVEL=base views $(CLIP_HANDOFF) HANDOFF_VIEWS_DIR=views/clip_eco
+
+check-views-clip-eco:
+	$(MAKE) --no-print-directory LEVEL=base check-views $(CLIP_HANDOFF)

@@ -108,3 +108,41 @@ workload = "test=workload"
 from_ns = "frames_start_ns"
 to_ns = "frames_end_ns"
 
+# The functional ECO holds the kit-update ECO's ports, pins, outline and clock tree. The clock tree gains the
+# counter's own gate, the new registers as its and the row and stage gates' sinks, and a spare flop on an
+# isp_clk leaf net in every spare group. The M8 and M9 mesh and the V7 and V8 vias carry no signal; the rails
+# and the M5 to M7 straps share their layers with signal wires and are compared by check_eco_frozen.py.
+[frozen]
+start = "build/bronzewing/eco/eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+except = ["u_out_stage/u_clip_gate.u_icg", "u_out_stage/clip_count*", "u_correct/out_clip*", "spare_*_flop"]
+reason = "functional ECO on the kit-update ECO: the clipped-subpixel counter's own clock gate (u_out_stage/u_clip_gate.u_icg) and its 21 registers, the four clip flags on the gate of out_pix, and the spare flops, each on its nearest isp_clk leaf net so that it is a clocked register, are added sinks of the clock tree"
+
+# Checks of the project's own, each seen to fail on its planted fault
+[[fault]]
+name = "clip_eco_banned_instance"
+build = "python3 tests/cases/eco_banned_instance.py build/bronzewing_clip_eco/eco/clip_eco.def build/bronzewing_clip_eco/eco/clip_eco.def build/kit/asap7/banned_cells.txt"
+command = "python3 scripts/check_banned.py build/bronzewing_clip_eco/eco/clip_eco.def --banned build/kit/asap7/banned_cells.txt"
+says = "FAILED, 1 banned instances"
+needs = ["build/bronzewing_clip_eco/eco/clip_eco.def"]
+
+[[fault]]
+name = "clip_eco_moved_strap"
+build = "python3 tests/cases/eco_moved_strap.py build/bronzewing_clip_eco/eco/clip_eco.def build/bronzewing_clip_eco/eco/clip_eco.def"
+command = "python3 scripts/check_eco_frozen.py --base build/bronzewing/eco/eco.def --eco build/bronzewing_clip_eco/eco/clip_eco.def"
+says = "FAILED, power grid VDD: 1 missing, 1 new"
+needs = ["build/bronzewing_clip_eco/eco/clip_eco.def", "build/bronzewing/eco/eco.def"]
+
+# A status beat without the field must fail the bench
+[[fault]]
+patch = "tests/faults/clip_field_dropped.patch"
+fails = "bench"
+
+[[rebuilt]]
+committed = "views/clip_eco/bronzewing.lef"
+built = "build/bronzewing_clip_eco/handoff/bronzewing.lef"
+
+[[rebuilt]]
+committed = "views/clip_eco/bronzewing_*.lib"
+built = "build/bronzewing_clip_eco/handoff/bronzewing_*.lib"
