@@ -103,12 +103,13 @@ check-scan-fails: $(LAYOUT_DIR)/final.odb
 # Latency per quad from the window register to out_valid, on the RTL
 LATENCY_RUNS ?= workload:1 stalls:1 status_credits:9
 LATENCY_FAULT := tests/faults/deeper_pipeline.patch
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 .PHONY: check-latency check-latency-fails
 
 define latency_files
 mkdir -p $(1)
-printf '%s\n' $(MACRO_MODELS) $(2) model/bwx_model_pkg.sv tb/bwx_tb_pkg.sv tb/bronzewing_tb.sv \
+printf '%s\n' $(MACRO_MODELS) $(2) $(BENCH_FILES) \
   tests/latency_probe.sv $(addprefix -v ,$(CELL_MODELS)) > $(1)/files.f
 endef
 
@@ -163,7 +164,9 @@ endif
 CLOCK_GATING_NETLIST ?= $(LAYOUT_DIR)/final.v
 CELL_LIBERTY := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*)) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram7_256x256.lib)
-CLOCK_GATING = python3 scripts/clock_gating.py $(1) --clock-ports isp_clk rx_clk --liberty $(CELL_LIBERTY)
+CLOCK_GATING_APART ?=
+CLOCK_GATING = python3 scripts/clock_gating.py $(1) --clock-ports isp_clk rx_clk --liberty $(CELL_LIBERTY) \
+  $(if $(CLOCK_GATING_APART),--apart $(CLOCK_GATING_APART))
 
 .PHONY: check-clock-gating check-clock-gating-fails
 

@@ -95,3 +95,34 @@ views-clip-eco:
 
 check-views-clip-eco:
 	$(MAKE) --no-print-directory LEVEL=base check-views $(CLIP_HANDOFF)
+
+# Whole sign-off of the functional ECO, then the project's own checks of its database
+CLIP_SIGNOFF_OUT ?= build/signoff/$(CLIP_NAME)
+CLIP_CHECKS = LEVEL=base CHECK_DIR=$(CLIP_BUILD)/checks TEST_DIR=$(CLIP_BUILD)/tests
+
+.PHONY: signoff-clip-eco
+
+signoff-clip-eco:
+	$(MAKE) --no-print-directory clip-eco
+	$(MAKE) --no-print-directory handoff-clip-eco
+	signoff run signoff/$(CLIP_NAME).toml --out $(CLIP_SIGNOFF_OUT) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  $(if $(SIGNOFF_RECORD),--record)
+	$(MAKE) --no-print-directory $(CLIP_CHECKS) check-banned BANNED_DEF=$(CLIP_ECO_DIR)/clip_eco.def
+	python3 scripts/check_eco_frozen.py --base $(CLIP_START_DIR)/eco.def --eco $(CLIP_ECO_DIR)/clip_eco.def
+	$(MAKE) --no-print-directory $(CLIP_CHECKS) check-slvt SLVT_DESIGN=$(CLIP_ECO_DIR)/clip_eco.v
+	$(MAKE) --no-print-directory $(CLIP_CHECKS) check-scan SCAN_NETLIST=$(CLIP_ECO_DIR)/clip_eco.v \
+	  SCAN_ORDER=$(CLIP_ECO_DIR)/scan_chains.tsv
+	$(MAKE) --no-print-directory $(CLIP_CHECKS) check-reset-x RESET_X_NETLIST=$(CLIP_ECO_DIR)/clip_eco.v \
+	  RESET_X_PLUSARGS=+scan_out_unchecked
+	$(MAKE) --no-print-directory $(CLIP_CHECKS) check-clock-gating CLOCK_GATING_NETLIST=$(CLIP_ECO_DIR)/clip_eco.v \
+	  CLOCK_GATING_APART='spare_*'
+	$(MAKE) --no-print-directory check-views-clip-eco
+	$(MAKE) --no-print-directory $(CLIP_CHECKS) sram-gates SRAM_SPEF_DIR=$(CLIP_SIGNOFF_OUT)/parasitics \
+	  SRAM_LAYOUT_DB=$(CLIP_ECO_DIR)/clip_eco.odb SRAM_PLATFORM_DIR=$(abspath build/kit/asap7) SRAM_REPORT_DIR=$(CLIP_ECO_DIR)
+	$(MAKE) --no-print-directory LEVEL=clip_eco check-latency
+	$(MAKE) --no-print-directory check-clip-count
+	$(MAKE) --no-print-directory check-clip-connections
+	$(MAKE) --no-print-directory check-spares
+	$(MAKE) --no-print-directory clip-eco-report
+
+-include clip_eco_tests.mk clip_eco_checks.mk

@@ -70,13 +70,19 @@ foreach net [$block getNets] {
 }
 if {[llength $leaves] == 0} { error "ECO: no isp_clk leaf net found" }
 
-# Lay groups on a grid over the logic area, then add groups where a register is still out of reach
+# Lay groups on a grid over the logic area where registers are near, then add groups where one is still out of reach
 set groups {}
 set x_first [expr {[$core xMin] + $spare_pitch / 2}]
 set y_first [expr {[$core yMin] + $spare_pitch / 2}]
 for {set y $y_first} {$y < [$core yMax]} {incr y $spare_pitch} {
   for {set x $x_first} {$x < [$core xMax]} {incr x $spare_pitch} {
-    if {[in_logic $x $y]} { lappend groups [list $x $y] }
+    if {![in_logic $x $y]} continue
+    foreach register $registers {
+      if {hypot([lindex $register 0] - $x, [lindex $register 1] - $y) <= $spare_reach} {
+        lappend groups [list $x $y]
+        break
+      }
+    }
   }
 }
 

@@ -286,6 +286,14 @@ def main():
 
     # Remove the gates that the rewired inputs leave without a load
     load_count = {net: len(loads) for net, loads in database.loads.items()}
+    for line in lines:
+        kind, *fields = line.split("\t")
+        if kind not in ("inst", "flop", "gate"):
+            continue
+        for pair in fields[2].split(","):
+            pin, net = pair.split("=", 1)
+            if pin not in nl.OUTPUT_PINS and net in database.drivers:
+                load_count[net] = load_count.get(net, 0) + 1
     for target, pin, old_input, new_input in reconnected:
         if old_input is not None:
             load_count[old_input] -= 1

@@ -2,6 +2,7 @@
 """Flops behind a clock gate in a flat gate-level netlist, by unit."""
 
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -206,6 +207,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell in the netlist")
     parser.add_argument("--clock-ports", nargs="+", default=["isp_clk", "rx_clk"], help="clock input ports")
     parser.add_argument("--list-ungated", action="store_true", help="list the ungated registers of each unit")
+    parser.add_argument("--apart", nargs="*", default=[], help="name patterns of flops counted apart, such as spares")
     args = parser.parse_args()
 
     def fail(message):
@@ -282,6 +284,7 @@ def main():
     # Count every flop by unit, port and gate
     counts = defaultdict(Counter)
     ungated_registers = defaultdict(Counter)
+    apart = Counter()
     errors = []
     for master, name, connections in instances:
         if cells[master]["kind"] != "flop":
@@ -293,6 +296,10 @@ def main():
             port, gated = trace(clock_nets[0], name)
         except ParseError as error:
             errors.append(str(error))
+            continue
+        if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.apart):
+            apart["flops"] += 1
+            apart["gated" if gated else "ungated"] += 1
             continue
         unit = unit_of(name)
         counts[unit]["flops"] += 1
@@ -322,6 +329,8 @@ def main():
     print(f"{'total':<20} {'':<15} {total:7,d} {gated:7,d} {total - gated:8,d} {100.0 * gated / total:8.1f}")
     gates = sum(1 for master, _name, _pins in instances if cells[master]["kind"] == "gate")
     print(f"\nclock gates: {gates:,}")
+    if args.apart:
+        print(f"counted apart ({' '.join(args.apart)}): {apart['flops']:,} flops, {apart['gated']:,} behind a gate")
 
     if args.list_ungated:
         print("\nUngated registers (bits)")
