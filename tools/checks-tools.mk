@@ -21,3 +21,6 @@ SCAN_SHIFT_SIM = $(POPPY) sim -f $(1) --top scan_shift_tb --seed $(SCAN_SHIFT_SE
 # RTL runs of the top-level testbench with the latency probes bound in
 LATENCY_THREADS ?= 4
 LATENCY_SIM = $(POPPY) sim -f $(1) --top bronzewing_tb --seed 1 --threads $(LATENCY_THREADS) --build-threads $(LATENCY_THREADS)
+
+# Output stage alone, driven past the saturation of the clipped-subpixel count
+CLIP_COUNT_SIM = $(POPPY) sim -f $(1) --top clip_count_tb --seed 1 -nospecify
