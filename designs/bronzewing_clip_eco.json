@@ -60,7 +60,7 @@
       "+test=rx_reset +seed=4",
       "+test=shadow +seed=5",
       "+test=reset_phases +seed=6",
-      "+test=reset_phases +seed=11",
+      "+test=clipped +seed=11",
       "+test=edges +seed=7",
       "+test=grid_in_frame +seed=8",
       "+test=status_credits +seed=9",
