@@ -269,6 +269,36 @@ foreach entry $deferred {
 }
 puts "ECO: [llength $deferred] clock and scan enable pins connected"
 
+# Drive each added gate's registers through a clock buffer beside them, because an ICGx1 alone misses the
+# clock slew limit on 21 flops, as it would on the macros' pins
+foreach inst $added_cells {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  set leaf [odb::dbNet_create $block "[$gated getName]_leaf"]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx6f_ASAP7_75t_R] "[$inst getName]_buffer"]
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    set sink [$iterm getInst]
+    $iterm disconnect
+    $iterm connect $leaf
+    lassign [center $sink] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm Y] connect $leaf
+  $gated setSigType CLOCK
+  $leaf setSigType CLOCK
+  $buffer setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  $buffer setPlacementStatus PLACED
+  lappend touched [$gated getName] [$leaf getName]
+  log_change clock [$buffer getName] added "" BUFx6f_ASAP7_75t_R "clock buffer of the added gate [$inst getName], $sinks sinks"
+}
+
 # Stitch each added flop into the nearest chain that stays within the longest chain's length
 set chains {}
 set chain_file [open $::env(SCAN_CHAINS_IN)]

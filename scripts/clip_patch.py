@@ -15,7 +15,9 @@ MASK = (1 << WIDTH) - 1
 # A net is taken from the database for a net of the new netlist only if its signature shows both values often
 # enough, since rare and constant signals of different functions can share a signature
 LEAST_COUNT = 24
-QUIET_INPUTS = {"scan_en": 0, "test_mode": 0}
+# Inputs drawn like any other, test_mode and scan_en too, so that no net is taken for one that equals it
+# only in functional mode (a reset behind the test bypass, say)
+QUIET_INPUTS = {}
 CLOCK_PASS = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
@@ -221,8 +223,6 @@ def main():
         name, pin = new.drivers[net]
         if name == "":
             result = "@scan_en" if pin == "scan_en" else pin
-            if pin in QUIET_INPUTS and pin != "scan_en":
-                result = pin
         elif name in database.instances and new.sequential(name):
             result = database.instances[name][1].get(pin)
             if result is None:

@@ -116,7 +116,7 @@ to_ns = "frames_end_ns"
 start = "build/bronzewing/eco/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M8", "M9", "V7", "V8"]
-except = ["u_out_stage/u_clip_gate.u_icg", "u_out_stage/clip_count*", "u_correct/out_clip*", "spare_*_flop"]
+except = ["u_out_stage/u_clip_gate*", "u_out_stage/clip_count*", "u_correct/out_clip*", "spare_*_flop"]
 reason = "functional ECO on the kit-update ECO: the clipped-subpixel counter's own clock gate (u_out_stage/u_clip_gate.u_icg) and its 21 registers, the four clip flags on the gate of out_pix, and the spare flops, each on its nearest isp_clk leaf net so that it is a clocked register, are added sinks of the clock tree"
 
 # Checks of the project's own, each seen to fail on its planted fault
