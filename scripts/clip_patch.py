@@ -18,6 +18,7 @@ LEAST_COUNT = 24
 # Inputs drawn like any other, test_mode and scan_en too, so that no net is taken for one that equals it
 # only in functional mode (a reset behind the test bypass, say)
 QUIET_INPUTS = {}
+FUNCTIONS = {}
 CLOCK_PASS = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
@@ -98,6 +99,102 @@ class Design:
         return ("open", net)
 
 
+def boundary_key(design, net):
+    """The random-simulation key of a net that starts a cone, or None for a gate's output."""
+    if net not in design.drivers:
+        return ("const", net)
+    name, pin = design.drivers[net]
+    if name == "":
+        return ("port", pin)
+    master = design.instances[name][0]
+    if nl.TIE.match(master):
+        return ("const", master[:5])
+    if master.startswith("fakeram"):
+        return ("macro", name, pin)
+    if nl.SEQUENTIAL.match(master):
+        return ("state", name, pin)
+    return None
+
+
+def support(design, net, limit):
+    """The boundary keys behind a net, or None once there are more than limit of them."""
+    keys, seen, stack = set(), set(), [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        key = boundary_key(design, current)
+        if key is not None:
+            if key[0] != "const":
+                keys.add(key)
+                if len(keys) > limit:
+                    return None
+            continue
+        name, _ = design.drivers[current]
+        master, pins = design.instances[name]
+        stack.extend(pins[port] for port in FUNCTIONS[master][0] if port in pins)
+    return keys
+
+
+def exhaustive(design, net, patterns, mask):
+    """Value of a net over every combination of its support, given as {key: pattern}."""
+    values = {}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in values:
+            stack.pop()
+            continue
+        key = boundary_key(design, current)
+        if key is not None:
+            if key[0] == "const":
+                values[current] = mask if key[1] in ("TIEHI", "1'b1") else 0
+            elif key[0] == "state" and key[2] == "QN":
+                values[current] = ~patterns[("state", key[1], "Q")] & mask if ("state", key[1], "Q") in patterns \
+                    else patterns[key]
+            else:
+                values[current] = patterns[key]
+            stack.pop()
+            continue
+        name, pin = design.drivers[current]
+        master, pins = design.instances[name]
+        inputs, outputs = FUNCTIONS[master]
+        waiting = [pins[port] for port in inputs if port in pins and pins[port] not in values]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        values[current] = outputs[pin]({port: values.get(pins.get(port), 0) for port in inputs}, mask)
+        stack.pop()
+    return values[net]
+
+
+def same_function(first, first_net, second, second_net, limit=16):
+    """Prove two nets equal over every value of their joint support, when it has at most limit inputs."""
+    keys_first = support(first, first_net, limit)
+    keys_second = support(second, second_net, limit) if keys_first is not None else None
+    if keys_first is None or keys_second is None:
+        return False
+    keys = sorted({(key[0], key[1]) if key[0] == "state" else key for key in keys_first | keys_second})
+    if len(keys) > limit:
+        return False
+    width = 1 << len(keys)
+    mask = (1 << width) - 1
+    patterns = {}
+    for index, key in enumerate(keys):
+        block = 1 << index
+        pattern = 0
+        for start in range(block, width, 2 * block):
+            pattern |= ((1 << block) - 1) << start
+        # A register's pattern is its state; its Q and QN pins read it and its complement
+        if key[0] == "state":
+            patterns[("state", key[1], "Q")] = pattern
+            patterns[("state", key[1], "QN")] = ~pattern & mask
+        else:
+            patterns[key] = pattern
+    return exhaustive(first, first_net, patterns, mask) == exhaustive(second, second_net, patterns, mask)
+
+
 def balanced(signature):
     ones = bin(signature).count("1")
     return LEAST_COUNT <= ones <= WIDTH - LEAST_COUNT
@@ -133,6 +230,7 @@ def main():
 
     new = Design(args.new, rename)
     functions = nl.cell_functions(args.liberty, new.netlist.masters() | database.netlist.masters())
+    FUNCTIONS.update(functions)
 
     # Simulate both from the same random boundary: register states by name, macro outputs, ports
     generator = random.Random(args.seed)
@@ -205,6 +303,7 @@ def main():
     # Resolve each net of the new netlist to a database net, copying gates where none has its function
     lines = []
     resolved = {}
+    proved = [0]
     added_nets = []
     counter = [0]
 
@@ -234,8 +333,10 @@ def main():
             counter[0] += 1
             lines.append(f"inst\tclip_eco_tie_{counter[0]}\t{new.instances[name][0]}\t"
                          f"{'H' if new.instances[name][0].startswith('TIEHI') else 'L'}={result}")
-        elif balanced(new.values[net]) and new.values[net] in by_signature:
+        elif (balanced(new.values[net]) and new.values[net] in by_signature
+              and same_function(new, net, database, by_signature[new.values[net]])):
             result = by_signature[new.values[net]]
+            proved[0] += 1
         else:
             master, pins = new.instances[name]
             output = new_net(f"{name}/{pin}")
@@ -325,6 +426,8 @@ def main():
     kinds = Counter(line.split("\t", 1)[0] for line in lines)
     print("clip-patch: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     print(f"clip-patch: {len(gate_map)} clock gates matched by their registers")
+    print(f"clip-patch: {proved[0]} nets taken from the database, each proved equal over every value of its "
+          f"support (16 inputs at most); nets of wider support are copied")
 
 
 if __name__ == "__main__":
