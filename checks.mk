@@ -62,6 +62,10 @@ ci:
 	$(MAKE) kit-eco
 	signoff run signoff/$(DESIGN)_compact.toml --only lock,design --out build/ci/compact_lock
 	signoff run signoff/$(DESIGN)_fast.toml --only lock,design --out build/ci/fast_lock
+	$(MAKE) clip-eco-src
+	signoff run signoff/$(DESIGN)_clip_eco.toml --only lock,design,bench --out build/ci/clip_eco_bench \
+	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(MAKE) check-clip-count
 	$(MAKE) check-latency
 	$(MAKE) place
 	$(MAKE) check-placed
@@ -132,7 +136,7 @@ check-latency-fails:
 	  echo "check-latency-fails: 15 cycles found, as expected"
 
 # Whole sign-off: the layout to GDS, the sign-off command, the project's own checks on the routed netlist, then
-# the same for the kit update ECO, the compact derivative and the faster speed grade
+# the same for the kit update ECO, the compact derivative, the faster speed grade and the functional ECO
 SIGNOFF_OUT ?= build/signoff/$(LEVEL_NAME)
 COMPACT_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_compact
 FAST_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_fast
@@ -156,6 +160,7 @@ ifeq ($(LEVEL),base)
 	$(MAKE) signoff-eco
 	$(MAKE) LEVEL=compact signoff SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT)
 	$(MAKE) LEVEL=fast signoff SIGNOFF_OUT=$(FAST_SIGNOFF_OUT)
+	$(MAKE) signoff-clip-eco
 else
 	$(MAKE) check-banned
 endif

@@ -43,7 +43,7 @@ CLIP_NETLIST := $(CLIP_BUILD)/synth/bronzewing_flat.v
 SPARE_PITCH ?= 34
 SPARE_PLACE_REACH ?= 20
 
-.PHONY: clip-eco clip-eco-layout
+.PHONY: clip-eco clip-eco-layout picture-spares
 
 clip-eco:
 	$(MAKE) --no-print-directory LEVEL=base eco
@@ -126,3 +126,10 @@ signoff-clip-eco:
 	$(MAKE) --no-print-directory clip-eco-report
 
 -include clip_eco_tests.mk clip_eco_checks.mk
+
+# Picture of the spare groups, with their reach, and of the cells that the patch added
+picture-spares: $(CLIP_ECO_DIR)/spares.png
+
+$(CLIP_ECO_DIR)/spares.png: $(CLIP_ECO_DIR)/clip_eco.def scripts/spare_map.py
+	python3 scripts/spare_map.py $< --out $(CLIP_ECO_DIR)/spares.ppm
+	convert $(CLIP_ECO_DIR)/spares.ppm -resize 1000x -colors 64 $@

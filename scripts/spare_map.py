@@ -54,6 +54,11 @@ def main():
             new_cells.append((x, y, x + cell_width, y + cell_height))
         else:
             paint(x, y, x + cell_width, y + cell_height, (215, 225, 235))
+    x0, y0, x1, y1 = (float(v) for v in settings["KEEPOUT_AREA"].split())
+    for y in range(int(y0 * SCALE), min(height, int(y1 * SCALE) + 1)):
+        for x in range(int(x0 * SCALE), min(width, int(x1 * SCALE) + 1)):
+            if (x + y) % 24 < 3:
+                pixels[y][x] = (150, 150, 150)
     radius = args.reach * SCALE
     for members in groups.values():
         cx = sum(point[0] for point in members) / len(members) * SCALE
