@@ -62,7 +62,7 @@ ci:
 	$(MAKE) kit-eco
 	signoff run signoff/$(DESIGN)_compact.toml --only lock,design --out build/ci/compact_lock
 	signoff run signoff/$(DESIGN)_fast.toml --only lock,design --out build/ci/fast_lock
-	$(MAKE) clip-eco-src
+	$(MAKE) clip-eco-src $(ECO_DIR)/banned_views/banned_cells_SS.lib
 	signoff run signoff/$(DESIGN)_clip_eco.toml --only lock,design,bench --out build/ci/clip_eco_bench \
 	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) check-clip-count
