@@ -251,9 +251,42 @@ proc nearest_pin_net {inst master_pattern pin} {
   return [lindex $best 0]
 }
 
+# An added gate takes the clock net of the nearest existing gate of the same clock, because the tree reaches
+# a gate's pin earlier than a register's, by about a gate and a buffer
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} { return "" }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+proc nearest_gate_clock {inst nets} {
+  global block
+  set port [clock_port_of [find_net [lindex $nets 0]]]
+  set best ""
+  foreach other [$block getInsts] {
+    if {$other eq $inst || ![string match ICG* [[$other getMaster] getName]]} continue
+    set net [[$other findITerm CLK] getNet]
+    if {$net eq "NULL" || [string match clip_eco* [$net getName]] || [clock_port_of $net] ne $port} continue
+    set reach [distance [center $inst] [center $other]]
+    if {$best eq "" || $reach < [lindex $best 1]} { set best [list $net $reach] }
+  }
+  if {$best eq ""} { return [nearest_driven $inst $nets] }
+  return [lindex $best 0]
+}
+
 foreach entry $deferred {
   lassign $entry inst pin source
-  if {[string match @clock:* $source]} {
+  if {[string match @clock:* $source] && [string match ICG* [[$inst getMaster] getName]]} {
+    set net [nearest_gate_clock $inst [split [string range $source 7 end] |]]
+    set cause "clock of the nearest existing gate on the same clock, whose branches the tree balanced"
+  } elseif {[string match @clock:* $source]} {
     set net [nearest_driven $inst [split [string range $source 7 end] |]]
     set cause "clock of the register's own gate, nearest of [llength [split [string range $source 7 end] |]] like leaf nets"
   } elseif {$source eq "@scan_en"} {
@@ -424,7 +457,10 @@ repair_design
 log_repair repair_design $before "slew, capacitance or fanout repair"
 
 set before [snapshot]
-repair_timing -setup -setup_margin $setup_margin
+# Swap no pins, as the flow does (SKIP_PIN_SWAP), since swapped cones in the datapath's product registers
+# fail the sign-off's register-by-register comparison with the RTL
+set setup_options [expr {[regexp -line {^export SKIP_PIN_SWAP = 1} $config] ? "-skip_pin_swap" : ""}]
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options
 log_repair repair_setup $before "setup repair at SS"
 
 set before [snapshot]
