@@ -347,3 +347,84 @@ reset and crossing bounds.
        exceptions.
      - The sdc, constrained and setup items of bronzewing_fast-02, with isp_rst_n to
        out_valid at SS; its ``--record``, which records what the exceptions cover
+
+Functional ECO review
+---------------------
+
+The plan of release 1.4, the clipped-subpixel count taken as a functional ECO on the
+kit-update ECO's database, was reviewed before its design work. Its rows cover how the patch
+is found, how new flops are clocked, how the patch is synthesized, the spare flops and the
+width of the count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FE-1
+     - Bits 63:62 and 47:46 are 0 in every beat, so their storage and port drivers are
+       constant. A patch that copies only the cones of added and changed registers leaves
+       those pins on their constant, so a frame with 24 clipped subpixels reads 0, or bits
+       63:62 follow another bit.
+     - high
+     - The patch is the difference between the new netlist and the database at every
+       register input, clock gate enable, macro input and output port, found by comparing
+       the two netlists' signatures over 2,048 random cycles. In this database the kept
+       registers of those bits were each held low by a tie cell of their own (80 in the
+       FIFO rows) rather than merged, so the patch rewires their inputs and removes the 80
+       ties as split constants. 441 register inputs changed (420 FIFO row bits and 21 port
+       register bits, 63:43) and 25 registers and one gate were added.
+     - The bench on the ECO's final netlist (gatesim of bronzewing_clip_eco-01) with counts
+       that set bits 0 to 15 of the field; the sign-off's equivalence of the final netlist
+       with the patch's netlist; ``make check-clip-connections``, which fails on a row
+       register tied low again
+   * - FE-2
+     - A new flop on the nearest clock leaf or gate takes a neighbour's clock: a row 7 bit
+       on row 8's gate captures row 8's beat, a flag on the gate of ``scaled`` loads a cycle
+       early, and a counter on the port register's gate misses the quads that enter while
+       out_ready is low.
+     - high
+     - Each new flop's clock is the database net of a register that shares its clock net
+       in the new netlist, the nearest of those nets, so the flags sit on the gate of
+       ``out_pix``. The counter gets its own gate, ``u_out_stage/u_clip_gate``, on the
+       nearest ungated isp_clk leaf, with a clock buffer beside its 21 flops for the clock
+       slew limit. The added gate, buffer and sinks are listed under the frozen table's
+       exceptions.
+     - The equivalence and frozen items of bronzewing_clip_eco-01; test=stalls and
+       test=clipped on the final netlist; ``make check-clip-connections``, which fails on
+       an added flop moved to a neighbouring row's gate
+   * - FE-3
+     - A patch synthesized on the updated kit gives the correction datapath's radix-4
+       product trees another form, and a proof that leaves such trees undecided fails the
+       level.
+     - high
+     - One trial of the sign-off's equivalence, the released ECO netlist against the
+       compact derivative's netlist of the same RTL on the updated kit, proved every point
+       (15,757 registers, 66 outputs, 2,202 macro inputs, 51 s), so the proof accepts the
+       other form. The patch follows the plan all the same: the installed kit with the
+       base's settings, built like a repeat of the base's synthesis (which gives the base's
+       netlist to the byte) so that 136 of 139 operators keep the base's form. New cells
+       pass through the kit-update ECO's replacement of banned masters (none was needed).
+     - The trial (run clip-equiv-trial, runs/clip_eco.rst); the equivalence item of
+       bronzewing_clip_eco-01
+   * - FE-4
+     - A spare flop with a tied clock pin is an unclocked register to the timer, and one
+       with an open clock pin fails the structure item.
+     - medium
+     - Each spare flop's clock is on the nearest isp_clk leaf net, its data input tied and
+       its output open, listed among the clock tree's exceptions and counted apart in the
+       scan and gating figures.
+     - The constrained, structure and frozen items of bronzewing_clip_eco-01;
+       ``make check-spares`` and its planted faults
+   * - FE-5
+     - A 16-bit count saturates at 0.52% of a 4,096 x 3,072 frame, so frames that clip 1%
+       and 40% read the same. No bench frame reaches saturation.
+     - medium
+     - CLIPPED takes bits 63:43 and saturates at 2,097,151 (16.7% of such a frame). The
+       saturation is tested on the output stage alone.
+     - ``make check-clip-count`` and its planted wrap; the comparison of CLIPPED with the
+       model in every bench run

@@ -620,6 +620,39 @@ bounded by 0.800 ns and rx_rst_n's by 0.909 ns. The 16 scan chains hold 966 to 1
 (chains 0 and 1 on rx_clk with 1,039 and 1,037), and scan shift stays at 200 MHz.
 
 
+Functional ECO
+--------------
+
+The functional ECO, ``bronzewing_clip_eco`` (release 1.4), is the kit-update ECO with the
+status field CLIPPED in bits 63:43 of the status beat (Bronzewing-XTC interface, section
+Clipped-subpixel count) and spare cells for a later change in the metal layers. It was taken
+on the kit-update ECO's routed database, so everything in this document that holds for the
+kit-update ECO holds for it except what this section lists. ``make handoff-clip-eco`` builds
+its views in ``build/bronzewing_clip_eco/handoff``, under the same file names; the abstract
+and the timing models are committed in ``views/clip_eco``.
+
+What differs from the kit-update ECO:
+
+- The status beat carries CLIPPED. Every other level, the kit-update ECO included, reads 0 in
+  bits 63:43. Firmware that reads the field must know the level.
+- The views no longer give ``out_data[62]``, ``[47]`` and ``[46]`` as the same signal as
+  ``out_data[63]``, since those bits now carry the count. A top that merged them must not.
+- 60 spare groups (660 cells, inputs tied, outputs open) lie in the logic area, every
+  functional register within 25 um of one. The spare flops are clocked from isp_clk leaf
+  nets and are on no scan chain. Physical design, section Functional ECO, shows them.
+- 25 flops join the scan chains (chain 8 grows from 977 to 1,000 flops and chain 7 from 978
+  to 980). The chains still hold 962 to 1,040 flops, so the longest shift is unchanged.
+- The port timing moves by less than 1 ps: the resolved budgets of the views differ from the
+  kit-update ECO's by 0.3 to 0.6 ps (out_ready -max 858.6 ps, out_data and out_valid -max
+  62.8 ps and -min -408.6 ps, rx_data and rx_valid -max 1,078.3 ps and -min 300.7 ps,
+  rx_ready -max 429.3 ps, at SS from the clock pin).
+
+What does not change: the outline (325.296 x 204.930 um), the pins and their order, the
+keep-out, the supply pins and power grid, the macros and their placement, the clocks, modes,
+port budgets and resets, and the clock tree of the kit-update ECO, to which only the added
+registers, the counter's own gate with its buffer and the spare flops are added as sinks.
+The throughput (500 quads per 1,000 clocks) and the latency (10 cycles) are unchanged.
+
 Known limits
 ------------
 

@@ -1077,6 +1077,83 @@ them, and the gating and SLVT figures of ``make LEVEL=fast check-clock-gating`` 
 ``check-slvt`` on the routed netlist.
 
 
+Functional ECO
+--------------
+
+The functional ECO adds the status field CLIPPED (Bronzewing-XTC specification, section
+Functional ECO: clipped-subpixel count) to the kit-update ECO's routed database without a new
+layout. ``make clip-eco`` synthesizes the patched RTL, finds the patch and runs
+``flow/clip_eco.tcl`` on ``build/bronzewing/eco/eco.odb``. The outline, pins, macros, power
+grid and clock tree of the kit-update ECO are held, and no cell that it placed moves.
+
+Finding the patch
+~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so ``scripts/clip_patch.py`` compares the patched
+netlist with the database's. It simulates both over 2,048 random cycles from the same values
+of every register, macro output and input port, test_mode and scan_en included, and marks each
+register input, clock gate enable, macro input and output port whose signature differs, or
+whose register is new. Every net that a marked point needs is then taken from the database
+where a database net has the same signature and both nets are proved equal over every value
+of their joint support (16 inputs at most); any other net gets a copy of its gate from the
+new netlist, down to registers, ports, macros or proved nets. Gates that the rewired inputs
+leave without a load are removed. Random signatures alone are not enough: in run clip-eco-04
+a net inside the clamp's adder passed for one that differs only when a long carry chain
+propagates, and the final netlist counted a few subpixels too many.
+
+============================================ ======
+Patch of run clip-eco-05                     Count
+============================================ ======
+Register inputs rewired (FIFO rows, port     441
+register, bits 63:43)
+Registers added (4 clip flags, 21 counter)   25
+Clock gates added, with a clock buffer       1
+Gates copied from the new netlist            302
+Nets taken from the database, proved         222
+Tie cells removed (split constants)          80
+Dead gates removed                           120
+============================================ ======
+
+The stage then:
+
+#. places every new cell at the mean position of the placed cells it connects to, repeating
+   for cells that connect only to new ones, and passes new cells of banned masters through
+   the kit-update ECO's replacement (none was needed);
+#. connects each new flop's clock to the database net of the registers that share its clock
+   in the new netlist, the nearest one where a gate's registers are split over several leaf
+   nets, so the clip flags sit on the gate of ``out_pix``; the counter's own gate
+   ``u_out_stage/u_clip_gate.u_icg`` takes the nearest ungated isp_clk leaf and drives the
+   counter through a BUFx6f beside it, because an ICGx1 alone gave 131.6 ps of clock slew
+   (clip-try2);
+#. swaps each new flop to SDFH and stitches it into the chain of its nearest isp_clk
+   neighbour among the chains shorter than the longest;
+#. lays the spare groups (below), legalizes with every cell that the kit-update ECO placed
+   locked, takes the wires off every changed net and routes them again;
+#. repairs slew, setup at SS and hold at FF at the raised capacitance with the flow's margins,
+   legalizes and routes again, and fills.
+
+The ECO run record (runs, Functional ECO) has the runs, their causes and fixes, and the
+change table (runs, Functional ECO changes) every instance with its class.
+
+Spare cells
+~~~~~~~~~~~
+
+A later change of this database can be made in the metal layers alone from the spare groups.
+Each group holds INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AO21x1, OA21x2 and
+DFFHQNx1 (RVT, no banned family) and a TIELOx1 whose net ties every input. Gate outputs are
+open and marked don't-touch. Each spare flop's data input is tied, its output open, and its
+clock on the nearest isp_clk leaf net, so that the timer sees a clocked register; spare flops
+are outside the scan chains and are counted apart in the scan and gating figures. Groups lie
+on a 34 um grid wherever a register is within 20 um of the grid point, and at any register
+that is still farther from every group: 60 groups, 660 cells, 1.01% of the instances, and
+every functional register within 20.3 um of a group (``make check-spares``, limit 25 um).
+
+.. figure:: images/clip_eco_spares.png
+   :width: 100%
+
+   Spare groups (red) with a 25 um circle round each, the cells that the patch added (blue),
+   the macros (grey) and the keep-out (hatched), from the final DEF of run clip-eco-05.
+
 Running the flow
 ----------------
 

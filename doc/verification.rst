@@ -227,6 +227,111 @@ both fail the bench there as at the other levels (faults 3 of 3, with the banned
 Its netlist differs by the 89 output-stage registers that keep their enable multiplexers,
 which gatesim and the sign-off's RTL comparison cover.
 
+Functional ECO
+--------------
+
+At the functional ECO level (``bronzewing_clip_eco``) the reference model and the testbench
+are patched copies of the locked ones, built by ``make clip-eco-src``. The model keeps each
+quad's sum before the final clamp, counts the subpixels below 0 and above 16,383, and holds
+the count for the next status beat, saturating at 2,097,151, cleared by the ISP reset and
+restarted behind each beat. The scoreboard tells the model which quads of a frame left the
+block, so that the count of an aborted frame follows what reached the output. Every run
+compares CLIPPED with the model in every status beat, in place of the locked bench's check
+that bits 63:43 are 0, and every run ends with a short frame so that the last real frame's
+count is checked too. Hand cases at the start of each run check that values rounding to
+exactly 0 and 16,383 do not count and that -1 and 16,384 do.
+
+The twelve runs are those of the locked bench, with the second seed of test=reset_phases
+replaced by test=clipped, which ends with the same reset-phase rounds. Figures are from the
+helper runs of the patched bench in Verilator (2.7 s of simulation for all twelve).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Status beats with CLIPPED above 0, of those checked
+     - Cases of the count
+   * - test=workload
+     - 2 of 3
+     - Clipping below 0 and above 16,383 in mid-frame
+   * - test=stalls
+     - 4 of 5
+     - out_ready stalls while clipped quads enter the output FIFO
+   * - test=ramp
+     - 0 of 3
+     - Frames with no clipped subpixel
+   * - test=isp_reset
+     - 2 of 6
+     - ISP reset in mid-frame, the first beat after it reads 0
+   * - test=rx_reset
+     - 5 of 6
+     - Receiver reset in mid-frame and its aborted frame
+   * - test=shadow, test=mixed, test=status_credits
+     - 3 of 5, 4 of 6, 16 of 17
+     - Long out_ready lows and stalls across many status beats
+   * - test=reset_phases, test=grid_in_frame, test=edges
+     - 6 of 25, 4 of 18, 4 of 5
+     - Resets at random phases, aborted frames, heavy clipping (largest count 16,211)
+   * - test=clipped
+     - 18 of 46
+     - A uniform grid word whose counts follow from the image alone: a full 4,096 x 8 frame
+       (32,768, bit 15), the same less one subpixel landing exactly on 0 (32,767, bits 0
+       to 14), a frame of exact edge values (0), six chained 64 x 4 frames whose first and
+       last quads clip, out_ready low for 300 cycles in a clipping frame, an ISP reset with
+       clipped quads in the FIFO, a receiver reset (500) and a frame cut by the next frame
+       start (534)
+
+No bench frame reaches bits 16 to 20 of the field or its saturation, because the largest
+frame has 32,768 subpixels. The output stage's own testbench (``tests/clip_count_tb.sv``,
+``make check-clip-count``) drives ``bwx_out_stage`` alone with 1,064,745 beats: a count of
+2,097,150, the limit reached exactly and passed and then held through stalls, idle cycles and
+1,000 more quads, the restart to 0 behind the saturated beat, the clear by the ISP reset,
+flags on status tokens and idle cycles ignored, and 20,000 random beats under the credit
+limit. ``make check-clip-count-fails`` makes the counter wrap instead and sees the test fail
+on the saturated beat.
+
+The sign-off's coverage and mutants ran on the patched RTL and bench (lines 99.5%, branches
+98.7%, mutants 28 of 30 and 19 of 20 in control logic, the same three survivors as before).
+Neither its draw nor a second draw (seed 2) put a mutant into the flags or the counter, so 12
+mutants of the new logic were made by hand on copies of the patched RTL (a lane's flag stuck
+at 0, each of the two clamp tests dropped, the upper test starting at bit 27, the offset
+ignored, no restart at the token, no clear at the reset, the token not opening the counter's
+gate, the token's flags counted, a lane left out of the sum, bit 15 and bit 0 stuck at 0).
+The bench caught all twelve, bit 15 only in test=clipped. The second draw left four
+survivors in the older logic: the bypass input of the ISP reset synchronizer,
+``isp_rst_n_in_rx`` in the FIFO's write gate, ``settings_loaded`` in ``last_group``, and
+``!port_valid`` in ``port_load``. They are listed as weaknesses; the bench has no new test
+for them.
+
+Own checks of the ECO's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Fails on
+   * - Every register, port and macro pin has the fan-in and fan-out that the patched netlist
+       gives it, and each register sits on the gate (or port) that matches its gate there
+     - ``make check-clip-connections``
+     - ``make check-clip-connections-fails`` (an added flop moved to a neighbouring FIFO
+       row's gate, and a row register tied low again as before the patch)
+   * - Spare cells tied and unloaded, spare flops on an isp_clk leaf and off the chains, every
+       functional register within 25 um of a group
+     - ``make check-spares``
+     - ``make check-spares-fails`` (a spare in functional use, a group moved away)
+   * - Every changed, added, removed or moved instance has a recorded cause, by class
+     - ``make clip-eco-report``
+     - ``make clip-eco-report-fails`` (a cell moved by one site)
+   * - Saturation of CLIPPED on the output stage alone
+     - ``make check-clip-count``
+     - ``make check-clip-count-fails`` (a counter that wraps)
+
+The connection check found a real fault in an early patch: the counter's clear took the
+reset synchronizer's flop instead of the output of its test bypass, which gives the same
+value only while test_mode is 0, because the patch's net matching held test_mode at 0. The
+patch now draws test_mode and scan_en at random like every other input.
+
 Not covered
 -----------
 
@@ -241,6 +346,13 @@ Not covered
 - In the functional mode scan_out carries the last flop of each chain,
   which has no reset, so the reset check skips scan_out on stitched
   netlists.
+- At the functional ECO level, the sign-off's coverage leaves the counter's saturating branch
+  uncovered, since only the output stage's own testbench reaches it. Frame N's last quad and
+  frame N+1's status token never enter the FIFO in adjacent cycles, because the splitter holds
+  the next frame until the previous one has left the datapath, so only the token and frame
+  N+1's first quad are tested side by side. The count of a frame cut by a receiver reset or
+  an abort is scored against the model, not against an image count. The patched bench runs
+  in the sign-off's simulator only.
 - The latency is checked on the RTL only. The assertion is not part of the
   netlists, and the window register has no name of its own in the routed
   netlist, so the gate-level runs do not check it.

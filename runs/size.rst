@@ -114,3 +114,34 @@ and 63 ps (release) before layout repair. The output stage grows by 76 cells in 
 release netlist, the multiplexers of its 89 ungated registers. After layout the release
 layout holds 67,939 placed cells (bronzewing_fast-02), 10.47% of them SLVT once the Vt
 recovery has run.
+
+Functional ECO
+--------------
+
+Run ``synth-clip-01`` is ``make LEVEL=clip_eco synth`` at commit 5d1bc0b and later (netlist
+sha256 85f0c404b188): the patched RTL on the installed kit with the base's settings, built with
+the choices of a repeat of the base's synthesis, which gives the base's netlist to the byte.
+136 of 139 operators follow the base's choices; the other three are the new ones. Counts
+include the fourteen macros. A plain synthesis of the same RTL without the base's choices gave
+49,707 cells.
+
+================== ============ ============
+Unit               Base         Functional ECO
+================== ============ ============
+bwx_coef_engine    20,976       21,076
+bwx_correct        13,977       14,018
+bwx_line_buffers   3,483        3,490
+bwx_rx_fifo        3,333        3,358
+bwx_window         3,135        3,145
+bwx_out_stage      2,360        2,468
+bwx_splitter       1,605        1,610
+bwx_regs           801          800
+top level          49           48
+Total cells        49,719       50,013
+Registers          15,743       15,768
+================== ============ ============
+
+The netlist has 25 more registers than the base (four clip flags and the 21-bit counter) and
+294 more cells. The units that the patch leaves alone still differ by some cells, because the
+synthesis times the whole design at once, so the patch is not this netlist but its difference
+from the database (run record "Functional ECO"): 224 cells added, 182 removed.
