@@ -4,7 +4,10 @@
 import argparse
 import random
 import re
+import shutil
+import subprocess
 import sys
+import tempfile
 from collections import Counter, defaultdict
 from pathlib import Path
 
@@ -19,6 +22,10 @@ LEAST_COUNT = 24
 # only in functional mode (a reset behind the test bypass, say)
 QUIET_INPUTS = {}
 FUNCTIONS = {}
+TRUTH = {}
+PROOFS = Counter()
+# The SAT prover of the open synthesis suite, for nets of wider support
+ABC = shutil.which("yosys-abc") or "yosys-abc"
 CLOCK_PASS = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 
@@ -169,15 +176,94 @@ def exhaustive(design, net, patterns, mask):
     return values[net]
 
 
+def truth_rows(master, pin):
+    """The on-set of a cell's output pin as BLIF rows over its inputs, in the order of the cell's inputs."""
+    if (master, pin) not in TRUTH:
+        inputs, outputs = FUNCTIONS[master]
+        width = 1 << len(inputs)
+        patterns = {}
+        for index, port in enumerate(inputs):
+            block = 1 << index
+            patterns[port] = sum(((1 << block) - 1) << start for start in range(block, width, 2 * block))
+        value = outputs[pin](patterns, (1 << width) - 1)
+        TRUTH[(master, pin)] = [
+            "".join("1" if row >> index & 1 else "0" for index in range(len(inputs))) + " 1"
+            for row in range(width) if value >> row & 1]
+    return TRUTH[(master, pin)]
+
+
+def cone_blif(design, net, tag, names, lines):
+    """BLIF nodes of a net's cone back to its boundary keys; returns the BLIF name of the net."""
+    local = {}
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in local:
+            stack.pop()
+            continue
+        key = boundary_key(design, current)
+        if key is not None:
+            if key[0] == "const":
+                local[current] = "one" if key[1] in ("TIEHI", "1'b1") else "zero"
+            else:
+                base = ("state", key[1]) if key[0] == "state" else key
+                names.setdefault(base, f"i{len(names)}")
+                local[current] = names[base] + ("_n" if key[0] == "state" and key[2] == "QN" else "")
+            stack.pop()
+            continue
+        name, pin = design.drivers[current]
+        master, pins = design.instances[name]
+        inputs = FUNCTIONS[master][0]
+        waiting = [pins[port] for port in inputs if port in pins and pins[port] not in local]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        output = f"{tag}{len(local)}"
+        local[current] = output
+        operands = [local[pins[port]] if port in pins else "zero" for port in inputs]
+        lines.append(".names " + " ".join(operands + [output]))
+        lines.extend(truth_rows(master, pin))
+        stack.pop()
+    return local[net]
+
+
+def proved_by_sat(first, first_net, second, second_net):
+    """Prove two nets equal by a SAT run on their miter; an undecided or failed run is no proof."""
+    names, lines = {}, []
+    left = cone_blif(first, first_net, "a", names, lines)
+    right = cone_blif(second, second_net, "b", names, lines)
+    inputs = sorted(names.values(), key=lambda name: int(name[1:]))
+    text = [".model miter", ".inputs " + " ".join(inputs), ".outputs differ", ".names zero", ".names one", "1"]
+    for name in inputs:
+        text += [f".names {name} {name}_n", "0 1"]
+    text += lines + [f".names {left} {right} differ", "10 1", "01 1", ".end"]
+    with tempfile.TemporaryDirectory() as folder:
+        miter = Path(folder) / "miter.blif"
+        miter.write_text("\n".join(text) + "\n")
+        try:
+            result = subprocess.run([ABC, "-c", f"read_blif {miter}; strash; iprove"], capture_output=True,
+                                    text=True, timeout=120)
+        except subprocess.TimeoutExpired:
+            return False
+    if result.returncode != 0:
+        sys.exit(f"clip-patch FAILED: the SAT run on a miter ended with exit code {result.returncode}")
+    verdicts = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)", result.stdout, re.M)
+    if len(verdicts) != 1:
+        sys.exit(f"clip-patch FAILED: the SAT run on a miter printed no verdict: {result.stdout[-300:]}")
+    PROOFS[verdicts[0]] += 1
+    return verdicts[0] == "UNSATISFIABLE"
+
+
 def same_function(first, first_net, second, second_net, limit=16):
-    """Prove two nets equal over every value of their joint support, when it has at most limit inputs."""
+    """Prove two nets equal over every value of their joint support: exhaustively when it has at most limit
+    inputs, otherwise by a SAT run on their miter."""
     keys_first = support(first, first_net, limit)
     keys_second = support(second, second_net, limit) if keys_first is not None else None
     if keys_first is None or keys_second is None:
-        return False
+        return proved_by_sat(first, first_net, second, second_net)
     keys = sorted({(key[0], key[1]) if key[0] == "state" else key for key in keys_first | keys_second})
     if len(keys) > limit:
-        return False
+        return proved_by_sat(first, first_net, second, second_net)
     width = 1 << len(keys)
     mask = (1 << width) - 1
     patterns = {}
@@ -426,8 +512,9 @@ def main():
     kinds = Counter(line.split("\t", 1)[0] for line in lines)
     print("clip-patch: " + ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items())))
     print(f"clip-patch: {len(gate_map)} clock gates matched by their registers")
-    print(f"clip-patch: {proved[0]} nets taken from the database, each proved equal over every value of its "
-          f"support (16 inputs at most); nets of wider support are copied")
+    print(f"clip-patch: {proved[0]} nets taken from the database, each proved equal: exhaustively over a support "
+          f"of 16 inputs at most, otherwise by SAT ({PROOFS['UNSATISFIABLE']} proved, {PROOFS['SATISFIABLE']} "
+          f"refuted, {PROOFS['UNDECIDED']} undecided and copied)")
 
 
 if __name__ == "__main__":
