@@ -8,7 +8,7 @@ CLIP_LOG := $(CLIP_ECO_DIR)/clip_eco_log.csv
 SPARE_CHECK_REACH ?= 25
 
 .PHONY: check-clip-connections check-clip-connections-fails check-spares check-spares-fails clip-eco-report \
-  clip-eco-report-fails
+  clip-eco-report-fails check-clip-sat-fails
 
 # Every register, port and macro pin of the database against the patched netlist
 CHECK_CLIP_CONNECTIONS = python3 scripts/check_clip_connections.py --new $(CLIP_NETLIST)
@@ -78,3 +78,13 @@ clip-eco-report-fails: $(CLIP_DEF) $(CLIP_START_DIR)/eco.def
 	  --rst $(CLIP_TEST_DIR)/clip_eco_changes.rst 2>&1 | tee $(CLIP_TEST_DIR)/clip_eco_report.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q "FAILED, 1 changed instances have no recorded cause" $(CLIP_TEST_DIR)/clip_eco_report.log && \
 	  echo "clip-eco-report-fails: failed on the moved cell, as expected"
+
+# The patch's SAT proof of a database net: a planted pair that differs on one input value in 262,144 must be
+# refuted, and the same AND in another order proved
+check-clip-sat-fails:
+	@mkdir -p $(CLIP_TEST_DIR)
+	python3 tests/cases/clip_sat_proof.py --liberty $(KIT_SOURCE)/lib/NLDM 2>&1 | tee $(CLIP_TEST_DIR)/clip_sat_proof.log; \
+	  test $${PIPESTATUS[0]} -eq 1
+	grep -q 'against the same in reverse order: proved equal' $(CLIP_TEST_DIR)/clip_sat_proof.log
+	grep -q 'against a tie low: refuted' $(CLIP_TEST_DIR)/clip_sat_proof.log && \
+	  echo "check-clip-sat-fails: refuted the planted pair, as expected"

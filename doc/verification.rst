@@ -326,6 +326,11 @@ Own checks of the ECO's database:
    * - Saturation of CLIPPED on the output stage alone
      - ``make check-clip-count``
      - ``make check-clip-count-fails`` (a counter that wraps)
+   * - The patch's proof that a database net equals the new netlist's, by SAT where the
+       support is wider than 16 inputs
+     - every run of ``make clip-eco`` (the patch's log counts proved and refuted pairs)
+     - ``make check-clip-sat-fails`` (a tie low against an AND of 18 inputs, which differ on
+       one input value in 262,144)
 
 The connection check found a real fault in an early patch: the counter's clear took the
 reset synchronizer's flop instead of the output of its test bypass, which gives the same
