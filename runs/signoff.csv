@@ -18,6 +18,26 @@ bronzewing,setup_slack_ns,0.021281
 bronzewing,synth_cells,49705
 bronzewing,timed_endpoints,71546
 bronzewing,wire_length_um,620317
+bronzewing_clip_eco,bench_cycles,42465
+bronzewing_clip_eco,bench_frames_end_ns,38333
+bronzewing_clip_eco,bench_frames_start_ns,2608
+bronzewing_clip_eco,bench_lanes,2
+bronzewing_clip_eco,bench_line_quads_per_kclk,500
+bronzewing_clip_eco,cell_area_um2,11207.2
+bronzewing_clip_eco,core_area_um2,64391
+bronzewing_clip_eco,core_aspect,1.6
+bronzewing_clip_eco,die_area_um2,66662.9
+bronzewing_clip_eco,excepted_endpoints,3416
+bronzewing_clip_eco,exceptions,16
+bronzewing_clip_eco,hold_slack_ns,0.009659
+bronzewing_clip_eco,line_rate_ratio,1
+bronzewing_clip_eco,max_delays_ns,0.909
+bronzewing_clip_eco,period_ns,0.909
+bronzewing_clip_eco,power_mw,88.9369
+bronzewing_clip_eco,setup_slack_ns,0.034102
+bronzewing_clip_eco,synth_cells,49999
+bronzewing_clip_eco,timed_endpoints,71808
+bronzewing_clip_eco,wire_length_um,623202
 bronzewing_compact,bench_cycles,42171
 bronzewing_compact,bench_frames_end_ns,38333
 bronzewing_compact,bench_frames_start_ns,2608

@@ -128,6 +128,13 @@ says = "FAILED, 1 banned instances"
 needs = ["build/bronzewing_clip_eco/eco/clip_eco.def"]
 
 [[fault]]
+name = "clip_eco_uncaused_move"
+build = "python3 tests/cases/clip_uncaused_move.py build/bronzewing_clip_eco/eco/clip_eco.def build/bronzewing_clip_eco/eco/clip_eco.def --log build/bronzewing_clip_eco/eco/clip_eco_log.csv"
+command = "python3 scripts/clip_eco_report.py --start build/bronzewing/eco/eco.def --log build/bronzewing_clip_eco/eco/clip_eco_log.csv --eco build/bronzewing_clip_eco/eco/clip_eco.def --csv build/bronzewing_clip_eco/tests/clip_eco_changes.csv --rst build/bronzewing_clip_eco/tests/clip_eco_changes.rst"
+says = "FAILED, 1 changed instances have no recorded cause"
+needs = ["build/bronzewing_clip_eco/eco/clip_eco.def", "build/bronzewing/eco/eco.def", "build/bronzewing_clip_eco/eco/clip_eco_log.csv"]
+
+[[fault]]
 name = "clip_eco_moved_strap"
 build = "python3 tests/cases/eco_moved_strap.py build/bronzewing_clip_eco/eco/clip_eco.def build/bronzewing_clip_eco/eco/clip_eco.def"
 command = "python3 scripts/check_eco_frozen.py --base build/bronzewing/eco/eco.def --eco build/bronzewing_clip_eco/eco/clip_eco.def"
