@@ -88,3 +88,15 @@ check-clip-sat-fails:
 	grep -q 'against the same in reverse order: proved equal' $(CLIP_TEST_DIR)/clip_sat_proof.log
 	grep -q 'against a tie low: refuted' $(CLIP_TEST_DIR)/clip_sat_proof.log && \
 	  echo "check-clip-sat-fails: refuted the planted pair, as expected"
+
+# Clock insertion at the registers and macros of the functional ECO at SS and FF, with the spare flops on a row
+# of their own, since they hang on the nearest leaf, gated or not, and clock nothing that a function reads
+.PHONY: clip-clock-figures
+
+clip-clock-figures: $(CLIP_ECO_DIR)/clip_eco.odb
+	@mkdir -p $(CLIP_CHECK_DIR)
+	for corner in SS FF; do \
+	  CLOCK_APART='spare_*' CLOCK_CORNERS=$$corner LAYOUT_DB=$(CLIP_ECO_DIR)/clip_eco.odb LAYOUT_SPEF=$(CLIP_ECO_DIR)/clip_eco.spef \
+	    PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(abspath build/kit/asap7) $(CLOCK_REPORT) > $(CLIP_CHECK_DIR)/clocks_$$corner.txt || exit 1; \
+	  grep -A6 '^Clock  ' $(CLIP_CHECK_DIR)/clocks_$$corner.txt; \
+	done

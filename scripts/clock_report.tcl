@@ -52,8 +52,12 @@ puts [format "%-8s %-6s %-9s %6s %8s %8s %8s %7s" Clock Corner Sinks Count Min M
 foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   set registers {}
   set macros {}
+  set apart {}
   foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    # Registers that CLOCK_APART names (spare flops, which no function uses) are listed on a row of their own
+    if {[info exists ::env(CLOCK_APART)] && [string match $::env(CLOCK_APART) [get_full_name [$pin instance]]]} {
+      lappend apart $pin
+    } elseif {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
       lappend macros $pin
     } else {
       lappend registers $pin
@@ -63,7 +67,7 @@ foreach clock [lmap clock [all_clocks] {get_name $clock}] {
   # Report the late arrival at every corner, and the macros against the registers' mean
   foreach corner $scenes {
     set range(macros) none
-    foreach kind {registers macros} {
+    foreach kind {registers macros apart} {
       set late {}
       foreach pin [set $kind] {
         set times [rise_arrival $pin $clock $corner]
