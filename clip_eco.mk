@@ -124,6 +124,7 @@ signoff-clip-eco:
 	$(MAKE) --no-print-directory check-clip-connections
 	$(MAKE) --no-print-directory check-spares
 	$(MAKE) --no-print-directory clip-eco-report
+	$(MAKE) --no-print-directory clip-clock-figures
 
 -include clip_eco_tests.mk clip_eco_checks.mk
 

@@ -7,10 +7,19 @@ POWER_COMMITS ?= signoff-04=56f4304 signoff-07=7ca0d3f bronzewing_eco-02=7ca0d3f
 POWER_FAULT_RUN ?= $(lastword $(subst =, ,$(firstword $(POWER_RUNS))))
 POWER_REPORT = python3 scripts/power_report.py --limits signoff/$(DESIGN).limits.toml
 
-.PHONY: power-report power-report-fails
+.PHONY: power-report power-report-fails power-report-clip-eco
 
 power-report:
 	$(POWER_REPORT) $(addprefix --run ,$(POWER_RUNS)) $(addprefix --commit ,$(POWER_COMMITS)) --rst runs/power.rst
+
+# The functional ECO beside the kit-update ECO, on a page of its own, since the run folders of the page above
+# are not kept. The ECO's run is the power item of its sign-off on the DEF that bronzewing_eco-02 signed off.
+POWER_CLIP_RUNS ?= eco-power-01=build/signoff/eco-power-01 bronzewing_clip_eco-03=build/signoff/bronzewing_clip_eco-03
+POWER_CLIP_COMMITS ?= eco-power-01=7ca0d3f bronzewing_clip_eco-03=5a1807a
+
+power-report-clip-eco:
+	python3 scripts/power_report.py --limits signoff/$(DESIGN)_clip_eco.limits.toml $(addprefix --run ,$(POWER_CLIP_RUNS)) \
+	  $(addprefix --commit ,$(POWER_CLIP_COMMITS)) --rst runs/power_clip_eco.rst
 
 # The report on a run without the clock tree's figure, and on a run whose groups miss its total by 1 mW
 power-report-fails:

@@ -144,4 +144,4 @@ Registers          15,743       15,768
 The netlist has 25 more registers than the base (four clip flags and the 21-bit counter) and
 294 more cells. The units that the patch leaves alone still differ by some cells, because the
 synthesis times the whole design at once, so the patch is not this netlist but its difference
-from the database (run record "Functional ECO"): 224 cells added, 182 removed.
+from the database (run record "Functional ECO"): 228 cells added, 182 removed in run clip-eco-07.
