@@ -373,12 +373,13 @@ width of the count.
      - high
      - The patch is the difference between the new netlist and the database at every
        register input, clock gate enable, macro input and output port, found by comparing
-       the two netlists' signatures over 2,048 random cycles. In this database the kept
+       the two netlists' signatures over 2,048 random cycles; a database net is reused only
+       where it is proved equal, exhaustively or by SAT. In this database the kept
        registers of those bits were each held low by a tie cell of their own (80 in the
        FIFO rows) rather than merged, so the patch rewires their inputs and removes the 80
        ties as split constants. 441 register inputs changed (420 FIFO row bits and 21 port
        register bits, 63:43) and 25 registers and one gate were added.
-     - The bench on the ECO's final netlist (gatesim of bronzewing_clip_eco-01) with counts
+     - The bench on the ECO's final netlist (gatesim of bronzewing_clip_eco-03 and -04) with counts
        that set bits 0 to 15 of the field; the sign-off's equivalence of the final netlist
        with the patch's netlist; ``make check-clip-connections``, which fails on a row
        register tied low again
@@ -390,11 +391,11 @@ width of the count.
      - high
      - Each new flop's clock is the database net of a register that shares its clock net
        in the new netlist, the nearest of those nets, so the flags sit on the gate of
-       ``out_pix``. The counter gets its own gate, ``u_out_stage/u_clip_gate``, on the
-       nearest ungated isp_clk leaf, with a clock buffer beside its 21 flops for the clock
+       ``out_pix``. The counter gets its own gate, ``u_out_stage/u_clip_gate``, on the clock
+       net of the nearest existing isp_clk gate, with a clock buffer beside its 21 flops for the clock
        slew limit. The added gate, buffer and sinks are listed under the frozen table's
        exceptions.
-     - The equivalence and frozen items of bronzewing_clip_eco-01; test=stalls and
+     - The equivalence and frozen items of bronzewing_clip_eco-03 and -04; test=stalls and
        test=clipped on the final netlist; ``make check-clip-connections``, which fails on
        an added flop moved to a neighbouring row's gate
    * - FE-3
@@ -409,8 +410,8 @@ width of the count.
        base's settings, built like a repeat of the base's synthesis (which gives the base's
        netlist to the byte) so that 136 of 139 operators keep the base's form. New cells
        pass through the kit-update ECO's replacement of banned masters (none was needed).
-     - The trial (run clip-equiv-trial, runs/clip_eco.rst); the equivalence item of
-       bronzewing_clip_eco-01
+     - The trial (run clip-equiv-trial, runs/clip_eco.rst); the equivalence and rtl items of
+       bronzewing_clip_eco-03 and -04
    * - FE-4
      - A spare flop with a tied clock pin is an unclocked register to the timer, and one
        with an open clock pin fails the structure item.
@@ -418,7 +419,7 @@ width of the count.
      - Each spare flop's clock is on the nearest isp_clk leaf net, its data input tied and
        its output open, listed among the clock tree's exceptions and counted apart in the
        scan and gating figures.
-     - The constrained, structure and frozen items of bronzewing_clip_eco-01;
+     - The constrained, structure and frozen items of bronzewing_clip_eco-03 and -04;
        ``make check-spares`` and its planted faults
    * - FE-5
      - A 16-bit count saturates at 0.52% of a 4,096 x 3,072 frame, so frames that clip 1%

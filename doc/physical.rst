@@ -1095,23 +1095,27 @@ of every register, macro output and input port, test_mode and scan_en included, 
 register input, clock gate enable, macro input and output port whose signature differs, or
 whose register is new. Every net that a marked point needs is then taken from the database
 where a database net has the same signature and both nets are proved equal over every value
-of their joint support (16 inputs at most); any other net gets a copy of its gate from the
-new netlist, down to registers, ports, macros or proved nets. Gates that the rewired inputs
+of their joint support: exhaustively where it has 16 inputs at most, otherwise by a SAT run of
+Yosys's ABC on the miter of the two cones. Any other net gets a copy of its gate from the new
+netlist, down to registers, ports, macros or proved nets. Gates that the rewired inputs
 leave without a load are removed. Random signatures alone are not enough: in run clip-eco-04
 a net inside the clamp's adder passed for one that differs only when a long carry chain
-propagates, and the final netlist counted a few subpixels too many.
+propagates, and the final netlist counted a few subpixels too many. Copying every net of
+wider support instead (run clip-eco-05) was correct, but its 302 copied gates left 608
+product registers of the correction unit without a partner in the sign-off's comparison with
+the RTL; with the SAT proof the patch copies 202 and every register pairs.
 
 ============================================ ======
-Patch of run clip-eco-05                     Count
+Patch of run clip-eco-07                     Count
 ============================================ ======
 Register inputs rewired (FIFO rows, port     441
 register, bits 63:43)
 Registers added (4 clip flags, 21 counter)   25
 Clock gates added, with a clock buffer       1
-Gates copied from the new netlist            302
-Nets taken from the database, proved         222
+Gates copied from the new netlist            202
+Nets taken from the database, proved         123
 Tie cells removed (split constants)          80
-Dead gates removed                           120
+Dead gates removed                           102
 ============================================ ======
 
 The stage then:
@@ -1122,9 +1126,9 @@ The stage then:
 #. connects each new flop's clock to the database net of the registers that share its clock
    in the new netlist, the nearest one where a gate's registers are split over several leaf
    nets, so the clip flags sit on the gate of ``out_pix``; the counter's own gate
-   ``u_out_stage/u_clip_gate.u_icg`` takes the nearest ungated isp_clk leaf and drives the
-   counter through a BUFx6f beside it, because an ICGx1 alone gave 131.6 ps of clock slew
-   (clip-try2);
+   ``u_out_stage/u_clip_gate.u_icg`` takes the clock net of the nearest existing isp_clk gate
+   and drives the counter through a BUFx6f beside it, because an ICGx1 alone gave 131.6 ps of
+   clock slew (clip-try2);
 #. swaps each new flop to SDFH and stitches it into the chain of its nearest isp_clk
    neighbour among the chains shorter than the longest;
 #. lays the spare groups (below), legalizes with every cell that the kit-update ECO placed
@@ -1143,7 +1147,11 @@ Each group holds INVx1, BUFx2, NAND2x1, NOR2x1, AND2x2, OR2x2, XOR2x1, AO21x1, O
 DFFHQNx1 (RVT, no banned family) and a TIELOx1 whose net ties every input. Gate outputs are
 open and marked don't-touch. Each spare flop's data input is tied, its output open, and its
 clock on the nearest isp_clk leaf net, so that the timer sees a clocked register; spare flops
-are outside the scan chains and are counted apart in the scan and gating figures. Groups lie
+are outside the scan chains and are counted apart in the scan and gating figures. As some of
+those leaves are ungated, the spare flops are clocked at 292.3 to 428.1 ps at SS, against
+387.2 to 431.3 ps at the functional isp_clk registers (``make clip-clock-figures``, run
+clip-eco-07), and the register skew that the sign-off prints (126.2 ps in
+bronzewing_clip_eco-03) counts them; the port register skew that the limits judge is 10.8 ps. Groups lie
 on a 34 um grid wherever a register is within 20 um of the grid point, and at any register
 that is still farther from every group: 60 groups, 660 cells, 1.01% of the instances, and
 every functional register within 20.3 um of a group (``make check-spares``, limit 25 um).
@@ -1152,7 +1160,7 @@ every functional register within 20.3 um of a group (``make check-spares``, limi
    :width: 100%
 
    Spare groups (red) with a 25 um circle round each, the cells that the patch added (blue),
-   the macros (grey) and the keep-out (hatched), from the final DEF of run clip-eco-05.
+   the macros (grey) and the keep-out (hatched), from the final DEF of run clip-eco-07.
 
 Running the flow
 ----------------

@@ -38,22 +38,28 @@ output and input port, and compares the signature of every register input, clock
 enable, macro input and output port. Register names match but for the cell kind that
 synthesis appends. Where they differ, or the register is new, each net that the point needs
 is taken from the database if a database net has the same signature, shows both values at
-least 24 times, and is proved equal to it over every value of the two nets' joint support
-(16 inputs at most); otherwise its gate is copied and its inputs are resolved the same way.
-Gates that the rewired inputs leave without a load are removed.
+least 24 times, and is proved equal to it over every value of the two nets' joint support:
+exhaustively where the support has 16 inputs at most, otherwise by a SAT run of Yosys's ABC
+(``iprove``) on the miter of the two cones, cut at registers, macro outputs and ports. An
+undecided or refuted run counts as no proof. Otherwise the gate is copied and its inputs are
+resolved the same way. Gates that the rewired inputs leave without a load are removed.
+``make check-clip-sat-fails`` shows the SAT proof refuting a planted pair that differs on one
+input value in 262,144.
 
 ======================================== ======
-Patch (run clip-eco-05)                  Count
+Patch (run clip-eco-07)                  Count
 ======================================== ======
 Register inputs rewired                  441
   FIFO row bits 63:43, 20 rows           420
   Port register bits 63:43               21
 Registers added (4 flags, 21 counter)    25
 Clock gates added                        1
-Gates copied from the new netlist        302
-Nets taken from the database, proved     222
+Gates copied from the new netlist        202
+Nets taken from the database, proved     123
+  of them by SAT (support over 16)       25
+Pairs refuted by SAT, gates copied       3
 Tie cells removed (split constants)      80
-Dead gates removed                       120
+Dead gates removed                       102
 ======================================== ======
 
 The plan expected new storage for bits 63:62 and 47:46 in each row and in the port register.
@@ -78,7 +84,16 @@ clip-eco-04    5d1bc0b test_mode and scan_en drawn at random, clock     SS +26.5
                                                                         FIFO and port bits), power, ir, goals
 clip-eco-05    abb6a1e Database nets taken only where proved equal      SS +30.0 ps, hold FF +10.5 ps (stage's
                        over their whole support                         extraction); equiv PASS (clip-equiv);
-                                                                        bronzewing_clip_eco-02
+                                                                        bronzewing_clip_eco-02 FAIL rtl: 608
+                                                                        product registers without a partner
+clip-eco-06    97c0427 No pin swaps in the stage's repair; the          SS +27.3 ps, hold FF +10.5 ps; clip-rtl-a
+                       counter's gate clocked from the nearest          (``--only rtl``) FAIL: the same 608
+                       existing gate                                    registers without a partner
+clip-eco-07    5a1807a Nets of support over 16 inputs proved by SAT     SS +30.0 ps, hold FF +10.5 ps;
+                       and taken from the database                      bronzewing_clip_eco-03 SIGNOFF PASS (31
+                                                                        passed, record written);
+                                                                        bronzewing_clip_eco-04 ``--release``
+                                                                        SIGNOFF PASS (32 passed)
 ============== ======= ================================================ ============================================
 
 clip-eco-01 stopped at fill because repair had swapped cells to SLVT, which the kit-update
@@ -110,10 +125,28 @@ every value of the two nets' joint support, which holds 16 inputs at most; 222 n
 the rest were copied (302 gates instead of 198). The equivalence alone then passed
 (``--only equiv``, run clip-equiv, 6 of 6 items, 78 s).
 
+bronzewing_clip_eco-02, on clip-eco-05, passed 30 items and failed rtl, the sign-off's
+comparison of the final netlist with the patched RTL: "608 registers of the RTL have no
+partner" (``u_correct.leak_low``, ``leak_high``, ``pair``, ``unmix_low`` and ``unmix_high``),
+and 140 registers behind them differed. None of those registers was touched by the patch, and
+the kit-update ECO's database, with the same registers, pairs them all (eco-rtl-a, ``--only
+rtl`` on bronzewing_eco, 7 of 7 items, on this machine). clip-eco-06 turned off pin swaps in
+the stage's repair, as the flow does, and clocked the counter's gate beside an existing gate;
+the same 608 registers stayed without a partner. A trial stage with the proof turned off (the
+clip-eco-04 reuse, in a scratch tree) paired every register and failed on ``out_clip[1]``
+alone, the false match that clip-eco-04 had. So the pairing failed with the copied cones
+(302 gates against 198), not with the registers themselves; why the command's pairing of the
+product registers depends on them was not found. The proof was then extended past
+16 inputs by SAT: 25 wide nets were proved and taken from the database, 3 were refuted (the
+clamp adder's nets that random signatures had matched) and copied. The patch copies 202
+gates, and clip-eco-07's ``--only rtl`` trial and its sign-off both pair all registers
+(817 of 49,610 compare points rest on random cycles, against the kit-update ECO's 816 of
+49,535).
+
 Timing
 ------
 
-Setup and hold of the stage on its own extraction (flow/clip_eco.tcl, clip-eco-05):
+Setup and hold of the stage on its own extraction (flow/clip_eco.tcl, clip-eco-07):
 
 ::
 
@@ -122,28 +155,41 @@ Setup and hold of the stage on its own extraction (flow/clip_eco.tcl, clip-eco-0
      SS          19.8 ps       0.0 ps      33.2 ps       0.0 ps
      FF          94.1 ps       0.0 ps      10.9 ps       0.0 ps
    ECO timing, functional patch applied, before repair
-     SS        -121.4 ps   -2284.4 ps     -20.7 ps     -47.8 ps
-     FF          94.1 ps       0.0 ps     -20.9 ps     -55.7 ps
+     SS        -118.4 ps   -2219.7 ps      16.5 ps       0.0 ps
+     FF          94.1 ps       0.0 ps       2.0 ps       0.0 ps
    ECO timing, after the functional ECO
      SS          30.0 ps       0.0 ps      33.3 ps       0.0 ps
-     FF          97.7 ps       0.0 ps      10.5 ps       0.0 ps
+     FF          98.6 ps       0.0 ps      10.5 ps       0.0 ps
 
 Before repair the counter's inputs missed setup (its sum and saturation, placed beside the
-FIFO's write side), and the shift paths into the stitched flops missed hold, since the
-counter's own gate clocks them later than their chain neighbours. Repair took 5 cells for
-slew, 16 for setup and 13 for hold. No cell that the kit-update ECO placed moved (largest move
-0.000 um); 6 of its cells changed master in place (one resize and five Vt swaps, among them the
-rx reset synchronizer's second flop, which went to SLVT).
+FIFO's write side). Repair changed 3 cells for slew, 18 for setup and 6 for hold. No cell
+that the kit-update ECO placed moved (largest move 0.000 um); 5 of its cells changed master
+in place (one resize and four Vt swaps).
+
+The sign-off (bronzewing_clip_eco-03, the same figures in the release run
+bronzewing_clip_eco-04) reads +34.1 ps of setup at SS on rx_rst_n to rx_ready, +36.7 ps between
+registers (``u_correct/unmix_low[0][2][8]`` to ``u_correct/unmixed[59]``), and +9.7 ps of hold
+at FF on a scan shift path in the coefficient engine (``node_difference[49]`` QN to
+``node_difference[18]`` SI), at every corner in both modes.
 
 Clocks, scan and spares
 -----------------------
 
 The four flags sit on the gate of ``out_pix`` (the nearest of its two leaf nets), and the
-counter on its own gate ``u_out_stage/u_clip_gate.u_icg``, clocked from the nearest ungated
-isp_clk leaf, with the buffer ``u_out_stage/u_clip_gate.u_icg_buffer``. The 25 new flops
-joined the chains at their nearest isp_clk neighbour in a chain shorter than the longest, so
-the chains keep 962 to 1,040 flops (chain 8, nearest the output stage, went from 978 to
-1,000, chain 7 to 980, chain 13 to 978).
+counter on its own gate ``u_out_stage/u_clip_gate.u_icg``, whose clock is the clock net of the
+nearest existing isp_clk gate (since clip-eco-06; a leaf net had clocked it a gate and a
+buffer late), with the buffer ``u_out_stage/u_clip_gate.u_icg_buffer`` before the counter's
+21 flops. ``make clip-clock-figures`` on clip-eco-07 reads the functional isp_clk registers at
+387.2 to 431.3 ps at SS (44.1 ps of spread; the base's 380.3 to 424.2 ps, 43.9 ps) and 214.4 to
+240.7 ps at FF, the macros at 372.1 to 417.7 ps. The 60 spare flops, each on the nearest
+isp_clk leaf, gated or not, lie at 292.3 to 428.1 ps at SS; they are the cause of the 126.2 ps
+register skew that the sign-off prints (clock_skew), which counts them as registers. The port
+register skew that the limits judge is 10.8 ps (isp_clk) and 7.1 ps (rx_clk) at SS.
+
+The 25 new flops joined the chains at their nearest isp_clk neighbour in a chain shorter than
+the longest, so the chains keep 962 to 1,040 flops: chain 8, nearest the output stage, went
+from 977 to 1,000 and chain 7 from 978 to 980 (``make scan-lengths`` on the stage's chain
+order), 15,764 flops in all.
 
 The spare groups lie on a 34 um grid where a register is within 20 um of a grid point, and
 where a register is still farther, at that register: 60 groups (23 on the grid, 37 added for

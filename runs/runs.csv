@@ -62,3 +62,6 @@ fast-final-04,b32dfc34b30d,route,16.34,0.00,,0,0,,
 bronzewing_fast-01,39bf8daa92dc,signoff,22.07,0.00,2.83,0,0,11414,68620
 fast-final-05,5e0567dca582,route,16.77,0.00,,0,0,,
 bronzewing_fast-02,952a458c4c7b,signoff,20.43,0.00,8.39,0,0,11351,67939
+clip-eco-07,5a1807adf622,eco,30.00,0.00,10.50,0,0,11207,65473
+bronzewing_clip_eco-03,a7ca58e9cbf5,signoff,34.10,0.00,9.66,0,0,11207,65473
+bronzewing_clip_eco-04,8cc7cae1e6d9,signoff,34.10,0.00,9.66,0,0,11207,65473

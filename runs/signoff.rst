@@ -706,3 +706,93 @@ again in the same clones (runs fresh15b and fresh16b)::
 
 The own checks that ``make signoff`` runs after these two sign-offs had not ended when this
 record was written.
+
+Release 1.4: functional ECO
+---------------------------
+
+The runs below judge the functional ECO, ``signoff run signoff/bronzewing_clip_eco.toml`` on
+the layout of ``make clip-eco`` (run record "Functional ECO"). Its configuration reads the
+updated kit's Liberty and extraction rules with the banned cells' installed views as the kit
+update ECO's does, the design description ``designs/bronzewing_clip_eco.json``, which names the
+patched copy of the RTL, model and testbench, the patch's netlist as ``files.synth``, a
+``[frozen]`` table against the kit update ECO's DEF, and the level's locked limits.
+
+clip-bench: lock, design and bench before the layout work
+----------------------------------------------------------
+
+``signoff run signoff/bronzewing_clip_eco.toml --only lock,design,bench`` passed before the
+first ECO stage (lock 3 of 3, design 14 of 14, bench 16 of 16); CI runs the same items on a
+fresh patched copy.
+
+bronzewing_clip_eco-01 and -02
+------------------------------
+
+bronzewing_clip_eco-01 (clip-eco-04) failed gatesim, equiv and rtl on a false net match of the
+patch (CLIPPED 3237 where 3229 was expected), and power, ir and goals with them.
+bronzewing_clip_eco-02 (clip-eco-05, commit abb6a1e) passed 30 items and failed rtl alone::
+
+    FAIL  rtl          registers: 140 of 15174 registers' next states differ from the RTL
+            note: 608 registers of the RTL have no partner: u_correct.leak_low[1][36], ...
+
+clip-rtl-a, ``--only rtl`` on the rebuilt clip-eco-06 database, failed the same way, and
+eco-rtl-a, ``signoff run signoff/bronzewing_eco.toml --only rtl`` on the kit update ECO's
+database on the same machine, passed 7 of 7 items. The causes and fixes are in the ECO run
+record. Neither run's figures were kept.
+
+bronzewing_clip_eco-03: release 1.4 functional ECO
+--------------------------------------------------
+
+``signoff run signoff/bronzewing_clip_eco.toml --record -j 12`` in full at commit a7ca58e, on
+the layout of clip-eco-07 (DEF sha256 a39e429d0fd7)::
+
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       10 of 10 items passed, 150 s
+            note: clock_tree: frozen.except allows 87 changes
+    PASS  slack        42 of 42 items passed, 142 s
+    PASS  clocks       16 of 16 items passed, 356 s
+    PASS  gatesim      24 of 24 items passed, 629 s
+    PASS  rtl          7 of 7 items passed, 632 s
+            note: not a full proof: 817 of 49610 compare points rest on 20000 random cycles
+    PASS  power        4 of 4 items passed, 672 s
+    PASS  equiv        6 of 6 items passed, 722 s
+    PASS  mutants      2 of 2 items passed, 732 s
+    PASS  drc          3 of 3 items passed, 754 s
+            note: the deck ran on 139 of the die's 693 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 773 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 74 s
+    SIGNOFF PASS bronzewing_clip_eco: 31 passed; not applicable: antenna, levels, record
+
+=============================== ================= ======================
+Figure                          bronzewing_eco-02 bronzewing_clip_eco-03
+=============================== ================= ======================
+Setup slack (func, SS)          +20.8 ps          +34.1 ps
+Setup between registers (SS)    +32.7 ps          +36.7 ps
+Hold slack (func, FF)           +9.7 ps           +9.7 ps
+Static IR drop                  3.1 mV (0.49%)    3.1 mV (0.49%)
+Power over the workload (SS)    88.8 mW           88.9 mW
+Port register skew (isp_clk)    14.1 ps           10.8 ps
+Register skew (sign-off)        40.0 ps           126.2 ps, spare flops counted
+Standard cells after synthesis  49,705            49,999
+Cells placed                    64,772            65,473
+RTL compare points left random  816 of 49,535     817 of 49,610
+Windows checked by the DRC deck 139 of 693        139 of 693
+=============================== ================= ======================
+
+A fourth fault item, an unlogged moved cell on the change report, was then added; ``--only
+faults`` (run clip-faults) passed 4 of 4 items.
+
+Release run of release 1.4
+--------------------------
+
+``signoff run signoff/bronzewing_clip_eco.toml --release -j 12`` at commit 8cc7cae, on the same
+layout, compared every figure with the record of bronzewing_clip_eco-03 (run
+bronzewing_clip_eco-04)::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  rtl          7 of 7 items passed, 881 s
+    PASS  faults       4 of 4 items passed, 86 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bronzewing_clip_eco: 32 passed; not applicable: antenna, levels
