@@ -24,3 +24,8 @@ LATENCY_SIM = $(POPPY) sim -f $(1) --top bronzewing_tb --seed 1 --threads $(LATE
 
 # Output stage alone, driven past the saturation of the clipped-subpixel count
 CLIP_COUNT_SIM = $(POPPY) sim -f $(1) --top clip_count_tb --seed 1 -nospecify
+
+# RTL runs of the functional ECO's patched testbench on mutants of its new logic
+CLIP_MUTANT_THREADS ?= 4
+CLIP_MUTANT_SIM = $(POPPY) sim -f $(1) --top bronzewing_tb --seed 1 --threads $(CLIP_MUTANT_THREADS) \
+  --build-threads $(CLIP_MUTANT_THREADS)
