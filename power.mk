@@ -20,7 +20,8 @@ POWER_CLIP_COMMITS ?= eco-power-01=7ca0d3f bronzewing_clip_eco-03=5a1807a
 power-report-clip-eco:
 	python3 scripts/power_report.py --limits signoff/$(DESIGN)_clip_eco.limits.toml $(addprefix --run ,$(POWER_CLIP_RUNS)) \
 	  $(addprefix --commit ,$(POWER_CLIP_COMMITS)) --rst runs/power_clip_eco.rst \
-	  --title "Functional ECO power breakdown" --target "make power-report-clip-eco"
+	  --title "Functional ECO power breakdown" --target "make power-report-clip-eco" --runs-variable POWER_CLIP_RUNS \
+	  --commits-variable POWER_CLIP_COMMITS
 
 # The report on a run without the clock tree's figure, and on a run whose groups miss its total by 1 mW
 power-report-fails:

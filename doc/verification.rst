@@ -243,7 +243,8 @@ exactly 0 and 16,383 do not count and that -1 and 16,384 do.
 
 The twelve runs are those of the locked bench, with the second seed of test=reset_phases
 replaced by test=clipped, which ends with the same reset-phase rounds. Figures are from the
-helper runs of the patched bench in Verilator (2.7 s of simulation for all twelve).
+run logs of the bench item of the sign-off run bronzewing_clip_eco-03 (the patched bench in
+Verilator on the patched RTL), whose CLIPPED line of each run gives them.
 
 .. list-table::
    :header-rows: 1
@@ -292,12 +293,17 @@ on the saturated beat.
 
 The sign-off's coverage and mutants ran on the patched RTL and bench (lines 99.5%, branches
 98.7%, mutants 28 of 30 and 19 of 20 in control logic, the same three survivors as before).
-Neither its draw nor a second draw (seed 2) put a mutant into the flags or the counter, so 12
-mutants of the new logic were made by hand on copies of the patched RTL (a lane's flag stuck
-at 0, each of the two clamp tests dropped, the upper test starting at bit 27, the offset
-ignored, no restart at the token, no clear at the reset, the token not opening the counter's
-gate, the token's flags counted, a lane left out of the sum, bit 15 and bit 0 stuck at 0).
-The bench caught all twelve, bit 15 only in test=clipped. The second draw left four
+Neither its draw nor a second draw (seed 2) put a mutant into the flags or the counter, so
+``make check-clip-mutants`` writes 12 mutants of the new logic on copies of the patched RTL
+(``tests/cases/clip_mutants.py``: lane 2's flag stuck at 0, negative sums let through,
+the upper test dropped, the upper test starting at bit 27, the offset ignored, no restart at
+the token, no clear at the reset, the token not opening the counter's gate, the token's flags
+counted, lane 3 left out of the sum, bit 15 and bit 0 stuck at 0) and runs test=clipped and
+test=workload of the patched bench on each, after both pass on the unmutated RTL. It caught
+all twelve, bit 15 only in test=clipped, and fails when one survives. Its first version left
+only ``total[31]`` out of the lower clamp test, and that mutant survived: the bits 30:26 of a
+negative sum within reach are ones, so the upper test flags it as well, and the change is no
+mutant of the function. The second draw left four
 survivors in the older logic: the bypass input of the ISP reset synchronizer,
 ``isp_rst_n_in_rx`` in the FIFO's write gate, ``settings_loaded`` in ``last_group``, and
 ``!port_valid`` in ``port_load``. They are listed as weaknesses; the bench has no new test
@@ -326,6 +332,10 @@ Own checks of the ECO's database:
    * - Saturation of CLIPPED on the output stage alone
      - ``make check-clip-count``
      - ``make check-clip-count-fails`` (a counter that wraps)
+   * - The bench against 12 mutants of the new flags and counter
+     - ``make check-clip-mutants``
+     - its own mutants; it fails when one survives, as it did on a change that is no mutant
+       (above)
    * - The patch's proof that a database net equals the new netlist's, by SAT where the
        support is wider than 16 inputs
      - every run of ``make clip-eco`` (the patch's log counts proved and refuted pairs)

@@ -796,3 +796,17 @@ bronzewing_clip_eco-04)::
     PASS  faults       4 of 4 items passed, 86 s
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS bronzewing_clip_eco: 32 passed; not applicable: antenna, levels
+
+eco-power-01: the kit update ECO's power for the functional ECO's page
+-----------------------------------------------------------------------
+
+The run folders that runs/power.rst reads are not kept, so the kit update ECO's power was
+judged again for the functional ECO's power page: ``signoff run signoff/bronzewing_eco.toml
+--only power,slack --out build/signoff/eco-power-01 -j 4`` on the DEF of bronzewing_eco-02
+(sha256 7a8e5de826fd, rebuilt by ``make eco``)::
+
+    PASS  power        4 of 4 items passed
+    PASS  slack        42 of 42 items passed, 223 s
+    figures: power_mw=88.825 period_ns=0.909 setup_slack_ns=0.020777 hold_slack_ns=0.009723
+
+The figures equal bronzewing_eco-02's.

@@ -307,7 +307,7 @@ def macro_groups(run):
 
 
 def write_report(path, runs, commits, limits_path, corner, plan_mw, title="Bronzewing-XTC power breakdown",
-                 target="make power-report"):
+                 target="make power-report", runs_variable="POWER_RUNS", commits_variable="POWER_COMMITS"):
     sources = ", ".join(f"{run['name']} ({run['folder']})" for run in runs)
     first = runs[0]
     lines = [
@@ -364,8 +364,8 @@ def write_report(path, runs, commits, limits_path, corner, plan_mw, title="Bronz
         "  the threshold voltage that its cell name ends in. It lies within the clock tree, register",
         "  and logic groups above and is shown apart, not added to the total.",
         "",
-        "You regenerate the page with ``make power-report``, and add runs with ``POWER_RUNS``",
-        "(pairs of name and folder) and ``POWER_COMMITS``. The script stops with an error when the",
+        f"You regenerate the page with ``{target}``, and add runs with ``{runs_variable}``",
+        f"(pairs of name and folder) and ``{commits_variable}``. The script stops with an error when the",
         f"groups of a run miss power_mw by more than {TOTAL_TOLERANCE_MW} mW, or when a figure, file, pin or",
         "line that it needs is missing or cannot be read. ``make power-report-fails`` shows it failing",
         "on a run folder without clock_power_mw and on one whose groups miss power_mw by 1 mW.",
@@ -438,6 +438,8 @@ def main():
     parser.add_argument("--plan-saving-mw", type=float, default=39.0, help="saving that the plan expects")
     parser.add_argument("--title", default="Bronzewing-XTC power breakdown", help="title of the report")
     parser.add_argument("--target", default="make power-report", help="make target that writes the report")
+    parser.add_argument("--runs-variable", default="POWER_RUNS", help="make variable that lists the runs")
+    parser.add_argument("--commits-variable", default="POWER_COMMITS", help="make variable that lists their commits")
     args = parser.parse_args()
 
     try:
@@ -466,7 +468,8 @@ def main():
         print(f"power_report: FAILED, {error}")
         return 1
 
-    write_report(Path(args.rst), runs, commits, args.limits, corner, args.plan_saving_mw, args.title, args.target)
+    write_report(Path(args.rst), runs, commits, args.limits, corner, args.plan_saving_mw, args.title, args.target,
+                 args.runs_variable, args.commits_variable)
     for run in runs:
         print(f"power_report: {run['name']}: " + ", ".join(f"{key} {run['groups'][key]:.3f}" for key, _ in GROUPS) +
               f", total {run['total']:.3f} mW")
