@@ -805,7 +805,7 @@ judged again for the functional ECO's power page: ``signoff run signoff/bronzewi
 --only power,slack --out build/signoff/eco-power-01 -j 4`` on the DEF of bronzewing_eco-02
 (sha256 7a8e5de826fd, rebuilt by ``make eco``)::
 
-    PASS  power        4 of 4 items passed
+    PASS  power        4 of 4 items passed, 526 s
     PASS  slack        42 of 42 items passed, 223 s
     figures: power_mw=88.825 period_ns=0.909 setup_slack_ns=0.020777 hold_slack_ns=0.009723
 
