@@ -717,12 +717,21 @@ update ECO's does, the design description ``designs/bronzewing_clip_eco.json``, 
 patched copy of the RTL, model and testbench, the patch's netlist as ``files.synth``, a
 ``[frozen]`` table against the kit update ECO's DEF, and the level's locked limits.
 
-clip-bench: lock, design and bench before the layout work
-----------------------------------------------------------
+clip-bench: lock, design and bench
+----------------------------------
 
-``signoff run signoff/bronzewing_clip_eco.toml --only lock,design,bench`` passed before the
-first ECO stage (lock 3 of 3, design 14 of 14, bench 16 of 16); CI runs the same items on a
-fresh patched copy.
+The request asked to show these items passing before the ECO's layout work. The order was not
+kept: the first ECO stage (commit e5ce5c6) was committed before the model and testbench
+patches (commit 360e0f5), and no run of these items before the layout work is on record.
+``signoff run signoff/bronzewing_clip_eco.toml --only lock,design,bench --out
+build/signoff/clip-bench -j 4`` at commit 468516e, on a fresh patched copy::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  design       14 of 14 items passed, 21 s
+    PASS  bench        16 of 16 items passed, 54 s
+    SIGNOFF PARTIAL bronzewing_clip_eco (not signed off): 3 passed; ...
+
+CI runs the same items on a fresh patched copy after ``make clip-eco-src``.
 
 bronzewing_clip_eco-01 and -02
 ------------------------------
