@@ -162,9 +162,12 @@ Setup and hold of the stage on its own extraction (flow/clip_eco.tcl, clip-eco-0
      FF          98.6 ps       0.0 ps      10.5 ps       0.0 ps
 
 Before repair the counter's inputs missed setup (its sum and saturation, placed beside the
-FIFO's write side). Repair changed 3 cells for slew, 18 for setup and 6 for hold. No cell
-that the kit-update ECO placed moved (largest move 0.000 um); 5 of its cells changed master
-in place (one resize and four Vt swaps).
+FIFO's write side). Repair changed 3 cells for slew, 18 for setup and 6 for hold (the
+stage's change log); 14 of the setup changes were Vt swaps of cells that the patch had
+copied, which the change report counts in the function cone, so it lists 3, 4 and 6 cells in
+the repair classes. No cell that the kit-update ECO placed moved (largest move 0.000 um); 5 of
+its cells changed master in place (one resize and four Vt swaps, among them the rx reset
+synchronizer's flop, which went to SLVT).
 
 The sign-off (bronzewing_clip_eco-03, the same figures in the release run
 bronzewing_clip_eco-04) reads +34.1 ps of setup at SS on rx_rst_n to rx_ready, +36.7 ps between
