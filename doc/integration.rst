@@ -642,10 +642,11 @@ What differs from the kit-update ECO:
   nets and are on no scan chain. Physical design, section Functional ECO, shows them.
 - 25 flops join the scan chains (chain 8 grows from 977 to 1,000 flops and chain 7 from 978
   to 980). The chains still hold 962 to 1,040 flops, so the longest shift is unchanged.
-- The port timing moves by less than 1 ps: the resolved budgets of the views differ from the
-  kit-update ECO's by 0.3 to 0.6 ps (out_ready -max 858.6 ps, out_data and out_valid -max
-  62.8 ps and -min -408.6 ps, rx_data and rx_valid -max 1,078.3 ps and -min 300.7 ps,
-  rx_ready -max 429.3 ps, at SS from the clock pin).
+- The port timing moves by less than 1 ps: the resolved budgets of the hand-off SDC differ
+  from the kit-update ECO's by 0.2 to 0.6 ps (out_ready -max 858.6 ps, out_data and out_valid
+  -max 63.0 ps and -min -408.6 ps, rx_data and rx_valid -max 1,078.3 ps and -min 300.7 ps,
+  rx_ready -max 429.3 ps, at SS from the clock pin; ``make handoff-clip-eco`` on clip-eco-07
+  against ``make handoff-eco`` in the fresh clone of release 1.4).
 
 What does not change: the outline (325.296 x 204.930 um), the pins and their order, the
 keep-out, the supply pins and power grid, the macros and their placement, the clocks, modes,
