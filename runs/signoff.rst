@@ -819,3 +819,52 @@ judged again for the functional ECO's power page: ``signoff run signoff/bronzewi
     figures: power_mw=88.825 period_ns=0.909 setup_slack_ns=0.020777 hold_slack_ns=0.009723
 
 The figures equal bronzewing_eco-02's.
+
+make signoff from a fresh clone, release 1.4
+--------------------------------------------
+
+A fresh clone of the release commit 38aca9e (run fresh17), with an empty HOME and an empty
+build folder beside the project's lock folder, with 105 GB of the disk free, ran ``make
+signoff SIGNOFF_JOBS=8`` from 03:53 to 05:47, 113 min 34 s, and ended with exit status 0::
+
+    PASS  faults       2 of 2 items passed, 47 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+    PASS  faults       3 of 3 items passed, 9 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+    PASS  faults       3 of 3 items passed, 94 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bronzewing_compact: 31 passed; not applicable: frozen, antenna, levels
+    PASS  faults       3 of 3 items passed, 84 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bronzewing_fast: 31 passed; not applicable: frozen, antenna, levels
+    PASS  faults       4 of 4 items passed, 121 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bronzewing_clip_eco: 32 passed; not applicable: antenna, levels
+
+=================== ============================== =============
+Level               DEF                            sha256
+=================== ============================== =============
+Base                equal to signoff-07's          35efe32bc33a
+Kit update ECO      equal to bronzewing_eco-02's   7a8e5de826fd
+Compact derivative  equal to bronzewing_compact-01 3ebd28dc04dd
+Speed grade         equal to fast-final-05's       a5fc05a0986d
+Functional ECO      equal to clip-eco-07's         a39e429d0fd7
+=================== ============================== =============
+
+Every own check that follows each sign-off passed: at the base, the derivative and the speed
+grade the floorplan, SLVT share (0.00%, 0.00%, 10.47%), four-state reset, scan shift of all 16
+chains, views, clock gating (97.3%, 97.3%, 96.7%), SRAM gates, latency (largest 10 cycles) and
+the routed equivalence proof (EQUIVALENT); at the kit update ECO the banned-cell checks, the
+frozen grid, the change report (32 changes, each with its cause), SLVT, scan shift and views;
+at the functional ECO the banned-cell check, the frozen grid, SLVT (0.03%), scan shift,
+four-state reset, clock gating (97.3%, 15,338 of 15,768), views, SRAM gates (enables at least
++140.0 ps at SS, pin slew at most 31.6 ps, hold at least +29.5 ps at FF), latency (largest 10
+cycles), the saturation test, the connection check, the spare check (660 cells in 60 groups),
+the change report (1,084 changes, each with its cause) and the clock figures. The change
+reports rewrote their commit lines only, runs/eco.rst to 3f7fe85 and
+runs/clip_eco_changes.rst to 3aad1fb, the last commits that changed a file that their stamps
+hash (``tools/tools.mk`` and ``clip_eco.mk``); the project keeps the lines of the runs that
+made the reports. This run closes release 1.3's open point: all five levels ended in one piece
+with their own checks.
