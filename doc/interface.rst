@@ -314,10 +314,13 @@ since the previous status beat (or since the ISP reset), and saturate.
    * - 42
      - GRID_EN of the frame that follows
    * - 63:43
-     - CLIPPED (functional ECO level only; 0 at every other level): the number
-       of output subpixels, over the pixel quads since the previous status
-       beat (or since the ISP reset), whose rounded value before the final
-       clamp was below 0 or above 16,383; saturates at 2,097,151
+     - CLIPPED (0 at the base, kit-update ECO, compact and faster speed
+       grade levels): the number of output subpixels, over the pixel quads
+       since the previous status beat (or since the ISP reset), whose rounded
+       value before the final clamp was below 0 or above 16,383 at the
+       functional ECO level (``bronzewing_clip_eco``), and above 16,383 only
+       at the metal-only ECO level (``bronzewing_metal_eco``); saturates at
+       2,097,151
 
 An event counts in the first status beat that the output stage fills in
 after the event, so a test sums the counters over status beats.
@@ -325,17 +328,35 @@ after the event, so a test sums the counters over status beats.
 Clipped-subpixel count
 ~~~~~~~~~~~~~~~~~~~~~~
 
-CLIPPED exists only at the functional ECO level of release 1.4
-(``bronzewing_clip_eco``). The base, the kit-update ECO, the compact
+CLIPPED exists at two levels: the functional ECO of release 1.4
+(``bronzewing_clip_eco``) and the metal-only ECO of release 1.5
+(``bronzewing_metal_eco``). The base, the kit-update ECO, the compact
 derivative and the faster speed grade read 0 in bits 63:43 of every status
-beat, as before.
+beat, as before. The two levels differ only in which clamp counts; the
+field's width, its saturation, the frame-N rule and the behaviour at resets
+and aborted frames described below hold at both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - A subpixel counts when its rounded value before the final clamp is
+   * - ``bronzewing_clip_eco`` (release 1.4)
+     - below 0 or above 16,383 (either clamp)
+   * - ``bronzewing_metal_eco`` (release 1.5)
+     - above 16,383 (the upper clamp only)
+   * - every other level
+     - never (the field reads 0)
 
 - What counts: each of the four subpixels of a pixel quad whose rounded value
   before the final clamp of the correction datapath, that is
   (gain product + offset x 1024 + 2048) / 4096 taken towards minus infinity,
-  is below 0 or above 16,383. Such a subpixel leaves the block as 0 or 16,383.
-  A subpixel whose rounded value is exactly 0 or 16,383 does not count. A quad
-  adds 0 to 4.
+  is above 16,383 at either ECO level, or below 0 at the functional ECO level.
+  Such a subpixel leaves the block as 16,383 (or 0). A subpixel whose rounded
+  value is exactly 0 or 16,383 does not count. At the metal-only ECO level a
+  subpixel whose rounded value is below 0 (the lower clamp, which leakage
+  subtraction drives in dark areas) leaves the block as 0 and does not count,
+  so the field reads highlight clipping alone. A quad adds 0 to 4.
 - What does not count: the clamp of the coefficient engine (the gains and the
   unmixing coefficients it forms), status beats, and anything that does not
   leave the block as a pixel quad.

@@ -786,3 +786,31 @@ Spare cells                    about 1% of the instances, every functional
 
 How the change is taken on the database, the spare cells and the results are in the
 Bronzewing-XTC physical design, section Functional ECO.
+
+Metal-only ECO: highlight clip count
+------------------------------------
+
+Sign-off level ``bronzewing_metal_eco`` (release 1.5) changes what CLIPPED counts: only
+subpixels whose rounded value before the final clamp is above 16,383 (Bronzewing-XTC
+interface, section Clipped-subpixel count). The lower clamp, which fires where leakage
+subtraction takes a dark subpixel below zero, no longer counts, so a low-light frame's count
+shows its highlight clipping alone.
+
+- Flag function: each of the four flags ``out_clip`` becomes ``!total[31] && |total[30:26]``
+  in place of ``total[31] || |total[30:26]``, with ``total`` the clamp's rounded sum. Since
+  the sign bit implies the old flag, the new flag is also ``old && !total[31]`` and
+  ``old XOR total[31]``. The flags still load with ``out_pix`` at stage valid 8 behind the
+  same clock gate. Nothing else changes: the counter, its gate, the status word and the
+  FIFO are release 1.4's.
+- How it is made: in the metal layers alone, on the functional ECO's routed database, from
+  its existing nets and its spare cells. No cell is added, removed, moved, resized or
+  swapped in Vt, and the fill stays; the base layers (wells, diffusion, poly, contacts and
+  the cells' own shapes) are those of release 1.4.
+- Latency and rate: unchanged. Latency stays 10 cycles of isp_clk from the window register
+  to out_valid (at most 14), and throughput 500 quads per 1,000 clocks.
+- Like release 1.4, the RTL, model and testbench of the release stay as they are: the
+  change is a second set of patches, applied by make after release 1.4's to a copy for this
+  level alone.
+
+How the change is taken on the database, the spares used and the results are in the
+Bronzewing-XTC physical design, section Metal-only ECO.
