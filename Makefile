@@ -41,13 +41,23 @@ PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON := designs/$(LEVEL_NAME).json
 LEVEL_SRC := build/$(LEVEL_NAME)/src/patched.sha
 LEVEL_SYNTH_REFERENCE := build/$(LEVEL_NAME)/synth_reference/choices.txt
+else ifeq ($(LEVEL),metal_eco)
+# Metal-only ECO on the functional ECO's database: the doubly patched RTL, synthesized as the functional
+# ECO's is, from the copy that metal_eco.mk patches
+LEVEL_NAME := $(DESIGN)_metal_eco
+FLOW_CONFIG := flow/config.mk
+LEVEL_CONFIG := flow/config.mk
+PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
+DESIGN_JSON := designs/$(LEVEL_NAME).json
+LEVEL_SRC := build/$(LEVEL_NAME)/src/patched.sha
+LEVEL_SYNTH_REFERENCE := build/$(DESIGN)_clip_eco/synth_reference/choices.txt
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 FLOW_CONFIG := flow/config.mk
 LEVEL_CONFIG := flow/config.mk
 PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
 else
-$(error LEVEL must be base, compact, fast or clip_eco, not $(LEVEL))
+$(error LEVEL must be base, compact, fast, clip_eco or metal_eco, not $(LEVEL))
 endif
 # ISP and receiver clock periods in ps, which the functional constraints read in synthesis, layout and every report, and the
 # registers that synthesis leaves without a clock gate: the faster speed grade's (flow/fast.mk), and at the
@@ -335,6 +345,7 @@ include checks.mk
 include handoff.mk
 include eco.mk
 include clip_eco.mk
+include metal_eco.mk
 include power.mk
 
 FORCE:

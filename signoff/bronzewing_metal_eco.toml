@@ -1,0 +1,109 @@
+include = "signoff/bronzewing_metal_eco.limits.toml"
+design = "designs/bronzewing_metal_eco.json"
+
+[vars]
+kitlib = "build/kit/asap7/lib/NLDM"
+
+# The doubly patched RTL, synthesized as the functional ECO's, and the database changed in metal alone
+[files]
+synth = "build/bronzewing_metal_eco/synth/bronzewing.v"
+def = "build/bronzewing_metal_eco/eco/metal_eco.def"
+gds = "build/bronzewing_metal_eco/eco/metal_eco.gds"
+
+# Updated kit: Liberty without the banned cells, extraction rules with the raised capacitance. The base's
+# synthesized netlist still holds banned cells, so each corner reads their installed views as an extra
+# library; check_banned.py keeps them out of the ECO.
+
+[[corner]]
+name = "SS"
+lib = [
+  "$kitlib/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz",
+  "$kitlib/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
+  "$kitlib/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz",
+  "$kitlib/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
+  "$kitlib/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz",
+]
+extra_lib = ["build/bronzewing/eco/banned_views/banned_cells_SS.lib"]
+rcx = "build/kit/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = [
+  "$kitlib/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz",
+  "$kitlib/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz",
+  "$kitlib/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz",
+  "$kitlib/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib",
+  "$kitlib/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz",
+]
+extra_lib = ["build/bronzewing/eco/banned_views/banned_cells_TT.lib"]
+rcx = "build/kit/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = [
+  "$kitlib/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
+  "$kitlib/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
+  "$kitlib/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz",
+  "$kitlib/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
+  "$kitlib/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz",
+]
+extra_lib = ["build/bronzewing/eco/banned_views/banned_cells_FF.lib"]
+rcx = "build/kit/asap7/rcx_patterns.rules"
+
+[platform]
+lef = [
+  "build/kit/asap7/lef/asap7_tech_1x_201209.lef",
+  "build/kit/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+  "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+  "build/kit/asap7/lef/fakeram_256x128.lef",
+  "build/kit/asap7/lef/fakeram7_256x256.lef",
+]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n", "isp_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports; each asserts through the clear of its reset synchronizer and releases on the synchronizer's second stage"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.write_gray", "u_rx_fifo.read_gray"]
+stages = 3
+reason = "Gray-coded FIFO pointers, one bit changing per step, each through three flops of the reading clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_isp_reset_sync.hold_active", "u_rx_reset_sync.hold_active"]
+reason = "reset indications into the other clock domain, asserted and released through two flops of that clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.g_row[*].row_data"]
+reason = "FIFO words, read only once the synchronized write pointer shows them written"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "frames_start_ns"
+to_ns = "frames_end_ns"
