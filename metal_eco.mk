@@ -23,3 +23,4 @@ $(METAL_SRC)/patched.sha: FORCE
 	  for patch in $(METAL_PATCHES); do echo "metal-eco-src: applying $$patch"; \
 	    patch -p1 -s --no-backup-if-mismatch -d $(METAL_SRC) < $$patch || exit 1; done && \
 	  mv $(METAL_BUILD)/patched.sha.new $@; fi
+include metal_eco_tests.mk
