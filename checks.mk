@@ -66,6 +66,10 @@ ci:
 	signoff run signoff/$(DESIGN)_clip_eco.toml --only lock,design,bench --out build/ci/clip_eco_bench \
 	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) check-clip-count
+	$(MAKE) metal-eco-src
+	signoff run signoff/$(DESIGN)_metal_eco.toml --only lock,design,bench --out build/ci/metal_eco_bench \
+	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(MAKE) check-metal-count
 	$(MAKE) check-latency
 	$(MAKE) place
 	$(MAKE) check-placed
