@@ -107,3 +107,8 @@ mode = "func"
 workload = "test=workload"
 from_ns = "frames_start_ns"
 to_ns = "frames_end_ns"
+
+# A lane whose flag counts the lower clamp again must fail the bench
+[[fault]]
+patch = "tests/faults/metal_lower_clamp_lane.patch"
+fails = "bench"
