@@ -258,7 +258,7 @@ limits and the floorplan scripts that the base shares.
        derivative.
      - ``make signoff`` from a fresh clone, which rebuilt the base DEF and the ECO's DEF
        equal to the byte to those of signoff-07 and bronzewing_eco-02, with the ECO's
-       frozen check passing (README, section Release 1.2)
+       frozen check passing (Bronzewing-XTC release notes, section Release 1.2)
 
 Speed grade review
 ------------------
@@ -319,8 +319,9 @@ reset and crossing bounds.
        they are, and the speed grade plants the same two.
      - The fault items of bronzewing_fast-02 (3 of 3); ``make signoff`` from a fresh clone
        with the base, the ECO and the derivative in SIGNOFF PASS and their DEFs equal to
-       the byte to signoff-07, bronzewing_eco-02 and bronzewing_compact-01 (README,
-       section Release 1.3); ``make LEVEL=fast check-latency`` (10 cycles)
+       the byte to signoff-07, bronzewing_eco-02 and bronzewing_compact-01
+       (Bronzewing-XTC release notes, section Release 1.3); ``make LEVEL=fast
+       check-latency`` (10 cycles)
    * - FS-4
      - The sign-off requires some bench run to apply each clock's period within 1%. The
        locked bench drives the receiver at twice the ISP period, 1.600 ns at the new

@@ -1,0 +1,668 @@
+Bronzewing-XTC release notes
+============================
+
+Each release of Bronzewing-XTC is a commit from which ``make signoff`` rebuilds every level
+that the release has and signs it off. A release adds a level or changes one, and leaves
+the DEFs of the levels before it equal to the byte.
+
+======= ======== ========================================================= ================
+Release Commit   Adds                                                      Levels
+======= ======== ========================================================= ================
+1.4     38aca9e  Functional ECO ``bronzewing_clip_eco``, the CLIPPED count Five
+1.3     eb8eda2  Faster speed grade ``bronzewing_fast`` at 1.25 GHz        Four
+1.2     b748bdd  Compact derivative ``bronzewing_compact``                 Three
+1.1     c508a81  Power recovery of the base and the kit update ECO         Two
+1.0     07e94c6  Base ``bronzewing`` and kit update ECO ``bronzewing_eco`` Two
+======= ======== ========================================================= ================
+
+To rebuild a release, check out its commit in a clone of its own beside the lock folder
+(``git worktree add ../bronzewing-1.3 eb8eda2``), make its ``build`` a fresh folder, and
+run ``make signoff`` there. Each builds the levels that it had, as its section below
+describes.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the block's first functional ECO, ``bronzewing_clip_eco``. The status beat
+gains ``CLIPPED`` in bits 63:43, the number of output subpixels since the previous status
+beat whose rounded value the final clamp limited, saturating at 2,097,151. The ECO is taken
+on the routed database of the kit update ECO (run eco-06, signed off as bronzewing_eco-02),
+with the outline, pins, macros, power grid and clock tree held. The patch is the
+difference between the patched RTL's synthesis and the database at every register and
+port. It adds 228 cells and removes 182, and no cell of the database moved. The same ECO
+places 60 groups of spare cells (660 cells, 1.01% of the instances), with every functional
+register within 20.3 um of one, for a later change in the metal layers alone. The RTL,
+testbench and model changes are patches in eco/, and the four released levels are
+unchanged.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Release 1.4 is commit 38aca9e. The functional ECO's layout inputs are those of commit
+5a1807a, built by ``make clip-eco`` in run clip-eco-07. Its record run, ``signoff run
+signoff/bronzewing_clip_eco.toml --record`` (bronzewing_clip_eco-03, at commit a7ca58e,
+which adds the SAT proof's test and the rebuilt views to 5a1807a), ended in "SIGNOFF PASS
+bronzewing_clip_eco: 31 passed; not applicable: antenna, levels, record". Its release run,
+``--release`` at commit 8cc7cae (bronzewing_clip_eco-04), ended in "SIGNOFF PASS
+bronzewing_clip_eco: 32 passed; not applicable: antenna, levels" with record 22 of 22 and
+faults 4 of 4.
+
+The commits from 8cc7cae to 38aca9e add the clock figures with the spare flops apart, a
+make target of the power page and the tools notes. The commits after 38aca9e change
+documents, give the power page's generator a title and target of the page's own, and add
+the mutant check of the new logic (``make check-clip-mutants``). None of them changes an
+input of the layout or of the sign-off.
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of 38aca9e with an empty HOME and an
+empty build folder, beside the lock folder (run fresh17, 105 GB free at the start), ran all
+five levels in one piece in 113 min 34 s. It printed these lines, with every record
+compared and every fault item passing::
+
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bronzewing_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_fast: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_clip_eco: 32 passed; not applicable: antenna, levels
+
+Every DEF was equal to the byte to the one signed off:
+
+=================== ================================ ==============
+Level               DEF equal to that of             sha256 begins
+=================== ================================ ==============
+bronzewing          signoff-07                       35efe32bc33a
+bronzewing_eco      bronzewing_eco-02                7a8e5de826fd
+bronzewing_compact  bronzewing_compact-01            3ebd28dc04dd
+bronzewing_fast     fast-final-05                    a5fc05a0986d
+bronzewing_clip_eco clip-eco-07                      a39e429d0fd7
+=================== ================================ ==============
+
+Every own check that ``make signoff`` runs after each sign-off passed at every level. Among
+them were the routed equivalence proofs of the base, the derivative and the speed grade
+(EQUIVALENT). For the functional ECO they were the banned-cell, frozen-grid, SLVT (0.03%),
+scan shift, reset, gating (97.3%), view, SRAM gate (enables at least +140.0 ps, hold at
+least +29.5 ps), latency (10 cycles), saturation, connection, spare and change-report
+checks and the clock figures. The figures equal those below. The change reports rewrote
+only their commit lines, runs/eco.rst to 3f7fe85 and runs/clip_eco_changes.rst to 3aad1fb,
+the last commits that changed a file that their inputs name (``tools/tools.mk`` and
+``clip_eco.mk``). This also closes release 1.3's open point, whose fresh clone had stopped
+on a full disk (run record "Whole sign-off runs", section Release 1.4).
+
+Release 1.4 rebuilds the same base, ECO, compact and speed grade DEFs as release 1.3, to the
+byte.
+
+Items closed
+~~~~~~~~~~~~
+
+These are the items of the request, in its order:
+
+#. Lock. The lock was copied again with signoff/bronzewing_clip_eco.limits.toml, and the
+   ``lock`` item passed at every level (3 of 3), with rtl/, tb/ and model/ equal to release
+   1.3.
+#. Interface. ``CLIPPED`` (bits 63:43) is in the status packet table of the interface
+   document, with the ISP reset, receiver reset and aborted frame. The specification has a
+   section on the flags, the counter, their clock gates and the unchanged latency of 10
+   cycles.
+#. Patches and bench. eco/rtl.patch, eco/model.patch and eco/tb.patch are applied to a copy
+   by ``make clip-eco-src``. Twelve bench runs compare CLIPPED in every status beat,
+   test=clipped among them. The saturation is tested on the output stage alone (``make
+   check-clip-count``, failing on a wrapped count). Coverage is 99.5% of lines and 98.7% of
+   branches, mutants 28 of 30 and 19 of 20 on the patched RTL, and 12 of 12 mutants of the
+   new logic (``make check-clip-mutants``). ``--only lock,design,bench`` passed in run
+   clip-bench and in CI, but not before the layout work as asked.
+#. Synthesis. The equivalence trial (run clip-equiv-trial) proved the released ECO netlist
+   equal to the compact derivative's netlist of the same RTL on the updated kit, 6 of 6
+   items with nothing undecided, so the proof accepts the other form of the product trees.
+   The patch was synthesized on the installed kit with the base's settings and choices
+   (49,999 standard cells, synth-clip-01, run size record).
+#. The patch on the database. ``make clip-eco`` rewires 441 register inputs, adds 25
+   registers and a gate, splits the 80 ties of the kept constant bits and removes 102 dead
+   gates. Every new cell goes through the banned-master replacement (none needed), the
+   largest move of an existing cell is 0.000 um, and the counter has its own gate. The new
+   flops are stitched into chains 7 and 8 (962 to 1,040 flops a chain). ``make
+   check-clip-connections`` passes and fails on its two planted faults. The ECO run record
+   has runs clip-eco-01 to -07 with cause and fix.
+#. Spare cells. 60 groups of 660 cells (1.01%) are placed, with a worst reach of 20.3 um
+   against 25 um, and the spare flops sit on isp_clk leaves off the chains. ``make
+   check-spares`` passes, and fails on a spare in use and on a group moved away. The
+   physical design document shows the groups.
+#. Sign-off configuration. signoff/bronzewing_clip_eco.toml holds the locked limits, the
+   updated kit's views, the patch's netlist and a ``[frozen]`` table against the kit update
+   ECO's final DEF. The table covers ports, pins, pin order, outline and clock tree, with
+   every added clock cell and sink under ``except``, and M8, M9, V7 and V8. It has four
+   fault items: a banned instance, an unlogged move, a moved strap, and the bench on a patch
+   that drops the field.
+#. Targets. Every target is met (table below), with power 88.9 mW at SS against 97 mW.
+#. Change report. runs/clip_eco_changes.rst and .csv list 1,084 instance changes by class,
+   each with its cause.
+#. Hand-off. ``make handoff-clip-eco`` builds the views, views/clip_eco/ has four
+   ``[[rebuilt]]`` entries (rebuilt 4 of 4), and the integration notes have a section on
+   the functional ECO.
+#. Other levels and the fresh clone. ``make signoff`` runs all five levels. In a fresh clone
+   of 38aca9e all five printed SIGNOFF PASS in one piece, in 113 min 34 s, with the four
+   released DEFs rebuilt to the byte.
+#. Documents. The review has rows FE-1 to FE-5, and the targets table has the functional
+   ECO's column.
+
+Nothing was pending in signoff/pending or tb/pending.
+
+Figures of the functional ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run is bronzewing_clip_eco-03 (SIGNOFF PASS, 31 checks, with its own locked
+limits) and its release run bronzewing_clip_eco-04 (32 checks). The project's own checks
+ran on clip-eco-07.
+
+============================ ============================================ ====================
+Target                       Figure                                       Run or check
+============================ ============================================ ====================
+Power at SS, workload        88.9 mW, 68.1 mW of it in the SRAMs          bronzewing_clip_eco-03,
+                                                                          eco-power-01
+Flops behind a clock gate    97.3% (15,338 of 15,768), the 60 spare       ``make
+                             flops apart                                  check-clock-gating``
+Throughput                   500 quads per 1,000 clocks                   bronzewing_clip_eco-03
+Latency                      10 cycles on the patched RTL                 ``make LEVEL=clip_eco
+                                                                          check-latency``
+Cells after synthesis        49,999, the patched RTL synthesized like the synth-clip-01
+                             base (the patch adds 228 cells and removes
+                             182)
+Die area                     66,662.9 um2 as the base, core 1.600:1       bronzewing_clip_eco-03
+                             (goals: the base's area, aspect 1.595 to
+                             1.605)
+Utilization                  The ECO's floorplan
+Setup, routed, SS            +34.1 ps (rx_rst_n to rx_ready), +36.7 ps    bronzewing_clip_eco-03
+                             between registers
+Hold, routed, FF             +9.7 ps, a scan shift path in the            bronzewing_clip_eco-03
+                             coefficient engine
+Hold into the SRAMs, FF      +29.5 ps                                     ``make sram-gates``,
+                                                                          bronzewing_clip_eco-03
+SRAM gate enables, SS        +140.0 ps                                    ``make sram-gates``,
+                                                                          bronzewing_clip_eco-03
+Port register skew, SS       10.8 ps (isp_clk), 7.1 ps (rx_clk)           bronzewing_clip_eco-03
+Static IR drop per rail, SS  0.49% (3.1 mV)                               bronzewing_clip_eco-03
+DRC markers judged           0 in the sign-off's draw, 139 of 693 windows bronzewing_clip_eco-03
+SLVT share                   0.03%                                        ``make check-slvt``
+Banned instances             0                                            ``make check-banned``
+Changed instances            1,084, each with its cause: 228 cells of     ``make
+                             the function cone (441 connections), 80      clip-eco-report``
+                             split constants, 102 dead gates, 1 clock
+                             buffer, 660 spares and 13 repair cells, and
+                             50 scan connections
+Line and branch coverage     99.5%, 98.7% (patched RTL)                   bronzewing_clip_eco-03
+Mutants caught               28 of 30, 19 of 20 (patched RTL)             bronzewing_clip_eco-03
+Random compare points        817 of 49,610                                bronzewing_clip_eco-03
+isp_clk insertion, SS        387.2 to 431.3 ps at the registers, 372.1 to ``make
+                             417.7 ps at the SRAM pins, 44.1 ps of skew   clip-clock-figures``
+isp_clk insertion, FF        214.4 to 240.7 ps, 207.3 to 236.5 ps,        ``make
+                             26.3 ps (spare flops apart)                  clip-clock-figures``
+rx_clk insertion, SS         343.3 to 354.7 ps, 11.4 ps of skew           ``make
+                                                                          clip-clock-figures``
+rx_clk insertion, FF         178.9 to 192.2 ps, 13.3 ps                   ``make
+                                                                          clip-clock-figures``
+Scan chains                  16 chains of 962 to 1,040 flops, 15,764 in   ``make scan-lengths``
+                             all
+============================ ============================================ ====================
+
+Open points at release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The functional ECO's sign-off first failed its RTL comparison on a correct database
+  (bronzewing_clip_eco-02, clip-eco-05). 608 product registers of the correction unit,
+  which the patch does not touch, had no partner while the patch copied 302 gates of wide
+  support. With those nets proved by SAT and taken from the database (202 copies) every
+  register pairs. Why the command's pairing depended on the copies was not found (run
+  record "Functional ECO").
+- ``make LEVEL=clip_eco equiv-routed`` on clip-eco-07 ended INCONCLUSIVE (exit 2) after
+  507 s with no relation between the registers. Two tries in its job folder, with the
+  resets named (``reset``, 8 cycles) and then with the base's synthesis stages as hints in
+  place of the patched synthesis's, ended the same after 611 and 625 s (2,269 registers
+  without a partner). The sign-off's equiv item (the routed netlist against the patch's
+  netlist) and rtl item (against the patched RTL) passed in bronzewing_clip_eco-03 and -04.
+- ``--only lock,design,bench`` was run and passed after the ECO stage (run clip-bench, and
+  in CI). No earlier run is on record.
+- No bench run reaches the saturation of CLIPPED.
+- The sign-off's two mutant draws put no mutant into the new flags or counter. The 12
+  mutants of the new logic are caught on two of the twelve bench runs. The four survivors
+  of the second draw are listed in the verification document.
+- The sign-off prints 126.2 ps of isp_clk register skew for the functional ECO
+  (bronzewing_clip_eco-03) against 40.0 ps for the kit update ECO, because the 60 spare
+  flops sit on the nearest leaf, gated or not (292.3 to 428.1 ps at SS).
+- The new flops went to chains 7 and 8, which now hold 980 and 1,000 flops, within the
+  base's spread of 962 to 1,040.
+- The Bronzewing-XTC power breakdown reads the run folders signoff-04 to bronzewing_fast-02,
+  which are not kept. The functional ECO's breakdown stands beside a new run of the kit
+  update ECO's power item on its signed-off DEF (eco-power-01, run record "Functional ECO
+  power breakdown").
+- The DRC deck checked 139 of the functional ECO's 693 windows in each of its two sign-off
+  runs. No further draws were run for it.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the faster speed grade, ``bronzewing_fast``. It is the compact derivative
+with ``isp_clk`` at 1.25 GHz (0.800 ns), with release 1.1's RTL and function and the compact
+derivative's outline, keep-out, pins, supply pins and kit, so that it can take the compact
+derivative's place in the chip. It closes with SLVT cells on 10.47% of the instances, the
+output stage's port cells in a band beside their pins, and a wire rule on the clock tree
+that brings the isp_clk skew to 37.3 ps at SS. The base, the ECO and the compact derivative
+are unchanged, to the byte of their DEFs.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Release 1.3 is commit eb8eda2, and the commits after it change documents only. The speed
+grade is built by ``make layout-fast`` from the layout inputs of commit 5e0567d (run
+fast-final-05). Its record run, ``signoff run signoff/bronzewing_fast.toml --record``
+(bronzewing_fast-02, at commit 952a458), ended in "SIGNOFF PASS bronzewing_fast: 30 passed;
+not applicable: frozen, antenna, levels, record". Its release run, at commit 1db024d,
+ended in "SIGNOFF PASS bronzewing_fast: 31 passed; not applicable: frozen, antenna, levels"
+with record 22 of 22.
+
+eb8eda2 differs from 1db024d in the functional constraints only, in the branch that the
+levels at 1.1 GHz take. A first fresh-clone ``make signoff`` of 1db024d failed the base's
+record item, whose count of exceptions had risen from 16 to 17 when the reset ports' bound
+was split in two, and eb8eda2 keeps one bound there (run record "Whole sign-off runs",
+section Release 1.3).
+
+Fresh clones
+~~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of eb8eda2 with an empty HOME, beside the
+lock folder, printed SIGNOFF PASS for the base (31 passed) and the ECO (32 passed), each
+with its record compared and every own check passing. The base DEF was equal to the byte
+to signoff-07's and the ECO DEF to bronzewing_eco-02's. It rebuilt the compact
+derivative's DEF equal to bronzewing_compact-01's, and a second fresh clone rebuilt the
+speed grade's DEF equal to fast-final-05's (bronzewing_fast-02).
+
+Both clones' sign-offs of those two levels then stopped when the disk filled, and were
+started again in the same clones. There they printed "SIGNOFF PASS bronzewing_compact: 31
+passed" and "SIGNOFF PASS bronzewing_fast: 31 passed", each with record 22 of 22 and faults
+3 of 3. The own checks that ``make signoff`` runs after those two sign-offs were still
+running when the release was recorded. Release 1.4's fresh clone (run fresh17) closed this
+point.
+
+Release 1.3 rebuilds the same base, ECO and compact DEFs as release 1.2, to the byte.
+
+Items closed
+~~~~~~~~~~~~
+
+- The speed grade's level, configuration and design description with its locked limits.
+  ``--only design,bench`` passed before the first layout (run fast-db).
+- The functional constraints take the ISP and receiver periods from the level. isp_rst_n
+  and the crossings are bounded by 0.800 ns and rx_rst_n by 0.909 ns, and the other levels'
+  constraints are unchanged line for line.
+- The trial at the new clock (run record "Speed grade trial").
+- Each path group closed at its cause (run record "Closure of the faster speed grade").
+  out_ready is closed by a band beside the pins and by leaving its registers ungated, the
+  clock skew by a wire rule on the tree (37.3 ps against release 1.2's 50.1 ps), SLVT by a
+  Vt recovery after global routing, and the test_mode nets' slew by a repair with their
+  case analysis released.
+- The SRAM gate enables at +57.3 ps at SS without a change to their logic.
+- No RTL change, so no define, no rewritten fault patch and no new latency fault.
+- The speed grade's views (views/fast/) and integration notes.
+- The review rows FS-1 to FS-5.
+
+Nothing was pending in signoff/pending or tb/pending.
+
+Figures of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run is bronzewing_fast-02 (SIGNOFF PASS, 30 checks, with its own locked
+limits). The project's own checks ran with ``LEVEL=fast`` on the layout of fast-final-05.
+
+============================ ============================================ ====================
+Target                       Figure                                       Run or check
+============================ ============================================ ====================
+Power at SS, workload        94.6 mW, 68.4 mW of it in the SRAMs, against bronzewing_fast-02
+                             at most 101 mW in its own limits
+Leakage at SS                2.41 mW, of the standard cells 0.609 mW, of  bronzewing_fast-02
+                             SLVT cells 0.418 mW
+Flops behind a clock gate    96.7% (15,224 of 15,743), the 64 flags and   ``check-clock-gating``
+                             the 89 registers that out_ready enables
+                             ungated
+Throughput                   500 quads per 1,000 clocks, 625 million      bronzewing_fast-02
+                             quads a second at 1.25 GHz
+Latency                      10 cycles, same RTL                          ``check-latency``
+Cells after synthesis        50,430 (updated kit, SLVT available, isp_clk bronzewing_fast-02
+                             at 800 ps)
+Die area                     The compact derivative's (its goal: 56,176   bronzewing_fast-02
+                             to 56,178 um2), core 1.600:1
+Utilization                  65.25% at the floorplan (reported, no band), ``check-floorplan``
+                             68.0% routed
+Setup, placed, SS            -43.6 ps (isp_clk, ``u_correct/q[65]``),     ``path-groups``,
+                             +12.0 ps on rx_ready's reset path            fast-final-05
+Setup, routed, SS            +20.4 ps between registers, +27.4 ps         bronzewing_fast-02
+                             rx_rst_n to rx_ready, +42.3 ps out_ready to
+                             the output stage, +122.9 ps isp_rst_n to
+                             out_valid
+Hold, routed, FF             +8.4 ps, out_ready into ``fifo_count[3]``    bronzewing_fast-02
+Hold into the SRAMs, FF      +22.0 ps                                     bronzewing_fast-02
+SRAM gate enables, SS        +57.3 ps                                     ``sram-gates``,
+                                                                          bronzewing_fast-02
+SRAM clock pin slew          31.6 ps                                      ``sram-gates``,
+                                                                          bronzewing_fast-02
+Port register skew, SS       17.5 ps (the sign-off's figure)              bronzewing_fast-02
+Static IR drop per rail, SS  1.22% (7.7 mV)                               bronzewing_fast-02
+DRC markers judged           0 in the sign-off's draw, 114 of 570 windows bronzewing_fast-02
+SLVT share                   10.47% (7,116 of 67,939)                     ``check-slvt``
+Banned instances             0                                            ``check-banned``
+Line and branch coverage     99.4%, 99.0%                                 bronzewing_fast-02
+Mutants caught               28 of 30, 19 of 20                           bronzewing_fast-02
+Random compare points        845                                          bronzewing_fast-02
+isp_clk insertion, SS        410.9 to 447.7 ps at the registers, 386.0 to ``clock-figures``
+                             451.2 ps at the SRAM pins, 36.8 ps of skew
+isp_clk insertion, FF        229.9 to 253.2 ps, 218.0 to 253.0 ps,        ``clock-figures``
+                             23.3 ps
+rx_clk insertion, SS         326.4 to 342.4 ps, 16.0 ps of skew (timed at ``clock-figures``
+                             1.600 ns)
+rx_clk insertion, FF         171.6 to 184.4 ps, 12.8 ps                   ``clock-figures``
+Scan chains                  16 chains of 966 to 1,039 flops, 15,739 in   ``scan-lengths``
+                             all
+============================ ============================================ ====================
+
+Open points at release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The speed grade times the receiver at 1.600 ns (625 MHz), not at the plan's 1.818 ns. The
+  locked bench runs the receiver at twice the ISP period, and the sign-off computes the
+  workload's power only at the periods that the mode signs off. Power failed in fast-try1
+  with rx_clk at 1.818 ns. 1.600 ns is tighter than the limits' 1.818 ns, so the receiver's
+  timing at 550 MHz is covered, but the speed grade's constraints and views state 1.600 ns.
+- out_ready, placed beside its registers, reaches ``fifo_count[3]`` with +8.4 ps at FF
+  against an input delay of 0 ps (bronzewing_fast-02). Its placement ends at -43.6 ps with
+  ideal clocks (``make LEVEL=fast path-groups``), within the -45 ps that the base allows
+  itself there, and the repair after the tree closes it.
+- The speed grade's SRAM clock pins lie 51.8 ps before to 14.6 ps after the registers' mean
+  at SS, against 22.4 ps before to 18.4 ps after in release 1.2 (``make LEVEL=compact
+  sram-gates`` on bronzewing_compact-01). The feeds' balance of ``flow/post_cts.tcl`` is
+  kept, but with the wire rule on the tree it lands less evenly. Enables (+57.3 ps), hold
+  (+22.0 ps) and slew (31.6 ps) still meet their targets.
+- Beside the 64 per-field flags, the 89 registers that out_ready enables keep their
+  multiplexers (run record "Closure of the faster speed grade").
+- The Vt recovery leaves 7,116 SLVT cells, with 0.418 mW of leakage at SS.
+- The DRC deck checked 114 of the speed grade's 570 windows in its sign-off draw. No further
+  draws were run for it.
+- ``make path-groups`` uses the layout tool's timer with the sign-off's parasitics.
+- The fresh clone's own checks after the derivative's and the speed grade's sign-offs had
+  not finished (section Fresh clones above).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the block's first derivative, ``bronzewing_compact``. It has the release
+1.1 RTL, ports, clocks, modes, port budgets, testbench and reference model in a 298.512 x
+188.190 um outline (56,177.0 um2, 15.7% below the base's 66,662.9 um2), at 65.09%
+utilization against the base's 54.01%. It is synthesized and laid out on the updated kit,
+so no kit ECO follows it and it holds no banned master. The base and the ECO of release
+1.1 are unchanged.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Release 1.2 is commit b748bdd. The derivative is built by ``make layout-compact`` from the
+layout inputs of commit 1fb10cb and passed ``signoff run signoff/bronzewing_compact.toml``
+in full in run bronzewing_compact-01 (SIGNOFF PASS, 30 checks, with its own locked
+limits). ``signoff run signoff/bronzewing_compact.toml --release`` ended in SIGNOFF PASS at
+commit 77be18e (31 passed, record 22 of 22). The commits between change CI's make target
+only.
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of b748bdd with an empty HOME, beside the
+lock folder, rebuilt all three levels in 81 min 21 s. It printed SIGNOFF PASS for the base
+(31 passed), the ECO (32 passed) and the derivative (31 passed), each with its record
+compared. The base DEF was equal to the byte to signoff-07's, the ECO DEF to
+bronzewing_eco-02's and the derivative's to bronzewing_compact-01's, every own check
+passed, and the figures equal those below. ``make eco-report`` rewrote the commit line of
+runs/eco.rst to d37da69, the last commit that changed a file that the ECO's stamps hash,
+and nothing else in it (run record "Whole sign-off runs", section Release 1.2).
+
+Release 1.2 rebuilds the same base and ECO DEFs as release 1.1, to the byte.
+
+Items closed
+~~~~~~~~~~~~
+
+- The derivative's level and configuration with its locked limits.
+- Its synthesis on the updated kit, with no banned master in the final netlist.
+- Its outline at 65.09% of the core less the keep-out, with the base's keep-out, frozen when
+  first laid out (run record "Compact outline").
+- Its floorplan, pins and grid on the new outline, with every M6 and M7 strap over the
+  macros kept (5.2 mV of drop at SS).
+- The floorplan coordinates as settings of each level, with the base's values unchanged.
+- The cause of the 64 ungated per-field flags (tools notes, section Synthesis log of
+  release 1.2).
+- The derivative's views (views/compact/) and integration notes.
+- The review rows CD-1 to CD-4.
+
+Nothing was pending in signoff/pending or tb/pending.
+
+Figures of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run is bronzewing_compact-01. The project's own checks ran with
+``LEVEL=compact`` on the layout that it signed off.
+
+============================ ============================================ ====================
+Target                       Figure                                       Run or check
+============================ ============================================ ====================
+Power at SS, workload        88.9 mW, 68.1 mW of it in the SRAMs, against bronzewing_compact-01
+                             at most 97 mW in its own limits
+Flops behind a clock gate    97.3% (15,313 of 15,743), the 64 per-field   ``check-clock-gating``
+                             flags still ungated
+Throughput                   500 quads per 1,000 clocks                   bronzewing_compact-01
+Latency                      Release 1.1's RTL
+Cells after synthesis        49,490 (synthesized on the updated kit)      bronzewing_compact-01
+Die area                     298.512 x 188.190 um, 56,177.0 um2 (its      bronzewing_compact-01
+                             goal: 54,500 to 57,500 um2), core 1.600:1
+                             (goal 1.595 to 1.605)
+Utilization                  65.09% (band 64.5% to 65.5%)                 ``check-floorplan``
+Setup, placed, SS            -33.9 ps (isp_clk), +686.5 ps (rx_clk),      ``timing``
+                             +10.9 ps on rx_ready's reset path
+Setup, routed, SS            +20.0 ps (rx_rst_n to rx_ready), +27.5 ps    bronzewing_compact-01
+                             between registers
+Hold, routed, FF             +8.2 ps, a scan input in the coefficient     bronzewing_compact-01
+                             engine
+Hold into the SRAMs, FF      +28.2 ps                                     ``sram-gates``,
+                                                                          bronzewing_compact-01
+SRAM gate enables, SS        +120.5 ps                                    ``sram-gates``,
+                                                                          bronzewing_compact-01
+Port register skew, SS       18.0 ps (isp_clk), 9.2 ps (rx_clk)           bronzewing_compact-01
+Static IR drop per rail, SS  0.82% (5.2 mV)                               bronzewing_compact-01
+DRC markers judged           0 in four draws, 263 of 570 windows          bronzewing_compact-01,
+                                                                          compact-drc-seed19,
+                                                                          2 and 6
+SLVT share                   0.00%                                        ``check-slvt``
+Banned instances             0                                            ``check-banned``
+Line and branch coverage     99.4%, 99.0%                                 bronzewing_compact-01
+Mutants caught               28 of 30, 19 of 20                           bronzewing_compact-01
+Random compare points        818                                          bronzewing_compact-01
+isp_clk insertion, SS        433.5 to 483.6 ps at the registers, 438.8 to ``clock-figures``
+                             477.8 ps at the SRAM pins, 50.1 ps of skew
+isp_clk insertion, FF        237.1 to 272.6 ps, 236.2 to 274.6 ps,        ``clock-figures``
+                             35.5 ps
+rx_clk insertion, SS         315.3 to 330.3 ps, 15.0 ps of skew           ``clock-figures``
+rx_clk insertion, FF         171.8 to 184.5 ps, 12.7 ps                   ``clock-figures``
+Scan chains                  16 chains of 962 to 1,040 flops, 15,739 in   ``scan-lengths``
+                             all
+============================ ============================================ ====================
+
+Open points of releases 1.0 to 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The DRC coverage of 95% of the windows that release 1.1 asked for was not reached. Four
+  draws of each release 1.1 GDS (the sign-off run's own and seeds 19, 2 and 6) checked 292
+  of the 693 windows of the base and the same 292 of the ECO, with no marker judged (run
+  record "Whole sign-off runs", section DRC draws of release 1.1). The derivative was held
+  to the same draws, and four draws of its GDS checked 263 of its 570 windows (46%), with no
+  marker judged. The command's draws return to the same windows. The window files of 45
+  seeds, cut on an earlier layout of the same die and not checked, held about 565 distinct
+  windows. The other windows have not been checked by the deck.
+- The latency is not printed by the sign-off bench, because the locked bench may not reach
+  inside the design and the window register is not visible at the ports. In every bench
+  run an assertion in the RTL checks the 14-cycle bound on every quad that it can judge,
+  and the deeper-pipeline fault shows it failing.
+- The SRAM timing views are typical only, so every path through the macros, the SRAM
+  gates' enables included, is an estimate.
+- The power of the SRAMs rests on the fixed power that the limits add (64 mW of the
+  88.6 mW).
+- The sign-off command's RTL comparison leaves 816 of its 49,535 compare points to random
+  runs (signoff-07). All are next states of product registers and of sums of products.
+- Rebuilt cones in the datapath's stage registers failed the command's register-by-register
+  comparison in signoff-06 while the proof passed, so timing repair rebuilds none. The
+  stock flow does not pass that setting to placement repair, which in the derivative
+  rebuilt 102 cones and failed the same comparison (compact-try1). The base keeps release
+  1.1's placement repair, which rebuilt no cone.
+- Synthesis over the unit borders gates the 64 per-field flags, but on that netlist the
+  derivative's placement took the correction unit into the west band and missed setup by
+  54.6 ps, and a guide region for the unit moved other units out by up to 176 um. The
+  derivative keeps the borders too (run record "Closure of the compact derivative").
+- The isp_clk skew over the registers rose from 33.0 to 43.9 ps at SS in release 1.1. The
+  port register skew that the limits judge is 14.3 ps. In the derivative the isp_clk
+  registers are clocked about 55 ps later at SS (433.5 to 483.6 ps) with 50.1 ps of skew,
+  and its port register skew is 18.0 ps.
+- On the netlist that the derivative signs off, global placement puts the correction unit
+  between the grid pair and the window. Its placement repair ends at -33.9 ps at SS with
+  ideal clocks, where the base's met the clock, and the repair after the clock tree closes
+  it to +27.5 ps between registers. Another synthesis can move that unit. Its congestion
+  map was drawn on the globally routed DEF, and its own global route reported no overflow.
+- The abstract LEF makes every other part of M1 to M7 an obstruction.
+- The worst setup path, rx_rst_n to rx_ready (179 ps from port to port), has +21.3 ps in
+  signoff-07.
+- The base holds only AOI211 and AOI221 of the banned families. All 25 families were
+  replaced on a planted copy of the base without routing or timing.
+- The flow's own static drop estimate reads several times the sign-off figure of 3.1 mV
+  from the workload's activity. The derivative's sign-off figure is 5.2 mV, from its higher
+  current density.
+
+Release 1.1
+-----------
+
+Release 1.1 is the block's first power recovery. Each SRAM macro is clocked only in the
+cycles in which it is read or written, and 97.3% of the flops sit behind a clock gate, so
+the power at SS over the workload fell from 129.7 mW in release 1.0 to 88.6 mW. The ports,
+the outline, the pins, the macro placement and the power grid are those of release 1.0, and
+the testbench and the reference model are release 1.0's, locked with the limits.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Release 1.1 is commit c508a81. The base layout, built by ``make final`` from commit
+7ca0d3f, passed ``signoff run signoff/bronzewing.toml`` in full in run signoff-07 (SIGNOFF
+PASS, 30 checks, the locked limits and the locked testbench compared). The kit update ECO
+on that database, built by ``make eco`` (run eco-06), passed ``signoff run
+signoff/bronzewing_eco.toml`` in full in run bronzewing_eco-02 (SIGNOFF PASS, 31 checks).
+
+``signoff run signoff/bronzewing.toml --release`` ended in SIGNOFF PASS at commit e622c52
+(31 passed), and ``signoff run signoff/bronzewing_eco.toml --release`` in SIGNOFF PASS at
+commit 4067d49 (32 passed). Their design, constraints, flow and sign-off configurations are
+those of c508a81, and the commits between change make targets and documents only (run
+record "Whole sign-off runs", section Release runs of release 1.1).
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of c508a81 with an empty HOME, beside the
+lock folder, rebuilt the netlist, both databases and their views in about 67 minutes. It
+printed SIGNOFF PASS for the base (31 passed) and for the ECO (32 passed), with every own
+check passing, the base DEF equal to the byte to signoff-07's, and the figures below.
+
+Items closed
+~~~~~~~~~~~~
+
+- SRAM clock gating behind each wrapper's gate, with the enable's budget in the
+  specification and at least +28.8 ps of hold into every macro at FF.
+- Register gating to 97.3% of the flops.
+- Power at SS over the workload of 88.6 mW (base) and 88.8 mW (ECO), against the 97 mW
+  target.
+- The SV-276 index reads bounded by an assertion that every bench run checks.
+- The ECO's replacement of every banned master.
+- The hand-off views of both databases (views/, views/eco/).
+- Every target of release 1.0 at the same outline.
+
+Nothing was pending in signoff/pending or tb/pending.
+
+Figures of the base and the kit update ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base's sign-off run is signoff-07 and the ECO's bronzewing_eco-02. The project's own
+checks ran on the layout of 7ca0d3f (the clock figures in run clocks-03) and on eco-06.
+Where the ECO's figure is not given, it is the base's, because the ECO keeps the base's
+netlist, floorplan, tree and RTL and is not placed again.
+
+============================ ============================================ ====================
+Target                       Base                                         Run or check
+============================ ============================================ ====================
+Power at SS, workload        88.6 mW, 68.1 mW of it in the SRAMs (64.0 mW signoff-07
+                             of that fixed by the limits), against 129.7
+                             mW in release 1.0
+Flops behind a clock gate    97.3% (15,313 of 15,743)                     clocks-03
+Throughput                   500 quads per 1,000 clocks (line_rate_ratio  signoff-07
+                             1), bench test=workload
+Latency                      10 cycles, the largest over every judged     ``check-latency``
+                             quad (RTL)
+Cells after synthesis        49,705                                       signoff-07
+Die area                     325.296 x 204.930 um, 66,662.9 um2           signoff-07
+Utilization                  54.01%                                       ``check-floorplan``
+Setup, placed, SS            +11.6 ps (isp_clk), +11.3 ps on rx_ready's   ``timing``
+                             reset path
+Setup, routed, SS            +21.3 ps (rx_rst_n to rx_ready), +41.6 ps    signoff-07
+                             between registers
+Hold, routed, FF             +8.9 ps, rx_data[55] into the input FIFO     signoff-07
+Hold into the SRAMs, FF      +28.8 ps, the least of the fourteen macros   ``sram-gates``, signoff-07
+SRAM gate enables, SS        +164.6 ps, the least of the fourteen gates   ``sram-gates``, signoff-07
+Port register skew, SS       14.3 ps (isp_clk), 6.8 ps (rx_clk)           signoff-07
+Static IR drop per rail, SS  0.49% (3.1 mV)                               signoff-07
+DRC markers judged           0 in four draws, 292 of 693 windows          signoff-07,
+                                                                          drc11-seed19, 2 and
+                                                                          6
+SLVT share                   0.00%                                        ``check-slvt``
+Banned instances             9, which the base does not avoid             ``check-banned``,
+                                                                          eco-06
+Line and branch coverage     99.4%, 99.0%                                 signoff-07
+Mutants caught               28 of 30, 19 of 20                           signoff-07
+isp_clk insertion, SS        380.3 to 424.2 ps at the registers, 365.9 to clocks-03
+                             409.8 ps at the SRAM pins, 43.9 ps of skew
+isp_clk insertion, FF        210.3 to 235.2 ps, 203.8 to 232.1 ps,        clocks-03
+                             24.9 ps
+rx_clk insertion, SS         338.1 to 348.5 ps, 10.5 ps of skew           clocks-03
+rx_clk insertion, FF         176.2 to 188.9 ps, 12.7 ps                   clocks-03
+Scan chains                  16 chains of 962 to 1,040 flops, 15,739 in   clocks-03
+                             all
+============================ ============================================ ====================
+
+============================ ============================================ ====================
+Target                       Kit update ECO                               Run or check
+============================ ============================================ ====================
+Power at SS, workload        88.8 mW, against 129.9 mW in release 1.0     bronzewing_eco-02
+Cells after synthesis        49,705 (no new synthesis)                    bronzewing_eco-02
+Setup, routed, SS            +20.8 ps (rx_rst_n to rx_ready), +32.7 ps    bronzewing_eco-02
+                             between registers
+Hold, routed, FF             +9.7 ps, rx_data[52] into the input FIFO     bronzewing_eco-02
+Hold into the SRAMs, FF      +29.5 ps                                     ``sram-gates``,
+                                                                          bronzewing_eco-02
+SRAM gate enables, SS        +144.9 ps                                    ``sram-gates``,
+                                                                          bronzewing_eco-02
+Port register skew, SS       14.1 ps (isp_clk), 7.1 ps (rx_clk)           bronzewing_eco-02
+Static IR drop per rail, SS  0.49% (3.1 mV)                               bronzewing_eco-02
+DRC markers judged           0 in four draws, the same 292 windows        bronzewing_eco-02,
+                                                                          eco-drc11-seed19, 2
+                                                                          and 6
+SLVT share                   0.00%                                        ``check-slvt``, eco-06
+Banned instances             0                                            ``check-banned``,
+                                                                          eco-06
+Changed instances            32, each with its cause: 27 for the 9 banned ``eco-report``, eco-06
+                             cells (removed, and an AO211 and an inverter
+                             in each one's place), 2 for setup at SS and
+                             3 for hold at FF
+============================ ============================================ ====================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 07e94c6. It is rebuilt in the same way as the later releases
+(``git worktree add ../bronzewing-1.0 07e94c6``, a fresh ``build``, then ``make
+signoff``). Its base and ECO were signed off at 129.7 and 129.9 mW (runs signoff-04 and
+bronzewing_eco-01), and its views are those of that commit.
