@@ -12,6 +12,7 @@ ECO_REPLACE = DONT_USE_CELLS='$(FLOW_DONT_USE)' $(LAYPNR) -exit -no_init -thread
 RESET_XCHECK_SIM = $(POPPY) sim -f $(1) --top reset_xcheck_tb --seed $(RESET_XCHECK_SEED) -nospecify
 
 include tools/equiv.mk
+include tools/equiv_levels.mk
 
 # Zero-delay shift through the scan chains, with the timing of the cell models off
 SCAN_SHIFT_SEED ?= 1

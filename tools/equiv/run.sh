@@ -13,7 +13,13 @@ rm -rf "$folder"
 mkdir -p "$folder/in"
 cp "$EQUIV_REF" "$EQUIV_REF.boxes" "$folder/in/"
 cp -r "$EQUIV_HINTS" "$folder/in/stages"
-python3 scripts/drop_ports.py "$netlist" "$folder/in/netlist.v" --port scan_out
+# Drop the ports that the reference lacks, scan_out unless EQUIV_DROP_PORTS names others or none
+drop_ports=${EQUIV_DROP_PORTS-scan_out}
+if [ -n "$drop_ports" ]; then
+  python3 scripts/drop_ports.py "$netlist" "$folder/in/netlist.v" $(printf -- '--port %s ' $drop_ports)
+else
+  cp "$netlist" "$folder/in/netlist.v"
+fi
 
 # Write the job file from the template
 liberty_files=""
@@ -21,7 +27,7 @@ for lib in $EQUIV_LIBS; do
   liberty_files+="${liberty_files:+, }'$lib'"
 done
 sed -e "s|@LIBERTY_FILES@|$liberty_files|" -e "s|@THREADS@|$EQUIV_THREADS|" -e "s|@BUDGET_S@|$EQUIV_BUDGET_S|" \
-  tools/equiv/job.yaml > "$folder/job.yaml"
+  "${EQUIV_JOB:-tools/equiv/job.yaml}" > "$folder/job.yaml"
 
 # Run the proof. Only exit status 0 is a proof, and 2 means no answer.
 echo "equiv: running ${EQCHECK:-eqcheck} --config job.yaml in $folder"
