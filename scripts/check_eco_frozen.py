@@ -34,6 +34,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="base DEF")
     parser.add_argument("--eco", required=True, help="ECO DEF")
+    parser.add_argument("--same-cells", action="store_true",
+                        help="every component, fill and spares too, must keep its master, place and orientation")
     args = parser.parse_args()
 
     print(f"check_eco_frozen: reading {args.base}")
@@ -76,6 +78,17 @@ def main():
         failures.append(f"new macros: {sorted(set(eco_macros) - set(base_macros))}")
     print(f"check_eco_frozen: {len(base_macros)} macros compared")
 
+    # Every cell of a metal-only ECO: none added, removed, moved, resized or swapped in Vt
+    if args.same_cells:
+        base_cells = def_reader.components(args.base, base["COMPONENTS"])
+        eco_cells = def_reader.components(args.eco, eco["COMPONENTS"])
+        differing = sorted(name for name in set(base_cells) | set(eco_cells) if base_cells.get(name) != eco_cells.get(name))
+        for name in differing[:5]:
+            print(f"check_eco_frozen: FAIL cell {name}: {base_cells.get(name)} in the base, {eco_cells.get(name)} in the ECO")
+        if differing:
+            failures.append(f"{len(differing)} cells added, removed, moved, resized or swapped")
+        print(f"check_eco_frozen: {len(base_cells):,} cells compared")
+
     # Blockages and regions. The base DEF of the stock flow leaves out the keep-out's routing blockages, which
     # the database holds and the ECO DEF writes, so a blockage may be added but none may be lost.
     compare_counts("regions", Counter(base.get("REGIONS", [])), Counter(eco.get("REGIONS", [])), failures)
@@ -92,7 +105,8 @@ def main():
         for failure in failures:
             print(f"check_eco_frozen: FAILED, {failure}")
         return 1
-    print("check_eco_frozen: PASS, outline, rows, pins, power grid, macros, blockages and regions are unchanged")
+    print("check_eco_frozen: PASS, outline, rows, pins, power grid, macros, " + ("every cell, " if args.same_cells else "")
+          + "blockages and regions are unchanged")
     return 0
 
 
