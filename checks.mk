@@ -140,7 +140,7 @@ check-latency-fails:
 	  echo "check-latency-fails: 15 cycles found, as expected"
 
 # Whole sign-off: the layout to GDS, the sign-off command, the project's own checks on the routed netlist, then
-# the same for the kit update ECO, the compact derivative, the faster speed grade and the functional ECO
+# the same for the kit update ECO, the compact derivative, the faster speed grade, the functional ECO and the metal-only ECO
 SIGNOFF_OUT ?= build/signoff/$(LEVEL_NAME)
 COMPACT_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_compact
 FAST_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_fast
@@ -165,6 +165,7 @@ ifeq ($(LEVEL),base)
 	$(MAKE) LEVEL=compact signoff SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT)
 	$(MAKE) LEVEL=fast signoff SIGNOFF_OUT=$(FAST_SIGNOFF_OUT)
 	$(MAKE) signoff-clip-eco
+	$(MAKE) signoff-metal-eco
 else
 	$(MAKE) check-banned
 endif

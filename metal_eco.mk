@@ -71,7 +71,7 @@ $(METAL_ECO_DIR)/patch.tsv: $(METAL_BUILD)/stamps/metal_patch.sha
 	  $(METAL_FEASIBILITY) > $(METAL_ECO_DIR)/feasibility.txt 2>&1 || { tail -20 $(METAL_ECO_DIR)/feasibility.txt; exit 1; }
 	python3 scripts/metal_patch.py --new $(METAL_NETLIST) --database $(METAL_START_DIR)/clip_eco.v \
 	  --liberty $(KIT_SOURCE)/lib/NLDM --def $(METAL_START_DIR)/clip_eco.def --slack $(METAL_ECO_DIR)/feasibility.txt \
-	  --patch $@ --table $(METAL_ECO_DIR)/forms.csv | tee $(METAL_ECO_DIR)/patch.log
+	  --patch $@ --table $(METAL_ECO_DIR)/forms.csv --record runs/metal_eco_feasibility.rst | tee $(METAL_ECO_DIR)/patch.log
 
 # The stage: the patch applied to the functional ECO's DEF, the changed nets routed in a scratch layout where
 # every other net is held as special wiring, their wiring spliced into the patched DEF, then its database
@@ -112,5 +112,72 @@ $(METAL_ECO_DIR)/metal_eco.gds: $(METAL_ECO_DIR)/metal_eco.odb
 	  tee $(METAL_ECO_DIR)/gds.log
 	! grep -i "warning\|error" $(METAL_ECO_DIR)/gds.log | grep -v "DEF UNITS does not match\|Matches GDS_ALLOW_EMPTY\|purpose 'BLK'"
 	mv $(METAL_ECO_DIR)/metal_eco_merged.gds $@
+
+# Hand-off views of the metal-only ECO, at the base level's settings
+METAL_HANDOFF = VT="RVT LVT SLVT" HANDOFF_NAME=handoff-metal-eco HANDOFF_DB=$(METAL_ECO_DIR)/metal_eco.odb \
+  HANDOFF_PLATFORM=build/kit/asap7 HANDOFF_DIR=$(METAL_BUILD)/handoff
+
+.PHONY: handoff-metal-eco views-metal-eco check-views-metal-eco
+
+handoff-metal-eco: $(METAL_ECO_DIR)/metal_eco.gds
+	$(MAKE) --no-print-directory LEVEL=base handoff $(METAL_HANDOFF)
+
+views-metal-eco:
+	$(MAKE) --no-print-directory LEVEL=base views $(METAL_HANDOFF) HANDOFF_VIEWS_DIR=views/metal_eco
+
+check-views-metal-eco:
+	$(MAKE) --no-print-directory LEVEL=base check-views $(METAL_HANDOFF)
+
+# Setup slack at SS of every out_pix and out_clip register before and after the change, each on its level's
+# sign-off parasitics
+METAL_SIGNOFF_OUT ?= build/signoff/$(METAL_NAME)
+
+.PHONY: metal-endpoints
+
+metal-endpoints: $(METAL_ECO_DIR)/metal_eco.odb
+	@mkdir -p $(METAL_BUILD)/checks
+	: > $(METAL_BUILD)/checks/no_candidates.txt
+	for level in clip metal; do \
+	  database=$$(if [ $$level = clip ]; then echo $(METAL_START_DIR)/clip_eco.odb; else echo $(METAL_ECO_DIR)/metal_eco.odb; fi); \
+	  spef=$$(if [ $$level = clip ]; then echo $(METAL_START_SPEF); else echo $(METAL_SIGNOFF_OUT)/parasitics/SS.spef; fi); \
+	  PLATFORM_DIR=$(abspath $(KIT_PLATFORM)) LAYOUT_DB=$$database LAYOUT_SPEF=$$spef PROJECT_DIR=$(CURDIR) \
+	    CANDIDATE_NETS=$(METAL_BUILD)/checks/no_candidates.txt EXTRA_LOAD_FF=0 $(METAL_FEASIBILITY) \
+	    > $(METAL_BUILD)/checks/endpoints_$$level.txt 2>&1 || { tail -20 $(METAL_BUILD)/checks/endpoints_$$level.txt; exit 1; }; \
+	done
+	python3 scripts/endpoint_table.py --before $(METAL_BUILD)/checks/endpoints_clip.txt \
+	  --after $(METAL_BUILD)/checks/endpoints_metal.txt --rst runs/metal_eco_endpoints.rst
+
+# Whole sign-off of the metal-only ECO, then the project's own checks of its database
+METAL_CHECKS = LEVEL=base CHECK_DIR=$(METAL_BUILD)/checks TEST_DIR=$(METAL_BUILD)/tests
+
+.PHONY: signoff-metal-eco
+
+signoff-metal-eco:
+	$(MAKE) --no-print-directory metal-eco
+	$(MAKE) --no-print-directory handoff-metal-eco
+	signoff run signoff/$(METAL_NAME).toml --out $(METAL_SIGNOFF_OUT) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  $(if $(SIGNOFF_RECORD),--record)
+	$(MAKE) --no-print-directory $(METAL_CHECKS) check-banned BANNED_DEF=$(METAL_ECO_DIR)/metal_eco.def
+	python3 scripts/check_eco_frozen.py --base $(METAL_START_DIR)/clip_eco.def --eco $(METAL_ECO_DIR)/metal_eco.def --same-cells
+	$(MAKE) --no-print-directory $(METAL_CHECKS) check-slvt SLVT_DESIGN=$(METAL_ECO_DIR)/metal_eco.v
+	$(MAKE) --no-print-directory $(METAL_CHECKS) check-scan SCAN_NETLIST=$(METAL_ECO_DIR)/metal_eco.v \
+	  SCAN_ORDER=$(METAL_START_DIR)/scan_chains.tsv
+	$(MAKE) --no-print-directory $(METAL_CHECKS) check-reset-x RESET_X_NETLIST=$(METAL_ECO_DIR)/metal_eco.v \
+	  RESET_X_PLUSARGS=+scan_out_unchecked
+	$(MAKE) --no-print-directory $(METAL_CHECKS) check-clock-gating CLOCK_GATING_NETLIST=$(METAL_ECO_DIR)/metal_eco.v \
+	  CLOCK_GATING_APART='spare_*'
+	$(MAKE) --no-print-directory check-views-metal-eco
+	$(MAKE) --no-print-directory $(METAL_CHECKS) sram-gates SRAM_SPEF_DIR=$(METAL_SIGNOFF_OUT)/parasitics \
+	  SRAM_LAYOUT_DB=$(METAL_ECO_DIR)/metal_eco.odb SRAM_PLATFORM_DIR=$(abspath build/kit/asap7) SRAM_REPORT_DIR=$(METAL_ECO_DIR)
+	$(MAKE) --no-print-directory metal-eco-src
+	$(MAKE) --no-print-directory LEVEL=metal_eco check-latency
+	$(MAKE) --no-print-directory check-metal-count
+	$(MAKE) --no-print-directory LEVEL=clip_eco equiv-synth
+	$(MAKE) --no-print-directory LEVEL=metal_eco equiv-synth
+	$(MAKE) --no-print-directory check-metal-connections
+	$(MAKE) --no-print-directory check-metal-spares
+	$(MAKE) --no-print-directory mask-list
+	$(MAKE) --no-print-directory metal-eco-report
+	$(MAKE) --no-print-directory metal-endpoints
 
 include metal_eco_tests.mk mask_list.mk

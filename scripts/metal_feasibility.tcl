@@ -29,6 +29,11 @@ foreach name $candidates {
   report_endpoints endpoint $name
 }
 
+# Report every register of out_pix and out_clip
+foreach pin [get_pins -of_objects [get_cells -hierarchical {u_correct/out_pix* u_correct/out_clip*}] -filter "name == D"] {
+  puts [format "register\t%s\t%.1f" [get_full_name $pin] [get_property $pin slack_max]]
+}
+
 # Add the load of a spare's input pin and its wire to each net in turn. A set_load replaces the net's
 # extracted wire by a lumped one, so the extra load is read against the same lumped wire alone.
 set extra_load $::env(EXTRA_LOAD_FF)
@@ -41,9 +46,4 @@ foreach name $candidates {
   set_load [expr {$wire + $extra_load}] [get_nets $name]
   report_endpoints loaded $name
   set_load $wire [get_nets $name]
-}
-
-# Report every register of out_pix and out_clip
-foreach pin [get_pins -of_objects [get_cells -hierarchical {u_correct/out_pix* u_correct/out_clip*}] -filter "name == D"] {
-  puts [format "register\t%s\t%.1f" [get_full_name $pin] [get_property $pin slack_max]]
 }

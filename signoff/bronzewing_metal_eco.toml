@@ -112,3 +112,43 @@ to_ns = "frames_end_ns"
 [[fault]]
 patch = "tests/faults/metal_lower_clamp_lane.patch"
 fails = "bench"
+
+# The metal-only ECO holds all of the functional ECO but its metal: ports, pins, outline, clock tree, every cell
+# with its place and master and the fill, and the layers that the mask list (make mask-list) shows unchanged. The
+# rails and the M1 to M5 straps share their layers with the rerouted signal wires and are compared by
+# check_eco_frozen.py.
+[frozen]
+start = "build/bronzewing_clip_eco/eco/clip_eco.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
+reason = "metal-only ECO on the functional ECO: four spare cells of group 40 reconnected and 13 nets rerouted on M1 to M5 and V1 to V4, no cell added, removed, moved, resized or swapped"
+
+# Checks of the project's own, each seen to fail on its planted fault
+[[fault]]
+name = "metal_eco_banned_instance"
+build = "python3 tests/cases/eco_banned_instance.py build/bronzewing_metal_eco/eco/metal_eco.def build/bronzewing_metal_eco/eco/metal_eco.def build/kit/asap7/banned_cells.txt"
+command = "python3 scripts/check_banned.py build/bronzewing_metal_eco/eco/metal_eco.def --banned build/kit/asap7/banned_cells.txt"
+says = "FAILED, 1 banned instances"
+needs = ["build/bronzewing_metal_eco/eco/metal_eco.def"]
+
+[[fault]]
+name = "metal_eco_moved_cell"
+build = "python3 tests/cases/def_moved_cell.py build/bronzewing_metal_eco/eco/metal_eco.def build/bronzewing_metal_eco/eco/metal_eco.def"
+command = "python3 scripts/check_eco_frozen.py --base build/bronzewing_clip_eco/eco/clip_eco.def --eco build/bronzewing_metal_eco/eco/metal_eco.def --same-cells"
+says = "FAILED, 1 cells added, removed, moved, resized or swapped"
+needs = ["build/bronzewing_metal_eco/eco/metal_eco.def", "build/bronzewing_clip_eco/eco/clip_eco.def"]
+
+[[fault]]
+name = "metal_eco_moved_strap"
+build = "python3 tests/cases/eco_moved_strap.py build/bronzewing_metal_eco/eco/metal_eco.def build/bronzewing_metal_eco/eco/metal_eco.def"
+command = "python3 scripts/check_eco_frozen.py --base build/bronzewing_clip_eco/eco/clip_eco.def --eco build/bronzewing_metal_eco/eco/metal_eco.def --same-cells"
+says = "FAILED, power grid VDD: 1 missing, 1 new"
+needs = ["build/bronzewing_metal_eco/eco/metal_eco.def", "build/bronzewing_clip_eco/eco/clip_eco.def"]
+
+[[rebuilt]]
+committed = "views/metal_eco/bronzewing.lef"
+built = "build/bronzewing_metal_eco/handoff/bronzewing.lef"
+
+[[rebuilt]]
+committed = "views/metal_eco/bronzewing_*.lib"
+built = "build/bronzewing_metal_eco/handoff/bronzewing_*.lib"
