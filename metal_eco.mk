@@ -180,4 +180,4 @@ signoff-metal-eco:
 	$(MAKE) --no-print-directory metal-eco-report
 	$(MAKE) --no-print-directory metal-endpoints
 
-include metal_eco_tests.mk mask_list.mk
+include metal_eco_tests.mk metal_eco_checks.mk mask_list.mk

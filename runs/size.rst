@@ -145,3 +145,33 @@ The netlist has 25 more registers than the base (four clip flags and the 21-bit 
 294 more cells. The units that the patch leaves alone still differ by some cells, because the
 synthesis times the whole design at once, so the patch is not this netlist but its difference
 from the database (run record "Functional ECO"): 228 cells added, 182 removed in run clip-eco-07.
+
+Metal-only ECO
+--------------
+
+Run ``synth-metal-01`` is ``make LEVEL=metal_eco synth`` at commit 55fe984 (netlist sha256
+79ef8119c965): the RTL with release 1.4's patches and this level's flag patch, synthesized as the
+functional ECO's is, with the choices of the same repeat of the base's synthesis. It is the
+level's ``files.synth``. Counts include the fourteen macros.
+
+================== ============== ==============
+Unit               Functional ECO Metal-only ECO
+================== ============== ==============
+bwx_coef_engine    21,076         20,975
+bwx_correct        14,018         13,954
+bwx_line_buffers   3,490          3,490
+bwx_rx_fifo        3,358          3,322
+bwx_window         3,145          3,146
+bwx_out_stage      2,468          2,469
+bwx_splitter       1,610          1,608
+bwx_regs           800            800
+top level          48             48
+Total cells        50,013         49,812
+Registers          15,768         15,768
+================== ============== ==============
+
+The register count is the functional ECO's, since only the four flags' next states change. The
+other units differ by some cells, because the synthesis times the whole design at once. The layout
+takes none of this netlist's cells: the stage compares it with the functional ECO's database at
+every register and port, finds exactly the four flag registers changed, and builds their new inputs
+from database nets and spare cells (run record "Metal-only ECO").
