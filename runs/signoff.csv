@@ -97,3 +97,23 @@ bronzewing_fast,setup_slack_ns,0.020433
 bronzewing_fast,synth_cells,50430
 bronzewing_fast,timed_endpoints,71514
 bronzewing_fast,wire_length_um,705529
+bronzewing_metal_eco,bench_cycles,42465
+bronzewing_metal_eco,bench_frames_end_ns,38333
+bronzewing_metal_eco,bench_frames_start_ns,2608
+bronzewing_metal_eco,bench_lanes,2
+bronzewing_metal_eco,bench_line_quads_per_kclk,500
+bronzewing_metal_eco,cell_area_um2,11207.2
+bronzewing_metal_eco,core_area_um2,64391
+bronzewing_metal_eco,core_aspect,1.6
+bronzewing_metal_eco,die_area_um2,66662.9
+bronzewing_metal_eco,excepted_endpoints,3416
+bronzewing_metal_eco,exceptions,16
+bronzewing_metal_eco,hold_slack_ns,0.009659
+bronzewing_metal_eco,line_rate_ratio,1
+bronzewing_metal_eco,max_delays_ns,0.909
+bronzewing_metal_eco,period_ns,0.909
+bronzewing_metal_eco,power_mw,88.9339
+bronzewing_metal_eco,setup_slack_ns,0.034102
+bronzewing_metal_eco,synth_cells,49798
+bronzewing_metal_eco,timed_endpoints,71808
+bronzewing_metal_eco,wire_length_um,623377
