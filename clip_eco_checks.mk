@@ -61,7 +61,7 @@ check-spares-fails: $(CLIP_DEF) $(CLIP_DATABASE_NETLIST)
 
 # Change report: every changed instance with its cause. Set CLIP_ECO_RUN to the new name when a new run is recorded.
 CLIP_ECO_RUN ?= clip-eco-07
-CLIP_ECO_INPUTS := $(ECO_INPUTS) eco clip_eco.mk tools/synth_clip_eco.tcl scripts/clip_patch.py scripts/netlist.py scripts/liberty_functions.py \
+CLIP_ECO_INPUTS := $(ECO_INPUTS) eco/rtl.patch eco/model.patch eco/tb.patch clip_eco.mk tools/synth_clip_eco.tcl scripts/clip_patch.py scripts/netlist.py scripts/liberty_functions.py \
   flow/clip_eco.tcl flow/clip_eco_spares.tcl flow/global_route.tcl flow/layout.sdc flow/config.mk
 CLIP_ECO_COMMIT = $(shell git log -1 --format=%H -- $(CLIP_ECO_INPUTS) | cut -c1-7)
 CLIP_ECO_REPORT = python3 scripts/clip_eco_report.py --start $(CLIP_START_DIR)/eco.def --log $(CLIP_LOG)
