@@ -430,3 +430,65 @@ width of the count.
        saturation is tested on the output stage alone.
      - ``make check-clip-count`` and its planted wrap; the comparison of CLIPPED with the
        model in every bench run
+
+Metal-only ECO review
+---------------------
+
+The plan of release 1.5, the highlight-only clip count taken in the metal layers on the
+functional ECO's database, was reviewed before its design work. Its rows cover the load that a
+tapped net adds to the output registers, how the spare cells are shared, what rebuilds when the
+new patches land, and the level's own faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ME-1
+     - The new flag taps the sign bit of a lane's final sum, which also selects that lane's 14
+       ``out_pix`` bits. About 6 fF of added wire and pin costs 20 to 75 ps at SS on every load
+       of the net, so an ``out_pix`` endpoint could fail while the plan read slack only at the
+       flag D pins.
+     - medium
+     - Before the stage, the SS slack of every endpoint that each candidate net reaches is read
+       from the functional ECO's sign-off, as extracted and with 6 fF more on the net; a form
+       stands only where every such endpoint keeps 0 ps or better, and forms with fewer taps on
+       nets with other loads are preferred. All four flags met this in metal: the worst tapped
+       endpoint was expected at 66.2 ps (lane 3) and no fallback to new cells was needed.
+     - The feasibility record (runs, Feasibility of the metal-only patch); the before-and-after
+       table of every ``out_pix`` and ``out_clip`` register (runs, Setup slack of the output
+       registers); the slack item of bronzewing_metal_eco-01 and -02
+   * - ME-2
+     - Each spare group holds one inverter and one gate of each other kind, with only a tie-low.
+       An inverter and a two-input gate per flag would put two flags on one group's single
+       inverter, so one flag would go to a farther group and add to ME-1's load.
+     - medium
+     - The mapping chooses the forms of all four flags together, with no spare used twice and
+       the fewest groups first. Proved complements of the sign bit in the database remove the
+       inverters, so group 40 serves all four flags with one gate each (OA21, XOR2, AND2, AO21,
+       two of them with an input left on the tie-low net). No form needs a tied-high input.
+     - The change report's spare table (runs, Metal-only ECO changes) with group, master and
+       distances; ``make check-metal-spares`` and its planted faults
+   * - ME-3
+     - The functional ECO's report inputs named the whole eco/ folder, so adding this level's
+       patches there made ``make signoff`` rewrite release 1.4's change report to the new
+       commit and left a fresh clone with a dirty tree.
+     - low
+     - This level's patches lie in eco/metal/, and the functional ECO's make file names its
+       three patch files one by one; the functional ECO's change report keeps its commit line.
+     - A fresh-clone ``make signoff`` of all six levels followed by ``git status --porcelain``,
+       which prints nothing
+   * - ME-4
+     - The functional ECO's fault patch plants its fault in that level's copy, so reused here it
+       leaves this level's bench passing and the fault item fails, and no fault plants the
+       change itself.
+     - low
+     - The level has fault patches of its own against its own copy; one keeps the lower clamp in
+       lane 1's flag, and the mutants of the new logic count the lower clamp again and hold each
+       lane's flag at 0 and at 1.
+     - The bench fault item of bronzewing_metal_eco-01 and -02; ``make check-metal-mutants``
+       (18 of 18 caught)

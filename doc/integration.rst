@@ -654,6 +654,37 @@ port budgets and resets, and the clock tree of the kit-update ECO, to which only
 registers, the counter's own gate with its buffer and the spare flops are added as sinks.
 The throughput (500 quads per 1,000 clocks) and the latency (10 cycles) are unchanged.
 
+Metal-only ECO
+--------------
+
+The metal-only ECO, ``bronzewing_metal_eco`` (release 1.5), is the functional ECO with
+CLIPPED counting the upper clamp alone: a subpixel counts only when its rounded value before
+the final clamp is above 16,383 (Bronzewing-XTC interface, section Clipped-subpixel count). It
+was made on the functional ECO's routed database in the metal layers alone, so everything in
+this document that holds for the functional ECO holds for it except what this section lists.
+``make handoff-metal-eco`` builds its views in ``build/bronzewing_metal_eco/handoff``, under the
+same file names; the abstract and the timing models are committed in ``views/metal_eco``.
+
+What changes for the chip:
+
+- The field's meaning. A dark subpixel taken below 0 by leakage subtraction no longer counts,
+  so in a low-light frame CLIPPED reads the highlight clipping alone. Firmware that reads the
+  field must know the level, since the functional ECO counts both clamps and the other four
+  levels read 0.
+- The masks. M1 to M5 and V1 to V4 change (mask list, runs, Mask list); every base layer and
+  M6 to M9 and V5 to V8 are the functional ECO's. Four spare cells of group 40 are now in use,
+  and 656 stay free for a later change.
+- The timing views are rebuilt. The abstract equals the functional ECO's apart from the order
+  of its pins. The rerouted nets couple to their neighbours, which moves some clock arrivals and
+  the resolved port budgets by 0.1 to 0.2 ps (out_ready -max 858.8 ps, out_data and out_valid
+  -max 63.1 ps and -min -408.8 ps at SS from the clock pin; ``make handoff-metal-eco`` on
+  metal-eco-01 against ``make handoff-clip-eco`` on clip-eco-07).
+
+What does not change: the outline, pins and their order, keep-out, supply pins and power grid,
+macros, every cell and its place, the fill, the clock tree, the scan chains, the clocks, modes,
+port budgets and resets, the throughput (500 quads per 1,000 clocks) and the latency (10
+cycles).
+
 Known limits
 ------------
 

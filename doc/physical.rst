@@ -1162,6 +1162,68 @@ every functional register within 20.3 um of a group (``make check-spares``, limi
    Spare groups (red) with a 25 um circle round each, the cells that the patch added (blue),
    the macros (grey) and the keep-out (hatched), from the final DEF of run clip-eco-07.
 
+Metal-only ECO
+--------------
+
+The metal-only ECO makes CLIPPED count the upper clamp alone (Bronzewing-XTC specification,
+section Metal-only ECO: highlight clip count) on the functional ECO's routed database, in the
+metal layers only. ``make metal-eco`` synthesizes the doubly patched RTL and runs the stage on
+``build/bronzewing_clip_eco/eco/clip_eco.odb``. Every cell keeps its master, place and
+orientation, the fill stays, and only the changed nets are routed again.
+
+Finding and mapping the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/clip_patch.py`` of the functional ECO compares the new netlist with the database at
+every register input, clock gate enable, macro input and output port. It finds exactly the four
+flag registers ``u_correct/out_clip[0..3]`` changed, and the stage stops if it finds any other
+point. The new flag is the old one without the sign bit (``old && !total[31]``, also
+``old XOR total[31]``), so ``scripts/metal_patch.py`` builds each flag from proved database nets:
+the old flag net, which feeds only the flag register, and nets equal to the lane's sign bit,
+its complement, the range OR or its complement, each proved by the same exhaustive or SAT proof.
+It lists every one- and two-gate form over those nets that the spare masters and the group's
+tie-low give, and keeps a form only where every endpoint that a tapped net reaches keeps 0 ps or
+more at SS with 6 fF more on that net (about 28 um of wire and an input pin). The slack comes
+from the functional ECO's sign-off parasitics (``scripts/metal_feasibility.tcl``). Of the kept
+forms it takes, over all four flags together, the fewest taps on nets with other loads, then the
+fewest groups, gates and wire, with no spare cell used twice.
+
+All four flags map onto group 40, one gate each (run metal-eco-01):
+
+==== ======================================================== ============ =========
+Lane Form                                                     Spare        From flag
+==== ======================================================== ============ =========
+0    OA21 (A1 tie-low, A2 old flag, B complement of the sign) spare_40_oa  16.1 um
+1    XOR2 (old flag, sign bit copy beside the flag)           spare_40_xor 4.4 um
+2    AND2 (old flag, complement of the sign)                  spare_40_and 20.2 um
+3    AO21 (A1 old flag, A2 complement of the sign, B tie-low) spare_40_ao  9.3 um
+==== ======================================================== ============ =========
+
+Lane 1 taps only the copy of the sign bit that the functional ECO placed beside the flag. Lanes
+0, 2 and 3 tap a sign net that also selects the lane's ``out_pix`` bits; the worst of those
+endpoints keeps 66.2 ps at SS with the extra load (lane 3), against 92.8 ps before. The old
+flag gates keep their loads (the spare reads them), so no gate is left dead.
+
+Routing only the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router also moves neighbouring wires of an ECO, so the changed nets are routed in a
+scratch layout instead. ``scripts/metal_apply.py`` applies the patch to the functional ECO's
+DEF and writes a scratch DEF in which the 13 changed nets are the only regular nets and the
+other 69,930 are special nets whose wires and vias are shapes the router must avoid.
+``flow/metal_route.tcl`` routes them globally and in detail (206 um of wire, 171 vias on M1 to
+M5; the first detailed route left three shorts at the crowded spare group and a second call,
+which goes on from those wires, cleared them). ``scripts/metal_splice.py`` checks that the
+wiring of every held net is unchanged and splices the 13 nets' new wiring into the patched DEF.
+``flow/metal_finish.tcl`` reads that DEF into a database and writes the netlist, and the GDS is
+merged as before.
+
+The mask list (``make mask-list``) compares the functional ECO's GDS with this level's layer by
+layer: M1 to M5 and V1 to V4 changed, and no base layer, M6 to M9 or V5 to V8 did. A standard
+cell moved in a copy of the layout shows on 14 base layers and fails it
+(``make mask-list-fails``). The change report (runs, Metal-only ECO changes) lists every
+reconnected pin, spare and rerouted net with its cause.
+
 Running the flow
 ----------------
 
