@@ -179,5 +179,19 @@ signoff-metal-eco:
 	$(MAKE) --no-print-directory mask-list
 	$(MAKE) --no-print-directory metal-eco-report
 	$(MAKE) --no-print-directory metal-endpoints
+	$(MAKE) --no-print-directory metal-clock-figures
 
 include metal_eco_tests.mk metal_eco_checks.mk mask_list.mk
+
+# Clock insertion at the registers and macros at SS and FF, with the spare flops on a row of their own, on the
+# sign-off's parasitics
+.PHONY: metal-clock-figures
+
+metal-clock-figures: $(METAL_ECO_DIR)/metal_eco.odb
+	@mkdir -p $(METAL_BUILD)/checks
+	for corner in SS FF; do \
+	  CLOCK_APART='spare_*' CLOCK_CORNERS=$$corner LAYOUT_DB=$(METAL_ECO_DIR)/metal_eco.odb \
+	    LAYOUT_SPEF=$(METAL_SIGNOFF_OUT)/parasitics/$$corner.spef PROJECT_DIR=$(CURDIR) \
+	    PLATFORM_DIR=$(abspath build/kit/asap7) $(CLOCK_REPORT) > $(METAL_BUILD)/checks/clocks_$$corner.txt || exit 1; \
+	  grep -A6 '^Clock  ' $(METAL_BUILD)/checks/clocks_$$corner.txt; \
+	done
