@@ -347,6 +347,56 @@ reset synchronizer's flop instead of the output of its test bypass, which gives 
 value only while test_mode is 0, because the patch's net matching held test_mode at 0. The
 patch now draws test_mode and scan_en at random like every other input.
 
+Metal-only ECO
+--------------
+
+At the metal-only ECO level (``bronzewing_metal_eco``) the model and testbench are release
+1.4's patched copies with a second set of patches from eco/metal/, written from the interface
+document and built by ``make metal-eco-src``. The model counts only the subpixels above 16,383,
+and every run compares CLIPPED with it in every status beat. The lower clamp fires in every
+run, so a flag that still counts it fails each of them. test=clipped opens with a dark
+1,024 x 8 frame under a grid word of strong leakage (96/1024 from each neighbour, gain 1.0625,
+offset -64): 8,180 subpixels round below 0 and twelve bright pixels, three a lane, round to at
+least 16,922. The testbench counts both from the image, checks them against the model, and
+expects 12 in the next status beat. The run record "Metal-only ECO" gives every run's counts of
+both clamps (run metal-bench, which passed lock, design and bench before the layout work).
+
+Checks of the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Fails on
+   * - The bench with lane 1's flag counting the lower clamp again
+     - fault item of ``signoff/bronzewing_metal_eco.toml``
+     - its own patch (CLIPPED 2,057 where 12 is due)
+   * - The bench against 18 mutants: the lower clamp counted again, each lane's flag stuck at 0
+       and at 1, and release 1.4's counter mutants
+     - ``make check-metal-mutants``
+     - ``make check-metal-mutants-fails`` (a planted mutant that changes nothing)
+   * - Saturation of CLIPPED on the level's output stage
+     - ``make check-metal-count``
+     - ``make check-metal-count-fails`` (a counter that wraps)
+   * - Patched RTL equal to its synthesized netlist, at both ECO levels
+     - ``make LEVEL=metal_eco equiv-synth``, ``LEVEL=clip_eco``
+     - ``equiv-synth-fails`` (two gate inputs swapped)
+   * - Every register, port and macro pin of the database against the new netlist, the four
+       flags always proved in function
+     - ``make check-metal-connections``
+     - ``make check-metal-connections-fails`` (a flag put back on its old net, a spare input
+       tied low)
+   * - Spares used only as the patch names them, the others tied and unloaded
+     - ``make check-metal-spares``
+     - ``make check-metal-spares-fails`` (a free spare in use, a group moved away)
+   * - Every pin and net change with its cause, no cell changed
+     - ``make metal-eco-report``
+     - ``make metal-eco-report-fails`` (a cell moved, a net rerouted outside the list)
+   * - No base layer changed between the two ECOs' GDS files
+     - ``make mask-list``
+     - ``make mask-list-fails`` (a standard cell moved)
+
 Not covered
 -----------
 
