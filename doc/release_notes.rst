@@ -20,6 +20,164 @@ To rebuild a release, check out its commit in a clone of its own beside the lock
 run ``make signoff`` there. Each builds the levels that it had, as its section below
 describes.
 
+Release 1.5
+-----------
+
+Release 1.5 adds the metal-only ECO, ``bronzewing_metal_eco``. ``CLIPPED`` counts only the
+subpixels whose rounded value before the final clamp is above 16,383, so that a low-light
+frame's count shows its highlight clipping and not the dark subpixels that leakage
+subtraction takes below 0. The change is made in the metal layers alone on the functional
+ECO's routed database (run clip-eco-07, signed off as bronzewing_clip_eco-03): four spare
+cells of group 40 are reconnected and 13 nets are routed again, with every cell, its place
+and master, and the fill held. The RTL, model, testbench and fault changes are a second set
+of patches in eco/metal/, applied after release 1.4's, and the five released levels are
+unchanged.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The level's lock, design and bench items passed on its patched copy at commit e754ba3 (run
+metal-bench, recorded in 4078bbe) before the first commit of the layout stage (bf39c48). The
+stage's layout inputs are those of commit bf39c48, built by ``make metal-eco`` in run
+metal-eco-01 (DEF sha256 9810714041fb). Its record run, ``--record`` at commit 7b1ee4b
+(bronzewing_metal_eco-01), ended in "SIGNOFF PASS bronzewing_metal_eco: 31 passed; not
+applicable: antenna, levels, record". Its release run, ``--release`` at commit a44da48
+(bronzewing_metal_eco-02), ended in "SIGNOFF PASS bronzewing_metal_eco: 32 passed; not
+applicable: antenna, levels" with record 22 of 22 and faults 4 of 4. CI (``.ci/run`` in a
+clean clone with an empty HOME) passed at 25f6aef in 7 min 23 s.
+
+Items closed
+~~~~~~~~~~~~
+
+These are the items of the request, in its order:
+
+#. Lock. The lock was copied again with signoff/bronzewing_metal_eco.limits.toml, and the
+   ``lock`` item passed at every level (3 of 3).
+#. Interface. The status packet table and the section on the count state what ``CLIPPED``
+   counts at each level: both clamps at ``bronzewing_clip_eco``, the upper clamp only at
+   ``bronzewing_metal_eco``, 0 at the other four. The specification gives the new flag
+   function, the change in metal, and the unchanged latency of 10 cycles.
+#. Patches and bench. eco/metal/rtl.patch, model.patch and tb.patch are applied after release
+   1.4's by ``make metal-eco-src``; the model and testbench patches were written from the
+   interface document apart from the RTL patch. test=clipped opens with a dark frame of 8,180
+   subpixels below 0 and 12 above 16,383, and all twelve runs compare ``CLIPPED`` in every
+   status beat. The fault patch keeps the lower clamp in lane 1's flag and fails the bench
+   (CLIPPED 2,057 where 12 is due). ``make check-metal-mutants`` catches 18 of 18 mutants (the
+   lower clamp counted again, each lane stuck at 0 and at 1, the counter's), and
+   ``check-metal-count`` tests the saturation. ``--only lock,design,bench`` passed in run
+   metal-bench, recorded before the layout stage, and runs in CI.
+#. Synthesis and the proof chain. The doubly patched RTL is the level's ``files.synth`` (run
+   synth-metal-01, 49,812 cells with the macros). ``make LEVEL=clip_eco equiv-synth`` and
+   ``LEVEL=metal_eco equiv-synth`` prove each patched RTL equal to its synthesized netlist
+   (runs metal-equiv-clip and metal-equiv-metal, 2,437 points each, 15 and 14 s), and each
+   fails on two swapped gate inputs. With the sign-off's equiv item (synthesized against
+   routed) and lvs item (routed against the GDS), the chain from RTL to layout is proved at
+   both ECO levels.
+#. Feasibility. The record (runs, Feasibility of the metal-only patch) gives the SS slack of
+   each ``out_clip`` D pin (120.9 to 172.3 ps), of every endpoint of 20 candidate nets as
+   extracted and with 6 fF more, the free spares within 25 um of each flag, and the mapping
+   with its expected slack.
+#. The stage. ``make metal-eco`` finds exactly the four flag registers changed, reuses proved
+   database nets (the old flag nets, complements of the sign bit, lane 1's sign copy), and
+   takes one spare gate of group 40 for each flag: OA21, XOR2, AND2 and AO21, two with an
+   input on the tie-low. No cell is added, removed, moved, resized or swapped, and no gate is
+   left dead. The 13 changed nets are routed in a scratch layout that holds the other 69,930
+   as special wiring, checked unchanged and spliced into the patched DEF. Setup was met
+   without repair. ``make check-metal-connections`` (81 points proved) and
+   ``check-metal-spares`` (4 used, 656 free) pass, each failing on two planted faults.
+#. Mask list. ``make mask-list``: M1, M2, M3, M4, M5, V1, V2, V3 and V4 changed, no base layer
+   and none of M6 to M9 or V5 to V8. It fails on a moved cell (``make mask-list-fails``). The
+   change report cites it.
+#. Sign-off configuration. signoff/bronzewing_metal_eco.toml holds the locked limits, the
+   updated kit's views, the new netlist, and a ``[frozen]`` table against clip-eco-07's DEF
+   that keeps ports, pins, pin order, outline, clock tree and base layers, and the layers M6
+   to M9 and V5 to V8, with no ``except`` entry. Its fault items are a banned instance, a
+   moved cell, a moved strap and the bench on the lower-clamp patch.
+#. Targets. Every target is met (table below). The before-and-after table of every
+   ``out_pix`` and ``out_clip`` register at SS (runs, Setup slack of the output registers)
+   gives out_pix worst 91.9 ps before and 82.5 ps after, out_clip worst 51.6 ps after.
+#. Change report. ``make metal-eco-report`` writes runs/metal_eco_changes.rst and .csv: 16
+   reconnected pins, 4 spares with group, master and distances, 13 rerouted nets, no dead
+   gate, each with its cause, and the mask list.
+#. Hand-off. ``make handoff-metal-eco`` builds the views, views/metal_eco/ has four
+   ``[[rebuilt]]`` entries (rebuilt 4 of 4), and the integration notes have a section on the
+   metal-only ECO.
+#. README. The README was cut from 788 to 283 lines: the design, one picture, the targets of
+   every level, building and testing, and what is closed and open at the current release.
+   The release history, item lists and fresh-clone records moved to these notes, each figure
+   with its run.
+#. Other levels and the fresh clone. The functional ECO's report inputs name release 1.4's
+   three patch files, not the eco/ folder (ME-3). ``make signoff`` runs all six levels.
+#. Documents. The review has rows ME-1 to ME-4, and the README states release 1.5.
+
+Nothing is pending in signoff/pending or tb/pending.
+
+Figures of the metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off run is bronzewing_metal_eco-01 (SIGNOFF PASS, 31 checks) and its release run
+bronzewing_metal_eco-02 (32 checks). The project's own checks ran on metal-eco-01 after
+bronzewing_metal_eco-01.
+
+============================ ============================================ ====================
+Target                       Figure                                       Run or check
+============================ ============================================ ====================
+Power at SS, workload        88.9 mW (88.934), 68.1 mW of it in the SRAMs bronzewing_metal_eco-01
+Flops behind a clock gate    97.3% (15,338 of 15,768), the 60 spare       ``make
+                             flops apart                                  check-clock-gating``
+Throughput                   500 quads per 1,000 clocks                   bronzewing_metal_eco-01
+Latency                      10 cycles on the patched RTL                 ``make LEVEL=metal_eco
+                                                                          check-latency``
+Cells after synthesis        49,798 (49,812 with the macros)              synth-metal-01
+Die area                     66,662.9 um2, the functional ECO's           bronzewing_metal_eco-01
+Setup, routed, SS            +34.1 ps (rx_rst_n to rx_ready), +36.7 ps    bronzewing_metal_eco-01
+                             between registers (u_correct/unmix_low to
+                             u_correct/unmixed[59])
+Hold, routed, FF             +9.7 ps, the scan shift path                 bronzewing_metal_eco-01
+                             u_coef_engine/node_difference[49] to [18]
+Output registers, SS         out_pix worst +82.5 ps (was +91.9), out_clip ``make metal-endpoints``
+                             worst +51.6 ps (was +120.9)
+Hold into the SRAMs, FF      +29.5 ps                                     ``make sram-gates``
+SRAM gate enables, SS        +140.0 ps, pin slew at most 31.6 ps          ``make sram-gates``
+Port register skew, SS       10.8 ps                                      bronzewing_metal_eco-01
+Register skew, SS            isp_clk 43.0 ps, rx_clk 11.6 ps, spare flops ``make
+                             apart                                        metal-clock-figures``
+Static IR drop per rail, SS  0.49% (3.1 mV)                               bronzewing_metal_eco-01
+DRC, LVS, router             0 markers judged, LVS 7 of 7, 0 router       bronzewing_metal_eco-01
+                             violations
+SLVT share                   0.03%                                        ``make check-slvt``
+Banned instances             0                                            ``make check-banned``
+Cells changed                0 added, removed, resized, moved or swapped  bronzewing_metal_eco-01,
+                                                                          ``check_eco_frozen.py
+                                                                          --same-cells``
+Changes                      16 pins, 4 spares, 13 nets, 0 dead gates     ``make metal-eco-report``
+Spares                       4 used in group 40 (4.4 to 20.2 um from the  ``make
+                             flags), 656 free, worst reach 20.3 um        check-metal-spares``
+Scan chains                  16 chains of 962 to 1,040 flops, 15,764 in   ``make check-scan``
+                             all, every chain shifts
+Reset                        no checked output X after both resets        ``make check-reset-x``
+Line and branch coverage     99.5%, 98.7% (patched RTL)                   bronzewing_metal_eco-01
+Mutants                      28 of 30, 19 of 20 in control logic; 18 of   bronzewing_metal_eco-01,
+                             18 of the new logic                          ``check-metal-mutants``
+============================ ============================================ ====================
+
+Open points
+~~~~~~~~~~~
+
+- The feasibility record expected the flags' slack 30 ps below the old paths, which was short
+  by up to 62 ps (out_clip[2] at +51.6 ps after, +114.1 ps expected). The tapped ``out_pix``
+  endpoints stayed within its bound (worst +82.5 ps against +66.2 ps expected).
+- The rerouted nets keep the LEF's spacing to the held clock trunks, not the trunks'
+  double-spacing rule.
+- Release 1.4's connection check does not serve this level unchanged: the level's synthesis
+  leaves two header bits of the splitter out of about 75 cones that the database keeps, so
+  ``make check-metal-connections`` proves those points equal in function.
+- The abstract's pins come in another order than the functional ECO's, because the database is
+  read back from the spliced DEF; the pins and their shapes are the same.
+- The change report measures spare distances from cell centre to cell centre and wire lengths
+  from the DEF's path points.
+- The DRC deck ran one draw of windows at this level.
+
 Release 1.4
 -----------
 
