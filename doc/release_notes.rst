@@ -8,6 +8,7 @@ the DEFs of the levels before it equal to the byte.
 ======= ======== ========================================================= ================
 Release Commit   Adds                                                      Levels
 ======= ======== ========================================================= ================
+1.5     1a9f7e2  Metal-only ECO ``bronzewing_metal_eco``, upper clamp only Six
 1.4     38aca9e  Functional ECO ``bronzewing_clip_eco``, the CLIPPED count Five
 1.3     eb8eda2  Faster speed grade ``bronzewing_fast`` at 1.25 GHz        Four
 1.2     b748bdd  Compact derivative ``bronzewing_compact``                 Three
@@ -44,7 +45,42 @@ metal-eco-01 (DEF sha256 9810714041fb). Its record run, ``--record`` at commit 7
 applicable: antenna, levels, record". Its release run, ``--release`` at commit a44da48
 (bronzewing_metal_eco-02), ended in "SIGNOFF PASS bronzewing_metal_eco: 32 passed; not
 applicable: antenna, levels" with record 22 of 22 and faults 4 of 4. CI (``.ci/run`` in a
-clean clone with an empty HOME) passed at 25f6aef in 7 min 23 s.
+clean clone with an empty HOME) passed at 25f6aef in 7 min 23 s. Release 1.5 is commit
+1a9f7e2, and the commits after it change documents only.
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of 1a9f7e2 with an empty HOME and an empty
+build folder, beside the lock folder (run fresh18, 95 GB free at the start, 65 GB at the end),
+ran all six levels in one piece and ended with exit status 0 after 143 min 51 s:
+
+::
+
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bronzewing_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_fast: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_clip_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bronzewing_metal_eco: 32 passed; not applicable: antenna, levels
+
+Record and fault items passed at every level (records 21, 21, 22, 22, 22 and 22 of theirs,
+faults 2, 3, 3, 3, 4 and 4 of theirs), and every own check that follows each sign-off passed,
+the routed equivalence at the base, derivative and speed grade and both ECO levels'
+``equiv-synth`` among them. Every DEF was equal to the byte to the one signed off:
+
+==================== ================================ ==============
+Level                DEF equal to that of             sha256 begins
+==================== ================================ ==============
+bronzewing           signoff-07                       35efe32bc33a
+bronzewing_eco       bronzewing_eco-02                7a8e5de826fd
+bronzewing_compact   bronzewing_compact-01            3ebd28dc04dd
+bronzewing_fast      fast-final-05                    a5fc05a0986d
+bronzewing_clip_eco  clip-eco-07                      a39e429d0fd7
+bronzewing_metal_eco metal-eco-01                     9810714041fb
+==================== ================================ ==============
+
+``git status --porcelain`` printed nothing at the end, so no generated record was rewritten.
 
 Items closed
 ~~~~~~~~~~~~
@@ -107,7 +143,9 @@ These are the items of the request, in its order:
    The release history, item lists and fresh-clone records moved to these notes, each figure
    with its run.
 #. Other levels and the fresh clone. The functional ECO's report inputs name release 1.4's
-   three patch files, not the eco/ folder (ME-3). ``make signoff`` runs all six levels.
+   three patch files, not the eco/ folder (ME-3). ``make signoff`` runs all six levels; in a
+   fresh clone of 1a9f7e2 all six printed SIGNOFF PASS in one piece (run fresh18, 143 min
+   51 s), the five released DEFs rebuilt to the byte, and the tree stayed clean.
 #. Documents. The review has rows ME-1 to ME-4, and the README states release 1.5.
 
 Nothing is pending in signoff/pending or tb/pending.
