@@ -138,7 +138,7 @@ These are the items of the request, in its order:
 #. Hand-off. ``make handoff-metal-eco`` builds the views, views/metal_eco/ has four
    ``[[rebuilt]]`` entries (rebuilt 4 of 4), and the integration notes have a section on the
    metal-only ECO.
-#. README. The README was cut from 788 to 283 lines: the design, one picture, the targets of
+#. README. The README was cut from 788 to 302 lines: the design, one picture, the targets of
    every level, building and testing, and what is closed and open at the current release.
    The release history, item lists and fresh-clone records moved to these notes, each figure
    with its run.
