@@ -1,4 +1,5 @@
-# Equivalence of an ECO level's synthesized netlist with its patched RTL
+# Equivalence of a patched level's synthesized netlist with its patched RTL: the functional and metal-only ECOs and
+# the full-rate derivative
 
 EQUIV_SYNTH_DIR := $(BUILD)/equiv_synth
 EQUIV_SYNTH_REF := $(EQUIV_SYNTH_DIR)/reference/ref.v
@@ -7,7 +8,7 @@ EQUIV_SYNTH_JOB ?= tools/equiv/job_synth.yaml
 
 .PHONY: equiv-synth equiv-synth-fails
 
-ifneq ($(filter clip_eco metal_eco,$(LEVEL)),)
+ifneq ($(filter clip_eco metal_eco full,$(LEVEL)),)
 
 # Reference with scan_out kept
 # The chains are stitched in layout, so the synthesized netlist ties scan_out low as the RTL does and the port
@@ -45,5 +46,5 @@ equiv-synth-fails: $(EQUIV_SYNTH_REF) $(EQUIV_SYNTH_NETLIST)
 
 else
 equiv-synth equiv-synth-fails:
-	@echo "$@: LEVEL must be clip_eco or metal_eco, not $(LEVEL)"; exit 1
+	@echo "$@: LEVEL must be clip_eco, metal_eco or full, not $(LEVEL)"; exit 1
 endif
