@@ -5,7 +5,8 @@ SHELL := bash
 
 DESIGN := bronzewing
 
-# Sign-off level: the base of release 1.1, the compact derivative on the updated kit, or its faster speed grade
+# Sign-off level: the base of release 1.1, the compact derivative on the updated kit, its faster speed grade, the
+# functional and metal-only ECOs, or the full-rate derivative
 LEVEL ?= base
 # Kit update, shared by the ECO and the derivative
 KIT_DIR := build/kit
@@ -51,13 +52,34 @@ PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
 DESIGN_JSON := designs/$(LEVEL_NAME).json
 LEVEL_SRC := build/$(LEVEL_NAME)/src/patched.sha
 LEVEL_SYNTH_REFERENCE := build/$(DESIGN)_clip_eco/synth_reference/choices.txt
+else ifeq ($(LEVEL),full)
+# Full-rate derivative, release 1.6: four lanes with release 1.5's function, from the copy that full.mk patches,
+# synthesized and laid out afresh on the updated kit in the base's outline, pins and supply straps
+LEVEL_NAME := $(DESIGN)_full
+FLOW_CONFIG := flow/full.mk
+LEVEL_CONFIG := flow/config.mk flow/full.mk
+PLATFORM_PATH := $(KIT_DIR)/asap7
+LEVEL_KIT := $(KIT_DIR)/changes.txt
+DESIGN_JSON := designs/$(LEVEL_NAME).json
+LEVEL_SRC := build/$(LEVEL_NAME)/src/patched.sha
+LEVEL_FLOORPLAN := flow/floorplan_full.tcl
+LEVEL_PLACE := flow/full_global_place.tcl flow/full_spares.tcl
+LEVEL_CTS := flow/post_cts_fast.tcl
+LEVEL_GRT := flow/vt_recovery.tcl
+LANES := 4
+# Layout and views use SLVT beside RVT and LVT; synthesis maps RVT and LVT as the base does
+LAYOUT_VT := RVT LVT SLVT
+# The spare flops stand apart in the clock gating figure, as at the functional ECO
+CLOCK_GATING_APART := spare_*
+# Utilization band of the level's own floorplan, around the 55.94% of its first floorplan (full-final-01)
+UTIL_BAND ?= 55.5 56.5
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 FLOW_CONFIG := flow/config.mk
 LEVEL_CONFIG := flow/config.mk
 PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
 else
-$(error LEVEL must be base, compact, fast, clip_eco or metal_eco, not $(LEVEL))
+$(error LEVEL must be base, compact, fast, clip_eco, metal_eco or full, not $(LEVEL))
 endif
 # ISP and receiver clock periods in ps, which the functional constraints read in synthesis, layout and every report, and the
 # registers that synthesis leaves without a clock gate: the faster speed grade's (flow/fast.mk), and at the
@@ -79,6 +101,8 @@ RESULTS := $(PNR_DIR)/results/asap7/$(DESIGN)/base
 
 LANES ?= 2
 VT ?= RVT LVT
+# Threshold voltages of the layout, which the views and checks of a layout read
+LAYOUT_VT ?= $(VT)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
 # Utilization band of the floorplan check in percent, empty to report only
@@ -124,7 +148,7 @@ $(LAYOUT_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha
 place: $(LAYOUT_DIR)/floorplan.def $(LAYOUT_DIR)/placed.def
 
 $(STAMP_DIR)/place.sha: $(LAYOUT_DIR)/floorplan.odb FORCE
-	@$(call update_stamp,$(LAYOUT_DIR)/floorplan.odb $(LEVEL_CONFIG) flow/scan_stitch.tcl flow/repair.tcl tools/tools.mk,)
+	@$(call update_stamp,$(LAYOUT_DIR)/floorplan.odb $(LEVEL_CONFIG) flow/scan_stitch.tcl flow/repair.tcl $(LEVEL_PLACE) tools/tools.mk,)
 
 $(LAYOUT_DIR)/placed.odb: $(STAMP_DIR)/place.sha
 	$(ORFS) do-place
@@ -347,5 +371,6 @@ include eco.mk
 include clip_eco.mk
 include metal_eco.mk
 include power.mk
+include full.mk
 
 FORCE:

@@ -22,11 +22,11 @@ MACRO_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x256.sv
 
 # Placed layout against each mode's constraints
 check-placed: $(LAYOUT_DIR)/placed.odb
-	for sdc in $(CHECK_SDC); do LAYOUT=$< SDC_FILE=$$sdc VT="$(VT)" $(CHECK_PLACED) || exit 1; done
+	for sdc in $(CHECK_SDC); do LAYOUT=$< SDC_FILE=$$sdc VT="$(LAYOUT_VT)" $(CHECK_PLACED) || exit 1; done
 
 check-placed-fails: $(LAYOUT_DIR)/placed.odb
 	python3 tests/cases/unmatched_false_path.py constraints/func.sdc $(TEST_DIR)/unmatched_false_path.sdc
-	LAYOUT=$< SDC_FILE=$(TEST_DIR)/unmatched_false_path.sdc VT="$(VT)" $(CHECK_PLACED) 2>&1 | \
+	LAYOUT=$< SDC_FILE=$(TEST_DIR)/unmatched_false_path.sdc VT="$(LAYOUT_VT)" $(CHECK_PLACED) 2>&1 | \
 	  tee $(TEST_DIR)/check_placed.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q "FAIL: reading the SDC" $(TEST_DIR)/check_placed.log && echo "check-placed-fails: failed on the SDC, as expected"
 
@@ -70,6 +70,11 @@ ci:
 	signoff run signoff/$(DESIGN)_metal_eco.toml --only lock,design,bench --out build/ci/metal_eco_bench \
 	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) check-metal-count
+	$(MAKE) full-src
+	signoff run signoff/$(DESIGN)_full.toml --only lock,design,bench --out build/ci/full_bench \
+	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(MAKE) LEVEL=full place
+	$(MAKE) LEVEL=full check-floorplan
 	$(MAKE) check-latency
 	$(MAKE) place
 	$(MAKE) check-placed
@@ -140,14 +145,19 @@ check-latency-fails:
 	  echo "check-latency-fails: 15 cycles found, as expected"
 
 # Whole sign-off: the layout to GDS, the sign-off command, the project's own checks on the routed netlist, then
-# the same for the kit update ECO, the compact derivative, the faster speed grade, the functional ECO and the metal-only ECO
+# the same for the kit update ECO, the compact derivative, the faster speed grade, the functional ECO, the metal-only ECO
+# and the full-rate derivative
 SIGNOFF_OUT ?= build/signoff/$(LEVEL_NAME)
 COMPACT_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_compact
 FAST_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_fast
+FULL_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_full
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 signoff:
+ifeq ($(LEVEL),full)
+	@test -f $(FULL_FROZEN_START) || { echo "signoff: $(FULL_FROZEN_START) is missing; run make signoff-metal-eco first"; exit 1; }
+endif
 	$(MAKE) final
 	$(MAKE) handoff
 	signoff run signoff/$(LEVEL_NAME).toml --out $(SIGNOFF_OUT) $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) $(if $(SIGNOFF_RECORD),--record)
@@ -166,8 +176,12 @@ ifeq ($(LEVEL),base)
 	$(MAKE) LEVEL=fast signoff SIGNOFF_OUT=$(FAST_SIGNOFF_OUT)
 	$(MAKE) signoff-clip-eco
 	$(MAKE) signoff-metal-eco
+	$(MAKE) LEVEL=full signoff SIGNOFF_OUT=$(FULL_SIGNOFF_OUT)
 else
 	$(MAKE) check-banned
+endif
+ifeq ($(LEVEL),full)
+	$(MAKE) check-full-spares
 endif
 
 # Flops behind a clock gate in the routed netlist, by unit

@@ -4,7 +4,7 @@
 HANDOFF_DB ?= $(LAYOUT_DIR)/final.odb
 HANDOFF_PLATFORM ?= $(PLATFORM_PATH)
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_NAME ?= $(if $(filter compact fast,$(LEVEL)),handoff-$(LEVEL),handoff)
+HANDOFF_NAME ?= $(if $(filter compact fast full,$(LEVEL)),handoff-$(LEVEL),handoff)
 
 # Database and updated kit of the ECO
 HANDOFF_ECO_DB ?= $(BUILD)/eco/eco.odb
@@ -22,10 +22,10 @@ HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
 # Session settings shared by every view
-handoff_env = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(abspath $(HANDOFF_PLATFORM)) LAYOUT_DB=$(HANDOFF_DB) DESIGN=$(DESIGN) VT="$(VT)"
+handoff_env = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(abspath $(HANDOFF_PLATFORM)) LAYOUT_DB=$(HANDOFF_DB) DESIGN=$(DESIGN) VT="$(LAYOUT_VT)"
 
 # Kit files that a corner's session reads
-kit_files = $(sort $(foreach vt,$(VT),$(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*))) \
+kit_files = $(sort $(foreach vt,$(LAYOUT_VT),$(wildcard $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_*))) \
   $(addprefix $(HANDOFF_PLATFORM)/,lib/NLDM/fakeram_256x128.lib lib/NLDM/fakeram7_256x256.lib rcx_patterns.rules setRC.tcl)
 
 # First line of a committed view
@@ -59,7 +59,7 @@ $(HANDOFF_DIR)/$(DESIGN).lef: $(STAMP_DIR)/$(HANDOFF_NAME)-abstract.sha
 # Constraints of each mode, with the port budgets resolved at the slow corner
 $(STAMP_DIR)/$(HANDOFF_NAME)-sdc-%.sha: FORCE
 	@$(call update_stamp,$(HANDOFF_DB) constraints/$*.sdc scripts/write_sdc.tcl scripts/corner_libraries.tcl flow/layer_rc.tcl \
-	  tools/tools.mk $(call kit_files,$(HANDOFF_BUDGET_CORNER)),$(call handoff_note,) $(VT))
+	  tools/tools.mk $(call kit_files,$(HANDOFF_BUDGET_CORNER)),$(call handoff_note,) $(LAYOUT_VT))
 
 $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/$(HANDOFF_NAME)-sdc-%.sha
 	@mkdir -p $(HANDOFF_LOGS)
@@ -71,7 +71,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(STAMP_DIR)/$(HANDOFF_NAME)-sdc-%.sha
 # delays. The model is written without the driving cells, which it would count into every arc.
 $(STAMP_DIR)/$(HANDOFF_NAME)-model-%.sha: $(HANDOFF_DIR)/$(DESIGN)_func.sdc FORCE
 	@$(call update_stamp,$(HANDOFF_DB) $(HANDOFF_DIR)/$(DESIGN)_func.sdc scripts/write_model.tcl scripts/corner_libraries.tcl \
-	  flow/layer_rc.tcl tools/tools.mk $(call kit_files,$*),$(call handoff_note, at $*) $(VT))
+	  flow/layer_rc.tcl tools/tools.mk $(call kit_files,$*),$(call handoff_note, at $*) $(LAYOUT_VT))
 
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/$(HANDOFF_NAME)-model-%.sha
 	@mkdir -p $(HANDOFF_LOGS) $(HANDOFF_DIR)/work
@@ -84,7 +84,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/$(HANDOFF_NAME)-model-%.sha
 $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/$(DESIGN)_%.lib ;
 
 # Committed copies of the small views
-HANDOFF_VIEWS_DIR ?= $(if $(filter compact fast,$(LEVEL)),views/$(LEVEL),views)
+HANDOFF_VIEWS_DIR ?= $(if $(filter compact fast full,$(LEVEL)),views/$(LEVEL),views)
 
 .PHONY: views views-eco
 views: $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
