@@ -71,6 +71,9 @@ LANES := 4
 LAYOUT_VT := RVT LVT SLVT
 # The spare flops stand apart in the clock gating figure, as at the functional ECO
 CLOCK_GATING_APART := spare_*
+# The latency check also leaves out the quads that a stall's backlog holds back, which at four lanes lasts to
+# the end of the row (tests/latency_probe.sv)
+LATENCY_PLUSARGS := +latency_backlog
 # Utilization band of the level's own floorplan, around the 55.94% of its first floorplan (full-final-01)
 UTIL_BAND ?= 55.5 56.5
 else ifeq ($(LEVEL),base)
@@ -372,5 +375,6 @@ include clip_eco.mk
 include metal_eco.mk
 include power.mk
 include full.mk
+include rate.mk
 
 FORCE:

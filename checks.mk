@@ -116,6 +116,8 @@ check-scan-fails: $(LAYOUT_DIR)/final.odb
 # Latency per quad from the window register to out_valid, on the RTL
 LATENCY_RUNS ?= workload:1 stalls:1 status_credits:9
 LATENCY_FAULT := tests/faults/deeper_pipeline.patch
+LATENCY_PLUSARGS ?=
+LATENCY_CORRECT := $(filter %/bwx_correct.sv rtl/bwx_correct.sv,$(RTL_FILES))
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
 
 .PHONY: check-latency check-latency-fails
@@ -130,16 +132,16 @@ check-latency:
 	$(call latency_files,$(CHECK_DIR)/latency,$(RTL_FILES))
 	for run in $(LATENCY_RUNS); do \
 	  echo "check-latency: test=$${run%%:*} seed=$${run##*:}"; \
-	  $(call LATENCY_SIM,$(CHECK_DIR)/latency/files.f) +test=$${run%%:*} +seed=$${run##*:} 2>&1 | \
+	  $(call LATENCY_SIM,$(CHECK_DIR)/latency/files.f) +test=$${run%%:*} +seed=$${run##*:} $(LATENCY_PLUSARGS) 2>&1 | \
 	    tee $(CHECK_DIR)/latency/$${run%%:*}.log; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	  grep -q '^latency: ' $(CHECK_DIR)/latency/$${run%%:*}.log || exit 1; \
 	done
 
 check-latency-fails:
 	mkdir -p $(TEST_DIR)/latency
-	patch -p1 -s -o - rtl/bwx_correct.sv < $(LATENCY_FAULT) > $(TEST_DIR)/latency/bwx_correct.sv
-	$(call latency_files,$(TEST_DIR)/latency,$(subst rtl/bwx_correct.sv,$(TEST_DIR)/latency/bwx_correct.sv,$(RTL_FILES)))
-	$(call LATENCY_SIM,$(TEST_DIR)/latency/files.f) +test=workload 2>&1 | tee $(TEST_DIR)/latency/workload.log; \
+	patch -p1 -s -o - $(LATENCY_CORRECT) < $(LATENCY_FAULT) > $(TEST_DIR)/latency/bwx_correct.sv
+	$(call latency_files,$(TEST_DIR)/latency,$(subst $(LATENCY_CORRECT),$(TEST_DIR)/latency/bwx_correct.sv,$(RTL_FILES)))
+	$(call LATENCY_SIM,$(TEST_DIR)/latency/files.f) +test=workload $(LATENCY_PLUSARGS) 2>&1 | tee $(TEST_DIR)/latency/workload.log; \
 	  test $${PIPESTATUS[0]} -ne 0
 	grep -q 'latency: quad took 15 cycles' $(TEST_DIR)/latency/workload.log && \
 	  echo "check-latency-fails: 15 cycles found, as expected"

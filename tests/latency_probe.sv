@@ -50,6 +50,9 @@ endmodule
 // A quad is judged only when out_ready stayed high from the issue of the
 // oldest beat in flight ahead of it. A stall leaves beats queued in the
 // output FIFO, and they hold back the quads behind them for a while after.
+// At four lanes quads arrive at the port as fast as it drains them, so that
+// backlog lasts to the end of the row. With +latency_backlog a quad is also
+// left out while the port has not yet had an empty cycle since the last stall.
 module bwx_port_probe (
   input logic        clk,
   input logic        rst_n,
@@ -63,11 +66,17 @@ module bwx_port_probe (
   realtime last_edge = 0.0;
   realtime period = 0.0;
   realtime ready_low = 0.0;
+  bit      backlog_rule = 1'b0;
+  bit      backlog = 1'b0;
   int      judged = 0;
   int      skipped = 0;
   int      largest = 0;
   int      late = 0;
   int      order_errors = 0;
+
+  initial begin
+    backlog_rule = $test$plusargs("latency_backlog");
+  end
 
   always @(posedge clk) begin
     if (last_edge > 0.0) begin
@@ -77,6 +86,9 @@ module bwx_port_probe (
 
     if (ready !== 1'b1) begin
       ready_low = $realtime;
+      backlog = 1'b1;
+    end else if (valid !== 1'b1) begin
+      backlog = 1'b0;
     end
 
     if (rst_n === 1'b1 && valid === 1'b1 && ready === 1'b1) begin
@@ -101,7 +113,7 @@ module bwx_port_probe (
     if (issue.status) begin
       return;
     end
-    if (ready_low >= issue.oldest) begin
+    if (ready_low >= issue.oldest || (backlog_rule && backlog)) begin
       skipped++;
       return;
     end
@@ -125,8 +137,8 @@ module bwx_port_probe (
     if (!window_seen) begin
       $error("latency: no window register in this design, nothing measured");
     end else begin
-      $display("latency: %0d quads judged, %0d behind a stall, largest %0d cycles, %0d over %0d",
-               judged, skipped, largest, late, LATENCY_BOUND);
+      $display("latency: %0d quads judged, %0d behind a stall%s, largest %0d cycles, %0d over %0d",
+               judged, skipped, backlog_rule ? " or its backlog" : "", largest, late, LATENCY_BOUND);
       if (judged == 0) begin
         $error("latency: no quad judged");
       end
