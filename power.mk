@@ -7,7 +7,7 @@ POWER_COMMITS ?= signoff-04=56f4304 signoff-07=7ca0d3f bronzewing_eco-02=7ca0d3f
 POWER_FAULT_RUN ?= $(lastword $(subst =, ,$(firstword $(POWER_RUNS))))
 POWER_REPORT = python3 scripts/power_report.py --limits signoff/$(DESIGN).limits.toml
 
-.PHONY: power-report power-report-fails power-report-clip-eco
+.PHONY: power-report power-report-fails power-report-clip-eco power-report-full
 
 power-report:
 	$(POWER_REPORT) $(addprefix --run ,$(POWER_RUNS)) $(addprefix --commit ,$(POWER_COMMITS)) --rst runs/power.rst
@@ -22,6 +22,16 @@ power-report-clip-eco:
 	  $(addprefix --commit ,$(POWER_CLIP_COMMITS)) --rst runs/power_clip_eco.rst \
 	  --title "Functional ECO power breakdown" --target "make power-report-clip-eco" --runs-variable POWER_CLIP_RUNS \
 	  --commits-variable POWER_CLIP_COMMITS
+
+# The full-rate derivative beside the released metal-only ECO, both with release 1.5's function
+POWER_FULL_RUNS ?= bronzewing_metal_eco-02=build/signoff/bronzewing_metal_eco-02 bronzewing_full-01=build/signoff/bronzewing_full-01
+POWER_FULL_COMMITS ?= bronzewing_metal_eco-02=bf39c48 bronzewing_full-01=ad2f98c
+
+power-report-full:
+	python3 scripts/power_report.py --limits signoff/$(DESIGN)_full.limits.toml $(addprefix --run ,$(POWER_FULL_RUNS)) \
+	  $(addprefix --commit ,$(POWER_FULL_COMMITS)) --rst runs/power_full.rst \
+	  --title "Full-rate derivative power breakdown" --target "make power-report-full" --runs-variable POWER_FULL_RUNS \
+	  --commits-variable POWER_FULL_COMMITS
 
 # The report on a run without the clock tree's figure, and on a run whose groups miss its total by 1 mW
 power-report-fails:

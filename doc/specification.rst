@@ -291,7 +291,8 @@ LANES = 2. Trial synthesis of the whole block gave 59,549 cells at four lanes
 and 51,550 at two (runs synth-02-lanes4 and synth-02-lanes2 in the run
 table), and two lanes come nearer the 50,000 cells of the size estimate. A
 line then streams at 500 quads per 1,000 clocks, and the input keeps pace at
-one beat of eight pixels every four ISP clocks.
+one beat of eight pixels every four ISP clocks. The full-rate derivative of
+release 1.6 is the same block at four lanes (section Full-rate derivative).
 
 Units
 -----
@@ -814,3 +815,56 @@ shows its highlight clipping alone.
 
 How the change is taken on the database, the spares used and the results are in the
 Bronzewing-XTC physical design, section Metal-only ECO.
+
+Full-rate derivative
+--------------------
+
+Sign-off level ``bronzewing_full`` (release 1.6) is the block at LANES = 4 with release
+1.5's function, so CLIPPED counts the upper clamp alone. It replaces the released block
+without a change to the chip's floorplan: the outline, keep-out, pins, pin order and the M8
+and M9 supply straps are those of the metal-only ECO. Everything else is built afresh on the
+updated kit, from synthesis to routing.
+
+- Rate: one quad per clock from the first to the last quad of every full-width line, 1,000
+  quads per 1,000 clocks. The receiver delivers eight pixels every 1.818 ns, one quad's
+  worth per ISP clock, so the input keeps pace only on average. The window reads the rows
+  from lines that the buffers already hold, and any overhead between rows shows as receiver
+  stalls (rx_ready low) between rows, never as gaps inside a row.
+- Output stage: the counter of clipped subpixels can add four flags in every clock, against
+  every second clock at two lanes. Its width and saturation are release 1.4's.
+- Latency: 10 cycles from the window register to out_valid, as at two lanes (bound 14). At
+  four lanes quads reach the output FIFO as fast as the port drains them, so the beats that a
+  stall leaves in the FIFO hold back the quads behind them until the row ends. Those quads
+  are not counted, as the section Correction datapath and latency says of any quad that
+  waits behind a stall.
+- Sources: the RTL, model and testbench stay as they are. A third set of patches, applied by
+  make after release 1.4's and release 1.5's to a copy for this level alone, sets ``LANES``
+  to 4 in the top's default and in the reference model. The testbench judges the rate
+  against the model's ``LANES``.
+
+.. list-table:: Targets of the full-rate derivative
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Lanes and line rate (workload run)
+     - 4 lanes, 1,000 quads per 1,000 clocks
+   * - Latency, window register to out_valid
+     - at most 14 cycles
+   * - Power at SS over the workload
+     - at most 115 mW
+   * - Die, core, keep-out, pins and M8/M9 straps
+     - those of the released block
+   * - Cells after synthesis
+     - about 60,000 (the sign-off's bar is 180,000)
+   * - SLVT share of instances
+     - at most 35%
+   * - Flops behind a clock gate
+     - at least 95% of functional flops
+   * - Spare cells
+     - about 1% of instances, every functional register within 25 um of a group
+
+The other targets are the base's: setup and hold at every corner in both modes, the port
+budgets, static IR drop within 3% per rail, no banned master, 16 scan chains, the SRAM
+margins, and clean DRC and LVS. The layout and its results are in the Bronzewing-XTC
+physical design, section Full-rate derivative.

@@ -97,6 +97,26 @@ bronzewing_fast,setup_slack_ns,0.020433
 bronzewing_fast,synth_cells,50430
 bronzewing_fast,timed_endpoints,71514
 bronzewing_fast,wire_length_um,705529
+bronzewing_full,bench_cycles,26024
+bronzewing_full,bench_frames_end_ns,23447
+bronzewing_full,bench_frames_start_ns,2608
+bronzewing_full,bench_lanes,4
+bronzewing_full,bench_line_quads_per_kclk,1000
+bronzewing_full,cell_area_um2,12506.1
+bronzewing_full,core_area_um2,64391
+bronzewing_full,core_aspect,1.6
+bronzewing_full,die_area_um2,66662.9
+bronzewing_full,excepted_endpoints,3412
+bronzewing_full,exceptions,16
+bronzewing_full,hold_slack_ns,0.008797
+bronzewing_full,line_rate_ratio,1
+bronzewing_full,max_delays_ns,0.909
+bronzewing_full,period_ns,0.909
+bronzewing_full,power_mw,99.4836
+bronzewing_full,setup_slack_ns,0.038654
+bronzewing_full,synth_cells,57492
+bronzewing_full,timed_endpoints,75046
+bronzewing_full,wire_length_um,741758
 bronzewing_metal_eco,bench_cycles,42465
 bronzewing_metal_eco,bench_frames_end_ns,38333
 bronzewing_metal_eco,bench_frames_start_ns,2608
