@@ -1224,6 +1224,135 @@ cell moved in a copy of the layout shows on 14 base layers and fails it
 (``make mask-list-fails``). The change report (runs, Metal-only ECO changes) lists every
 reconnected pin, spare and rerouted net with its cause.
 
+Full-rate derivative
+--------------------
+
+The full-rate derivative (level ``bronzewing_full``, release 1.6) is the block at four lanes
+with release 1.5's function, laid out afresh on the updated kit in the base's outline. You
+build it with ``make LEVEL=full final`` (or ``make layout-full``) into
+``build/bronzewing_full``. ``flow/full.mk`` takes every setting of ``flow/config.mk``, so the
+outline, keep-out, pins, pin order, macro placement, power grid and clock trunk are the base's,
+and adds the updated kit, SLVT cells for the repairs, the spare groups, the speed grade's
+wire rule on the tree and slew repair of the test_mode nets, and the Vt recovery. The run
+record "Full-rate derivative closure" gives each run with its figures.
+
+.. image:: images/full_placed.png
+   :width: 100%
+
+The picture shows the placed derivative (run ``full-final-01``). The standard cells fill the
+middle band between the macro tiers from the west band to the output stage, the channels of
+the line-buffer array, and the area west and south of the keep-out.
+
+Size and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Synthesis at four lanes gives 57,492 cells (57,506 with the macros and the instances that
+synthesis counts apart), against 59,549 in the four-lane trial of release 1.0 and the plan's
+estimate of about 60,000. The flops grow from 15,743 to 16,518. On the floorplan after the
+scan swap the utilization of the core less the keep-out is 55.94%, against 54.01% at two
+lanes, so the level's floorplan check uses a band of 55.5% to 56.5% (``UTIL_BAND`` of the
+level in the Makefile) and the base keeps its own.
+
+Placement
+~~~~~~~~~
+
+The plan guides the correction unit into the base's datapath regions at the frozen outline:
+x = 200 to 270 um and y = 104 to 133.7 um south of the keep-out, x = 200 to 256.8 um west of
+it, and x = 181 to 200 um above the window. ``flow/floorplan_full.tcl`` builds that inclusive
+region when ``FULL_DATAPATH_GUIDE`` is 1. Both ways were taken through global route:
+
+==================================== ===================== =====================
+Figure                               Guided                Free
+==================================== ===================== =====================
+Cells moved over 20 um by legalizing 265 (up to 93.3 um)   0 (up to 17.7 um)
+Setup at placement, SS (ps)          +20.7                 +22.4
+Window group at placement (ps)       +58.1                 +175.7
+isp_clk register arrivals, SS (ps)   413.0 to 733.4        451.0 to 488.2
+Setup after the tree's repair (ps)   -37.6                 +34.5
+Setup at global route (ps)           -73.9                 +30.1
+==================================== ===================== =====================
+
+The legalizer pushed repair buffers out of the crowded region to its south edge, and the
+tree under the region reached its flops up to 320 ps late, so the guide is dropped
+(``FULL_DATAPATH_GUIDE = 0``) and the unit is placed freely. Free placement puts the middle
+80% of the correction unit's cells at x = 10.9 to 240.2 um and y = 71.3 to 130.4 um, along
+the middle band next to the window, whose 48-pixel register now feeds twice as many
+multiplier inputs (``make`` with ``scripts/unit_extents.py``, table in the run record).
+
+Spare cells
+~~~~~~~~~~~
+
+Release 1.4's spare scheme is built into the layout rather than added by an ECO.
+``flow/full_spares.tcl`` runs after the first global placement and the scan stitch, and lays
+groups of ten spares and a tie cell on a 34 um grid wherever a register is within 20 um, then
+adds groups for registers still out of reach. Every input sits on the group's tie-low net, the
+gates are not to be touched, and each spare flop takes its clock from the isp_clk port net,
+so the tree builder hangs it on the register tree. The routed layout holds 737 spare cells in
+67 groups, 0.97% of 75,662 instances, and every functional register lies within 20.0 um of a
+group (``make LEVEL=full check-full-spares``). No spare is on a scan chain.
+
+Clock tree and threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree has the speed grade's double-width, double-spacing rule above the register nets and
+the base's trunk. On the final layout with its extracted parasitics (``make LEVEL=full
+clock-figures``):
+
+======== ====== =================== =================== =========
+Clock    Corner Registers (ps)      Macros (ps)         Skew (ps)
+======== ====== =================== =================== =========
+isp_clk  SS     430.0 to 474.0      416.7 to 478.4      44.0
+isp_clk  FF     235.0 to 271.6      225.6 to 273.3      36.6
+rx_clk   SS     381.5 to 397.5      none                16.0
+rx_clk   FF     214.7 to 229.9      none                15.2
+======== ====== =================== =================== =========
+
+Synthesis maps RVT and LVT cells. Repair may also use SLVT, and after global routing the Vt
+recovery of the speed grade moves 11,357 cells back to the next higher Vt where their paths
+keep 30 ps (630 taken back), which takes the SLVT cells from 8,061 to 3,588. The routed netlist
+has 4.74% SLVT instances (``make LEVEL=full check-slvt``).
+
+Results
+~~~~~~~
+
+The record run ``bronzewing_full-01`` (commit 8f40ae3 records it; layout inputs ad2f98c, run
+``full-final-01``) ended in SIGNOFF PASS with 31 items passed. Routing left no overflow at
+global route and no violation after detailed routing.
+
+.. image:: images/full_routed.png
+   :width: 100%
+
+================================== ================= ============================================
+Figure                             Value             Check
+================================== ================= ============================================
+Setup, SS (ps)                     +38.7             slack item; path-group view below
+Hold, FF (ps)                      +8.8              slack item
+Power at SS over the workload      99.5 mW           power item (limit 115 mW), runs/power_full.rst
+Static IR drop per rail            0.56% (3.5 mV)    ir item (limit 3%)
+Port register skew                 18.5 ps           clocks item (limit 5% of the period)
+Hold into the SRAMs, FF            +30.2 ps          ``make LEVEL=full sram-gates`` (at least 10)
+SRAM gate enables, SS              +83.1 ps          ``make LEVEL=full sram-gates`` (30 margin)
+Standard-cell area                 12,506.1 um2      placement item
+Placed cells                       75,648            placement item, with taps, without fill
+Wire                               741,758 um        routing item, M2 to M7
+SLVT share of instances            4.74%             ``make LEVEL=full check-slvt``
+Flops behind a clock gate          97.4%             ``make LEVEL=full check-clock-gating``
+Scan chains                        16, 1,019 to      ``make LEVEL=full check-scan``
+                                   1,040 flops
+================================== ================= ============================================
+
+At global route the correction datapath's worst path ran from the unmixing coefficients to
+``unmix_high`` and the coefficient engine's from ``step_product_low`` to ``step_next``. The
+window register, which the plan named as the first path to read at four lanes, kept +175.7 ps
+at placement and +80.1 ps with the tree (``make LEVEL=full path-groups``, placement estimates).
+
+.. image:: images/full_congestion.png
+   :width: 100%
+
+The congestion map of the globally routed layout (``make LEVEL=full congestion-map``) is
+busiest in the middle band and in the channels of the line-buffer array, where the window's
+fanout meets the correction unit.
+
 Running the flow
 ----------------
 

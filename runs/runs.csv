@@ -65,3 +65,8 @@ bronzewing_fast-02,952a458c4c7b,signoff,20.43,0.00,8.39,0,0,11351,67939
 clip-eco-07,5a1807adf622,eco,30.00,0.00,10.50,0,0,11207,65473
 bronzewing_clip_eco-03,a7ca58e9cbf5,signoff,34.10,0.00,9.66,0,0,11207,65473
 bronzewing_clip_eco-04,8cc7cae1e6d9,signoff,34.10,0.00,9.66,0,0,11207,65473
+synth-full-01,ad2f98c64251,synthesis,,,,,,31689.7,57506
+full-place-guided,,place,20.7,,,,,,
+full-place-free,,place,22.4,,,,,,
+full-final-01,ad2f98c64251,route,31.24,0.00,,0,0,,
+bronzewing_full-01,8f40ae387bf6,signoff,38.65,0.00,8.80,0,0,12506,75648

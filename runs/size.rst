@@ -175,3 +175,38 @@ other units differ by some cells, because the synthesis times the whole design a
 takes none of this netlist's cells: the stage compares it with the functional ECO's database at
 every register and port, finds exactly the four flag registers changed, and builds their new inputs
 from database nets and spare cells (run record "Metal-only ECO").
+
+Full-rate derivative
+--------------------
+
+The full-rate derivative's netlist comes from ``make LEVEL=full synth`` (run ``synth-full-01``):
+release 1.5's RTL at LANES = 4 on the updated kit, RVT and LVT cells, with release 1.1's clock
+gates and release 1.4's count. Beside it the four-lane trial of release 1.0 (``synth-02-lanes4``,
+installed kit):
+
+================== ============ ============
+Unit               Full-rate    Trial
+================== ============ ============
+bwx_correct        21,727       22,639
+bwx_coef_engine    20,906       21,354
+bwx_line_buffers   3,486        3,478
+bwx_rx_fifo        3,322        3,385
+bwx_window         3,140        3,163
+bwx_out_stage      2,474        2,382
+bwx_splitter       1,605        2,093
+bwx_regs           800          1,009
+top level          46           46
+Total cells        57,506       59,549
+Registers          16,518       16,462
+Clock gates        2,225        1,758
+Area (um2)         31,689.7     31,785.9
+LVT share          18.4%        21.8%
+================== ============ ============
+
+The sign-off counts 57,492 synthesized cells (``synth_cells`` of bronzewing_full-01) and 57,318
+logic cells, against the locked ``cells`` setting of 120,000, twice the plan's estimate of about
+60,000. Its size bar is 1.5 times the setting, so it would fail only a netlist of more than
+180,000 cells. The count lies 2,494 cells (4%) under the estimate: the updated kit maps the
+correction unit with 912 cells fewer, and the register bank and splitter lost about 700 cells to
+release 1.1's clock gates, which take their enable multiplexers. Standard cells take 9,249.9 um2 at
+synthesis, and 12,506.1 um2 once placed, scanned, repaired and routed, with 737 spare cells.
