@@ -206,7 +206,8 @@ LVT share          18.4%        21.8%
 The sign-off counts 57,492 synthesized cells (``synth_cells`` of bronzewing_full-01) and 57,318
 logic cells, against the locked ``cells`` setting of 120,000, twice the plan's estimate of about
 60,000. Its size bar is 1.5 times the setting, so it would fail only a netlist of more than
-180,000 cells. The count lies 2,494 cells (4%) under the estimate: the updated kit maps the
-correction unit with 912 cells fewer, and the register bank and splitter lost about 700 cells to
-release 1.1's clock gates, which take their enable multiplexers. Standard cells take 9,249.9 um2 at
+180,000 cells. The count lies 2,043 cells (3.4%) under the trial's, with 912 fewer in the
+correction unit and 697 fewer in the splitter and register bank. The updated kit's mapping,
+release 1.1's clock gates, which take the place of enable multiplexers, and release 1.4's count
+all differ from the trial, and no run separates their shares. Standard cells take 9,249.9 um2 at
 synthesis, and 12,506.1 um2 once placed, scanned, repaired and routed, with 737 spare cells.
