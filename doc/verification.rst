@@ -397,6 +397,74 @@ Checks of the level:
      - ``make mask-list``
      - ``make mask-list-fails`` (a standard cell moved)
 
+Full-rate derivative
+--------------------
+
+At the full-rate derivative (``bronzewing_full``) the model and testbench are release 1.5's
+patched copies, and the level's own patches in eco/full/ set ``LANES`` to 4 in the top's default
+and in the model (``make full-src``). The testbench judges the rate against the model's
+``LANES``, so the workload run must report ``FIGURE lanes 4`` and ``FIGURE
+line_quads_per_kclk 1000``. In the record run bronzewing_full-01 the sign-off ran the twelve
+runs on the RTL (bench 16 of 16) and on the level's netlists (gatesim 24 of 24), coverage
+(98.9% of lines, 98.2% of branches) and the mutants (28 of 30, 19 of 20), and the workload
+gave 1,000 quads per 1,000 clocks over 20,839 ns.
+
+The RTL assertion ``latency_bound`` holds in every run at four lanes. ``make check-latency``
+needs one more rule there. Quads reach the output FIFO as fast as the port drains them, so the
+beats that an out_ready stall leaves in the FIFO stay until the row ends, and the quads behind
+them wait. The two-lane rule, which judges a quad once out_ready has stayed high since the
+oldest beat in flight ahead of it was issued, judged 23 such quads in test=stalls and found them
+at 17 cycles. The level passes ``+latency_backlog`` to the probe, which then also leaves out
+every quad until the port has had an empty cycle after the stall, as the assertion's own
+condition does. The other levels run without it and give the figures above.
+
+.. list-table:: make LEVEL=full check-latency (commit 02affb9)
+   :header-rows: 1
+
+   * - Run
+     - Quads judged
+     - Not judged (a stall or its backlog)
+     - Largest latency
+   * - test=workload
+     - 16,448
+     - 0
+     - 10 cycles
+   * - test=stalls, seed 1
+     - 7,448
+     - 808
+     - 10 cycles
+   * - test=status_credits, seed 9
+     - 1,038
+     - 50
+     - 10 cycles
+
+Checks of the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Fails on
+   * - The bench on a copy whose RTL keeps two lanes while the model says four
+     - fault item of ``signoff/bronzewing_full.toml``
+     - its own patch (500 quads per 1,000 clocks, BENCH FAIL)
+   * - Latency with the backlog rule
+     - ``make LEVEL=full check-latency``
+     - ``make LEVEL=full check-latency-fails`` (five extra correction stages, 15 cycles)
+   * - The level's RTL equal to its synthesized netlist
+     - ``make LEVEL=full equiv-synth``
+     - ``make LEVEL=full equiv-synth-fails`` (two gate inputs swapped)
+   * - Spares tied, unloaded, off the chains and within 25 um of every register
+     - ``make LEVEL=full check-full-spares``
+     - ``make LEVEL=full check-full-spares-fails`` (a spare in use)
+   * - rx_ready's duty and the frame times at two and four lanes
+     - ``make rate-figures``
+     - ``make rate-figures-fails`` (a log without its probe lines)
+
+Every own check of the base runs at the level too (``make LEVEL=full TARGET``), and ``make
+signoff`` runs them after the level's sign-off.
+
 Not covered
 -----------
 
@@ -421,3 +489,6 @@ Not covered
 - The latency is checked on the RTL only. The assertion is not part of the
   netlists, and the window register has no name of its own in the routed
   netlist, so the gate-level runs do not check it.
+- At the full-rate derivative the latency of a quad that waits behind a stall's backlog is not
+  measured, since the backlog, not the datapath, sets its delay. Only seed 1 of the workload was
+  measured for the rate figures.
