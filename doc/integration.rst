@@ -685,6 +685,72 @@ macros, every cell and its place, the fill, the clock tree, the scan chains, the
 port budgets and resets, the throughput (500 quads per 1,000 clocks) and the latency (10
 cycles).
 
+Full-rate derivative
+--------------------
+
+The full-rate derivative, ``bronzewing_full`` (release 1.6), is the block at four lanes: one
+quad per clock along every line, with release 1.5's function, so CLIPPED counts the upper clamp
+alone. It is a drop-in replacement for the released block. ``make LEVEL=full handoff`` (or
+``make handoff-full``) builds its views in ``build/bronzewing_full/handoff``, under the same file
+names, from the routed database of ``make layout-full``; the abstract and the timing models are
+committed in ``views/full``.
+
+What stays the same: the die (325.296 x 204.930 um), keep-out and its opening, every pin with
+its layer, size, position and order, and the M8 and M9 supply straps, which the sign-off holds
+equal to the metal-only ECO's (frozen item of bronzewing_full-01). The clocks, modes, port
+budgets, resets, the 16 scan chains and their ports, the status packet and the register map
+are those of the sections above. Your floorplan, supply grid and pin routes therefore take
+either block unchanged.
+
+What changes for the chip:
+
+- The rate. The block takes one quad per ISP clock along a line (1,000 quads per 1,000 clocks
+  against 500), so a full-width frame is corrected in about 0.58 of the time (20,839 ns against
+  35,725 ns for the workload's frames). The remosaic block must take a quad in every clock of
+  a line to keep that rate. Each cycle with out_ready low holds the line back by one quad, and
+  the quads behind it wait in the output FIFO until the row ends, so their latency grows by the
+  stall's length; with out_ready high it stays 10 cycles.
+- rx_ready's duty. The receiver is held back much less: over the workload's two full frames
+  rx_ready is high on 83.1% of rx_clk edges against 51.2% at two lanes (``make rate-figures``,
+  runs "rx_ready duty and frame times by lanes"). The input keeps pace only on average, and the
+  block drops rx_ready mainly between rows.
+- The power. 99.5 mW at SS over the workload against 88.9 mW (bronzewing_full-01 and
+  bronzewing_metal_eco-02, runs "Full-rate derivative power breakdown"), about 158 mA at 0.63 V.
+  The energy of a frame falls, since the same work takes less time with the fixed macro power.
+  The block's own static drop is 0.56% (3.5 mV) of each rail, which leaves 2.44% (15.4 mV) of the
+  3% limit to the chip.
+- The timing views. The layout, tree and every cell are new, so use the views of
+  ``views/full``. Resolved at SS from the clock pin, with the arrivals of the level's reference
+  registers (isp_clk 389.3 ps early and 456.0 ps late, rx_clk 336.8 and 393.5 ps), the budgets
+  read:
+
+=========================== ======== ========== ==========
+Ports                       Clock    -max (ps)  -min (ps)
+=========================== ======== ========== ==========
+rx_valid, rx_data, input    rx_clk   1,123.5    336.8
+rx_ready, output            rx_clk   393.2      -393.5
+out_ready, input            isp_clk  906.0      389.3
+out_valid, out_data, output isp_clk  20.7       -456.0
+=========================== ======== ========== ==========
+
+Insertion delays from the clock pin, late rising arrival with the 5% derate and extracted
+parasitics (``make LEVEL=full clock-figures`` on the layout of bronzewing_full-01):
+
+======== ====== =================== =================== ===========================
+Clock    Corner Registers (ps)      SRAM pins (ps)      Skew between registers (ps)
+======== ====== =================== =================== ===========================
+isp_clk  SS     430.0 to 474.0      416.7 to 478.4      44.0
+isp_clk  FF     235.0 to 271.6      225.6 to 273.3      36.6
+rx_clk   SS     381.5 to 397.5      none                16.0
+rx_clk   FF     214.7 to 229.9      none                15.2
+======== ====== =================== =================== ===========================
+
+Each line-buffer macro is accessed about twice as often. On the sign-off's parasitics (``make
+LEVEL=full sram-gates``) every SRAM gate's enable meets setup with at least 83.1 ps at SS, and
+hold into every macro is at least +30.2 ps at FF. The scan chains hold 16,518 flops, 1,019 to
+1,040 a chain, with chains 0 and 1 on rx_clk. The block carries 67 groups of spare cells (737
+cells) for later metal changes, as the functional ECO does.
+
 Known limits
 ------------
 
