@@ -492,3 +492,58 @@ new patches land, and the level's own faults.
        lane's flag at 0 and at 1.
      - The bench fault item of bronzewing_metal_eco-01 and -02; ``make check-metal-mutants``
        (18 of 18 caught)
+
+Full-rate derivative review
+---------------------------
+
+The plan of release 1.6, the block at four lanes in the released block's outline, pins and
+supply straps, was reviewed before its design work. Its rows cover the floorplan check's band,
+the power estimate, the placement guides and the size setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - The floorplan check fails outside its band, which defaults to the base's 53.5% to 54.5%,
+       and CI runs it at the level, so the level would fail CI at its first landing with a
+       utilization of about 56.4%.
+     - low
+     - The level's band is set in its own make settings around its first floorplan's figure.
+       The first floorplan read 55.94%, so the band is 55.5% to 56.5%; the base keeps its own.
+     - ``make LEVEL=full check-floorplan`` in CI (55.94%), with its planted faults in
+       ``check-floorplan-fails``; run record "Full-rate derivative closure"
+   * - FR-2
+     - The power estimate left out 1.8 mW of macro leakage and 0.1 mW on the other macro pins,
+       so its range of 100 to 106 mW was low.
+     - low
+     - The breakdown includes every group; 66.1 mW does not depend on the rate and the expected
+       range is 104 to 110 mW, with the Vt recovery and the stage registers' gating as levers
+       above 110 mW. The first sign-off read 99.5 mW, below the range, so neither lever was
+       needed; the ceiling of 115 mW stays.
+     - The power item of bronzewing_full-01 and its breakdown by group beside the metal-only
+       ECO (runs, Full-rate derivative power breakdown)
+   * - FR-3
+     - Guides drawn from the first outline estimate would leave the space beside the frozen
+       keep-out unused.
+     - low
+     - The guide is the base's datapath regions at the frozen outline. It made the legalizer
+       move 265 cells by more than 20 um and the tree reach its flops up to 320 ps late, and
+       setup at global route was -73.9 ps against +30.1 ps free, so it was dropped with its
+       figures recorded.
+     - The unit extents against the regions and both trials in the run record "Full-rate
+       derivative closure"; the placed picture in the Bronzewing-XTC physical design
+   * - FR-4
+     - The plan called the locked ``cells`` setting of 120,000 the ceiling, while the sign-off
+       enforces 1.5 times it.
+     - low
+     - The plan and the specification state the setting (twice the expected 60,000) and the
+       bar of 180,000 that the sign-off derives from it; the project reports the count against
+       the estimate.
+     - The size record's section on the full-rate derivative: 57,506 cells from synthesis
+       beside the trial's 59,549; the size item of bronzewing_full-01 (57,492)
