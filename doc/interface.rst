@@ -95,6 +95,12 @@ when rx_rst_n is asserted, and two or three rx_clk cycles after isp_rst_n is
 asserted. While rx_ready is low the block takes nothing, and no beat is
 taken while the logic behind the port is in reset.
 
+Along a line the block sends 500 quads per 1,000 isp_clk cycles at two lanes
+and 1,000 at four (the full-rate derivative, ``bronzewing_full``), and holds
+rx_ready low when its input FIFO is full. At four lanes the receiver keeps
+pace only on average, so rx_ready falls mainly between rows, and out_ready
+must stay high in every cycle of a line to keep the rate.
+
 In the func mode scan_en and test_mode are held at 0. In the shift mode
 both are 1, and both clocks run at 200 MHz.
 
@@ -319,8 +325,8 @@ since the previous status beat (or since the ISP reset), and saturate.
        since the previous status beat (or since the ISP reset), whose rounded
        value before the final clamp was below 0 or above 16,383 at the
        functional ECO level (``bronzewing_clip_eco``), and above 16,383 only
-       at the metal-only ECO level (``bronzewing_metal_eco``); saturates at
-       2,097,151
+       at the metal-only ECO and full-rate levels (``bronzewing_metal_eco``,
+       ``bronzewing_full``); saturates at 2,097,151
 
 An event counts in the first status beat that the output stage fills in
 after the event, so a test sums the counters over status beats.
@@ -328,13 +334,15 @@ after the event, so a test sums the counters over status beats.
 Clipped-subpixel count
 ~~~~~~~~~~~~~~~~~~~~~~
 
-CLIPPED exists at two levels: the functional ECO of release 1.4
-(``bronzewing_clip_eco``) and the metal-only ECO of release 1.5
-(``bronzewing_metal_eco``). The base, the kit-update ECO, the compact
-derivative and the faster speed grade read 0 in bits 63:43 of every status
-beat, as before. The two levels differ only in which clamp counts; the
-field's width, its saturation, the frame-N rule and the behaviour at resets
-and aborted frames described below hold at both:
+CLIPPED exists at three levels: the functional ECO of release 1.4
+(``bronzewing_clip_eco``), the metal-only ECO of release 1.5
+(``bronzewing_metal_eco``) and the full-rate derivative of release 1.6
+(``bronzewing_full``), which has the metal-only ECO's function at four lanes.
+The base, the kit-update ECO, the compact derivative and the faster speed
+grade read 0 in bits 63:43 of every status beat, as before. The levels differ
+only in which clamp counts; the field's width, its saturation, the frame-N
+rule and the behaviour at resets and aborted frames described below hold at
+all three:
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +351,7 @@ and aborted frames described below hold at both:
      - A subpixel counts when its rounded value before the final clamp is
    * - ``bronzewing_clip_eco`` (release 1.4)
      - below 0 or above 16,383 (either clamp)
-   * - ``bronzewing_metal_eco`` (release 1.5)
+   * - ``bronzewing_metal_eco`` (release 1.5), ``bronzewing_full`` (release 1.6)
      - above 16,383 (the upper clamp only)
    * - every other level
      - never (the field reads 0)
@@ -351,9 +359,9 @@ and aborted frames described below hold at both:
 - What counts: each of the four subpixels of a pixel quad whose rounded value
   before the final clamp of the correction datapath, that is
   (gain product + offset x 1024 + 2048) / 4096 taken towards minus infinity,
-  is above 16,383 at either ECO level, or below 0 at the functional ECO level.
+  is above 16,383 at any of the three levels, or below 0 at the functional ECO level.
   Such a subpixel leaves the block as 16,383 (or 0). A subpixel whose rounded
-  value is exactly 0 or 16,383 does not count. At the metal-only ECO level a
+  value is exactly 0 or 16,383 does not count. At the metal-only ECO and full-rate levels a
   subpixel whose rounded value is below 0 (the lower clamp, which leakage
   subtraction drives in dark areas) leaves the block as 0 and does not count,
   so the field reads highlight clipping alone. A quad adds 0 to 4.
