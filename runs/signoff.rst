@@ -868,3 +868,60 @@ runs/clip_eco_changes.rst to 3aad1fb, the last commits that changed a file that 
 hash (``tools/tools.mk`` and ``clip_eco.mk``); the project keeps the lines of the runs that
 made the reports. This run closes release 1.3's open point: all five levels ended in one piece
 with their own checks.
+
+Release 1.6: full-rate derivative
+---------------------------------
+
+bronzewing_full-01: record run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/bronzewing_full.toml --record -j 8`` in full at commit 02affb9, on the
+layout of full-final-01 (layout inputs ad2f98c, DEF sha256 b507c6bde772), with the metal-only
+ECO's DEF (9810714041fb) as the start of the frozen items::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    PASS  size         2 of 2 items passed, 52 s
+            note: the design has 57318 of the 120000 cells planned
+    PASS  frozen       7 of 7 items passed, 156 s
+    PASS  equiv        6 of 6 items passed, 210 s
+    PASS  slack        42 of 42 items passed, 215 s
+    PASS  lvs          7 of 7 items passed, 286 s
+    PASS  clocks       16 of 16 items passed, 565 s
+    PASS  bench        16 of 16 items passed, 586 s
+    PASS  coverage     3 of 3 items passed, 808 s
+    PASS  power        4 of 4 items passed, 937 s
+    PASS  gatesim      24 of 24 items passed, 1092 s
+    PASS  routing      6 of 6 items passed, 1101 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  ir           2 of 2 items passed, 1206 s
+    PASS  mutants      2 of 2 items passed, 1370 s
+    PASS  drc          3 of 3 items passed, 1396 s
+            note: the deck ran on 139 of the die's 693 windows; --seed draws others
+    PASS  rtl          7 of 7 items passed, 1581 s
+            note: not a full proof: 1255 of 51597 compare points rest on 20000 random cycles
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 118 s
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS bronzewing_full: 31 passed; not applicable: antenna, levels, record
+
+=============================== ======================= ==================
+Figure                          bronzewing_metal_eco-02 bronzewing_full-01
+=============================== ======================= ==================
+Lanes, quads per 1,000 clocks   2, 500                  4, 1,000
+Setup slack (func, SS)          +34.1 ps                +38.7 ps
+Hold slack (func, FF)           +9.7 ps                 +8.8 ps
+Static IR drop                  3.1 mV (0.49%)          3.5 mV (0.56%)
+Power over the workload (SS)    88.9 mW                 99.5 mW
+Workload                        35,725 ns               20,839 ns
+Port register skew (isp_clk)    10.8 ps                 18.5 ps
+Standard cells after synthesis  49,798                  57,492
+Cells placed                    65,473                  75,648
+RTL compare points left random  816 of 49,610           1,255 of 51,597
+Windows checked by the DRC deck 139 of 693              139 of 693
+=============================== ======================= ==================
+
+The three mutant survivors are those of the other levels (``out_width[2]`` inverted, a clock
+gate's clock inverted, ``interval_end`` stuck at 0). The compare points left to random cycles
+are the coefficient engine's products; ``make LEVEL=full equiv-routed`` proves the routed
+netlist equal to the level's RTL (EQUIVALENT).
