@@ -1333,7 +1333,7 @@ Port register skew                 18.5 ps           clocks item (limit 5% of th
 Hold into the SRAMs, FF            +30.2 ps          ``make LEVEL=full sram-gates`` (at least 10)
 SRAM gate enables, SS              +83.1 ps          ``make LEVEL=full sram-gates`` (30 margin)
 Standard-cell area                 12,506.1 um2      placement item
-Placed cells                       75,648            placement item, with taps, without fill
+Placed cells                       75,648            placement item
 Wire                               741,758 um        routing item, M2 to M7
 SLVT share of instances            4.74%             ``make LEVEL=full check-slvt``
 Flops behind a clock gate          97.4%             ``make LEVEL=full check-clock-gating``
