@@ -8,6 +8,7 @@ the DEFs of the levels before it equal to the byte.
 ======= ======== ========================================================= ================
 Release Commit   Adds                                                      Levels
 ======= ======== ========================================================= ================
+1.6     4e200a8  Full-rate derivative ``bronzewing_full``, four lanes      Seven
 1.5     1a9f7e2  Metal-only ECO ``bronzewing_metal_eco``, upper clamp only Six
 1.4     38aca9e  Functional ECO ``bronzewing_clip_eco``, the CLIPPED count Five
 1.3     eb8eda2  Faster speed grade ``bronzewing_fast`` at 1.25 GHz        Four
@@ -20,6 +21,127 @@ To rebuild a release, check out its commit in a clone of its own beside the lock
 (``git worktree add ../bronzewing-1.3 eb8eda2``), make its ``build`` a fresh folder, and
 run ``make signoff`` there. Each builds the levels that it had, as its section below
 describes.
+
+Release 1.6
+-----------
+
+Release 1.6 adds the full-rate derivative, ``bronzewing_full``: the block at ``LANES = 4`` with
+release 1.5's function, so ``CLIPPED`` counts the upper clamp alone, sustaining one quad per
+clock along every line. It is synthesized and laid out afresh on the updated kit as a drop-in
+replacement for the released block, in the base's outline, keep-out, pins, pin order and M8/M9
+supply straps. Its sources are a copy of rtl/, model/ and tb/ with release 1.4's patches,
+release 1.5's and the level's own in eco/full/ applied in that order; the six released levels
+are unchanged.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The level's layout inputs are those of commit ad2f98c, built by ``make LEVEL=full final`` in
+run full-final-01 (DEF sha256 b507c6bde772). Its record run, ``--record`` at commit 02affb9
+(bronzewing_full-01, recorded in 8f40ae3), ended in "SIGNOFF PASS bronzewing_full: 31 passed;
+not applicable: antenna, levels, record". Its release run, ``--release`` at commit c81c625 on the same
+layout (bronzewing_full-02), ended in "SIGNOFF PASS bronzewing_full: 32 passed; not applicable:
+antenna, levels" with record 22 of 22 and faults 2 of 2. CI (``.ci/run`` in a clean clone with
+an empty HOME) passed at 8f40ae3 in 7 min 24 s, with the level's bench, placement and floorplan
+check among its steps. It passed again at c81c625 in 7 min 22 s.
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=8`` in a fresh clone of 4e200a8 with an empty HOME and an empty
+build folder, beside the lock folder (run fresh20, 84 GB free at the start, 46 GB at the end),
+ran all seven levels in one piece and ended with exit status 0 after 174 min 26 s:
+
+::
+
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bronzewing_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_fast: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_clip_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bronzewing_metal_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bronzewing_full: 32 passed; not applicable: antenna, levels
+
+The full-rate derivative's record item passed 22 of 22 against bronzewing_full-01 and its
+faults 2 of 2, and every own check after each sign-off passed, at the level the floorplan
+check (55.94%), SLVT share (4.74%), four-state reset, scan shift of all 16 chains, views,
+clock gating (97.4%), SRAM gates, latency (largest 10 cycles), the routed equivalence proof
+(EQUIVALENT), the banned-cell check and the spare check (737 cells in 67 groups). Every DEF was
+equal to the byte to the one signed off:
+
+==================== ================================ ==============
+Level                DEF equal to that of             sha256 begins
+==================== ================================ ==============
+bronzewing           signoff-07                       35efe32bc33a
+bronzewing_eco       bronzewing_eco-02                7a8e5de826fd
+bronzewing_compact   bronzewing_compact-01            3ebd28dc04dd
+bronzewing_fast      fast-final-05                    a5fc05a0986d
+bronzewing_clip_eco  clip-eco-07                      a39e429d0fd7
+bronzewing_metal_eco metal-eco-01                     9810714041fb
+bronzewing_full      full-final-01                    b507c6bde772
+==================== ================================ ==============
+
+``git status --porcelain`` printed nothing at the end, so no generated record was rewritten.
+Release 1.6 is commit 4e200a8, and the commits after it change documents and records only.
+
+Items closed
+~~~~~~~~~~~~
+
+These follow the plan's section on release 1.6 and the review rows FR-1 to FR-4:
+
+#. Level and names. ``bronzewing_full`` has its configuration (signoff/bronzewing_full.toml
+   with the locked limits copied unchanged), its build folder, its design description
+   (designs/bronzewing_full.json) and the base's clocks, modes, port prefixes and corners. It is
+   synthesized on the updated kit with the raised capacitance (run synth-full-01) and no banned
+   master is mapped (``make LEVEL=full check-banned`` after its sign-off). rtl/, model/ and tb/
+   equal the lock (lock 3 of 3).
+#. Patches. eco/full/rtl.patch sets the top's ``LANES`` default to 4, eco/full/model.patch the
+   model's. No other change was called for: the bench passed all twelve runs at four lanes
+   and every timing item passed without an RTL change.
+#. Function and rate. The workload gives ``FIGURE lanes 4`` and ``FIGURE line_quads_per_kclk
+   1000`` (goals 8 of 8). The fault ``tests/faults/full_two_lane_rtl.patch`` keeps the RTL at
+   two lanes with the model at four and fails the bench at 500 quads per 1,000 clocks. The
+   latency stays 10 cycles (bound 14), with the backlog rule of ``make LEVEL=full
+   check-latency`` described in the verification document.
+#. Size and outline. 57,506 cells from synthesis (57,492 in the size item) against the trial's
+   59,549 and the estimate of about 60,000; the setting is 120,000 and the bar 180,000 (FR-4).
+   Die 66,662.9 um2, core 1.600:1, and utilization 55.94% of the core less the keep-out at the
+   first floorplan, with the level's band of 55.5% to 56.5% and the base's kept (FR-1). The
+   ``[frozen]`` table holds ports, pins, pin order and outline against the metal-only ECO's DEF
+   and layers M8, M9 and V8 (frozen 7 of 7).
+#. Floorplan and timing. The guide of the correction unit to the base's datapath regions was
+   tried and dropped with its figures (FR-3); each unit's placed extent is in the run record.
+   Setup +38.7 ps at SS and hold +8.8 ps at FF at every corner in both modes, port skew 18.5
+   ps, with 1.1 GHz, the base's uncertainties, budgets and derates from the first run. SLVT is
+   4.74% of instances after the Vt recovery.
+#. Power. 99.5 mW at SS over the workload (limit 115 mW), below the plan's 104 to 110 mW, with
+   a breakdown by group beside the metal-only ECO (``make power-report-full``, FR-2). IR drop
+   0.56% per rail.
+#. Spares, scan and clocks. 737 spare cells in 67 groups (0.97% of instances), every register
+   within 20.0 um of a group, the flops on the register tree and none on a chain; 16 chains of
+   1,019 to 1,040 flops with the shift simulation passing; 97.4% of functional flops behind a
+   gate; SRAM enables at least +83.1 ps at SS and hold into every macro at least +30.2 ps at FF.
+#. Verification. The bench ran on the level's copy (bench 16 of 16, gatesim 24 of 24),
+   coverage 98.9% of lines and 98.2% of branches, mutants 28 of 30 and 19 of 20 on the level's
+   RTL. ``make LEVEL=full equiv-synth`` proved the level's RTL equal to its synthesized netlist
+   and fails on two swapped gate inputs; the equiv item joins the routed netlist to it and lvs
+   the GDS. ``make LEVEL=full equiv-routed`` proves the routed netlist equal to the RTL. The
+   four-state reset simulation passes, and DRC and LVS are clean.
+#. Hand-off. ``make handoff-full`` writes the views, committed in views/full (rebuilt 4 of 4),
+   and the integration notes' section Full-rate derivative says what the chip gains (rate, power,
+   rx_ready's duty, timing views) and what stays (footprint, pins, supply straps). ``make
+   rate-figures`` measures rx_ready's duty: 83.1% of rx_clk edges at four lanes against 51.2% at
+   two.
+
+Open points
+~~~~~~~~~~~
+
+- The correction unit is placed freely: 17,380 of its 21,972 cells lie outside the plan's
+  datapath regions, along the middle band next to the window.
+- ``make LEVEL=full check-latency`` leaves out quads behind a stall's backlog, which lasts to the
+  end of a row at four lanes; the other levels keep the two-lane rule.
+- The guided placement trial ran at four threads and was not repeated at eight.
+- The rate figures come from one seed of the workload.
 
 Release 1.5
 -----------

@@ -70,3 +70,4 @@ full-place-guided,,place,20.7,,,,,,
 full-place-free,,place,22.4,,,,,,
 full-final-01,ad2f98c64251,route,31.24,0.00,,0,0,,
 bronzewing_full-01,8f40ae387bf6,signoff,38.65,0.00,8.80,0,0,12506,75648
+bronzewing_full-02,c81c625ae615,signoff,38.65,0.00,8.80,0,0,12506,75648
