@@ -6,7 +6,7 @@ SHELL := bash
 DESIGN := bronzewing
 
 # Sign-off level: the base of release 1.1, the compact derivative on the updated kit, its faster speed grade, the
-# functional and metal-only ECOs, or the full-rate derivative
+# functional and metal-only ECOs, the full-rate derivative or the eight-macro derivative
 LEVEL ?= base
 # Kit update, shared by the ECO and the derivative
 KIT_DIR := build/kit
@@ -76,13 +76,34 @@ CLOCK_GATING_APART := spare_*
 LATENCY_PLUSARGS := +latency_backlog
 # Utilization band of the level's own floorplan, around the 55.94% of its first floorplan (full-final-01)
 UTIL_BAND ?= 55.5 56.5
+else ifeq ($(LEVEL),m8)
+# Eight-macro derivative, release 1.7: the full-rate derivative with each line buffer in one 256x256 macro, from
+# the copy that m8.mk patches
+LEVEL_NAME := $(DESIGN)_m8
+FLOW_CONFIG := flow/m8.mk
+LEVEL_CONFIG := flow/config.mk flow/full.mk flow/m8.mk
+PLATFORM_PATH := $(KIT_DIR)/asap7
+LEVEL_KIT := $(KIT_DIR)/changes.txt
+DESIGN_JSON := designs/$(LEVEL_NAME).json
+LEVEL_SRC := build/$(LEVEL_NAME)/src/patched.sha
+LEVEL_FLOORPLAN := flow/floorplan_full.tcl flow/macros_m8.tcl
+LEVEL_PLACE := flow/full_global_place.tcl flow/full_spares.tcl
+LEVEL_CTS := flow/post_cts_fast.tcl
+LEVEL_GRT := flow/vt_recovery.tcl
+LANES := 4
+LAYOUT_VT := RVT LVT SLVT
+CLOCK_GATING_APART := spare_*
+LATENCY_PLUSARGS := +latency_backlog
+SRAM_COUNT := 8
+# Utilization band of the level's own floorplan: none until its first floorplan sets it
+UTIL_BAND ?=
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 FLOW_CONFIG := flow/config.mk
 LEVEL_CONFIG := flow/config.mk
 PLATFORM_PATH := $(FLOW_HOME)/platforms/asap7
 else
-$(error LEVEL must be base, compact, fast, clip_eco, metal_eco or full, not $(LEVEL))
+$(error LEVEL must be base, compact, fast, clip_eco, metal_eco, full or m8, not $(LEVEL))
 endif
 # ISP and receiver clock periods in ps, which the functional constraints read in synthesis, layout and every report, and the
 # registers that synthesis leaves without a clock gate: the faster speed grade's (flow/fast.mk), and at the
@@ -110,6 +131,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(D
 
 # Utilization band of the floorplan check in percent, empty to report only
 UTIL_BAND ?= 53.5 54.5
+SRAM_COUNT ?= 14
 
 include tools/tools.mk
 include tools/reports.mk
@@ -245,7 +267,7 @@ sram-gates:
 	    PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(SRAM_PLATFORM_DIR) $(SRAM_GATE_REPORT) \
 	    > $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt || exit 1; \
 	  grep -A15 '^sram_gate_report: ' $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt; \
-	  test $$(grep -c '^u_.*u_ram ' $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt) -eq 14 || exit 1; \
+	  test $$(grep -c '^u_.*u_ram ' $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt) -eq $(SRAM_COUNT) || exit 1; \
 	done
 
 # The same report with no parasitics, which must fail rather than report on estimates
@@ -375,6 +397,7 @@ include clip_eco.mk
 include metal_eco.mk
 include power.mk
 include full.mk
+include m8.mk
 include rate.mk
 
 FORCE:

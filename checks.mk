@@ -75,6 +75,9 @@ ci:
 	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) LEVEL=full place
 	$(MAKE) LEVEL=full check-floorplan
+	$(MAKE) m8-src
+	signoff run signoff/$(DESIGN)_m8.toml --only lock,design,bench --out build/ci/m8_bench \
+	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) check-latency
 	$(MAKE) place
 	$(MAKE) check-placed
