@@ -339,6 +339,33 @@ row needs them, so a buffer is never written and read in the same row
 period. With six buffers, rows r-1 and r hold four lines while lines 2r+3 and
 2r+4 are written into the two buffers that row r-1 released.
 
+At the eight-macro derivative (section Eight-macro derivative) each line buffer is one
+``fakeram7_256x256`` instead of a pair:
+
+- Word w holds groups 2w (bits 127 to 0) and 2w+1 (bits 255 to 128), 256 words of 16 pixels
+  for a line of up to 4,096 pixels.
+- A write of an even group goes into a 128-bit hold register. The odd group that follows
+  writes the word with the held group beside it, so a line takes one 256-bit write every
+  second group. The writer takes its phase from ``wr_group[0]``, which the splitter returns
+  to 0 at every pushed or discarded line, and keeps no pending state of its own.
+- A line of WIDTH = 8 mod 16 pixels ends on an even group. Its held half is written at the
+  line's push with the upper half of the word undefined. The window never reads past group
+  WIDTH/8 - 1, so that half is never read.
+- A line that the splitter discards writes nothing more. Its held half is overwritten by the
+  next line's group 0.
+- A read of an even group reads the macro. A read of the odd group that follows takes the
+  upper half of the word still on the macro's ``rd_out`` and does not enable the macro. Both
+  groups reach the window two cycles after the request, as at the other levels.
+
+The odd-group read rests on one premise. The macro's view does not hold ``rd_out``: any edge
+of its clock with ``ce_in`` low sets it to X. The word survives only because the macro's
+clock gate passes no edge between the even and the odd read. The gate opens only for an
+access or for scan's test enable, and a buffer that is read is never written in the same row
+period. The line buffers assert in every simulation that between a buffer's even-group read
+and its odd-group read the gate sees neither its enable nor its test enable
+(``odd_read_word_held``). Scan shift opens every gate and destroys the word, so functional
+traffic after shift must start from reset.
+
 Window
 ~~~~~~
 
@@ -868,3 +895,46 @@ The other targets are the base's: setup and hold at every corner in both modes, 
 budgets, static IR drop within 3% per rail, no banned master, 16 scan chains, the SRAM
 margins, and clean DRC and LVS. The layout and its results are in the Bronzewing-XTC
 physical design, section Full-rate derivative.
+
+Eight-macro derivative
+----------------------
+
+Sign-off level ``bronzewing_m8`` (release 1.7) is the full-rate derivative with each line
+buffer held in one ``fakeram7_256x256``, so the block holds eight macros of one size: six
+line buffers and the two grid macros. Its function, rate, latency and interfaces are release
+1.6's. The outline, keep-out, pins, pin order and the M8 and M9 supply straps are the
+full-rate derivative's, so the chip can take either block without a change to its
+floorplan. The line buffers' scheme is given in section Line buffers.
+
+- Accesses: at four lanes a line that is read advances two pixels per clock, so each of the
+  four macros that are read takes one read every eighth cycle. The macro that is written
+  takes one write every fourth cycle on average, and one every second cycle while the
+  splitter drains a backlog from the input FIFO. Line-buffer accesses per frame halve.
+- Sources: a fourth set of patches, applied after release 1.6's to the level's copy,
+  changes the line buffers alone. The model and the testbench are release 1.6's.
+- Test: the locked testbench draws widths that are multiples of 16, so a second testbench
+  of the same top runs WIDTH = 8 mod 16 frames and an aborted line with an even group held
+  (Bronzewing-XTC verification, section Eight-macro derivative).
+
+.. list-table:: Targets of the eight-macro derivative
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - Macros
+     - eight ``fakeram7_256x256``, no ``fakeram_256x128``
+   * - Lanes and line rate (workload run)
+     - 4 lanes, 1,000 quads per 1,000 clocks
+   * - Latency, window register to out_valid
+     - at most 14 cycles
+   * - Power at SS over the workload
+     - at most 99.5 mW, the full-rate derivative's measured figure
+   * - Die, core, keep-out, pins and M8/M9 straps
+     - those of the full-rate derivative
+   * - Cells after synthesis
+     - about 58,000 (the sign-off's bar is 180,000)
+   * - SRAM gate enables and hold
+     - 30 ps at SS, at least +10 ps of hold at FF, at all eight macros
+
+The other targets are the full-rate derivative's. The layout and its results are in the
+Bronzewing-XTC physical design, section Eight-macro derivative.
