@@ -95,8 +95,8 @@ LAYOUT_VT := RVT LVT SLVT
 CLOCK_GATING_APART := spare_*
 LATENCY_PLUSARGS := +latency_backlog
 SRAM_COUNT := 8
-# Utilization band of the level's own floorplan: none until its first floorplan sets it
-UTIL_BAND ?=
+# Utilization band of the level's own floorplan, around the 55.82% of its first floorplan (m8-place-01)
+UTIL_BAND ?= 55.3 56.3
 else ifeq ($(LEVEL),base)
 LEVEL_NAME := $(DESIGN)
 FLOW_CONFIG := flow/config.mk
