@@ -1,5 +1,5 @@
 # Equivalence of a patched level's synthesized netlist with its patched RTL: the functional and metal-only ECOs and
-# the full-rate derivative
+# the full-rate and eight-macro derivatives
 
 EQUIV_SYNTH_DIR := $(BUILD)/equiv_synth
 EQUIV_SYNTH_REF := $(EQUIV_SYNTH_DIR)/reference/ref.v
@@ -8,7 +8,7 @@ EQUIV_SYNTH_JOB ?= tools/equiv/job_synth.yaml
 
 .PHONY: equiv-synth equiv-synth-fails
 
-ifneq ($(filter clip_eco metal_eco full,$(LEVEL)),)
+ifneq ($(filter clip_eco metal_eco full m8,$(LEVEL)),)
 
 # Reference with scan_out kept
 # The chains are stitched in layout, so the synthesized netlist ties scan_out low as the RTL does and the port
@@ -46,5 +46,5 @@ equiv-synth-fails: $(EQUIV_SYNTH_REF) $(EQUIV_SYNTH_NETLIST)
 
 else
 equiv-synth equiv-synth-fails:
-	@echo "$@: LEVEL must be clip_eco, metal_eco or full, not $(LEVEL)"; exit 1
+	@echo "$@: LEVEL must be clip_eco, metal_eco, full or m8, not $(LEVEL)"; exit 1
 endif
