@@ -394,10 +394,13 @@ include checks.mk
 include handoff.mk
 include eco.mk
 include clip_eco.mk
+include clip_mutants_fails.mk
 include metal_eco.mk
 include power.mk
 include full.mk
 include m8.mk
+include tools/half_word-tools.mk
+include half_word.mk
 include rate.mk
 
 FORCE:

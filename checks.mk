@@ -66,6 +66,7 @@ ci:
 	signoff run signoff/$(DESIGN)_clip_eco.toml --only lock,design,bench --out build/ci/clip_eco_bench \
 	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 	$(MAKE) check-clip-count
+	$(MAKE) check-clip-mutants-fails
 	$(MAKE) metal-eco-src
 	signoff run signoff/$(DESIGN)_metal_eco.toml --only lock,design,bench --out build/ci/metal_eco_bench \
 	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
@@ -78,6 +79,12 @@ ci:
 	$(MAKE) m8-src
 	signoff run signoff/$(DESIGN)_m8.toml --only lock,design,bench --out build/ci/m8_bench \
 	  $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+	$(MAKE) check-half-word
+	$(MAKE) check-half-word-full
+	$(MAKE) check-half-word-fails
+	$(MAKE) LEVEL=m8 place
+	$(MAKE) LEVEL=m8 check-floorplan
+	$(MAKE) LEVEL=m8 equiv-synth
 	$(MAKE) check-latency
 	$(MAKE) place
 	$(MAKE) check-placed
@@ -150,18 +157,22 @@ check-latency-fails:
 	  echo "check-latency-fails: 15 cycles found, as expected"
 
 # Whole sign-off: the layout to GDS, the sign-off command, the project's own checks on the routed netlist, then
-# the same for the kit update ECO, the compact derivative, the faster speed grade, the functional ECO, the metal-only ECO
-# and the full-rate derivative
+# the same for the kit update ECO, the compact derivative, the faster speed grade, the functional ECO, the metal-only ECO,
+# the full-rate derivative and the eight-macro derivative
 SIGNOFF_OUT ?= build/signoff/$(LEVEL_NAME)
 COMPACT_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_compact
 FAST_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_fast
 FULL_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_full
+M8_SIGNOFF_OUT ?= build/signoff/$(DESIGN)_m8
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 signoff:
 ifeq ($(LEVEL),full)
 	@test -f $(FULL_FROZEN_START) || { echo "signoff: $(FULL_FROZEN_START) is missing; run make signoff-metal-eco first"; exit 1; }
+endif
+ifeq ($(LEVEL),m8)
+	@test -f $(M8_FROZEN_START) || { echo "signoff: $(M8_FROZEN_START) is missing; run make signoff-full first"; exit 1; }
 endif
 	$(MAKE) final
 	$(MAKE) handoff
@@ -182,11 +193,18 @@ ifeq ($(LEVEL),base)
 	$(MAKE) signoff-clip-eco
 	$(MAKE) signoff-metal-eco
 	$(MAKE) LEVEL=full signoff SIGNOFF_OUT=$(FULL_SIGNOFF_OUT)
+	$(MAKE) LEVEL=m8 signoff SIGNOFF_OUT=$(M8_SIGNOFF_OUT)
 else
 	$(MAKE) check-banned
 endif
 ifeq ($(LEVEL),full)
 	$(MAKE) check-full-spares
+endif
+ifeq ($(LEVEL),m8)
+	$(MAKE) check-m8-spares
+	$(MAKE) check-m8-macros
+	$(MAKE) check-m8-macros-fails
+	$(MAKE) check-half-word
 endif
 
 # Flops behind a clock gate in the routed netlist, by unit

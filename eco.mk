@@ -70,8 +70,9 @@ eco-report-fails: $(ECO_DIR)/eco.def $(LAYOUT_DIR)/final.def
 	grep -q "FAILED, 1 changed instances have no recorded cause" $(TEST_DIR)/eco_report.log && \
 	  echo "eco-report-fails: failed on the moved cell, as expected"
 
-# No banned instance in the ECO, or in the final layout of the derivative, the speed grade or the full-rate derivative
-BANNED_DEF ?= $(if $(filter compact fast full,$(LEVEL)),$(LAYOUT_DIR)/final.def,$(ECO_DIR)/eco.def)
+# No banned instance in the ECO, or in the final layout of the derivative, the speed grade, the full-rate or the
+# eight-macro derivative
+BANNED_DEF ?= $(if $(filter compact fast full m8,$(LEVEL)),$(LAYOUT_DIR)/final.def,$(ECO_DIR)/eco.def)
 
 check-banned: $(BANNED_DEF)
 	python3 scripts/check_banned.py $< --banned $(BANNED_CELLS)

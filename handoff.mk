@@ -4,7 +4,7 @@
 HANDOFF_DB ?= $(LAYOUT_DIR)/final.odb
 HANDOFF_PLATFORM ?= $(PLATFORM_PATH)
 HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_NAME ?= $(if $(filter compact fast full,$(LEVEL)),handoff-$(LEVEL),handoff)
+HANDOFF_NAME ?= $(if $(filter compact fast full m8,$(LEVEL)),handoff-$(LEVEL),handoff)
 
 # Database and updated kit of the ECO
 HANDOFF_ECO_DB ?= $(BUILD)/eco/eco.odb
@@ -84,7 +84,7 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(STAMP_DIR)/$(HANDOFF_NAME)-model-%.sha
 $(HANDOFF_DIR)/$(DESIGN)_%.spef: $(HANDOFF_DIR)/$(DESIGN)_%.lib ;
 
 # Committed copies of the small views
-HANDOFF_VIEWS_DIR ?= $(if $(filter compact fast full,$(LEVEL)),views/$(LEVEL),views)
+HANDOFF_VIEWS_DIR ?= $(if $(filter compact fast full m8,$(LEVEL)),views/$(LEVEL),views)
 
 .PHONY: views views-eco
 views: $(HANDOFF_DIR)/$(DESIGN).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)

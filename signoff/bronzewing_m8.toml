@@ -93,6 +93,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# WIDTH = 8 mod 16 lines, the half word at a line's end and an aborted line with an even group held, which the
+# locked bench never draws
+[[extra_bench]]
+top = "half_word_tb"
+files = ["build/bronzewing_m8/src/model/bwx_model_pkg.sv", "build/bronzewing_m8/src/tb/bwx_tb_pkg.sv", "tests/half_word_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=widths", "+test=abort"]
+
 [power]
 mode = "func"
 workload = "test=workload"
@@ -122,6 +130,13 @@ patch = "tests/faults/m8_odd_read_low_half.patch"
 fails = "bench"
 
 # Checks of the project's own, each seen to fail on its planted fault
+# A line that ends on an even group never writes its held half: the extra bench must fail
+[[fault]]
+name = "m8_missing_flush"
+patch = "tests/faults/m8_missing_flush.patch"
+command = "make check-half-word"
+says = "ERROR widths: frame 0 quad row 0 column 31"
+
 [[fault]]
 name = "m8_banned_instance"
 build = "python3 tests/cases/eco_banned_instance.py build/bronzewing_m8/layout/final.def build/bronzewing_m8/layout/final.def build/kit/asap7/banned_cells.txt"
