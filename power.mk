@@ -33,6 +33,28 @@ power-report-full:
 	  --title "Full-rate derivative power breakdown" --target "make power-report-full" --runs-variable POWER_FULL_RUNS \
 	  --commits-variable POWER_FULL_COMMITS
 
+# The eight-macro derivative beside the full-rate derivative, with the macro clock pins split between the line
+# and grid macros
+POWER_M8_RUNS ?= bronzewing_full-01=build/signoff/bronzewing_full-01 bronzewing_m8-01=build/signoff/bronzewing_m8-01
+POWER_M8_COMMITS ?= bronzewing_full-01=ad2f98c bronzewing_m8-01=aeb4219
+POWER_M8_SETS := --macro-set "line buffers=u_line_buffers*" --macro-set "grid=u_coef_engine*"
+POWER_M8_REPORT = python3 scripts/power_report.py --limits signoff/$(DESIGN)_m8.limits.toml $(addprefix --run ,$(POWER_M8_RUNS)) \
+  $(addprefix --commit ,$(POWER_M8_COMMITS))
+
+.PHONY: power-report-m8 power-report-m8-fails
+
+power-report-m8:
+	$(POWER_M8_REPORT) $(POWER_M8_SETS) --rst runs/power_m8.rst --title "Eight-macro derivative power breakdown" \
+	  --target "make power-report-m8" --runs-variable POWER_M8_RUNS --commits-variable POWER_M8_COMMITS
+
+# The split with the grid macros in no set, which must fail on them
+power-report-m8-fails:
+	mkdir -p $(TEST_DIR)/power
+	$(POWER_M8_REPORT) --macro-set "line buffers=u_line_buffers*" --rst $(TEST_DIR)/power/m8_no_grid.rst 2>&1 | \
+	  tee $(TEST_DIR)/power/m8_no_grid.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "macro u_coef_engine/u_grid_green.u_ram is in 0 sets, one expected" $(TEST_DIR)/power/m8_no_grid.log && \
+	  echo "power-report-m8-fails: failed on the grid macros in no set, as expected"
+
 # The report on a run without the clock tree's figure, and on a run whose groups miss its total by 1 mW
 power-report-fails:
 	python3 tests/cases/power_run_broken.py $(POWER_FAULT_RUN) $(TEST_DIR)/power/no_clock_figure --fault no-clock-figure

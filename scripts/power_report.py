@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import json
 import re
 import sys
@@ -307,7 +308,8 @@ def macro_groups(run):
 
 
 def write_report(path, runs, commits, limits_path, corner, plan_mw, title="Bronzewing-XTC power breakdown",
-                 target="make power-report", runs_variable="POWER_RUNS", commits_variable="POWER_COMMITS"):
+                 target="make power-report", runs_variable="POWER_RUNS", commits_variable="POWER_COMMITS",
+                 macro_sets=None):
     sources = ", ".join(f"{run['name']} ({run['folder']})" for run in runs)
     first = runs[0]
     lines = [
@@ -342,6 +344,20 @@ def write_report(path, runs, commits, limits_path, corner, plan_mw, title="Bronz
     for flavour, name in VT_FLAVOURS.items():
         rows.append([f"  of {name} cells"] + [f"{run['cell_leakage'][flavour]:.3f}" for run in runs])
     lines += simple_table(["Group"] + [run["name"] for run in runs], rows, "l" + "r" * len(runs)) + [""]
+
+    # Macro power by set of instances
+    if macro_sets:
+        rows = []
+        for label in macro_sets:
+            rows.append([f"{label}, instances"] + [str(len(run["sets"][label])) for run in runs])
+            rows.append([f"{label}, clock pins"] +
+                        [f"{sum(macro['clock_pin_mw'] for macro in run['sets'][label]):.3f}" for run in runs])
+            rows.append([f"{label}, leakage"] +
+                        [f"{sum(macro['leakage_mw'] for macro in run['sets'][label]):.3f}" for run in runs])
+        patterns = ", ".join(f"{label} ``{pattern}``" for label, pattern in macro_sets.items())
+        lines += textwrap.wrap(f"Macro clock pins and macro leakage in mW by set of instances ({patterns}):", 95) + [""]
+        lines += simple_table(["Set"] + [run["name"] for run in runs], rows, "l" + "r" * len(runs)) + [""]
+
     for run in runs:
         macro_text = (f"In {run['name']} the {len(run['macros'])} macros take {macro_groups(run):.1f} mW in the first "
                       f"four groups, {100 * macro_groups(run) / run['total']:.1f}% of the total, and the sign-off's "
@@ -440,6 +456,8 @@ def main():
     parser.add_argument("--target", default="make power-report", help="make target that writes the report")
     parser.add_argument("--runs-variable", default="POWER_RUNS", help="make variable that lists the runs")
     parser.add_argument("--commits-variable", default="POWER_COMMITS", help="make variable that lists their commits")
+    parser.add_argument("--macro-set", action="append", default=[], metavar="LABEL=PATTERN",
+                        help="set of macro instances, by a glob on the instance name, split out of the macro groups")
     args = parser.parse_args()
 
     try:
@@ -464,12 +482,24 @@ def main():
         print(f"power_report: macro_mw {', '.join(f'{cell} {value} mW' for cell, value in macro_mw.items())}")
 
         runs = [read_run(name, folder, macro_mw, args.clock, args.enable_pin) for name, folder in runs_given.items()]
+
+        # Sort each run's macros into the sets, every macro into exactly one
+        macro_sets = pairs(args.macro_set, "--macro-set")
+        if macro_sets:
+            for run in runs:
+                run["sets"] = {label: [] for label in macro_sets}
+                for macro in run["macros"]:
+                    labels = [label for label, pattern in macro_sets.items()
+                              if fnmatch.fnmatchcase(macro["instance"], pattern)]
+                    if len(labels) != 1:
+                        raise InputError(f"{run['name']}: macro {macro['instance']} is in {len(labels)} sets, one expected")
+                    run["sets"][labels[0]].append(macro)
     except (InputError, OSError) as error:
         print(f"power_report: FAILED, {error}")
         return 1
 
     write_report(Path(args.rst), runs, commits, args.limits, corner, args.plan_saving_mw, args.title, args.target,
-                 args.runs_variable, args.commits_variable)
+                 args.runs_variable, args.commits_variable, macro_sets)
     for run in runs:
         print(f"power_report: {run['name']}: " + ", ".join(f"{key} {run['groups'][key]:.3f}" for key, _ in GROUPS) +
               f", total {run['total']:.3f} mW")
