@@ -52,6 +52,8 @@ lef = [
   "build/kit/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
   "build/kit/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
   "build/kit/asap7/lef/fakeram7_256x256.lef",
+  # Read by the frozen check for the full-rate derivative's DEF, whose line buffers are 256x128 pairs
+  "build/kit/asap7/lef/fakeram_256x128.lef",
 ]
 
 [[macro]]
@@ -117,11 +119,11 @@ layers = ["M8", "M9", "V8"]
 reason = "eight-macro derivative: the full-rate block with six 256x256 line macros, laid out afresh in the full-rate block's outline, pins and supply straps"
 
 [[rebuilt]]
-committed = "views/full/bronzewing.lef"
+committed = "views/m8/bronzewing.lef"
 built = "build/bronzewing_m8/handoff/bronzewing.lef"
 
 [[rebuilt]]
-committed = "views/full/bronzewing_*.lib"
+committed = "views/m8/bronzewing_*.lib"
 built = "build/bronzewing_m8/handoff/bronzewing_*.lib"
 
 # A copy whose odd-group read takes the lower half of the macro word must fail the bench
