@@ -72,3 +72,49 @@ check-m8-macros-fails: $(M8_LAYOUT)/final.v
 	grep -q '^count-macros: FAIL fakeram7_256x256: 7 instances, expected 8' $(M8_BUILD)/tests/macro_swapped.log && \
 	  grep -q '^count-macros: FAIL fakeram_256x128: 1 instances, expected 0' $(M8_BUILD)/tests/macro_swapped.log && \
 	  echo "check-m8-macros-fails: failed on the swapped macro, as expected"
+
+# Power and IR drop in place of the sign-off's items, which stop on the locked fixed power of the 256x128 that
+# this level does not hold. Both read the instance power table that the sign-off's power item writes.
+M8_SIGNOFF_OUT ?= build/signoff/$(M8_NAME)
+M8_POWER_TABLE ?= $(M8_SIGNOFF_OUT)/power/instances.tsv
+M8_LIMITS := signoff/$(M8_NAME).limits.toml
+M8_IR_LEFS := $(addprefix $(abspath $(KIT_DIR))/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef)
+M8_IR_VOLTS := 0.63
+# The layout tool lacks the per-instance power command of the IR solver, so the open flow runs this step
+IR_DROP = openroad -exit -no_init -threads 4 scripts/ir_drop.tcl
+define m8_ir_drop
+mkdir -p $(2)
+LEFS="$(M8_IR_LEFS)" LAYOUT_DEF=$(M8_LAYOUT)/final.def POWER_TABLE=$(1) MACRO_WATTS="fakeram7_256x256 0.008" \
+  SUPPLY_VOLTS=$(M8_IR_VOLTS) OUT_DIR=$(2) PLATFORM_DIR=$(abspath $(KIT_DIR))/asap7 LAYER_RC=flow/layer_rc.tcl \
+  $(IR_DROP) > $(2)/ir_drop.log 2>&1 || { tail -20 $(2)/ir_drop.log; exit 1; }
+grep -h -A9 "IR report" $(2)/ir_drop.log | grep "Net\|Total power\|Percentage"
+endef
+
+.PHONY: check-m8-power check-m8-power-fails check-m8-ir check-m8-ir-fails
+
+check-m8-power:
+	python3 scripts/power_total.py $(M8_POWER_TABLE) --limits $(M8_LIMITS)
+
+# A table with 5 mW more in one macro must fail on the ceiling
+check-m8-power-fails:
+	@mkdir -p $(M8_BUILD)/tests
+	python3 tests/cases/power_table_raised.py $(M8_POWER_TABLE) $(M8_BUILD)/tests/power_raised.tsv 1 5
+	python3 scripts/power_total.py $(M8_BUILD)/tests/power_raised.tsv --limits $(M8_LIMITS) 2>&1 | \
+	  tee $(M8_BUILD)/tests/power_raised.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^power_total: FAIL .* mW is above the ceiling of 99.5 mW" $(M8_BUILD)/tests/power_raised.log && \
+	  echo "check-m8-power-fails: failed on the ceiling, as expected"
+
+check-m8-ir: $(M8_LAYOUT)/final.def
+	$(call m8_ir_drop,$(M8_POWER_TABLE),$(M8_BUILD)/checks/ir)
+	python3 scripts/ir_report.py $(M8_BUILD)/checks/ir/ir_drop.log --limit-pct 3
+
+# Twenty times the standard cells' power must fail on the drop
+check-m8-ir-fails: $(M8_LAYOUT)/final.def
+	@mkdir -p $(M8_BUILD)/tests/ir
+	python3 tests/cases/power_table_raised.py $(M8_POWER_TABLE) $(M8_BUILD)/tests/ir/power_scaled.tsv 20 0
+	$(call m8_ir_drop,$(M8_BUILD)/tests/ir/power_scaled.tsv,$(M8_BUILD)/tests/ir)
+	python3 scripts/ir_report.py $(M8_BUILD)/tests/ir/ir_drop.log --limit-pct 3 2>&1 | tee $(M8_BUILD)/tests/ir/report.log; \
+	  test $${PIPESTATUS[0]} -eq 1
+	grep -q "^ir_report: FAIL VDD drops" $(M8_BUILD)/tests/ir/report.log && \
+	  echo "check-m8-ir-fails: failed on the drop, as expected"

@@ -117,6 +117,25 @@ bronzewing_full,setup_slack_ns,0.038654
 bronzewing_full,synth_cells,57492
 bronzewing_full,timed_endpoints,75046
 bronzewing_full,wire_length_um,741758
+bronzewing_m8,bench_cycles,26024
+bronzewing_m8,bench_frames_end_ns,23447
+bronzewing_m8,bench_frames_start_ns,2608
+bronzewing_m8,bench_lanes,4
+bronzewing_m8,bench_line_quads_per_kclk,1000
+bronzewing_m8,cell_area_um2,12399.3
+bronzewing_m8,core_area_um2,64391
+bronzewing_m8,core_aspect,1.6
+bronzewing_m8,die_area_um2,66662.9
+bronzewing_m8,excepted_endpoints,3412
+bronzewing_m8,exceptions,16
+bronzewing_m8,hold_slack_ns,0.009765
+bronzewing_m8,line_rate_ratio,1
+bronzewing_m8,max_delays_ns,0.909
+bronzewing_m8,period_ns,0.909
+bronzewing_m8,setup_slack_ns,0.038978
+bronzewing_m8,synth_cells,58139
+bronzewing_m8,timed_endpoints,75468
+bronzewing_m8,wire_length_um,691077
 bronzewing_metal_eco,bench_cycles,42465
 bronzewing_metal_eco,bench_frames_end_ns,38333
 bronzewing_metal_eco,bench_frames_start_ns,2608
