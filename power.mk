@@ -37,9 +37,12 @@ power-report-full:
 # and grid macros
 POWER_M8_RUNS ?= bronzewing_full-01=build/signoff/bronzewing_full-01 bronzewing_m8-01=build/signoff/bronzewing_m8-01
 POWER_M8_COMMITS ?= bronzewing_full-01=ad2f98c bronzewing_m8-01=aeb4219
+# The level's power check stops on the locked fixed power of the 256x128 (signoff/pending), so its standard cells
+# come from the instance table as one group
+POWER_M8_TABLE_ONLY ?= bronzewing_m8-01
 POWER_M8_SETS := --macro-set "line buffers=u_line_buffers*" --macro-set "grid=u_coef_engine*"
 POWER_M8_REPORT = python3 scripts/power_report.py --limits signoff/$(DESIGN)_m8.limits.toml $(addprefix --run ,$(POWER_M8_RUNS)) \
-  $(addprefix --commit ,$(POWER_M8_COMMITS))
+  $(addprefix --commit ,$(POWER_M8_COMMITS)) $(addprefix --table-only ,$(POWER_M8_TABLE_ONLY))
 
 .PHONY: power-report-m8 power-report-m8-fails
 

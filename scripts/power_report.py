@@ -169,7 +169,19 @@ def read_cell_leakage(path, macro_cells):
     return leakage
 
 
-def read_run(name, folder, macro_mw, clock, enable_pin):
+def read_cell_power(path, macro_cells):
+    """Return the power in mW of every instance other than the macros."""
+    total = 0.0
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle, delimiter="\t")
+        next(reader, None)
+        for count, row in enumerate(reader, 2):
+            if row[1] not in macro_cells:
+                total += number(row[5], f"{path}:{count}") * 1e3
+    return total
+
+
+def read_run(name, folder, macro_mw, clock, enable_pin, table_only=False):
     folder = Path(folder)
     print(f"power_report: reading run {name} in {folder}")
 
@@ -182,7 +194,8 @@ def read_run(name, folder, macro_mw, clock, enable_pin):
     except (json.JSONDecodeError, KeyError) as error:
         raise InputError(f"{report_path}: no figures ({error})") from None
     period_figure = f"period_{clock}_ns"
-    missing = [figure for figure in REPORT_FIGURES + [period_figure] if figure not in figures]
+    needed = REPORT_FIGURES if not table_only else ["bench_frames_start_ns", "bench_frames_end_ns"]
+    missing = [figure for figure in needed + [period_figure] if figure not in figures]
     if missing:
         raise InputError(f"{report_path}: figures missing: {', '.join(missing)}")
     period_ns = figures[period_figure]
@@ -207,6 +220,7 @@ def read_run(name, folder, macro_mw, clock, enable_pin):
             raise InputError(f"{path} is missing")
     macros = read_macro_rows(instances_path, set(macro_mw))
     cell_leakage = read_cell_leakage(instances_path, set(macro_mw))
+    standard_cells = read_cell_power(instances_path, set(macro_mw))
     print(f"power_report: {len(macros)} macro instances in {instances_path.name}")
     activity = read_activity(activity_path)
     print(f"power_report: {len(activity)} pins in {activity_path.name}")
@@ -238,10 +252,20 @@ def read_run(name, folder, macro_mw, clock, enable_pin):
         "clock_pins": sum(macro["clock_pin_mw"] for macro in macros),
         "other_pins": sum(macro["other_pins_mw"] for macro in macros),
         "macro_leakage": sum(macro["leakage_mw"] for macro in macros),
-        "clock_tree": figures["clock_power_mw"],
-        "registers": figures["sequential_power_mw"],
-        "logic": figures["combinational_power_mw"],
     }
+    if table_only:
+        # Without the power check's figures the standard cells stay one group, from the instance table
+        groups["standard_cells"] = standard_cells
+        figures = dict(figures)
+        figures["power_mw"] = sum(groups.values())
+        figures["macro_power_mw"] = macro_groups({"groups": groups})
+        figures["workload_ns"] = figures["bench_frames_end_ns"] - figures["bench_frames_start_ns"]
+        figures["workload_energy_nj"] = figures["power_mw"] * figures["workload_ns"] * 1e-3
+        print(f"power_report: {name} has no power figures; {standard_cells:.3f} mW of standard cells from the table")
+    else:
+        groups["clock_tree"] = figures["clock_power_mw"]
+        groups["registers"] = figures["sequential_power_mw"]
+        groups["logic"] = figures["combinational_power_mw"]
     total = sum(groups.values())
     print(f"power_report: groups add up to {total:.3f} mW, the sign-off's power_mw is {figures['power_mw']:.3f} mW")
     if abs(total - figures["power_mw"]) > TOTAL_TOLERANCE_MW:
@@ -250,7 +274,7 @@ def read_run(name, folder, macro_mw, clock, enable_pin):
 
     return {"name": name, "folder": str(folder), "figures": figures, "clock": clock, "enable_pin": enable_pin,
             "period_ns": period_ns, "macros": macros, "groups": groups, "total": total, "clock_pins": clock_pins,
-            "cell_leakage": cell_leakage}
+            "cell_leakage": cell_leakage, "standard_cells": standard_cells, "table_only": table_only}
 
 
 def simple_table(header, rows, align):
@@ -337,9 +361,12 @@ def write_report(path, runs, commits, limits_path, corner, plan_mw, title="Bronz
 
     # Groups
     lines += ["Power by group in mW:", ""]
-    rows = [[label] + [f"{run['groups'][key]:.3f}" for run in runs] for key, label in GROUPS]
+    rows = [[label] + [f"{run['groups'][key]:.3f}" if key in run["groups"] else "n/a" for run in runs]
+            for key, label in GROUPS]
+    rows.append(["Standard cells, from the table"] + [f"{run['standard_cells']:.3f}" for run in runs])
     rows.append(["Total"] + [f"{run['total']:.3f}" for run in runs])
-    rows.append(["Sign-off total (power_mw)"] + [f"{run['figures']['power_mw']:.3f}" for run in runs])
+    rows.append(["Sign-off total (power_mw)"] +
+                [f"{run['figures']['power_mw']:.3f}" if not run["table_only"] else "n/a" for run in runs])
     rows.append(["Standard-cell leakage"] + [f"{sum(run['cell_leakage'].values()):.3f}" for run in runs])
     for flavour, name in VT_FLAVOURS.items():
         rows.append([f"  of {name} cells"] + [f"{run['cell_leakage'][flavour]:.3f}" for run in runs])
@@ -360,9 +387,18 @@ def write_report(path, runs, commits, limits_path, corner, plan_mw, title="Bronz
 
     for run in runs:
         macro_text = (f"In {run['name']} the {len(run['macros'])} macros take {macro_groups(run):.1f} mW in the first "
-                      f"four groups, {100 * macro_groups(run) / run['total']:.1f}% of the total, and the sign-off's "
-                      f"macro_power_mw is {run['figures']['macro_power_mw']:.1f} mW.")
+                      f"four groups, {100 * macro_groups(run) / run['total']:.1f}% of the total")
+        if run["table_only"]:
+            macro_text += "."
+        else:
+            macro_text += f", and the sign-off's macro_power_mw is {run['figures']['macro_power_mw']:.1f} mW."
         lines += textwrap.wrap(macro_text, 95) + [""]
+    for run in runs:
+        if run["table_only"]:
+            text = (f"The power check of {run['name']} stopped before its figures, so its standard cells stay one "
+                    "group, the total of every other instance in power/instances.tsv, and its total is the groups' "
+                    f"sum. Its workload runs from bench_frames_start_ns to bench_frames_end_ns.")
+            lines += textwrap.wrap(text, 95) + [""]
     lines += [
         "The groups are taken from the run folder as follows:",
         "",
@@ -456,6 +492,8 @@ def main():
     parser.add_argument("--target", default="make power-report", help="make target that writes the report")
     parser.add_argument("--runs-variable", default="POWER_RUNS", help="make variable that lists the runs")
     parser.add_argument("--commits-variable", default="POWER_COMMITS", help="make variable that lists their commits")
+    parser.add_argument("--table-only", action="append", default=[], metavar="NAME",
+                        help="run whose power check stopped before its figures; its groups come from the table")
     parser.add_argument("--macro-set", action="append", default=[], metavar="LABEL=PATTERN",
                         help="set of macro instances, by a glob on the instance name, split out of the macro groups")
     args = parser.parse_args()
@@ -481,7 +519,11 @@ def main():
         corner = limits["power"].get("corner", "the power corner")
         print(f"power_report: macro_mw {', '.join(f'{cell} {value} mW' for cell, value in macro_mw.items())}")
 
-        runs = [read_run(name, folder, macro_mw, args.clock, args.enable_pin) for name, folder in runs_given.items()]
+        unknown = sorted(set(args.table_only) - set(runs_given))
+        if unknown:
+            raise InputError(f"--table-only names no run: {', '.join(unknown)}")
+        runs = [read_run(name, folder, macro_mw, args.clock, args.enable_pin, name in args.table_only)
+                for name, folder in runs_given.items()]
 
         # Sort each run's macros into the sets, every macro into exactly one
         macro_sets = pairs(args.macro_set, "--macro-set")
@@ -501,7 +543,7 @@ def main():
     write_report(Path(args.rst), runs, commits, args.limits, corner, args.plan_saving_mw, args.title, args.target,
                  args.runs_variable, args.commits_variable, macro_sets)
     for run in runs:
-        print(f"power_report: {run['name']}: " + ", ".join(f"{key} {run['groups'][key]:.3f}" for key, _ in GROUPS) +
+        print(f"power_report: {run['name']}: " + ", ".join(f"{key} {value:.3f}" for key, value in run["groups"].items()) +
               f", total {run['total']:.3f} mW")
         print(f"power_report: {saving_text(run, runs[0], args.plan_saving_mw)}")
     print(f"power_report: PASS, {args.rst} written for {', '.join(run['name'] for run in runs)}")
