@@ -263,7 +263,7 @@ SRAM_REPORT_DIR ?= $(LAYOUT_DIR)
 
 sram-gates:
 	for corner in SS FF; do \
-	  SRAM_CORNER=$$corner LAYOUT_DB=$(SRAM_LAYOUT_DB) LAYOUT_SPEF=$(SRAM_SPEF_DIR)/$$corner.spef \
+	  SRAM_CORNER=$$corner SRAM_COUNT=$(SRAM_COUNT) LAYOUT_DB=$(SRAM_LAYOUT_DB) LAYOUT_SPEF=$(SRAM_SPEF_DIR)/$$corner.spef \
 	    PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(SRAM_PLATFORM_DIR) $(SRAM_GATE_REPORT) \
 	    > $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt || exit 1; \
 	  grep -A15 '^sram_gate_report: ' $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt; \

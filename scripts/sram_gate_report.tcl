@@ -33,7 +33,8 @@ puts [format "sram_gate_report: %s, isp_clk register mean %.1f ps over %d regist
 # Report each macro: its gate's enable slack, its clock pin's slew and arrival, and its worst input hold
 puts [format "%-52s %10s %9s %9s %9s" Macro "Enable ps" "Slew ps" "Clock ps" "Hold ps"]
 set macros [get_cells -hier -filter "ref_name =~ fakeram*"]
-if {[llength $macros] != 14} { error "sram_gate_report: [llength $macros] macros, 14 expected" }
+set expected [expr {[info exists ::env(SRAM_COUNT)] ? $::env(SRAM_COUNT) : 14}]
+if {[llength $macros] != $expected} { error "sram_gate_report: [llength $macros] macros, $expected expected" }
 foreach macro $macros {
   set name [get_full_name $macro]
   set gate [get_cells [string map {u_ram u_clock_gate.u_icg} $name]]
