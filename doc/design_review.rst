@@ -547,3 +547,62 @@ the power estimate, the placement guides and the size setting.
        the estimate.
      - The size record's section on the full-rate derivative: 57,506 cells from synthesis
        beside the trial's 59,549; the size item of bronzewing_full-01 (57,492)
+
+Eight-macro derivative review
+-----------------------------
+
+The plan of release 1.7, the full-rate block with each line buffer in one 256x256 macro, was
+reviewed before its design work. Its rows cover the premise of the odd-group read, the half
+word that the locked bench never reaches, the fault that cannot fail, and the power estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M8-1
+     - The plan said the macro holds ``rd_out`` between accesses. The kit's model and the
+       bench's model set ``rd_out`` to X at any clock edge with ``ce_in`` low, so the upper half
+       read for an odd group survives only if the macro's gated clock has no edge between the
+       two reads. An assertion that looks for "no access" between them passes on an edge with
+       ``ce`` low, and scan's test enable opens every gate.
+     - high
+     - The specification states the real premise, and the RTL assertion
+       ``odd_read_word_held`` checks that neither the gate's enable nor its test enable is
+       asserted between a buffer's even-group read and its odd-group read. Functional traffic
+       after scan shift starts from reset.
+     - The assertion in all twelve runs of the bench (run m8-bench, bench 16 of 16) and in the
+       extra bench; gatesim 24 of 24 in bronzewing_m8-01; ``make LEVEL=m8 check-reset-x`` and
+       ``check-scan`` on the routed netlist
+   * - M8-2
+     - Every width that the locked bench draws is a multiple of 16, so the flush of a half word
+       never runs in the sign-off's bench, and mutants drawn there would survive.
+     - high
+     - A second testbench of the same top (tests/half_word_tb.sv) runs widths 72, 2,056, 4,088,
+       64 and 4,096 and four frames aborted with an even group held, and is named as an extra
+       bench of the level.
+     - ``make check-half-word`` (both runs pass on the level) and ``make check-half-word-full``
+       (both pass at release 1.6's level); coverage and mutants of bronzewing_m8-01 with the
+       extra bench, no survivor in the line buffers' logic
+   * - M8-3
+     - The plan asked for a planted fault that keeps the held half across a discarded line.
+       The splitter returns the group to 0 at every pushed or discarded line, so the next
+       line's group 0 overwrites it and nothing shows at the ports.
+     - medium
+     - The writer takes its phase from ``wr_group[0]`` and keeps no pending state. The planted
+       fault is a missing flush at a line's end instead.
+     - The fault item ``m8_missing_flush`` (faults 3 of 3 in bronzewing_m8-01) and ``make
+       check-half-word-fails``; the abort run of the extra bench
+   * - M8-4
+     - The plan took half of the 3.77 mW on macro clock pins as saved, while the per-instance
+       table gives 0.86 mW to the grid macros and 2.90 mW to the line buffers.
+     - medium
+     - The plan derives about 97.5 to 98.5 mW from the per-instance split, with a ceiling of
+       99.5 mW, release 1.6's figure.
+     - runs/power_m8.rst (``make power-report-m8``): line-buffer clock pins 2.908 to 1.454 mW,
+       grid 0.859 mW in both, macro leakage 1.805 to 1.031 mW, 95.2 mW in all by
+       ``make check-m8-power``, since the sign-off's power item stops on the locked limits

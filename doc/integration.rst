@@ -751,6 +751,68 @@ hold into every macro is at least +30.2 ps at FF. The scan chains hold 16,518 fl
 1,040 a chain, with chains 0 and 1 on rx_clk. The block carries 67 groups of spare cells (737
 cells) for later metal changes, as the functional ECO does.
 
+Eight-macro derivative
+----------------------
+
+The eight-macro derivative, ``bronzewing_m8`` (release 1.7), is the full-rate derivative with
+each line buffer held in one ``fakeram7_256x256`` instead of two ``fakeram_256x128``. It is a
+drop-in replacement for either released block. ``make handoff-m8`` builds its views in
+``build/bronzewing_m8/handoff`` under the same file names, from the routed database of
+``make layout-m8``, and the abstract and timing models are committed in ``views/m8``.
+
+What stays the same: the die, keep-out, every pin with its layer, size, position and order, and
+the M8 and M9 supply straps, which the sign-off holds equal to the full-rate derivative's
+(frozen item of bronzewing_m8-01). The abstract's size and pins are equal to those of
+``views/full`` line for line, and only its obstructions differ. The function, the rate (1,000
+quads per 1,000 clocks), rx_ready's behaviour, the latency (10 cycles), the clocks, modes,
+port budgets, resets, the 16 scan chains and the register map are release 1.6's.
+
+What changes for the chip:
+
+- The memory list. The block holds eight ``fakeram7_256x256`` and no ``fakeram_256x128``: six
+  line buffers (``u_line_buffers/g_buffer[0..5].u_sram.u_ram``) and the two grid macros
+  (``u_coef_engine/u_grid_green.u_ram`` and ``u_coef_engine/u_grid_red_blue.u_ram``). Your
+  memory test covers one size. Each line buffer word holds two 8-pixel groups.
+- The power. 95.2 mW at SS over the workload against 99.5 mW at release 1.6, about 151 mA at
+  0.63 V (runs "Eight-macro derivative power breakdown"). The line buffers' clock pins take
+  1.454 mW against 2.908 mW, and the macro leakage falls by 0.77 mW. The block's own static
+  drop is 0.72% of VDD and 0.68% of VSS (``make LEVEL=m8 check-m8-ir``), which leaves at least
+  2.28% of the 3% limit to the chip. These two figures come from the project's checks, because
+  the sign-off's power and IR items stop on the locked limits (see the README's open points).
+- The timing views. The layout and tree are new, so use the views of ``views/m8``. Resolved at
+  SS from the clock pin, with the arrivals of the level's reference registers (isp_clk 330.5 ps
+  early and 389.7 ps late, rx_clk 296.4 and 346.1 ps), the budgets read:
+
+=========================== ======== ========== ==========
+Ports                       Clock    -max (ps)  -min (ps)
+=========================== ======== ========== ==========
+rx_valid, rx_data, input    rx_clk   1,076.1    296.4
+rx_ready, output            rx_clk   433.6      -346.1
+out_ready, input            isp_clk  839.7      330.5
+out_valid, out_data, output isp_clk  79.5       -389.7
+=========================== ======== ========== ==========
+
+Insertion delays from the clock pin (``make LEVEL=m8 clock-figures`` on the layout of
+bronzewing_m8-01):
+
+======== ====== =================== =================== ===========================
+Clock    Corner Registers (ps)      SRAM pins (ps)      Skew between registers (ps)
+======== ====== =================== =================== ===========================
+isp_clk  SS     366.1 to 405.6      354.7 to 411.4      39.5
+isp_clk  FF     196.6 to 226.0      195.2 to 227.8      29.4
+rx_clk   SS     328.8 to 351.7      none                22.9
+rx_clk   FF     178.2 to 197.9      none                19.7
+======== ====== =================== =================== ===========================
+
+On the sign-off's parasitics (``make LEVEL=m8 sram-gates``) every SRAM gate's enable meets
+setup with at least 95.9 ps at SS, and hold into every one of the eight macros is at least
++25.4 ps at FF. The scan chains hold 16,645 flops, 1,030 to 1,043 a chain, and the block
+carries 60 groups of spare cells (660 cells).
+
+Note that scan shift opens every macro clock gate, and the odd-group read of a line buffer
+relies on the gate staying closed since the even-group read. Functional traffic after scan
+shift must therefore start from reset, as it does at every level.
+
 Known limits
 ------------
 

@@ -5,6 +5,10 @@ This is what you see of the block at its ports: the signals and their
 timing, the flag code, the packets that configure it, its registers and the
 status packet. Everything here can be checked from the ports alone.
 
+The eight-macro derivative (``bronzewing_m8``, release 1.7) has the ports,
+timing and behaviour of the full-rate derivative (``bronzewing_full``) in
+every respect below. Only its memories differ, which no port shows.
+
 Ports
 -----
 
@@ -96,7 +100,7 @@ asserted. While rx_ready is low the block takes nothing, and no beat is
 taken while the logic behind the port is in reset.
 
 Along a line the block sends 500 quads per 1,000 isp_clk cycles at two lanes
-and 1,000 at four (the full-rate derivative, ``bronzewing_full``), and holds
+and 1,000 at four (the full-rate and eight-macro derivatives), and holds
 rx_ready low when its input FIFO is full. At four lanes the receiver keeps
 pace only on average, so rx_ready falls mainly between rows, and out_ready
 must stay high in every cycle of a line to keep the rate.

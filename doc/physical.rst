@@ -1353,6 +1353,93 @@ The congestion map of the globally routed layout (``make LEVEL=full congestion-m
 busiest in the middle band and in the channels of the line-buffer array, where the window's
 fanout meets the correction unit.
 
+Eight-macro derivative
+----------------------
+
+The eight-macro derivative (level ``bronzewing_m8``, release 1.7) is the full-rate derivative
+with each line buffer in one ``fakeram7_256x256``. You build it with ``make LEVEL=m8 final``
+(or ``make layout-m8``) into ``build/bronzewing_m8``. ``flow/m8.mk`` takes every setting of
+``flow/full.mk`` and replaces the macro placement with ``flow/macros_m8.tcl``. The outline,
+keep-out, pins, pin order, power grid, clock trunk, spare groups and Vt recovery are release
+1.6's. The run record "Eight-macro derivative closure" gives each run with its figures.
+
+.. image:: images/m8_placed.png
+   :width: 100%
+
+Floorplan
+~~~~~~~~~
+
+Each tier holds three line macros of 33.25 x 84 um, west of the grid pair. Their signal pins
+lie on one long edge, on M4, so every macro is placed R0 or MY. Three macros cannot all face a
+partner, so each tier is laid out as follows:
+
+- The first macro (MY) and the second (R0) face each other across a 24 um channel that
+  carries both pin edges, 1,046 signal pins.
+- The third macro (MY) stands back to back with the second, 0.2 um from it, so that the M4
+  obstructions of the two keep their spacing, and its pins face the open core to the east.
+
+The tiers run from x = 37.2 to 161.2 um, the grid pair stays at x = 202.2 um, and the
+scripts find the line macros by instance (``u_line_buffers``), because the grid macros have
+the same master. The channel width was set from the first global route's congestion map, on
+which the channel is used about as much as the grid pair's 15 um channel with the same pin
+count (mean 57.3% against 53.3%, no gcell above 100%). On the floorplan after the scan swap
+the utilization of the core less the keep-out is 55.82%, so the level's floorplan check uses
+a band of 55.3% to 56.3%.
+
+Placement and closure
+~~~~~~~~~~~~~~~~~~~~~
+
+Placed timing at SS is +25.1 ps, on the correction datapath. The line macros' read data
+through the half-select keep +128.8 ps and the 256-bit write bus to the six macros +169.1 ps
+at placement (``make LEVEL=m8 path-groups``). The correction unit is placed freely as at
+release 1.6, along the middle band and into the space east of the third north macro. The
+layout closed in one pass with no ECO: global route +30.1 ps after the Vt recovery, no
+overflow, and no marker after detailed routing. The routed layout holds 660 spare cells in
+60 groups, 0.88% of 74,684 instances, every functional register within 25 um of a group.
+
+======== ====== =================== =================== =========
+Clock    Corner Registers (ps)      Macros (ps)         Skew (ps)
+======== ====== =================== =================== =========
+isp_clk  SS     366.1 to 405.6      354.7 to 411.4      39.5
+isp_clk  FF     196.6 to 226.0      195.2 to 227.8      29.4
+rx_clk   SS     328.8 to 351.7      none                22.9
+rx_clk   FF     178.2 to 197.9      none                19.7
+======== ====== =================== =================== =========
+
+.. image:: images/m8_routed.png
+   :width: 100%
+
+================================== ================= ============================================
+Figure                             Value             Check
+================================== ================= ============================================
+Setup, SS (ps)                     +39.0             slack item
+Hold, FF (ps)                      +9.8              slack item
+Power at SS over the workload      95.2 mW           ``make LEVEL=m8 check-m8-power`` (limit
+                                                     99.5 mW), runs/power_m8.rst
+Static IR drop per rail            0.72% VDD,        ``make LEVEL=m8 check-m8-ir`` (limit 3%)
+                                   0.68% VSS
+Port register skew                 21.2 ps           clocks item
+Hold into the SRAMs, FF            +25.4 ps          ``make LEVEL=m8 sram-gates`` (at least 10)
+SRAM gate enables, SS              +95.9 ps          ``make LEVEL=m8 sram-gates`` (30 margin)
+Standard-cell area                 12,399.3 um2      placement item
+Placed cells                       74,684            placement item
+Wire                               691,077 um        routing item, M2 to M7
+SLVT share of instances            3.64%             ``make LEVEL=m8 check-slvt``
+Flops behind a clock gate          97.4%             ``make LEVEL=m8 check-clock-gating``
+Scan chains                        16, 1,030 to      ``make LEVEL=m8 check-scan``
+                                   1,043 flops
+Macros in the routed netlist       8 256x256, no     ``make check-m8-macros``
+                                   256x128
+================================== ================= ============================================
+
+The figures come from the record run ``bronzewing_m8-01`` and the checks on its layout
+(``m8-final-01``). Its power and IR items stop on the locked fixed power of the 256x128,
+which this level does not hold, so the project's power and IR checks stand in for them, as
+the README's open points say.
+
+.. image:: images/m8_congestion.png
+   :width: 100%
+
 Running the flow
 ----------------
 

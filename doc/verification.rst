@@ -465,6 +465,78 @@ Checks of the level:
 Every own check of the base runs at the level too (``make LEVEL=full TARGET``), and ``make
 signoff`` runs them after the level's sign-off.
 
+Eight-macro derivative
+----------------------
+
+At the eight-macro derivative (``bronzewing_m8``) the model and testbench are release 1.6's,
+and the level's own patch in eco/m8/ changes the line buffers alone (``make m8-src``). The
+sign-off's lock, design and bench items passed on the level's copy before its layout (run
+m8-bench at commit e820932, bench 16 of 16, ``FIGURE lanes 4``, ``FIGURE line_quads_per_kclk
+1000``), and CI runs them. The line buffers carry the assertion ``odd_read_word_held`` in
+every run, which fails when a buffer's odd-group read is not preceded by an even-group read of
+the same word with the macro's clock gate closed since, neither enabled nor in test.
+
+The locked testbench draws only widths that are multiples of 16, so a second testbench of the
+same top, ``half_word_tb`` (tests/half_word_tb.sv), uses its stimulus and scoreboard package and
+the model, and compares every quad:
+
+.. list-table:: make check-half-word
+   :header-rows: 1
+
+   * - Run
+     - Frames
+     - Result at m8 and at release 1.6's level
+   * - +test=widths
+     - 72, 2,056, 4,088, 64, 4,096 and 72 pixels wide, eight lines each, and the closing frame
+     - 7 frames, 20,960 quads, 0 errors
+   * - +test=abort
+     - 2,056 wide cut after 129 groups by a frame start, 2,056 wide cut after 37 groups, 72 wide
+       cut after 5 groups by a line start, 4,088 wide cut after 255 groups with out_ready low,
+       each followed by clean frames
+     - 10 frames, 26,016 quads, 0 errors
+
+The extra bench is named in the level's sign-off configuration, so the coverage and mutant
+items count it (98.9% of lines and 98.2% of branches, 28 of 30 and 19 of 20 mutants in
+bronzewing_m8-01). Its three survivors are release 1.6's, and none lies in the line buffers'
+logic: survivor 10 is a clock net named through a line buffer's gate and inverted at the
+output stage's row gate, which a simulation without delays cannot tell apart.
+
+Checks of the level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Fails on
+   * - The bench on a copy whose odd-group read takes the lower half of the word
+     - fault item of ``signoff/bronzewing_m8.toml``
+     - its own patch (BENCH FAIL)
+   * - The half word at a line's end
+     - ``make check-half-word``, and the fault item ``m8_missing_flush``
+     - ``make check-half-word-fails`` (no write of the held half; X read at frame 0, quad row
+       0, column 31)
+   * - The level's RTL equal to its synthesized netlist
+     - ``make LEVEL=m8 equiv-synth``
+     - ``make LEVEL=m8 equiv-synth-fails`` (two gate inputs swapped)
+   * - Eight 256x256 and no 256x128 in the routed netlist
+     - ``make check-m8-macros``
+     - ``make check-m8-macros-fails`` (one line macro put back as a 256x128)
+   * - Power at SS within 99.5 mW, from the sign-off's instance table
+     - ``make check-m8-power``
+     - ``make check-m8-power-fails`` (5 mW more in one macro)
+   * - Static IR drop within 3% per rail
+     - ``make check-m8-ir``
+     - ``make check-m8-ir-fails`` (twenty times the standard cells' power)
+   * - Spares tied, unloaded, off the chains and within 25 um of every register
+     - ``make check-m8-spares``
+     - ``make check-m8-spares-fails`` (a spare in use)
+
+The latency probe gives 10 cycles in every judged run at the level (``make LEVEL=m8
+check-latency``, with the backlog rule of the full-rate derivative). The clip mutant check of
+release 1.4 now has its own planted survivor, ``make check-clip-mutants-fails``, an equivalent
+rewrite of the clip flag that it must report and fail on; CI runs it.
+
 Not covered
 -----------
 

@@ -21,3 +21,172 @@ before any layout setting of the level was committed (run m8-bench)::
 
 The twelve runs passed with the odd-group assertion bound in every run, with the figures of
 release 1.6: 4 lanes and 1,000 quads per 1,000 clocks.
+
+Runs
+----
+
+================== ======= ====================================================== ===================================
+Run                Commit  Change                                                 Result
+================== ======= ====================================================== ===================================
+synth-m8-01        e820932 Synthesis of the level's copy on the updated kit, RVT  58,147 cells, 16,645 registers,
+                           and LVT, release 1.6's settings                        31,766.4 um2
+m8-place-01        aeb4219 Line macros facing, facing, back to back, 24 um        placed +25.1 ps; tree +10.0 ps
+                           channel; everything else release 1.6's                 hold; global route +30.1 ps (flow),
+                                                                                  overflow 0
+m8-final-01        aeb4219 The same, to GDS                                       +24.4 ps (flow), 0 router markers,
+                                                                                  DEF 014bcde02312
+bronzewing_m8-01   d29033f Record run on m8-final-01                              SIGNOFF FAIL, 28 passed; power, ir
+                                                                                  and goals stopped (see below);
+                                                                                  setup +39.0 ps, hold +9.8 ps
+================== ======= ====================================================== ===================================
+
+The layout runs used eight threads and the committed settings. Every stage ran once, so
+there was no earlier run to compare with and no ECO stage was needed: the routed layout had
+no router marker and no timing miss.
+
+Synthesis
+---------
+
+``make LEVEL=m8 synth`` gives 58,147 cells against release 1.6's 57,506 (synth-full-01). The
+line buffers grow by 264 cells (3,486 to 3,750), with 127 more flops (882 to 1,009): the
+128-bit hold register and the 128-bit odd-group register replace the 128-bit write register
+and the 9-bit group register, and the read side keeps one half-select flop per buffer. The
+correction unit, whose RTL is unchanged, maps 323 cells more (21,727 to 22,050). No run
+separates why. The sign-off counts 58,040 synthesized cells (``synth_cells`` 58,139 with the
+macros and the instances it counts apart), against the locked setting of 120,000.
+
+``make LEVEL=m8 equiv-synth`` proves the level's RTL equal to this netlist::
+
+    Verdict: EQUIVALENT (exit 0) ... boxes, compared at their pins alone: 8
+
+Channel plan
+------------
+
+Each tier holds three ``fakeram7_256x256`` of 33.25 x 84 um. The first two face each other
+across one channel, so that their 1,046 signal pins share it. The third stands back to back
+with the second, 0.2 um from it, and its 523 pins face the open core to the east, where the
+datapath and the grid pair lie. The first macro starts at x = 37.2 um as at release 1.6, so
+the tiers end at x = 161.2 um. The grid pair stays at x = 202.2 um.
+
+The channel was set to 24 um before the first run. At release 1.6 a pair channel of 15 um
+carried about 534 signal pins. Twice the pins at that width would fill it, and each um of
+channel offers about 64 vertical tracks on M3, M5 and M7. The first global route then showed
+the channel in use about as much as the grid pair's 15 um channel, which carries the same
+1,046 pins (``make LEVEL=m8 congestion-map``, gcells of the congestion CSV in each box):
+
+======================== ====== ===== ===== =====
+Area                     gcells Mean  95th  Peak
+======================== ====== ===== ===== =====
+South channel (24 um)    6,027  57.3% 83.3% 94.6%
+North channel (24 um)    5,986  46.9% 78.4% 100%
+Grid channel (15 um)     3,675  53.3% 73.0% 89.2%
+East of the third macros 9,849  37.0% 66.7% 94.3%
+Middle band              21,672 52.2% 77.8% 100%
+======================== ====== ===== ===== =====
+
+No gcell was above 100%, and the global router reported zero overflow, its tightest area at
+117% of what detailed routing fills at (131.1, 84.4) um, at the top corner of the south tier's
+back-to-back pair. A narrower channel would push its 95th percentile toward that of the middle
+band's tightest rows, and the space that it would free lies beside the macros, where few
+cells go, so the channel stays at 24 um (``LINE_CHANNEL`` in ``flow/m8.mk``).
+
+.. image:: ../doc/images/m8_congestion.png
+   :width: 100%
+
+Placement
+---------
+
+Placed timing at SS, 1.1 GHz, with scan flops, clock gates, OCV and uncertainty, is +25.1 ps
+(``make LEVEL=m8 timing``) on ``u_correct/q[27]`` to ``u_correct/unmix_high[1][2][19]``. The
+two paths that the plan names first keep wide margins (``make LEVEL=m8 path-groups``,
+placement estimates):
+
+==================================== =========== ======================================================
+Group                                Slack at SS Worst path
+==================================== =========== ======================================================
+line_buffers (read data, half-select) +128.8 ps  ``g_buffer[5].read_odd`` to ``channel_data[765]``
+sram_inputs (256-bit write bus)      +169.1 ps   ``write_odd[115]`` to ``g_buffer[3]`` ``wd_in[243]``
+sram_gate_enables                    +290.1 ps   ``u_window/lb_rd_buf[8]`` to ``g_buffer[4]`` gate ENA
+correction_datapath                  +25.1 ps    ``u_correct/q[27]`` to ``unmix_high[1][2][19]``
+==================================== =========== ======================================================
+
+Middle 80% of each unit's placed cells in m8-place-01, in um from the core origin
+(``python3 scripts/unit_extents.py`` on ``placed.def``):
+
+================ ======= ====== ====== ====== ======
+Unit             Cells   x from x to   y from y to
+================ ======= ====== ====== ====== ======
+u_correct        22,362  31.4   276.3  99.1   170.9
+u_coef_engine    21,501  160.9  250.1  42.9   157.7
+top              6,686   70.6   241.9  44.8   167.4
+u_line_buffers   4,043   61.0   159.6  25.4   128.5
+u_rx_fifo        3,464   71.1   86.9   23.8   168.8
+u_window         3,185   33.6   108.5  82.4   108.5
+u_out_stage      2,541   296.5  317.5  78.0   119.1
+u_splitter       1,622   89.6   238.4  43.7   92.6
+u_regs           799     164.2  295.7  34.3   98.0
+spares           660     65.3   272.1  21.6   170.9
+================ ======= ====== ====== ====== ======
+
+The correction unit keeps release 1.6's free placement along the middle band and reaches
+north of it into the space east of the third north macro. The window sits between the tiers
+beside the first two macros, and the line buffers' own logic fills the channels.
+
+.. image:: ../doc/images/m8_placed.png
+   :width: 100%
+
+Closure
+-------
+
+The tree's repair met setup with hold at +10.0 ps, global route gave +30.1 ps after the Vt
+recovery (SLVT 6,098 to 2,722 cells), and the routed layout +24.4 ps in the flow's report.
+The record run measured:
+
+========================= ========================================= ==========
+Figure                    Worst path                                Value
+========================= ========================================= ==========
+Setup, SS                 ``g_field[18].field_parity`` to           +39.0 ps
+                          ``coefficient[219]``
+Hold, FF                  ``u_correct/offset_coef[184]`` to         +9.8 ps
+                          ``offset_coef[186]``
+========================= ========================================= ==========
+
+The five worst setup paths at SS are three accumulator reloads of the coefficient engine
+(+39.0, +39.0 and +46.2 ps), the reset-to-rx_ready bound (+42.3 ps) and one vertical
+interpolation product (+44.8 ps). No path through the line macros is among them.
+
+Record run
+----------
+
+``signoff run signoff/bronzewing_m8.toml --out build/signoff/bronzewing_m8-01 --record -j 8``
+at commit d29033f (24 min 22 s)::
+
+    PASS  slack        42 of 42 items passed, 232 s
+    PASS  frozen       7 of 7 items passed, 146 s
+    PASS  drc          3 of 3 items passed, 1197 s
+    PASS  mutants      2 of 2 items passed, 1218 s
+    ERROR power        0 of 1 items passed, 875 s
+            error run: power.macro_mw: fakeram_256x128 must be a macro of the layout, with a power above zero
+    ERROR ir           0 of 1 items passed, 875 s
+    ERROR goals        7 of 8 items passed, 0 s
+            error power_mw: this run measured no figure power_mw
+    PASS  faults       3 of 3 items passed, 138 s
+    SIGNOFF FAIL bronzewing_m8 (not signed off): 28 passed; failed: power, ir, goals
+
+The locked limits give ``fakeram_256x128`` a fixed power of 4 mW, and the command requires
+each macro named there to be in the layout, which this level must not be. The three items
+are open in signoff/pending with reasons that start with "tool:". The power item still
+wrote its instance table before it stopped, and two checks of the project stand in:
+
+======================= ============================================ =============
+Check                   Result on bronzewing_m8-01                   Limit
+======================= ============================================ =============
+``make check-m8-power`` 31.209 mW of Liberty power and 64 mW fixed   99.5 mW
+                        for eight macros, 95.209 mW
+``make check-m8-ir``    VDD 0.72%, VSS 0.68%                         3% per rail
+======================= ============================================ =============
+
+On release 1.6's run (bronzewing_full-01) the same power total gives 99.484 mW, the
+sign-off's own figure, and the IR drop check gives 0.44% and 0.55% against the sign-off's
+0.46% and 0.56%. The breakdown beside release 1.6's is in runs/power_m8.rst. No run with
+``--release`` was made, because a release run allows no open item.

@@ -71,3 +71,7 @@ full-place-free,,place,22.4,,,,,,
 full-final-01,ad2f98c64251,route,31.24,0.00,,0,0,,
 bronzewing_full-01,8f40ae387bf6,signoff,38.65,0.00,8.80,0,0,12506,75648
 bronzewing_full-02,c81c625ae615,signoff,38.65,0.00,8.80,0,0,12506,75648
+synth-m8-01,e820932e4da4,synthesis,,,,,,31766.4,58147
+m8-place-01,aeb42195c811,place,25.1,,,0,,,
+m8-final-01,aeb42195c811,route,24.44,0.00,,0,0,,
+bronzewing_m8-01,d29033fefefe,signoff,38.98,0.00,9.77,0,0,12399,74684
