@@ -211,3 +211,35 @@ correction unit and 697 fewer in the splitter and register bank. The updated kit
 release 1.1's clock gates, which take the place of enable multiplexers, and release 1.4's count
 all differ from the trial, and no run separates their shares. Standard cells take 9,249.9 um2 at
 synthesis, and 12,506.1 um2 once placed, scanned, repaired and routed, with 737 spare cells.
+
+Eight-macro derivative
+----------------------
+
+The eight-macro derivative's netlist comes from ``make LEVEL=m8 synth`` (run ``synth-m8-01``):
+release 1.6's RTL with the level's line buffers, on the updated kit with release 1.6's settings.
+Beside it the full-rate derivative (``synth-full-01``):
+
+================== ============ ============
+Unit               Eight-macro  Full-rate
+================== ============ ============
+bwx_correct        22,050       21,727
+bwx_coef_engine    20,956       20,906
+bwx_line_buffers   3,750        3,486
+bwx_rx_fifo        3,321        3,322
+bwx_window         3,139        3,140
+bwx_out_stage      2,473        2,474
+bwx_splitter       1,608        1,605
+bwx_regs           802          800
+top level          48           46
+Total cells        58,147       57,506
+Registers          16,645       16,518
+Area (um2)         31,766.4     31,689.7
+================== ============ ============
+
+The line buffers grow by 264 cells and 127 flops, the hold and odd-group registers less the
+write and group registers that they replace, against the plan's estimate of 129 flops and about
+58,000 cells. The correction unit, whose RTL is unchanged, maps 323 cells more, and no run
+separates why. The sign-off counts 58,040 synthesized cells (``synth_cells`` 58,139 with the
+macros and the instances that it counts apart, bronzewing_m8-01) against the locked setting of
+120,000 and the bar of 180,000. Standard cells take 12,399.3 um2 once placed, scanned, repaired
+and routed, with 660 spare cells.
