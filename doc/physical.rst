@@ -1406,6 +1406,10 @@ rx_clk   SS     328.8 to 351.7      none                22.9
 rx_clk   FF     178.2 to 197.9      none                19.7
 ======== ====== =================== =================== =========
 
+The table comes from ``CLOCK_APART='spare_*' make LEVEL=m8 clock-figures``, which keeps the 60
+spare flops on a row of their own (366.1 to 396.4 ps at SS), so the registers' range is that of
+the functional registers alone.
+
 .. image:: images/m8_routed.png
    :width: 100%
 
