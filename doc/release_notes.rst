@@ -8,6 +8,7 @@ the DEFs of the levels before it equal to the byte.
 ======= ======== ========================================================= ================
 Release Commit   Adds                                                      Levels
 ======= ======== ========================================================= ================
+1.7     9ef480e  Eight-macro derivative ``bronzewing_m8``, one SRAM size   Eight
 1.6     4e200a8  Full-rate derivative ``bronzewing_full``, four lanes      Seven
 1.5     1a9f7e2  Metal-only ECO ``bronzewing_metal_eco``, upper clamp only Six
 1.4     38aca9e  Functional ECO ``bronzewing_clip_eco``, the CLIPPED count Five
@@ -21,6 +22,135 @@ To rebuild a release, check out its commit in a clone of its own beside the lock
 (``git worktree add ../bronzewing-1.3 eb8eda2``), make its ``build`` a fresh folder, and
 run ``make signoff`` there. Each builds the levels that it had, as its section below
 describes.
+
+Release 1.7
+-----------
+
+Release 1.7 adds the eight-macro derivative, ``bronzewing_m8``: the full-rate block with each
+line buffer held in one ``fakeram7_256x256`` (256 words of 16 pixels) instead of a pair of
+``fakeram_256x128``, so the block holds eight macros of one size. The function, rate,
+interfaces, outline, keep-out, pins, pin order and M8/M9 supply straps are release 1.6's. Its
+sources are a copy of rtl/, model/ and tb/ with release 1.4's, release 1.5's and release 1.6's
+patches and the level's own in eco/m8/ applied in that order; the seven released levels are
+unchanged.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The sign-off's lock, design and bench items passed on the level's copy at commit e820932,
+before any layout setting was committed (run m8-bench, recorded in daba836): "SIGNOFF
+PARTIAL bronzewing_m8 (not signed off): 3 passed", bench 16 of 16 with ``FIGURE lanes 4`` and
+``FIGURE line_quads_per_kclk 1000``. CI runs the same three items.
+
+The layout inputs are those of commit aeb4219, built by ``make LEVEL=m8 final`` in run
+m8-final-01 (DEF sha256 014bcde02312). The record run, ``--record`` at commit d29033f
+(bronzewing_m8-01, recorded in 4a2583f), ended in "SIGNOFF FAIL bronzewing_m8 (not signed
+off): 28 passed; failed: power, ir, goals; not applicable: antenna, levels, record". The three
+failed items stopped on the locked limits, which give ``fakeram_256x128`` a fixed power while
+the level must hold no 256x128 ("power.macro_mw: fakeram_256x128 must be a macro of the layout,
+with a power above zero"). They are in signoff/pending with reasons that start with "tool:",
+and ``make check-m8-power`` and ``make check-m8-ir`` stand in for them. With those rows the
+level's sign-off ends in SIGNOFF OPEN. No ``--release`` run was made, because a release run
+allows no open item. CI (``.ci/run`` in a clean clone with an empty HOME) passed at 9f787a6 in
+12 min 19 s and at 4a2583f in 12 min 15 s, both at four threads.
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff SIGNOFF_JOBS=12`` in a fresh clone of 9ef480e with an empty HOME and an empty
+build folder, beside the lock folder (run fresh22, 72 GB free at the start, 27 GB at the end),
+ran all eight levels in one piece and ended with exit status 0 after 140 min 51 s:
+
+::
+
+    SIGNOFF PASS bronzewing: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bronzewing_compact: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_fast: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS bronzewing_clip_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bronzewing_metal_eco: 32 passed; not applicable: antenna, levels
+    SIGNOFF PASS bronzewing_full: 32 passed; not applicable: antenna, levels
+    SIGNOFF OPEN bronzewing_m8 (not signed off): 29 passed; open: power, ir, goals; not applicable: antenna, levels
+
+The eight-macro derivative's record item passed 21 of 21 against bronzewing_m8-01, its faults
+3 of 3, and every own check after its sign-off passed: the floorplan check (55.82%), SLVT share
+(3.64%), four-state reset, scan shift of all 16 chains, views, clock gating (97.4%), SRAM gates,
+latency (largest 10 cycles), the routed equivalence proof (EQUIVALENT), the banned-cell check,
+``check-m8-power`` (95.209 mW within 99.5 mW) and ``check-m8-ir`` (0.72% and 0.68%) with their
+planted faults, the spare check (660 cells in 60 groups), the macro count with its fault, and
+the half-word testbench. Every DEF was equal to the byte to the one signed off:
+
+==================== ================================ ==============
+Level                DEF equal to that of             sha256 begins
+==================== ================================ ==============
+bronzewing           signoff-07                       35efe32bc33a
+bronzewing_eco       bronzewing_eco-02                7a8e5de826fd
+bronzewing_compact   bronzewing_compact-01            3ebd28dc04dd
+bronzewing_fast      fast-final-05                    a5fc05a0986d
+bronzewing_clip_eco  clip-eco-07                      a39e429d0fd7
+bronzewing_metal_eco metal-eco-01                     9810714041fb
+bronzewing_full      full-final-01                    b507c6bde772
+bronzewing_m8        m8-final-01                      014bcde02312
+==================== ================================ ==============
+
+``git status --porcelain`` printed nothing at the end, so no generated record was rewritten.
+Release 1.7 is commit 9ef480e, and the commits after it change documents and records only.
+
+Items closed
+~~~~~~~~~~~~
+
+These follow the issue's numbered items and the review rows M8-1 to M8-4:
+
+#. Lock. The lock was copied again and holds signoff/bronzewing_m8.limits.toml; the lock item
+   passed at the level (3 of 3) and at every level of the fresh clone.
+#. Specification. The Bronzewing-XTC specification, sections Line buffers and Eight-macro
+   derivative, states the scheme (word w holds groups 2w and 2w+1, the even group held, the
+   phase from ``wr_group[0]``, the half word at a WIDTH = 8 mod 16 line's end, nothing more
+   from a discarded line, the odd group from the word on ``rd_out``) and the clock gate premise.
+   The interface says that the ports and their behaviour are release 1.6's.
+#. Sources, testbench and assertion. eco/m8/rtl.patch changes the line buffers alone; no other
+   change was called for. The assertion ``odd_read_word_held`` checks in every run that the
+   macro's gate sees neither its enable nor its test enable between a buffer's even-group and
+   odd-group reads. Bench 16 of 16 before the layout (m8-bench), and in bronzewing_m8-01.
+#. The half word. tests/half_word_tb.sv runs widths 72, 2,056, 4,088, 64 and 4,096 and four
+   aborted frames with an even group held, quad by quad against the model, as an
+   ``[[extra_bench]]`` of the level. It passes at the level and at release 1.6's level (``make
+   check-half-word``, ``check-half-word-full``) and fails on the missing flush (``make
+   check-half-word-fails`` and the fault item ``m8_missing_flush``). No survivor of the draw
+   lies in the line buffers' logic.
+#. Trial synthesis and size. 58,147 cells (synth-m8-01) against release 1.6's 57,506, the
+   size item 58,040 (runs, Synthesized size). ``make LEVEL=m8 equiv-synth``: EQUIVALENT; its
+   ``-fails`` target swaps two gate inputs; CI runs it.
+#. Floorplan and placement. Release 1.6's outline, keep-out, pins and straps (frozen 7 of 7).
+   In each tier two macros face across a 24 um channel and the third stands back to back with
+   the second, R0 or MY, found by instance. Utilization 55.82%, band 55.3% to 56.3%, in CI.
+   Placed setup +25.1 ps at SS; read data through the half-select +128.8 ps, write bus
+   +169.1 ps. Unit extents and the placed picture are in the run record.
+#. Full pass and closure. ``make layout-m8`` from committed files; 16 chains, clock trees,
+   routing, fill and GDS in one pass, no router marker, setup +24.4 ps in the flow; SLVT 3.64%
+   after the Vt recovery. No violation was left for an ECO stage, so none was written.
+#. Sign-off configuration. signoff/bronzewing_m8.toml with the locked limits, the updated
+   kit's views, the level's netlist, the extra bench, ``[frozen]`` on the full-rate
+   derivative's DEF, and the faults: the missing flush, a banned instance and the odd-group
+   read from the lower half (the locked bench fails it); faults 3 of 3.
+#. Targets and sign-off. Setup +39.0 ps (SS) and hold +9.8 ps (FF) in both modes at every
+   corner; DRC and LVS clean; no router marker; IR 0.72% and 0.68% (own check); power 95.2 mW
+   (own check, page runs/power_m8.rst with line and grid macros apart); no banned master; SLVT
+   3.64%; gating 97.4%; 16 chains of 1,030 to 1,043 flops with the shift simulation; SRAM
+   enables at least +95.9 ps at SS and hold at least +25.4 ps at FF at all eight macros;
+   latency 10 cycles; 1,000 quads per 1,000 clocks; the four-state reset simulation; isp_clk
+   register skew 39.5 ps, port skew 21.2 ps. ``make check-m8-macros`` counts eight 256x256 and
+   no 256x128 and fails on a planted 256x128. The record run did not reach SIGNOFF PASS and no
+   release run was made (see above).
+#. Hand-off. ``make handoff-m8`` and views/m8 with ``[[rebuilt]]`` entries (rebuilt 4 of 4).
+   The integration notes give the memory list, power and timing views that change and the
+   footprint, pins, straps, rate and budgets that do not; the abstract's size and pins are
+   equal to release 1.6's line for line.
+#. Documents. The physical design, design review (M8-1 to M8-4), README and these notes have
+   the level.
+#. Follow-up. ``make check-clip-mutants-fails`` plants an equivalent rewrite of the clip flag
+   that ``check-clip-mutants``'s loop must report as SURVIVED and fail on; CI runs it.
+#. Fresh clone. See above.
 
 Release 1.6
 -----------
