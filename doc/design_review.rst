@@ -603,6 +603,6 @@ word that the locked bench never reaches, the fault that cannot fail, and the po
      - medium
      - The plan derives about 97.5 to 98.5 mW from the per-instance split, with a ceiling of
        99.5 mW, release 1.6's figure.
-     - runs/power_m8.rst (``make power-report-m8``): line-buffer clock pins 2.908 to 1.454 mW,
+     - runs "Eight-macro derivative power breakdown" (``make power-report-m8``): line-buffer clock pins 2.908 to 1.454 mW,
        grid 0.859 mW in both, macro leakage 1.805 to 1.031 mW, 95.2 mW in all by
        ``make check-m8-power``, since the sign-off's power item stops on the locked limits

@@ -1419,7 +1419,8 @@ Figure                             Value             Check
 Setup, SS (ps)                     +39.0             slack item
 Hold, FF (ps)                      +9.8              slack item
 Power at SS over the workload      95.2 mW           ``make LEVEL=m8 check-m8-power`` (limit
-                                                     99.5 mW), runs/power_m8.rst
+                                                     99.5 mW), runs "Eight-macro
+                                                     derivative power breakdown"
 Static IR drop per rail            0.72% VDD,        ``make LEVEL=m8 check-m8-ir`` (limit 3%)
                                    0.68% VSS
 Port register skew                 21.2 ps           clocks item

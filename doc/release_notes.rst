@@ -135,7 +135,7 @@ These follow the issue's numbered items and the review rows M8-1 to M8-4:
    read from the lower half (the locked bench fails it); faults 3 of 3.
 #. Targets and sign-off. Setup +39.0 ps (SS) and hold +9.8 ps (FF) in both modes at every
    corner; DRC and LVS clean; no router marker; IR 0.72% and 0.68% (own check); power 95.2 mW
-   (own check, page runs/power_m8.rst with line and grid macros apart); no banned master; SLVT
+   (own check, runs "Eight-macro derivative power breakdown" with line and grid macros apart); no banned master; SLVT
    3.64%; gating 97.4%; 16 chains of 1,030 to 1,043 flops with the shift simulation; SRAM
    enables at least +95.9 ps at SS and hold at least +25.4 ps at FF at all eight macros;
    latency 10 cycles; 1,000 quads per 1,000 clocks; the four-state reset simulation; isp_clk

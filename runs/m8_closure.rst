@@ -101,14 +101,14 @@ Placed timing at SS, 1.1 GHz, with scan flops, clock gates, OCV and uncertainty,
 two paths that the plan names first keep wide margins (``make LEVEL=m8 path-groups``,
 placement estimates):
 
-==================================== =========== ======================================================
-Group                                Slack at SS Worst path
-==================================== =========== ======================================================
-line_buffers (read data, half-select) +128.8 ps  ``g_buffer[5].read_odd`` to ``channel_data[765]``
-sram_inputs (256-bit write bus)      +169.1 ps   ``write_odd[115]`` to ``g_buffer[3]`` ``wd_in[243]``
-sram_gate_enables                    +290.1 ps   ``u_window/lb_rd_buf[8]`` to ``g_buffer[4]`` gate ENA
-correction_datapath                  +25.1 ps    ``u_correct/q[27]`` to ``unmix_high[1][2][19]``
-==================================== =========== ======================================================
+===================================== =========== ======================================================
+Group                                 Slack at SS Worst path
+===================================== =========== ======================================================
+line_buffers (read data, half-select) +128.8 ps   ``g_buffer[5].read_odd`` to ``channel_data[765]``
+sram_inputs (256-bit write bus)       +169.1 ps   ``write_odd[115]`` to ``g_buffer[3]`` ``wd_in[243]``
+sram_gate_enables                     +290.1 ps   ``u_window/lb_rd_buf[8]`` to ``g_buffer[4]`` gate ENA
+correction_datapath                   +25.1 ps    ``u_correct/q[27]`` to ``unmix_high[1][2][19]``
+===================================== =========== ======================================================
 
 Middle 80% of each unit's placed cells in m8-place-01, in um from the core origin
 (``python3 scripts/unit_extents.py`` on ``placed.def``):
@@ -188,5 +188,5 @@ Check                   Result on bronzewing_m8-01                   Limit
 
 On release 1.6's run (bronzewing_full-01) the same power total gives 99.484 mW, the
 sign-off's own figure, and the IR drop check gives 0.44% and 0.55% against the sign-off's
-0.46% and 0.56%. The breakdown beside release 1.6's is in runs/power_m8.rst. No run with
+0.46% and 0.56%. The breakdown beside release 1.6's is the record "Eight-macro derivative power breakdown". No run with
 ``--release`` was made, because a release run allows no open item.
