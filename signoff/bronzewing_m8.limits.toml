@@ -20,7 +20,6 @@ ir_drop_pct = 3
 
 [power]
 corner = "SS"
-macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_256x256 = 8.0
 
 [routing]

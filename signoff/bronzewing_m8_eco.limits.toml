@@ -1,0 +1,100 @@
+# Bronzewing-XTC latency-bound ECO: the eight-macro derivative with 14 credits at the window, taken metal-only on its routed database, ASAP7 with the kit update
+kind = "block"
+kit = "asap7"
+cells = 120000
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[limits]
+ir_drop_pct = 3
+
+[power]
+corner = "SS"
+macro_mw.fakeram7_256x256 = 8.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+max_delay_ns = 0.909
+
+[[timing.clock]]
+name = "isp_clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.010, 0.027]
+
+[[timing.clock]]
+name = "rx_clk"
+modes = ["func"]
+period_ns = 1.818
+uncertainty_ns = [0.010, 0.055]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.010, 0.055]
+
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 0.73]
+output_ns = [0.0, 0.73]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.41]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+# Four lanes: one quad per clock along every full-width line
+[[goal]]
+figure = "bench_lanes"
+min = 4
+max = 4
+
+[[goal]]
+figure = "line_rate_ratio"
+value = "bench_line_quads_per_kclk / (250 * bench_lanes)"
+min = 1.0
+
+# The base's frozen outline: 325.296 x 204.930 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+min = 66662.0
+max = 66664.0
+
+[[goal]]
+figure = "core_aspect"
+value = "core_width_um / core_height_um"
+min = 1.595
+max = 1.605
+
+# Power at SS over the workload: the eight-macro derivative's ceiling, no more than the full-rate block that it replaces, 64 mW of it fixed macro power
+[[goal]]
+figure = "power_mw"
+max = 99.5
