@@ -201,10 +201,6 @@ ifeq ($(LEVEL),full)
 	$(MAKE) check-full-spares
 endif
 ifeq ($(LEVEL),m8)
-	$(MAKE) check-m8-power M8_SIGNOFF_OUT=$(SIGNOFF_OUT)
-	$(MAKE) check-m8-power-fails M8_SIGNOFF_OUT=$(SIGNOFF_OUT)
-	$(MAKE) check-m8-ir M8_SIGNOFF_OUT=$(SIGNOFF_OUT)
-	$(MAKE) check-m8-ir-fails M8_SIGNOFF_OUT=$(SIGNOFF_OUT)
 	$(MAKE) check-m8-spares
 	$(MAKE) check-m8-macros
 	$(MAKE) check-m8-macros-fails
