@@ -75,3 +75,4 @@ synth-m8-01,e820932e4da4,synthesis,,,,,,31766.4,58147
 m8-place-01,aeb42195c811,place,25.1,,,0,,,
 m8-final-01,aeb42195c811,route,24.44,0.00,,0,0,,
 bronzewing_m8-01,d29033fefefe,signoff,38.98,0.00,9.77,0,0,12399,74684
+bronzewing_m8-02,eed709d420f5,signoff,38.98,0.00,9.77,0,0,12399,74684

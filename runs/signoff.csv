@@ -132,6 +132,7 @@ bronzewing_m8,hold_slack_ns,0.009765
 bronzewing_m8,line_rate_ratio,1
 bronzewing_m8,max_delays_ns,0.909
 bronzewing_m8,period_ns,0.909
+bronzewing_m8,power_mw,95.2093
 bronzewing_m8,setup_slack_ns,0.038978
 bronzewing_m8,synth_cells,58139
 bronzewing_m8,timed_endpoints,75468
