@@ -35,14 +35,13 @@ power-report-full:
 
 # The eight-macro derivative beside the full-rate derivative, with the macro clock pins split between the line
 # and grid macros
-POWER_M8_RUNS ?= bronzewing_full-01=build/signoff/bronzewing_full-01 bronzewing_m8-01=build/signoff/bronzewing_m8-01
-POWER_M8_COMMITS ?= bronzewing_full-01=ad2f98c bronzewing_m8-01=aeb4219
-# The level's power check stops on the locked fixed power of the 256x128 (signoff/pending), so its standard cells
-# come from the instance table as one group
-POWER_M8_TABLE_ONLY ?= bronzewing_m8-01
+POWER_M8_RUNS ?= bronzewing_full-01=build/signoff/bronzewing_full-01 bronzewing_m8-02=build/signoff/bronzewing_m8-02
+POWER_M8_COMMITS ?= bronzewing_full-01=ad2f98c bronzewing_m8-02=aeb4219
+# Each run's fixed macro power comes from its own level's limits
+POWER_M8_LIMITS := --run-limits bronzewing_full-01=signoff/$(DESIGN)_full.limits.toml
 POWER_M8_SETS := --macro-set "line buffers=u_line_buffers*" --macro-set "grid=u_coef_engine*"
 POWER_M8_REPORT = python3 scripts/power_report.py --limits signoff/$(DESIGN)_m8.limits.toml $(addprefix --run ,$(POWER_M8_RUNS)) \
-  $(addprefix --commit ,$(POWER_M8_COMMITS)) $(addprefix --table-only ,$(POWER_M8_TABLE_ONLY))
+  $(addprefix --commit ,$(POWER_M8_COMMITS)) $(POWER_M8_LIMITS)
 
 .PHONY: power-report-m8 power-report-m8-fails
 
@@ -57,6 +56,34 @@ power-report-m8-fails:
 	  tee $(TEST_DIR)/power/m8_no_grid.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q "macro u_coef_engine/u_grid_green.u_ram is in 0 sets, one expected" $(TEST_DIR)/power/m8_no_grid.log && \
 	  echo "power-report-m8-fails: failed on the grid macros in no set, as expected"
+
+# Cells, wire and standard-cell power by unit, the full-rate derivative's record run beside the eight-macro
+# derivative's: each run's power table, routed netlist, synthesized netlist and routed DEF
+UNIT_SPLIT_FULL := bronzewing_full-01=build/signoff/bronzewing_full-01/power/instances.tsv,$\
+  build/$(DESIGN)_full/layout/final.v,build/$(DESIGN)_full/synth/bronzewing.v,build/$(DESIGN)_full/layout/final.def
+UNIT_SPLIT_M8_RUN := build/signoff/bronzewing_m8-02
+UNIT_SPLIT_M8 := bronzewing_m8-02=$(UNIT_SPLIT_M8_RUN)/power/instances.tsv,$\
+  build/$(DESIGN)_m8/layout/final.v,build/$(DESIGN)_m8/synth/bronzewing.v,build/$(DESIGN)_m8/layout/final.def
+UNIT_SPLIT = python3 scripts/unit_split.py --title "Eight-macro derivative cells and power by unit" \
+  --target "make unit-split-m8"
+
+.PHONY: unit-split-m8 unit-split-m8-fails
+
+unit-split-m8:
+	$(UNIT_SPLIT) --run $(UNIT_SPLIT_FULL) --run $(UNIT_SPLIT_M8) --rst runs/units_m8.rst
+
+# The eight-macro run with the full-rate derivative's routed netlist, and with one net of its DEF drawn 1 mm
+# longer, must fail
+unit-split-m8-fails:
+	mkdir -p $(TEST_DIR)/units
+	$(UNIT_SPLIT) --run $(UNIT_SPLIT_FULL) --run $(subst build/$(DESIGN)_m8/layout/final.v,build/$(DESIGN)_full/layout/final.v,$(UNIT_SPLIT_M8)) \
+	  --rst $(TEST_DIR)/units/netlist.rst 2>&1 | tee $(TEST_DIR)/units/netlist.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^unit_split: FAIL run bronzewing_m8-02: the power table and the routed netlist differ" $(TEST_DIR)/units/netlist.log
+	python3 tests/cases/def_net_stretched.py build/$(DESIGN)_m8/layout/final.def $(TEST_DIR)/units/stretched.def
+	$(UNIT_SPLIT) --run $(UNIT_SPLIT_FULL) --run $(subst build/$(DESIGN)_m8/layout/final.def,$(TEST_DIR)/units/stretched.def,$(UNIT_SPLIT_M8)) \
+	  --rst $(TEST_DIR)/units/stretched.rst 2>&1 | tee $(TEST_DIR)/units/stretched.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^unit_split: FAIL run bronzewing_m8-02: the nets add up to .* the sign-off's wire_length_um is" \
+	  $(TEST_DIR)/units/stretched.log && echo "unit-split-m8-fails: failed on the other netlist and on the longer net, as expected"
 
 # The report on a run without the clock tree's figure, and on a run whose groups miss its total by 1 mW
 power-report-fails:

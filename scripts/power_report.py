@@ -479,11 +479,28 @@ def pairs(values, option):
     return result
 
 
+def read_limits(path):
+    """power.macro_mw and the power corner of a limits file."""
+    limits_path = Path(path)
+    if not limits_path.is_file():
+        raise InputError(f"{limits_path} is missing")
+    try:
+        limits = tomllib.loads(limits_path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise InputError(f"{limits_path}: {error}") from None
+    macro_mw = limits.get("power", {}).get("macro_mw")
+    if not macro_mw:
+        raise InputError(f"{limits_path}: no power.macro_mw table")
+    return macro_mw, limits["power"].get("corner", "the power corner")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", action="append", required=True, metavar="NAME=FOLDER", help="sign-off run folder")
     parser.add_argument("--commit", action="append", default=[], metavar="NAME=COMMIT", help="commit of a run's layout")
     parser.add_argument("--limits", required=True, help="limits file with power.macro_mw")
+    parser.add_argument("--run-limits", action="append", default=[], metavar="NAME=LIMITS",
+                        help="a run's own limits file, in place of --limits for that run")
     parser.add_argument("--rst", required=True, help="report to write")
     parser.add_argument("--clock", default="isp_clk", help="clock of the macros")
     parser.add_argument("--enable-pin", default="ce_in", help="enable pin of the macros")
@@ -505,24 +522,25 @@ def main():
         if unknown:
             raise InputError(f"--commit names no run: {', '.join(unknown)}")
 
-        # Fixed macro power of the limits
-        limits_path = Path(args.limits)
-        if not limits_path.is_file():
-            raise InputError(f"{limits_path} is missing")
-        try:
-            limits = tomllib.loads(limits_path.read_text())
-        except tomllib.TOMLDecodeError as error:
-            raise InputError(f"{limits_path}: {error}") from None
-        macro_mw = limits.get("power", {}).get("macro_mw")
-        if not macro_mw:
-            raise InputError(f"{limits_path}: no power.macro_mw table")
-        corner = limits["power"].get("corner", "the power corner")
-        print(f"power_report: macro_mw {', '.join(f'{cell} {value} mW' for cell, value in macro_mw.items())}")
+        # Fixed macro power of the limits: the page's limits, or a run's own where --run-limits gives them
+        run_limits = pairs(args.run_limits, "--run-limits")
+        unknown = sorted(set(run_limits) - set(runs_given))
+        if unknown:
+            raise InputError(f"--run-limits names no run: {', '.join(unknown)}")
+        limits_paths = {name: run_limits.get(name, args.limits) for name in runs_given}
+        tables = {path: read_limits(path) for path in sorted(set(limits_paths.values()))}
+        corners = sorted({corner for _, corner in tables.values()})
+        if len(corners) != 1:
+            raise InputError(f"the limits give the power at different corners: {', '.join(corners)}")
+        corner = corners[0]
+        for path, (macro_mw, _) in tables.items():
+            print(f"power_report: {path}: macro_mw {', '.join(f'{cell} {value} mW' for cell, value in macro_mw.items())}")
 
         unknown = sorted(set(args.table_only) - set(runs_given))
         if unknown:
             raise InputError(f"--table-only names no run: {', '.join(unknown)}")
-        runs = [read_run(name, folder, macro_mw, args.clock, args.enable_pin, name in args.table_only)
+        runs = [read_run(name, folder, tables[limits_paths[name]][0], args.clock, args.enable_pin,
+                         name in args.table_only)
                 for name, folder in runs_given.items()]
 
         # Sort each run's macros into the sets, every macro into exactly one
@@ -540,7 +558,8 @@ def main():
         print(f"power_report: FAILED, {error}")
         return 1
 
-    write_report(Path(args.rst), runs, commits, args.limits, corner, args.plan_saving_mw, args.title, args.target,
+    limits_text = " and ".join(sorted(set(limits_paths.values())))
+    write_report(Path(args.rst), runs, commits, limits_text, corner, args.plan_saving_mw, args.title, args.target,
                  args.runs_variable, args.commits_variable, macro_sets)
     for run in runs:
         print(f"power_report: {run['name']}: " + ", ".join(f"{key} {value:.3f}" for key, value in run["groups"].items()) +
