@@ -34,6 +34,13 @@ $(filter-out layout-m8,$(M8_TARGETS)):
 # The full-rate derivative's final DEF, against which the sign-off holds the ports, pins, outline and supply straps
 M8_FROZEN_START := build/$(DESIGN)_full/layout/final.def
 
+# The level's sign-off alone, from an empty build folder: the full-rate derivative's layout, whose DEF the frozen
+# item reads, then the level's sign-off run and the own checks that follow it
+.PHONY: signoff-m8-alone
+signoff-m8-alone:
+	$(MAKE) layout-full
+	$(MAKE) signoff-m8
+
 # Spare cells: release 1.4's check of ties, loads, clocks and reach on the routed layout
 M8_LAYOUT := $(M8_BUILD)/layout
 M8_SPARE_REACH ?= 25
