@@ -604,5 +604,6 @@ word that the locked bench never reaches, the fault that cannot fail, and the po
      - The plan derives about 97.5 to 98.5 mW from the per-instance split, with a ceiling of
        99.5 mW, release 1.6's figure.
      - runs "Eight-macro derivative power breakdown" (``make power-report-m8``): line-buffer clock pins 2.908 to 1.454 mW,
-       grid 0.859 mW in both, macro leakage 1.805 to 1.031 mW, 95.2 mW in all by
-       ``make check-m8-power``, since the sign-off's power item stops on the locked limits
+       grid 0.859 mW in both, macro leakage 1.805 to 1.031 mW, 95.2 mW in all by the power
+       item of bronzewing_m8-02 (release 1.7.1; release 1.7 had the same total from its own
+       check, since the power item stopped on limits that named a 256x128)

@@ -734,12 +734,13 @@ out_valid, out_data, output isp_clk  20.7       -456.0
 =========================== ======== ========== ==========
 
 Insertion delays from the clock pin, late rising arrival with the 5% derate and extracted
-parasitics (``make LEVEL=full clock-figures`` on the layout of bronzewing_full-01):
+parasitics (``make LEVEL=full clock-figures`` on the layout of bronzewing_full-01, the 67 spare
+flops apart; counted with them, the SS range begins at 430.0 ps and the skew is 44.0 ps):
 
 ======== ====== =================== =================== ===========================
 Clock    Corner Registers (ps)      SRAM pins (ps)      Skew between registers (ps)
 ======== ====== =================== =================== ===========================
-isp_clk  SS     430.0 to 474.0      416.7 to 478.4      44.0
+isp_clk  SS     430.4 to 474.0      416.7 to 478.4      43.6
 isp_clk  FF     235.0 to 271.6      225.6 to 273.3      36.6
 rx_clk   SS     381.5 to 397.5      none                16.0
 rx_clk   FF     214.7 to 229.9      none                15.2
@@ -747,7 +748,7 @@ rx_clk   FF     214.7 to 229.9      none                15.2
 
 Each line-buffer macro is accessed about twice as often. On the sign-off's parasitics (``make
 LEVEL=full sram-gates``) every SRAM gate's enable meets setup with at least 83.1 ps at SS, and
-hold into every macro is at least +30.2 ps at FF. The scan chains hold 16,518 flops, 1,019 to
+hold into every macro is at least +30.2 ps at FF. The scan chains hold 16,514 flops, 1,019 to
 1,040 a chain, with chains 0 and 1 on rx_clk. The block carries 67 groups of spare cells (737
 cells) for later metal changes, as the functional ECO does.
 
@@ -762,7 +763,7 @@ drop-in replacement for either released block. ``make handoff-m8`` builds its vi
 
 What stays the same: the die, keep-out, every pin with its layer, size, position and order, and
 the M8 and M9 supply straps, which the sign-off holds equal to the full-rate derivative's
-(frozen item of bronzewing_m8-01). The abstract's size and pins are equal to those of
+(frozen item of bronzewing_m8-01 and bronzewing_m8-02). The abstract's size and pins are equal to those of
 ``views/full`` line for line, and only its obstructions differ. The function, the rate (1,000
 quads per 1,000 clocks), rx_ready's behaviour, the latency (10 cycles), the clocks, modes,
 port budgets, resets, the 16 scan chains and the register map are release 1.6's.
@@ -776,9 +777,8 @@ What changes for the chip:
 - The power. 95.2 mW at SS over the workload against 99.5 mW at release 1.6, about 151 mA at
   0.63 V (runs "Eight-macro derivative power breakdown"). The line buffers' clock pins take
   1.454 mW against 2.908 mW, and the macro leakage falls by 0.77 mW. The block's own static
-  drop is 0.72% of VDD and 0.68% of VSS (``make LEVEL=m8 check-m8-ir``), which leaves at least
-  2.28% of the 3% limit to the chip. These two figures come from the project's checks, because
-  the sign-off's power and IR items stop on the locked limits (see the README's open points).
+  drop is 0.73% of VDD (4.6 mV) and 0.69% of VSS (4.4 mV) by the sign-off's IR item
+  (bronzewing_m8-02), which leaves at least 2.27% of the 3% limit to the chip.
 - The timing views. The layout and tree are new, so use the views of ``views/m8``. Resolved at
   SS from the clock pin, with the arrivals of the level's reference registers (isp_clk 330.5 ps
   early and 389.7 ps late, rx_clk 296.4 and 346.1 ps), the budgets read:
@@ -793,7 +793,7 @@ out_valid, out_data, output isp_clk  79.5       -389.7
 =========================== ======== ========== ==========
 
 Insertion delays from the clock pin (``make LEVEL=m8 clock-figures`` on the layout of
-bronzewing_m8-01):
+bronzewing_m8-01 and bronzewing_m8-02, the 60 spare flops apart):
 
 ======== ====== =================== =================== ===========================
 Clock    Corner Registers (ps)      SRAM pins (ps)      Skew between registers (ps)
@@ -806,7 +806,7 @@ rx_clk   FF     178.2 to 197.9      none                19.7
 
 On the sign-off's parasitics (``make LEVEL=m8 sram-gates``) every SRAM gate's enable meets
 setup with at least 95.9 ps at SS, and hold into every one of the eight macros is at least
-+25.4 ps at FF. The scan chains hold 16,645 flops, 1,030 to 1,043 a chain, and the block
++25.4 ps at FF. The scan chains hold 16,641 flops, 1,024 to 1,045 a chain, and the block
 carries 60 groups of spare cells (660 cells).
 
 Note that scan shift opens every macro clock gate, and the odd-group read of a line buffer

@@ -1301,11 +1301,16 @@ clock-figures``):
 ======== ====== =================== =================== =========
 Clock    Corner Registers (ps)      Macros (ps)         Skew (ps)
 ======== ====== =================== =================== =========
-isp_clk  SS     430.0 to 474.0      416.7 to 478.4      44.0
+isp_clk  SS     430.4 to 474.0      416.7 to 478.4      43.6
 isp_clk  FF     235.0 to 271.6      225.6 to 273.3      36.6
 rx_clk   SS     381.5 to 397.5      none                16.0
 rx_clk   FF     214.7 to 229.9      none                15.2
 ======== ====== =================== =================== =========
+
+Since release 1.7.1 the level's settings keep the 67 spare flops apart (``CLOCK_APART``), so
+the registers' range is that of the functional registers. The spares arrive from 430.0 to
+456.4 ps at SS and 239.2 to 265.4 ps at FF; counted with the registers, as releases 1.6 and 1.7
+gave it, the SS range began at 430.0 ps and the skew was 44.0 ps.
 
 Synthesis maps RVT and LVT cells. Repair may also use SLVT, and after global routing the Vt
 recovery of the speed grade moves 11,357 cells back to the next higher Vt where their paths
@@ -1406,9 +1411,10 @@ rx_clk   SS     328.8 to 351.7      none                22.9
 rx_clk   FF     178.2 to 197.9      none                19.7
 ======== ====== =================== =================== =========
 
-The table comes from ``CLOCK_APART='spare_*' make LEVEL=m8 clock-figures``, which keeps the 60
-spare flops on a row of their own (366.1 to 396.4 ps at SS), so the registers' range is that of
-the functional registers alone.
+The table comes from ``make LEVEL=m8 clock-figures``. The level's settings keep the 60 spare
+flops on a row of their own (``CLOCK_APART``, 366.1 to 396.4 ps at SS), so the registers'
+range is that of the functional registers alone. Release 1.7 gave the pattern on the command
+line; from release 1.7.1 the settings give it, and the figures are the same to the 0.1 ps.
 
 .. image:: images/m8_routed.png
    :width: 100%
@@ -1418,11 +1424,12 @@ Figure                             Value             Check
 ================================== ================= ============================================
 Setup, SS (ps)                     +39.0             slack item
 Hold, FF (ps)                      +9.8              slack item
-Power at SS over the workload      95.2 mW           ``make LEVEL=m8 check-m8-power`` (limit
-                                                     99.5 mW), runs "Eight-macro
-                                                     derivative power breakdown"
-Static IR drop per rail            0.72% VDD,        ``make LEVEL=m8 check-m8-ir`` (limit 3%)
-                                   0.68% VSS
+Power at SS over the workload      95.2 mW           power item (limit 99.5 mW), runs
+                                                     "Eight-macro derivative power
+                                                     breakdown"
+Static IR drop per rail            0.73% VDD         ir item (limit 3%)
+                                   (4.6 mV), 0.69%
+                                   VSS (4.4 mV)
 Port register skew                 21.2 ps           clocks item
 Hold into the SRAMs, FF            +25.4 ps          ``make LEVEL=m8 sram-gates`` (at least 10)
 SRAM gate enables, SS              +95.9 ps          ``make LEVEL=m8 sram-gates`` (30 margin)
@@ -1431,16 +1438,22 @@ Placed cells                       74,684            placement item
 Wire                               691,077 um        routing item, M2 to M7
 SLVT share of instances            3.64%             ``make LEVEL=m8 check-slvt``
 Flops behind a clock gate          97.4%             ``make LEVEL=m8 check-clock-gating``
-Scan chains                        16, 1,030 to      ``make LEVEL=m8 check-scan``
-                                   1,043 flops
+Scan chains                        16, 1,024 to      ``make LEVEL=m8 check-scan``
+                                   1,045 flops
 Macros in the routed netlist       8 256x256, no     ``make check-m8-macros``
                                    256x128
 ================================== ================= ============================================
 
-The figures come from the record run ``bronzewing_m8-01`` and the checks on its layout
-(``m8-final-01``). Its power and IR items stop on the locked fixed power of the 256x128,
-which this level does not hold, so the project's power and IR checks stand in for them, as
-the README's open points say.
+The figures come from the record run ``bronzewing_m8-02`` (release 1.7.1, SIGNOFF PASS) and
+the checks on its layout (``m8-final-01``). Release 1.7's record run, ``bronzewing_m8-01``, on
+the same layout, gave the same timing, area and wire; its power and IR items stopped on limits
+that named a 256x128, which this level does not hold, and the project's own checks stood in
+with 95.2 mW and 0.72% and 0.68%.
+
+The standard cells take 2.03 mW less than at the full-rate derivative. The run record
+"Eight-macro derivative closure", section Cells and power by unit, splits both record runs by
+unit: the correction unit, the clock tree, the coefficient engine and the window account for
+the drop, through shorter wires and fewer hold and repair buffers.
 
 .. image:: images/m8_congestion.png
    :width: 100%

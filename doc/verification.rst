@@ -522,15 +522,18 @@ Checks of the level:
    * - Eight 256x256 and no 256x128 in the routed netlist
      - ``make check-m8-macros``
      - ``make check-m8-macros-fails`` (one line macro put back as a 256x128)
-   * - Power at SS within 99.5 mW, from the sign-off's instance table
-     - ``make check-m8-power``
-     - ``make check-m8-power-fails`` (5 mW more in one macro)
-   * - Static IR drop within 3% per rail
-     - ``make check-m8-ir``
-     - ``make check-m8-ir-fails`` (twenty times the standard cells' power)
+   * - The unit split of the power page: the table, the routed netlist and the routed wire of
+       one run agree, the wire to the sign-off's wire_length_um
+     - ``make unit-split-m8``
+     - ``make unit-split-m8-fails`` (the other level's netlist; one net drawn 1 mm longer)
    * - Spares tied, unloaded, off the chains and within 25 um of every register
      - ``make check-m8-spares``
      - ``make check-m8-spares-fails`` (a spare in use)
+
+Release 1.7 also had its own power and IR checks of the level (``check-m8-power``,
+``check-m8-ir``), because the sign-off's items stopped on limits that named a 256x128. Release
+1.7.1 took the corrected limits, the sign-off's power and IR items judge the level
+(bronzewing_m8-02), and those checks were retired.
 
 The latency probe gives 10 cycles in every judged run at the level (``make LEVEL=m8
 check-latency``, with the backlog rule of the full-rate derivative). The clip mutant check of
