@@ -8,6 +8,7 @@ the DEFs of the levels before it equal to the byte.
 ======= ======== ========================================================= ================
 Release Commit   Adds                                                      Levels
 ======= ======== ========================================================= ================
+1.7.1   9386eb1  Sign-off of ``bronzewing_m8`` on its corrected limits     Eight
 1.7     9ef480e  Eight-macro derivative ``bronzewing_m8``, one SRAM size   Eight
 1.6     4e200a8  Full-rate derivative ``bronzewing_full``, four lanes      Seven
 1.5     1a9f7e2  Metal-only ECO ``bronzewing_metal_eco``, upper clamp only Six
@@ -22,6 +23,130 @@ To rebuild a release, check out its commit in a clone of its own beside the lock
 (``git worktree add ../bronzewing-1.3 eb8eda2``), make its ``build`` a fresh folder, and
 run ``make signoff`` there. Each builds the levels that it had, as its section below
 describes.
+
+Release 1.7.1
+-------------
+
+Release 1.7.1 signs off the eight-macro derivative, ``bronzewing_m8``, on its corrected limits
+and on release 1.7's layout. Release 1.7's limits gave ``fakeram_256x128`` a fixed power of
+4 mW, copied from the full-rate derivative's, and the sign-off's power item requires every
+macro that the limits name to be in the layout. The level holds no 256x128, so its power and
+IR items stopped on that entry and the power goal had no figure. The command was right: the
+limits named a macro that the level does not hold. The corrected limits name
+``fakeram7_256x256`` alone, at 8 mW, and nothing else in them changed. No RTL, flow or layout
+changed; the level's DEF is 014bcde02312 (run m8-final-01) and the other seven levels are
+unchanged.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+The record run, ``make LEVEL=m8 signoff SIGNOFF_RECORD=1 SIGNOFF_JOBS=8`` at commit eed709d
+(bronzewing_m8-02, recorded in a4449cd), ended in "SIGNOFF PASS bronzewing_m8: 31 passed; not
+applicable: antenna, levels, record", with power 4 of 4, IR 2 of 2, goals 8 of 8 and faults 3
+of 3. Every figure that bronzewing_m8-01 recorded came out the same, and the record gained
+``power_mw``. The own checks after it passed.
+
+The release run, ``signoff run signoff/bronzewing_m8.toml --release -j 8`` at commit 9386eb1
+(bronzewing_m8-03), on the same layout, ended in "SIGNOFF PASS bronzewing_m8: 32 passed; not applicable: antenna,
+levels", with the record compared against bronzewing_m8-02 (record 22 of 22) and faults 3 of 3.
+
+========================= ===================== =====================================
+Figure                    Sign-off (m8-02)      Release 1.7's own checks (m8-01)
+========================= ===================== =====================================
+Power at SS, workload     95.209 mW             95.209 mW (``check-m8-power``)
+IR drop, VDD              0.729% (4.59 mV)      0.72% (``check-m8-ir``)
+IR drop, VSS              0.691% (4.35 mV)      0.68% (``check-m8-ir``)
+========================= ===================== =====================================
+
+The power is the same because the own check summed the sign-off's own instance table and the
+eight macros' fixed power, as the power item does. The IR drop differs by about 0.01% of the
+supply on each rail; the sign-off sets its own layer resistances, the own check took the kit's
+layer parasitics file.
+
+CI (``.ci/run`` in a clean clone with an empty HOME, four threads) passed at 9386eb1 in
+15 min 2 s.
+
+Fresh clone
+~~~~~~~~~~~
+
+``make signoff-m8-alone SIGNOFF_JOBS=12`` in a fresh clone of 9386eb1 with an empty HOME and an
+empty build folder, beside the lock folder (run fresh23, 63 GB free at the start, 53 GB at the
+end), built the full-rate derivative's layout, whose DEF the level's frozen item reads, then
+the level's layout, views, sign-off run and own checks, and ended with exit status 0 after
+26 min 31 s:
+
+::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 167 s
+    PASS  power        4 of 4 items passed, 797 s
+    PASS  ir           2 of 2 items passed, 916 s
+    PASS  faults       3 of 3 items passed, 124 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS bronzewing_m8: 32 passed; not applicable: antenna, levels
+
+The level's DEF was equal to the byte to that of m8-final-01 (014bcde02312), and the full-rate
+derivative's to that of full-final-01 (b507c6bde772). Every own check after the sign-off
+passed (floorplan, SLVT 3.64%, four-state reset, scan shift, views, clock gating 97.4%, SRAM
+gates, latency of at most 10 cycles, the routed equivalence proof, no banned instance, 660
+spares in 60 groups, the macro count with its fault, the half-word bench), and ``git status
+--porcelain`` printed nothing at the end. The other six levels were not rebuilt; the fresh
+clone of every level comes with release 1.8.
+
+Items closed
+~~~~~~~~~~~~
+
+These follow the issue's numbered items:
+
+#. Lock. The lock was copied again (``rsync -rl --exclude pending``): the level's corrected
+   limits, and signoff/bronzewing_m8_eco.limits.toml for the next job, which no configuration
+   reads yet. The lock item passed (3 of 3) in both runs; ``signoff lock`` compared 16 of 16
+   files.
+#. Pending rows. The three rows of the level are gone, and with them signoff/pending, which
+   held nothing else. ``make check-m8-power``, ``check-m8-ir`` and their ``-fails`` targets are
+   retired with their scripts. The power page (``make power-report-m8``) stays, now with the
+   clock tree (9.100 mW), register (8.304 mW) and logic (10.378 mW) groups from the command's
+   own figures, and with each run's fixed power from its own level's limits.
+#. Record run. bronzewing_m8-02, SIGNOFF PASS (above), committed in a4449cd.
+#. Release run. bronzewing_m8-03 at 9386eb1, SIGNOFF PASS with 32 items, record 22 of 22.
+#. Power attribution. ``make unit-split-m8`` (runs, Eight-macro derivative cells and power by
+   unit) splits both runs' instance tables, routed netlists, wire and synthesized netlists by
+   unit, and ``make unit-split-m8-fails`` shows it failing on another level's netlist and on a
+   net drawn 1 mm longer. The standard cells' 2.034 mW lie in the correction unit (-0.825 mW),
+   the clock tree (-0.424), the coefficient engine (-0.337) and the window (-0.220): 1,308 fewer
+   hold buffers under a shorter, tighter isp_clk tree, fewer repair buffers and 26.6 mm less
+   wire in the correction unit, 9.6 mm less clock wire and six fewer macro clock pins, and the
+   window's cells in a smaller area. The correction unit's +323 synthesized cells come with the
+   line buffers' change through the synthesis's timing of the whole design, which is
+   deterministic and independent of the file order (two repeats gave the full-rate netlist byte
+   for byte); which step passes it on is not separated, and neither is why placement left the
+   correction unit shorter nets. The run record "Eight-macro derivative closure", section Cells
+   and power by unit, gives the table and the findings.
+#. Clock figures. The full-rate and eight-macro levels' make settings set ``CLOCK_APART`` to
+   the spare flops. ``make LEVEL=m8 clock-figures`` gives release 1.7's table to the 0.1 ps
+   (isp_clk skew 39.5 ps at SS, 29.4 ps at FF; rx_clk 22.9 and 19.7 ps). At the full-rate
+   derivative the isp_clk SS range now starts at 430.4 ps, skew 43.6 ps, against 430.0 ps and
+   44.0 ps when the 67 spares counted with the registers.
+#. Fresh clone. Run fresh23 of 9386eb1, ``make signoff-m8-alone``: SIGNOFF PASS, 26 min 31
+   s, DEF 014bcde02312 to the byte, clean tree (above).
+#. Documents. The README states release 1.7.1 with its commit and the level's column with the
+   sign-off's power and IR; the physical design, integration notes, verification and design
+   review take the sign-off's figures in place of the stand-ins'.
+
+Corrections to release 1.7's documents: the eight-macro derivative's scan chains hold 16,641
+flops, 1,024 to 1,045 a chain (``make LEVEL=m8 check-scan`` printed this at release 1.7 too),
+not 1,030 to 1,043; and the README's scan-flop row now counts the flops on the chains at the
+full-rate derivative too (16,514, where it gave the 16,518 registers).
+
+Open points
+~~~~~~~~~~~
+
+- The odd-group read rests on the macro's clock gate passing no edge between the even and odd
+  reads; scan shift breaks it by design, so functional traffic after shift starts from reset.
+- The parts of the power attribution that are not separated (item 5).
+- Three mutants survive as at release 1.6.
+- The half-word testbench runs each of its two tests with one seed.
+- The whole nine-level fresh-clone run comes with release 1.8.
 
 Release 1.7
 -----------
@@ -51,7 +176,9 @@ the level must hold no 256x128 ("power.macro_mw: fakeram_256x128 must be a macro
 with a power above zero"). They are in signoff/pending with reasons that start with "tool:",
 and ``make check-m8-power`` and ``make check-m8-ir`` stand in for them. With those rows the
 level's sign-off ends in SIGNOFF OPEN. No ``--release`` run was made, because a release run
-allows no open item. CI (``.ci/run`` in a clean clone with an empty HOME) passed at 9f787a6 in
+allows no open item. The rows' reasons blamed the command, but the command was right: the
+level's limits named a macro that the level does not hold. Release 1.7.1 took the corrected
+limits, removed the rows and signed the level off. CI (``.ci/run`` in a clean clone with an empty HOME) passed at 9f787a6 in
 12 min 19 s and at 4a2583f in 12 min 15 s, both at four threads.
 
 Fresh clone
@@ -136,7 +263,7 @@ These follow the issue's numbered items and the review rows M8-1 to M8-4:
 #. Targets and sign-off. Setup +39.0 ps (SS) and hold +9.8 ps (FF) in both modes at every
    corner; DRC and LVS clean; no router marker; IR 0.72% and 0.68% (own check); power 95.2 mW
    (own check, runs "Eight-macro derivative power breakdown" with line and grid macros apart); no banned master; SLVT
-   3.64%; gating 97.4%; 16 chains of 1,030 to 1,043 flops with the shift simulation; SRAM
+   3.64%; gating 97.4%; 16 chains of 1,024 to 1,045 flops with the shift simulation; SRAM
    enables at least +95.9 ps at SS and hold at least +25.4 ps at FF at all eight macros;
    latency 10 cycles; 1,000 quads per 1,000 clocks; the four-state reset simulation; isp_clk
    register skew 39.5 ps, port skew 21.2 ps. ``make check-m8-macros`` counts eight 256x256 and
