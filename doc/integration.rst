@@ -327,13 +327,15 @@ a port is in reset, rx_ready and out_valid are low and the port takes nothing.
      - rx_ready falls at once, within 179 ps of the pin. out_valid keeps running.
      - Two or three isp_clk cycles later the FIFO read side is emptied and the frame in
        progress is aborted. Rows already started are completed at the output, and the
-       next status beat sets ABORTED. A grid write cut by the reset is dropped. The
-       registers and the grid are kept.
+       next status beat sets ABORTED. A frame whose last line has reached the splitter
+       is not aborted: it comes out whole, and ABORTED is not set. A grid write cut by
+       the reset is dropped. The registers and the grid are kept.
    * - Both released
      - rx_ready rises on the first rx_clk edge after both resets are released in the rx
        domain.
      - The release of isp_rst_n reaches the rx domain through its 2-stage
-       synchronizer, two or three rx_clk cycles later.
+       synchronizer, two or three rx_clk cycles after the ISP domain leaves
+       reset (its second isp_clk edge after the pin's release).
 
 The assertion paths to rx_ready and out_valid are in the model as combinational arcs, so
 your timer follows them into your receiver and remosaic logic. If that logic must see
@@ -811,7 +813,8 @@ carries 60 groups of spare cells (660 cells).
 
 Note that scan shift opens every macro clock gate, and the odd-group read of a line buffer
 relies on the gate staying closed since the even-group read. Functional traffic after scan
-shift must therefore start from reset, as it does at every level.
+shift must therefore start from a reset of both domains, as at power-on. The same holds at
+every level.
 
 Known limits
 ------------

@@ -163,8 +163,9 @@ A packet is a header beat followed by its payload beats, all with flag code
    * - 11
      - Grid payload
      - Ignored
-     - First payload beat: word bits 223:112; second: bits 255:224 in lanes 1
-       and 2, lanes 3 to 7 ignored
+     - First payload beat: word bits 223:112, lane i holding bits 16i+111 to
+       16i+96; second: bits 239:224 in lane 1 and 255:240 in lane 2, lanes 3
+       to 7 ignored
    * - 10
      - Reserved
      - Ignored
@@ -193,13 +194,16 @@ A grid write is therefore three beats: its header and two payload beats.
    * - Grid payload beat with no grid header before it, or a reserved kind
      - Dropped, counted as a bad packet
    * - A grid write cut short by a beat that is not its payload
-     - Dropped, counted as a bad packet; the beat that cut it is then
-       decoded on its own
-   * - Packets between the lines of a frame
-     - Allowed; they are decoded as above without disturbing the frame
+     - Dropped, counted as one bad packet, whatever its coordinates and
+       inside a frame as well (no dropped grid write); the beat that cut it is
+       then decoded on its own
+   * - Packets between the lines of a frame, or between two beats of a line
+     - Allowed; they are decoded as above without disturbing the frame or the
+       line
    * - Any beat after a frame's last line
-     - Held in the FIFO (rx_ready may fall) until the frame's last quad has
-       left the datapath
+     - Held in the input FIFO and the splitter's head register, up to 17
+       beats, until the frame's last quad has left the datapath (rx_ready may
+       fall)
 
 Grid writes and grid reads cannot meet, since grid writes are applied only
 between frames. Two writes to one register or one grid node take effect in
@@ -217,7 +221,7 @@ Framing errors
      - Dropped, counted as a framing error
    * - Code 01 while a line is in progress
      - The partial line is dropped and the frame is aborted (see Reset and
-       abort); counted as a framing error; the beat is then dropped
+       abort); counted as one framing error in all; the beat is then dropped
    * - Code 10 before HEIGHT lines of the frame have arrived
      - The frame in progress is aborted, and the beat starts a new frame
    * - Code 01 with no frame in progress
@@ -406,13 +410,17 @@ Reset and abort
        reach the splitter
    * - rx_rst_n asserted in mid-frame
      - rx_ready falls at once; the frame is aborted; rows already started
-       are completed at the output; the next status beat sets ABORTED
+       are completed at the output; the next status beat sets ABORTED. A
+       frame whose last line has reached the splitter is not aborted: it
+       comes out whole, and ABORTED is not set.
    * - rx_rst_n asserted inside a grid packet
      - The grid write is dropped, with no count; grid and registers are kept
    * - First cycle after a reset ends
      - rx_ready rises on the first rx_clk edge after release of both resets
-       in the rx domain; the first beat then sent is taken and decoded
-       normally
+       in the rx domain. The release of isp_rst_n reaches the rx domain two
+       or three rx_clk cycles after the ISP domain leaves reset (its second
+       isp_clk edge after the pin's release). The first beat then sent is
+       taken and decoded normally.
    * - FIFO full
      - rx_ready is low; the beat waits on rx_data
    * - out_ready low

@@ -307,6 +307,10 @@ receiver can keep one beat per rx_clk cycle in flight. The read side offers
 a beat to the splitter once the synchronized write pointer shows it; a read
 takes one isp_clk cycle.
 
+Beats after a frame's last line are held in the input FIFO and the
+splitter's head register, up to 17 beats, until the frame's last quad has
+left the datapath (rx_ready may fall).
+
 Stream splitter
 ~~~~~~~~~~~~~~~
 
@@ -316,13 +320,14 @@ head of the ring. Packets are decoded as the interface specification says.
 The splitter copies the shadow registers into the input-side settings at each
 frame start beat, but holds the frame start in the FIFO until the window has
 taken the previous frame's input-side settings. After the last line of a
-frame it holds the next beat until the frame's last quad has left the
-datapath, so that a grid write after a frame finds the grid idle.
+frame it holds the next beat in its head register (see Input FIFO), so that
+a grid write after a frame finds the grid idle.
 
-A frame ends early (is aborted) on an rx reset, or when a frame start beat
-arrives before HEIGHT lines have been received. The partly received line is
-discarded, and so are the frame's rows that the window has not started. The
-rows already started are completed. An aborted frame that never started in
+A frame ends early (is aborted) on an rx reset before its last line has
+reached the splitter (see Resets), or when a frame start beat arrives before
+HEIGHT lines have been received. The partly received line is discarded, and
+so are the frame's rows that the window has not started. The rows already
+started are completed. An aborted frame that never started in
 the window produces no output at all. The event sets the ABORTED bit of the
 next status packet. Beats that belong to no line, and lines beyond HEIGHT,
 are dropped and counted as framing errors.
@@ -364,7 +369,7 @@ access or for scan's test enable, and a buffer that is read is never written in 
 period. The line buffers assert in every simulation that between a buffer's even-group read
 and its odd-group read the gate sees neither its enable nor its test enable
 (``odd_read_word_held``). Scan shift opens every gate and destroys the word, so functional
-traffic after shift must start from reset.
+traffic after shift must start from a reset of both domains, as at power-on.
 
 Window
 ~~~~~~
@@ -469,8 +474,8 @@ out_ready high. The port register and the FIFO read advance on the raw
 out_ready.
 
 The status beat of a frame is issued by the window, as a token without
-pixels, in the cycle before the frame's first quad. The output stage fills
-in its fields when the token reaches the FIFO.
+pixels, one issue slot (4/LANES cycles) before the frame's first quad. The
+output stage fills in its fields when the token reaches the FIFO.
 
 Clocks, resets and modes
 ------------------------
@@ -523,8 +528,10 @@ running.
    * - rx_rst_n alone
      - The rx domain is reset at once and rx_ready falls at once. Two or
        three isp_clk cycles later the FIFO read side is emptied, the splitter
-       drops any partial packet and aborts the frame in progress. Registers,
-       grid and the output side keep running.
+       drops any partial packet and aborts the frame in progress. A frame
+       whose last line has reached the splitter is not aborted: it comes out
+       whole, and ABORTED is not set. Registers, grid and the output side keep
+       running.
 
 Beats that the rx side accepted between an ISP reset and its arrival in the
 rx domain are flushed with the write side and never reach the splitter. No

@@ -544,8 +544,9 @@ Not covered
 -----------
 
 - The frame number's wrap at 4,096 frames is not reached by any run.
-- Packet beats in the middle of a line are not defined by the interface
-  specification and are not tested.
+- Packet beats in the middle of a line are allowed and decoded without
+  disturbing the line (Bronzewing-XTC interface, section Packets), but no run
+  sends them.
 - For a frame that ends within a few beats of an rx reset, the bench
   accepts any prefix of whole quad rows and treats the ABORTED bit as
   possible rather than required, because the outcome depends on timing.
