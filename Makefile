@@ -266,6 +266,13 @@ SRAM_LAYOUT_DB ?= $(LAYOUT_DIR)/final.odb
 SRAM_PLATFORM_DIR ?= $(abspath $(PLATFORM_PATH))
 SRAM_REPORT_DIR ?= $(LAYOUT_DIR)
 
+# Least enable slack at SS and least hold into a macro at FF, in ps
+SRAM_ENABLE_LIMIT ?= 30
+SRAM_HOLD_LIMIT ?= 10
+
+SRAM_MARGINS = python3 scripts/sram_margins.py $(1) $(2) --count $(SRAM_COUNT) \
+  --enable-limit $(SRAM_ENABLE_LIMIT) --hold-limit $(SRAM_HOLD_LIMIT)
+
 sram-gates:
 	for corner in SS FF; do \
 	  SRAM_CORNER=$$corner SRAM_COUNT=$(SRAM_COUNT) LAYOUT_DB=$(SRAM_LAYOUT_DB) LAYOUT_SPEF=$(SRAM_SPEF_DIR)/$$corner.spef \
@@ -274,12 +281,30 @@ sram-gates:
 	  grep -A15 '^sram_gate_report: ' $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt; \
 	  test $$(grep -c '^u_.*u_ram ' $(SRAM_REPORT_DIR)/sram_gates_$$corner.txt) -eq $(SRAM_COUNT) || exit 1; \
 	done
+	$(call SRAM_MARGINS,$(SRAM_REPORT_DIR)/sram_gates_SS.txt,$(SRAM_REPORT_DIR)/sram_gates_FF.txt) | \
+	  tee $(SRAM_REPORT_DIR)/sram_margins.txt
 
-# The same report with no parasitics, which must fail rather than report on estimates
+# The same report with no parasitics, which must fail rather than report on estimates, then the margins of the
+# reports that make sram-gates wrote, with one enable slack at SS and one hold at FF planted below their limits
 sram-gates-fails:
 	mkdir -p $(TEST_DIR)/no_parasitics
-	! $(MAKE) --no-print-directory sram-gates SRAM_SPEF_DIR=$(TEST_DIR)/no_parasitics > $(TEST_DIR)/sram_gates.log 2>&1
+	! $(MAKE) --no-print-directory sram-gates SRAM_SPEF_DIR=$(TEST_DIR)/no_parasitics SRAM_REPORT_DIR=$(TEST_DIR)/no_parasitics \
+	  > $(TEST_DIR)/sram_gates.log 2>&1
 	echo "sram-gates-fails: failed without parasitics, as expected"
+	python3 tests/cases/sram_margin_below.py $(SRAM_REPORT_DIR)/sram_gates_SS.txt $(TEST_DIR)/sram_enable_SS.txt \
+	  --figure enable --value 29
+	$(call SRAM_MARGINS,$(TEST_DIR)/sram_enable_SS.txt,$(SRAM_REPORT_DIR)/sram_gates_FF.txt) 2>&1 | \
+	  tee $(TEST_DIR)/sram_enable.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL: .*: enable slack +29.0 ps at SS, below the limit of $(SRAM_ENABLE_LIMIT) ps" $(TEST_DIR)/sram_enable.log && \
+	  test $$(grep -c "^FAIL" $(TEST_DIR)/sram_enable.log) -eq 1 && \
+	  echo "sram-gates-fails: failed on the enable slack, as expected"
+	python3 tests/cases/sram_margin_below.py $(SRAM_REPORT_DIR)/sram_gates_FF.txt $(TEST_DIR)/sram_hold_FF.txt \
+	  --figure hold --value 1
+	$(call SRAM_MARGINS,$(SRAM_REPORT_DIR)/sram_gates_SS.txt,$(TEST_DIR)/sram_hold_FF.txt) 2>&1 | \
+	  tee $(TEST_DIR)/sram_hold.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL: .*: hold slack +1.0 ps at FF, below the limit of $(SRAM_HOLD_LIMIT) ps" $(TEST_DIR)/sram_hold.log && \
+	  test $$(grep -c "^FAIL" $(TEST_DIR)/sram_hold.log) -eq 1 && \
+	  echo "sram-gates-fails: failed on the hold into a macro, as expected"
 
 # Clock figures of the final layout for integration, one timer session a corner, gathered in one table
 CLOCK_FIGURE_CORNERS ?= SS FF

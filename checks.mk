@@ -212,8 +212,12 @@ CLOCK_GATING_NETLIST ?= $(LAYOUT_DIR)/final.v
 CELL_LIBERTY := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_2*.lib*)) \
   $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram7_256x256.lib)
 CLOCK_GATING_APART ?=
+
+# Least share of flops behind a gate, in percent
+CLOCK_GATING_LIMIT ?= 95
+
 CLOCK_GATING = python3 scripts/clock_gating.py $(1) --clock-ports isp_clk rx_clk --liberty $(CELL_LIBERTY) \
-  $(if $(CLOCK_GATING_APART),--apart $(CLOCK_GATING_APART))
+  --limit $(CLOCK_GATING_LIMIT) $(if $(CLOCK_GATING_APART),--apart $(CLOCK_GATING_APART))
 
 .PHONY: check-clock-gating check-clock-gating-fails
 
@@ -221,9 +225,16 @@ check-clock-gating:
 	@mkdir -p $(CHECK_DIR)
 	@$(call CLOCK_GATING,$(CLOCK_GATING_NETLIST) --list-ungated) | tee $(CHECK_DIR)/clock_gating.txt
 
-# The same count on a netlist in which one flop's clock has no driver, which must fail on that flop
+# The same count on a netlist in which one flop's clock has no driver, which must fail on that flop, and on one
+# with the correction unit's clock gates bypassed, which must fail on the share
 check-clock-gating-fails:
 	python3 tests/cases/dangling_clock.py $(CLOCK_GATING_NETLIST) $(TEST_DIR)/dangling_clock.v
 	@$(call CLOCK_GATING,$(TEST_DIR)/dangling_clock.v) 2>&1 | tee $(TEST_DIR)/clock_gating.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q "clock net dangling_clock has no driver" $(TEST_DIR)/clock_gating.log && \
 	  echo "check-clock-gating-fails: failed on the undriven clock, as expected"
+	python3 tests/cases/bypass_clock_gates.py $(CLOCK_GATING_NETLIST) $(TEST_DIR)/bypassed_gates.v
+	@$(call CLOCK_GATING,$(TEST_DIR)/bypassed_gates.v) 2>&1 | tee $(TEST_DIR)/clock_gating_share.log; \
+	  test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL: .* flops behind a clock gate, below the limit of $(CLOCK_GATING_LIMIT)%" \
+	  $(TEST_DIR)/clock_gating_share.log && test $$(grep -c "^FAIL" $(TEST_DIR)/clock_gating_share.log) -eq 1 && \
+	  echo "check-clock-gating-fails: failed on the share of gated flops, as expected"

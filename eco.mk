@@ -142,6 +142,7 @@ signoff-eco:
 	$(MAKE) eco-report
 	$(MAKE) check-slvt SLVT_DESIGN=$(ECO_DIR)/eco.v
 	$(MAKE) check-scan SCAN_NETLIST=$(ECO_DIR)/eco.v
+	$(MAKE) check-clock-gating CLOCK_GATING_NETLIST=$(ECO_DIR)/eco.v CHECK_DIR=$(ECO_DIR)/checks
 	$(MAKE) check-views-eco
 	$(MAKE) sram-gates SRAM_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics SRAM_LAYOUT_DB=$(ECO_DIR)/eco.odb \
 	  SRAM_PLATFORM_DIR=$(KIT_PLATFORM) SRAM_REPORT_DIR=$(ECO_DIR)

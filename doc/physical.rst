@@ -448,8 +448,11 @@ that much ahead of the registers' mean. Its enable loses that time against the m
 ce_in check (the budget is in the specification), which the enables can afford.
 
 ``make sram-gates`` reports each macro on the sign-off run's parasitics, one timer session
-a corner (``scripts/sram_gate_report.tcl``; ``make sram-gates-fails`` shows it stopping
-without parasitics). On the layout of commit 7ca0d3f with the parasitics of sign-off run
+a corner (``scripts/sram_gate_report.tcl``), then compares each macro's enable slack at SS
+with 30 ps and its hold slack at FF with 10 ps (``SRAM_ENABLE_LIMIT``, ``SRAM_HOLD_LIMIT``,
+``scripts/sram_margins.py``). ``make sram-gates-fails`` shows the report stopping without
+parasitics, and the comparison failing on a copy of the SS report with one enable slack set
+to +29.0 ps and on a copy of the FF report with one hold set to +1.0 ps. On the layout of commit 7ca0d3f with the parasitics of sign-off run
 signoff-07 it gave:
 
 =========================== ================ ================ ================ ===========
@@ -510,9 +513,12 @@ units only in the cycle after a settings load.
 libraries. It traces the clock pin of every flop back through buffers and inverters to
 the output of a clock gate or to a clock port, and counts the flops of each unit. A flop
 whose clock reaches neither, a clock path through any other cell, a cell that no library
-holds or a netlist without flops makes it fail. ``make check-clock-gating-fails`` moves
-one flop's clock to a net with no driver (``tests/cases/dangling_clock.py``) and expects
-the check to fail on that flop. Synthesis also writes its netlist as one module, which
+holds, a netlist without flops, or fewer than 95% of the functional flops behind a gate
+(``CLOCK_GATING_LIMIT``) makes it fail. ``make check-clock-gating-fails`` moves one flop's
+clock to a net with no driver (``tests/cases/dangling_clock.py``), and in a second copy
+replaces the correction unit's 413 clock gates by buffers
+(``tests/cases/bypass_clock_gates.py``), which leaves 81.7% of the base's flops gated. It
+expects the first copy to fail on that flop and the second on the share. Synthesis also writes its netlist as one module, which
 you count with::
 
    make check-clock-gating CLOCK_GATING_NETLIST=build/bronzewing/synth/bronzewing_flat.v

@@ -600,7 +600,9 @@ time than ce_in had at the macro. At SS the budget is:
 
 The enable must meet setup at the gate with the flow's repair margin of 30 ps. The figures
 are from a layout of the release 1.1 RTL (commit 15fb59d) on placement estimates. Bronzewing-XTC physical design,
-section Clock trees, gives the sign-off slack of the fourteen gate enables.
+section Clock trees, gives the sign-off slack of the fourteen gate enables. Every SRAM input
+must also keep at least 10 ps of hold slack at FF, because the SRAM timing views are
+typical only.
 
 Kit update
 ----------

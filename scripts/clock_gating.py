@@ -208,6 +208,7 @@ def main():
     parser.add_argument("--clock-ports", nargs="+", default=["isp_clk", "rx_clk"], help="clock input ports")
     parser.add_argument("--list-ungated", action="store_true", help="list the ungated registers of each unit")
     parser.add_argument("--apart", nargs="*", default=[], help="name patterns of flops counted apart, such as spares")
+    parser.add_argument("--limit", type=float, required=True, help="least share of flops behind a gate, in percent")
     args = parser.parse_args()
 
     def fail(message):
@@ -338,9 +339,14 @@ def main():
             for register, bits in sorted(ungated_registers[unit].items()):
                 print(f"  {unit:<20} {register:<36} {bits:5d}")
 
-    print(f"\nclock_gating: passed, {gated:,} of {total:,} flops behind a clock gate "
-          f"({100.0 * gated / total:.1f}%)")
-    return 0
+    # Judge the share against the limit on the exact counts, not the rounded figure
+    share = 100.0 * gated / total
+    passed = gated * 100 >= args.limit * total
+    if not passed:
+        print(f"\nFAIL: {share:.1f}% of the flops behind a clock gate, below the limit of {args.limit:g}%")
+    print(f"\nclock_gating: {'passed' if passed else 'FAILED'}, {gated:,} of {total:,} flops behind a clock gate "
+          f"({share:.1f}%, limit {args.limit:g}%)")
+    return 0 if passed else 1
 
 
 if __name__ == "__main__":
