@@ -90,11 +90,13 @@ module bwx_splitter (
   // Convert the frame settings to line units
   // The input-side settings change only in reset and on a copy, so the conversion loads in the cycle after each.
   logic        settings_loaded;
+  logic        settings_compared;
   logic [8:0]  last_group;
   logic [15:0] last_line;
 
   always_ff @(posedge clk) begin
     settings_loaded <= !rst_n || settings_in_copy;
+    settings_compared <= settings_loaded;
   end
 
   always_ff @(posedge clk) begin
@@ -133,6 +135,7 @@ module bwx_splitter (
 
   // Decode one action per cycle
   logic settled;
+  logic converting;
   logic line_start_ok;
   logic serving;
   logic packet_cut;
@@ -165,7 +168,10 @@ module bwx_splitter (
   assign settled = settle == '0;
   assign line_start_ok = settled && lb_ready_q;
 
-  assign serving = head_valid && rx_rst_n && !hold;
+  // Decode nothing from a frame start beat until the frame's line units and last-line compare have loaded, because
+  // until then they still hold the previous frame's settings
+  assign converting = settings_in_copy || settings_loaded || settings_compared;
+  assign serving = head_valid && rx_rst_n && !hold && !converting;
   assign packet_cut = serving && packet_state != PACKET_IDLE && !head_payload;
   assign decode = serving && !packet_cut;
 

@@ -90,15 +90,21 @@ module bwx_window #(
   end
 
   // Frame geometry
+  // A frame of one to three lines is one quad row, first and last at once, that reads those lines alone. Without
+  // this the row would wait for lines that never come, and the pipe would never go idle.
   logic [10:0] penultimate_qx;
   logic [8:0]  last_group;
   logic [14:0] penultimate_row;
+  logic        single_row;
+  logic [1:0]  single_lines;
 
   always_ff @(posedge clk) begin
     if (state == START) begin
       penultimate_qx  <= 11'(width[12:1] - 12'd2);
       last_group      <= 9'(width[12:3] - 10'd1);
       penultimate_row <= height[15:1] - 15'd2;
+      single_row      <= height[15:2] == '0 && height[1:0] != 2'd0;
+      single_lines    <= height[1:0];
     end
   end
 
@@ -148,7 +154,15 @@ module bwx_window #(
   logic        read_shift;
   logic        row_lines_ready;
 
-  assign row_lines_ready = (row_first || row_last) ? &member[2:0] : &member;
+  always_comb begin
+    if (single_row) begin
+      row_lines_ready = member[0] && (single_lines < 2'd2 || member[1]) && (single_lines < 2'd3 || member[2]);
+    end else if (row_first || row_last) begin
+      row_lines_ready = &member[2:0];
+    end else begin
+      row_lines_ready = &member;
+    end
+  end
 
   // Abort arrivals and completions per parity
   logic [1:0] abort_in;
@@ -219,7 +233,7 @@ module bwx_window #(
           if (settle == 2'd0) begin
             row       <= '0;
             row_first <= 1'b1;
-            row_last  <= 1'b0;
+            row_last  <= single_row;
             state     <= WAIT_ROW;
           end
         end
@@ -234,8 +248,13 @@ module bwx_window #(
               coef_row_first <= row_first;
               lb_rd_buf[0]   <= ring_buffer[0];
               lb_rd_buf[1]   <= row_first ? ring_buffer[0] : ring_buffer[1];
-              lb_rd_buf[2]   <= row_first ? ring_buffer[1] : ring_buffer[2];
-              lb_rd_buf[3]   <= (row_first || row_last) ? ring_buffer[2] : ring_buffer[3];
+              if (single_row) begin
+                lb_rd_buf[2] <= (single_lines == 2'd1) ? ring_buffer[0] : ring_buffer[1];
+                lb_rd_buf[3] <= ring_buffer[single_lines - 2'd1];
+              end else begin
+                lb_rd_buf[2] <= row_first ? ring_buffer[1] : ring_buffer[2];
+                lb_rd_buf[3] <= (row_first || row_last) ? ring_buffer[2] : ring_buffer[3];
+              end
               lb_rd_en       <= 1'b1;
               lb_rd_group    <= '0;
               qx             <= '0;
@@ -285,7 +304,7 @@ module bwx_window #(
             end
 
             if (qx_last) begin
-              release_left <= row_first ? 2'd1 : (row_last ? 2'd3 : 2'd2);
+              release_left <= single_row ? single_lines : (row_first ? 2'd1 : (row_last ? 2'd3 : 2'd2));
               state        <= ROW_END;
             end
           end
