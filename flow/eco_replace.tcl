@@ -276,13 +276,19 @@ proc replace_banned_instances {instances} {
       continue
     }
 
-    # Take the banned instance's nets off it
+    # Take the banned instance's nets off it. A net that the layout kept from repair (the reset's path to
+    # rx_ready) is released for the swap and kept again afterwards.
     incr replaced
     set nets {}
+    set kept_nets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] ne "SIGNAL"} continue
       set net [$iterm getNet]
       if {$net eq "NULL"} continue
+      if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend kept_nets $net
+      }
       dict set nets [[$iterm getMTerm] getName] $net
       $iterm disconnect
       lappend touched $net
@@ -319,6 +325,7 @@ proc replace_banned_instances {instances} {
       incr offset [$master getWidth]
       log_change replace [$new getName] added "" $master_name $cause
     }
+    foreach net $kept_nets { $net setDoNotTouch 1 }
     puts "ECO: $name ($banned_master) replaced by [master_list $stages]"
   }
   puts "ECO: [llength $instances] banned instances replaced, function checked over every input combination"

@@ -118,10 +118,14 @@ proc handoff::resolve {command words} {
 # to outputs with budgets again, each less the arrival, so that they keep the budget that sign-off reads.
 proc handoff::latency_free_outputs {command words} {
   variable output_shift
-  if {$command ne "set_max_delay" || "-ignore_clock_latency" ni $words || "-to" in $words} return
+  if {$command ne "set_max_delay" || "-ignore_clock_latency" ni $words} return
   set from [lindex $words [expr {[lsearch -exact $words -from] + 1}]]
   set bound [lindex $words 0]
-  set outputs [lmap port [all_outputs] {
+  set targets [all_outputs]
+  if {"-to" in $words} {
+    set targets [lindex $words [expr {[lsearch -exact $words -to] + 1}]]
+  }
+  set outputs [lmap port $targets {
     expr {[info exists output_shift([get_full_name $port])] ? $port : [continue]}
   }]
   if {![llength $outputs]} return
