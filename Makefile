@@ -431,6 +431,8 @@ include full.mk
 include m8.mk
 include tools/half_word-tools.mk
 include half_word.mk
+include tools/stream-tools.mk
+include stream.mk
 include rate.mk
 
 FORCE:

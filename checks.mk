@@ -82,6 +82,8 @@ ci:
 	$(MAKE) check-half-word
 	$(MAKE) check-half-word-full
 	$(MAKE) check-half-word-fails
+	$(MAKE) check-stream
+	$(MAKE) check-stream-fails
 	$(MAKE) LEVEL=m8 place
 	$(MAKE) LEVEL=m8 check-floorplan
 	$(MAKE) LEVEL=m8 equiv-synth
@@ -186,6 +188,7 @@ endif
 	$(MAKE) sram-gates SRAM_SPEF_DIR=$(SIGNOFF_OUT)/parasitics
 	$(MAKE) check-latency
 	$(MAKE) equiv-routed
+	$(MAKE) check-stream-$(STREAM_LEVEL)
 ifeq ($(LEVEL),base)
 	$(MAKE) signoff-eco
 	$(MAKE) LEVEL=compact signoff SIGNOFF_OUT=$(COMPACT_SIGNOFF_OUT)

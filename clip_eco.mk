@@ -121,6 +121,7 @@ signoff-clip-eco:
 	  SRAM_LAYOUT_DB=$(CLIP_ECO_DIR)/clip_eco.odb SRAM_PLATFORM_DIR=$(abspath build/kit/asap7) SRAM_REPORT_DIR=$(CLIP_ECO_DIR)
 	$(MAKE) --no-print-directory LEVEL=clip_eco check-latency
 	$(MAKE) --no-print-directory check-clip-count
+	$(MAKE) --no-print-directory check-stream-clip-eco
 	$(MAKE) --no-print-directory check-clip-connections
 	$(MAKE) --no-print-directory check-spares
 	$(MAKE) --no-print-directory clip-eco-report

@@ -172,6 +172,7 @@ signoff-metal-eco:
 	$(MAKE) --no-print-directory metal-eco-src
 	$(MAKE) --no-print-directory LEVEL=metal_eco check-latency
 	$(MAKE) --no-print-directory check-metal-count
+	$(MAKE) --no-print-directory check-stream-metal-eco
 	$(MAKE) --no-print-directory LEVEL=clip_eco equiv-synth
 	$(MAKE) --no-print-directory LEVEL=metal_eco equiv-synth
 	$(MAKE) --no-print-directory check-metal-connections

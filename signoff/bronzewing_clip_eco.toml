@@ -102,6 +102,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# Frames of one to three lines or of 16 and 24 pixels between legal frames, and isp_rst_n asserted inside a train of
+# packet beats, which the locked bench never draws
+[[extra_bench]]
+top = "stream_tb"
+files = ["build/bronzewing_clip_eco/src/model/bwx_model_pkg.sv", "build/bronzewing_clip_eco/src/tb/bwx_tb_pkg.sv", "tests/stream_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=reset_port +seed=1", "+test=short_height +seed=1", "+test=short_width +seed=1"]
+
 [power]
 mode = "func"
 workload = "test=workload"
