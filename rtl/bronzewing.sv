@@ -79,14 +79,15 @@ module bronzewing #(
     .rst_n_sync (isp_rst_n_rx_sync)
   );
 
-  logic fifo_wr_rst_n;
-  logic fifo_wr_gate_n;
-  logic fifo_rd_rst_n;
+  logic       fifo_wr_rst_n;
+  logic [1:0] fifo_wr_gate_n;
+  logic       fifo_rd_rst_n;
 
   assign fifo_wr_rst_n = rx_rst_n_s & isp_rst_n_rx_s & isp_rst_n_in_rx;
 
-  // Gate rx_ready straight from the synchronizer flops, past the scan bypass, to keep the reset-to-port paths short
-  assign fifo_wr_gate_n = rx_rst_n_sync & isp_rst_n_rx_sync & isp_rst_n_in_rx;
+  // Gate rx_ready straight from the synchronizer flops, past the scan bypass, to keep the reset-to-port paths short.
+  // rx_rst_n's flop meets the ready flop at the FIFO's last gate, because its path has only 179 ps.
+  assign fifo_wr_gate_n = {isp_rst_n_rx_sync & isp_rst_n_in_rx, rx_rst_n_sync};
   assign fifo_rd_rst_n = isp_rst_n_s & rx_rst_n_in_isp;
 
   // Input FIFO

@@ -3,7 +3,7 @@
 module bwx_rx_fifo (
   input  logic         wr_clk,
   input  logic         wr_rst_n,
-  input  logic         wr_gate_n,
+  input  logic [1:0]   wr_gate_n,
   input  logic         wr_valid,
   input  logic [127:0] wr_data,
   output logic         wr_ready,
@@ -47,8 +47,8 @@ module bwx_rx_fifo (
   logic [4:0] read_count_synced;
   logic       full_next;
 
-  // Gate the registered ready with the reset, which can assert between edges
-  assign wr_ready = ready_q & wr_gate_n;
+  // Gate the registered ready with the resets, which can assert between edges
+  assign wr_ready = ready_q & wr_gate_n[0] & wr_gate_n[1];
 
   assign write_accept = wr_valid & wr_ready;
   assign write_count_next = write_count + {4'd0, write_accept};
