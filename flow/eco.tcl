@@ -241,7 +241,9 @@ foreach row $log_rows {
   if {$endpoint ne ""} {
     set min_max [expr {$step eq "repair_hold" ? "min" : "max"}]
     set corner [expr {$step eq "repair_hold" ? "FF" : "SS"}]
-    set worst [worst_path -path_delay $min_max -scenes $corner -to [get_pins $endpoint]]
+    set target [get_pins -quiet $endpoint]
+    if {$target eq ""} { set target [get_ports $endpoint] }
+    set worst [worst_path -path_delay $min_max -scenes $corner -to $target]
     if {$worst ne ""} { set slack_after [lindex $worst 1] }
   }
   lappend rows [list $step $name $change $old $new $cause $endpoint $slack_before $slack_after]

@@ -33,7 +33,13 @@ while {1} {
 set unbuffered 0
 foreach path_end [find_timing_paths -from [get_ports rx_rst_n] -to [get_ports rx_ready] -path_delay max] {
   set pins [lmap point [get_property $path_end points] {sta::sta_to_db_pin [get_property $point pin]}]
+  set removed 0
   foreach input $pins output [lrange $pins 1 end] load [lrange $pins 2 end] {
+    # Skip the output pin of a buffer just removed
+    if {$removed} {
+      set removed 0
+      continue
+    }
     if {$load eq "" || $input eq "NULL" || $load eq "NULL"} continue
     if {![$input isInputSignal]} continue
     set buffer [$input getInst]
@@ -44,6 +50,7 @@ foreach path_end [find_timing_paths -from [get_ports rx_rst_n] -to [get_ports rx
     if {[llength [$output_net getITerms]] == 1} {
       odb::dbInst_destroy $buffer
       odb::dbNet_destroy $output_net
+      set removed 1
     }
     incr unbuffered
   }
