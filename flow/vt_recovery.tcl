@@ -69,6 +69,7 @@ set returned 0
 foreach threshold {200 150 110 80 60} {
   # Cells whose paths all have at least the round's threshold, with a higher-Vt twin of the same size
   set round 0
+  set round_cells {}
   foreach inst [$block getInsts] {
     if {[$inst isDoNotTouch] || [dict exists $::vt_swapped $inst]} continue
     set name [[$inst getMaster] getName]
@@ -79,10 +80,21 @@ foreach threshold {200 150 110 80 60} {
     set slack [output_slack $inst]
     if {$slack eq "" || $slack < $threshold} continue
     dict set ::vt_swapped $inst [$inst getMaster]
+    lappend round_cells $inst
     $inst swapMaster $twin
     incr round
   }
   set back [take_back $floor]
+
+  # Take the whole round back where the loss lies off the paths that take_back walks
+  if {[sta::worst_slack -max] < $floor - 0.05} {
+    foreach inst $round_cells {
+      if {![dict exists $::vt_swapped $inst]} continue
+      $inst swapMaster [dict get $::vt_swapped $inst]
+      dict unset ::vt_swapped $inst
+      incr back
+    }
+  }
   incr returned $back
   puts [format "Vt recovery: round at %d ps, %d cells to a higher Vt, %d taken back, worst setup slack %.1f ps" \
     $threshold $round $back [sta::worst_slack -max]]
