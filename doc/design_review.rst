@@ -68,11 +68,13 @@ First review
      - Port flops reset synchronously behind the synchronizers keep rx_ready
        and out_valid high at the first edge after a reset is asserted.
      - medium
-     - rx_ready is gated after its flop by the rx reset, and out_valid by
-       the ISP reset, both from the asynchronously asserted synchronizer
-       outputs. The ISP reset reaches rx_ready through an rx_clk
-       synchronizer instead (case S-2 below).
-     - test=reset_phases (port monitors at random reset phases)
+     - rx_ready is gated after its flop by both resets, each from the
+       asynchronously asserted output of a reset synchronizer of rx_clk,
+       and out_valid by the ISP reset from its own synchronizer. Each of
+       these paths is timed with a bound (case S-2 below).
+     - test=reset_phases (port monitors at random reset phases); the
+       stream testbench's test=reset_port (isp_rst_n at several phases of
+       rx_clk, no beat taken while it is low)
    * - DR-7
      - An IR budget derived at 0.7 V (21 mV) gives about 23 mV of drop at
        the slow corner's 0.63 V, over the 3% limit of 18.9 mV.
@@ -129,7 +131,14 @@ Second review
      - The reset of the other domain arrives through a 2-stage synchronizer
        of the destination clock, so it asserts and releases synchronously.
        The FIFO pointers cross through 3 stages, so the reset indication
-       is never later than the pointer that the reset moved.
+       is never later than the pointer that the reset moved. rx_ready and
+       the FIFO write side are the exception: a reset synchronizer of
+       rx_clk closes them at once on an ISP reset, because the port must
+       take nothing while the logic behind it is in reset. That fall is
+       asynchronous to the receiver, as for rx_rst_n, so the path is timed
+       (358 ps from pin to pin), the model holds the arc, and the
+       integration notes ask for the reset from a register of rx_clk where
+       the fall must come at a known edge.
      - test=rx_reset, test=isp_reset and test=reset_phases; the crossing
        check of the sign-off command on the netlist
 

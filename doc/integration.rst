@@ -50,8 +50,8 @@ model contains:
   clock insertion delay and its 5% derates.
 - Clock-to-output arcs of every timed output. They include the insertion delay but no
   derate, so you must apply your own.
-- Combinational arcs from rx_rst_n to rx_ready and from isp_rst_n to out_valid, and
-  setup arcs of the reset assertion.
+- Combinational arcs from rx_rst_n and isp_rst_n to rx_ready and from isp_rst_n to
+  out_valid, and setup arcs of the reset assertion.
 - The pin capacitances, the limits of the port cells, and the insertion delay of each
   clock pin as clock-tree-path arcs.
 
@@ -292,7 +292,8 @@ The inputs then give exactly the slack that sign-off reads. The outputs are abou
 tighter, because sign-off credits the clock path that the launching
 register shares with the reference register, which a number in the SDC cannot. The
 reset bounds, which ignore clock latency, are written once more for rx_ready and
-out_valid, less the arrival, so that they keep 179 ps and 499 ps.
+out_valid, less the arrival, so that they keep 179 ps (rx_rst_n) and 358 ps (isp_rst_n) to
+rx_ready and 499 ps to out_valid.
 
 The models do not state the budgets. They hold the block's side of each port path as
 arcs (see Views), which your timer checks against your own clocks and paths. The block's
@@ -307,7 +308,8 @@ Each domain has its own active-low reset. A reset is asserted asynchronously, an
 domain leaves reset through a synchronizer on the second clock edge after the pin is
 released.
 It also reaches the other domain through a 2-stage synchronizer of that domain's clock,
-so both its assertion and its release are synchronous there. A reset must stay asserted
+so both its assertion and its release are synchronous there. isp_rst_n also closes
+rx_ready and resets the FIFO write side at once, through a reset synchronizer of rx_clk. A reset must stay asserted
 for at least 8 rx_clk cycles (14.5 ns) with both clocks running. While the logic behind
 a port is in reset, rx_ready and out_valid are low and the port takes nothing.
 
@@ -318,11 +320,12 @@ a port is in reset, rx_ready and out_valid are low and the port takes nothing.
      - At the ports
      - Inside the block
    * - isp_rst_n asserted alone
-     - out_valid falls at once, within 499 ps of the pin. rx_ready falls two or three
-       rx_clk cycles later. The output frame ends there.
+     - out_valid falls at once, within 499 ps of the pin, and rx_ready at once, within
+       358 ps. The output frame ends there.
      - The whole ISP domain is reset, the registers return to their reset values and
        the grid is marked not loaded (CTRL.GRID_EN is 0). The FIFO write side is reset
-       with rx_ready, and beats accepted before the reset never reach the splitter.
+       at the next rx_clk edge, and beats accepted before the reset never reach the
+       splitter.
    * - rx_rst_n asserted alone
      - rx_ready falls at once, within 179 ps of the pin. out_valid keeps running.
      - Two or three isp_clk cycles later the FIFO read side is emptied and the frame in
@@ -337,9 +340,11 @@ a port is in reset, rx_ready and out_valid are low and the port takes nothing.
        synchronizer, two or three rx_clk cycles after the ISP domain leaves
        reset (its second isp_clk edge after the pin's release).
 
-The assertion paths to rx_ready and out_valid are in the model as combinational arcs, so
-your timer follows them into your receiver and remosaic logic. If that logic must see
-the fall at a known edge, assert the reset from a register of the same clock.
+The assertion paths to rx_ready (from both resets) and to out_valid are in the model as
+combinational arcs, so your timer follows them into your receiver and remosaic logic. If
+that logic must see the fall at a known edge, assert the reset from a register of the same
+clock. For isp_rst_n into the receiver, that register must meet the 730 ps of a receiver
+input at the pin, because the block takes 358 ps of the rx_clk period to rx_ready.
 
 Use this order in the chip:
 

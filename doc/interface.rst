@@ -94,10 +94,9 @@ Ports
 Both streams use valid/ready. A beat moves at a rising edge where valid and
 ready are both high. The sender holds the beat and valid until then, and
 ready may change at any edge. rx_ready and out_valid come from registers.
-out_valid falls at once when isp_rst_n is asserted. rx_ready falls at once
-when rx_rst_n is asserted, and two or three rx_clk cycles after isp_rst_n is
-asserted. While rx_ready is low the block takes nothing, and no beat is
-taken while the logic behind the port is in reset.
+out_valid falls at once when isp_rst_n is asserted, and rx_ready falls at
+once when either reset is asserted. While rx_ready is low the block takes
+nothing, so no beat is taken while the logic behind the port is in reset.
 
 Along a line the block sends 500 quads per 1,000 isp_clk cycles at two lanes
 and 1,000 at four (the full-rate and eight-macro derivatives), and holds
@@ -405,9 +404,9 @@ Reset and abort
    * - Case
      - Outcome
    * - isp_rst_n asserted in mid-frame
-     - out_valid falls at once; the output frame ends there; configuration and
-       GRID_LOADED are cleared; beats accepted on rx before the reset never
-       reach the splitter
+     - out_valid and rx_ready fall at once; the output frame ends there;
+       configuration and GRID_LOADED are cleared; beats accepted on rx before
+       the reset never reach the splitter
    * - rx_rst_n asserted in mid-frame
      - rx_ready falls at once; the frame is aborted; rows already started
        are completed at the output; the next status beat sets ABORTED. A

@@ -168,7 +168,10 @@ scan_in[15:8], scan_out[15:8]      south   283 to 301               Under the so
 
 rx_ready sits at the south end of the west edge because an assertion of rx_rst_n must
 reach it within 179 ps: 909 ps of ``set_max_delay`` on the reset ports, less the
-receiver's 730 ps output budget. The supply pins are the M8 and M9 straps.
+receiver's 730 ps output budget. isp_rst_n's pin lies about 190 um away, so its path to
+rx_ready is bounded by 1,088 ps, the receiver period less the 730 ps of a receiver input,
+which leaves 358 ps. Its rx_clk reset synchronizer is kept in the same corner region. The
+supply pins are the M8 and M9 straps.
 
 
 Power grid
@@ -517,7 +520,7 @@ holds, a netlist without flops, or fewer than 95% of the functional flops behind
 (``CLOCK_GATING_LIMIT``) makes it fail. ``make check-clock-gating-fails`` moves one flop's
 clock to a net with no driver (``tests/cases/dangling_clock.py``), and in a second copy
 replaces the correction unit's 413 clock gates by buffers
-(``tests/cases/bypass_clock_gates.py``), which leaves 81.7% of the base's flops gated. It
+(``tests/cases/bypass_clock_gates.py``), which leaves 81.8% of the base's flops gated. It
 expects the first copy to fail on that flop and the second on the share. Synthesis also writes its netlist as one module, which
 you count with::
 

@@ -56,6 +56,22 @@ physical design, section Clock gating). The changes are:
 
 Release 1.2, the compact derivative, changes no RTL.
 
+Release 1.8 opens the freeze for three stream defects, at every level:
+
+- 10292b9: isp_rst_n closes rx_ready and resets the FIFO write side at once, through a
+  second ``bwx_reset_sync`` on rx_clk. Reason: rx_ready stayed high for two or three rx_clk
+  edges after isp_rst_n was asserted, and the beats taken on them were lost, although no
+  port may take a transfer while the logic behind it is in reset.
+- 10292b9: the window takes a frame of one to three lines as one quad row, first and last.
+  Reason: such a frame never ended in the window, and the splitter then held the stream
+  until an ISP reset.
+- 10292b9: the splitter decodes nothing for three cycles after a frame start beat. Reason:
+  for two cycles it ended lines by the previous frame's WIDTH, so a frame of WIDTH 16 or 24
+  cut the next frame's first line.
+- 6a776fa: the FIFO takes the two reset gates of rx_ready as two bits and meets them with
+  the ready flop in one gate. Reason: synthesis had mapped the three-term gate to
+  AOI211x1, a family that the kit update bans, on rx_rst_n's 179 ps path.
+
 Data flow
 ---------
 
@@ -319,7 +335,9 @@ A pixel line is exactly WIDTH/8 beats and goes to the line buffer at the
 head of the ring. Packets are decoded as the interface specification says.
 The splitter copies the shadow registers into the input-side settings at each
 frame start beat, but holds the frame start in the FIFO until the window has
-taken the previous frame's input-side settings. After the last line of a
+taken the previous frame's input-side settings. It then decodes nothing for
+three cycles, while it converts the new settings to line units, so no beat of
+the frame is judged by the previous frame's WIDTH or HEIGHT. After the last line of a
 frame it holds the next beat in its head register (see Input FIFO), so that
 a grid write after a frame finds the grid idle.
 
@@ -376,7 +394,9 @@ Window
 
 The window starts quad row r of a frame when lines up to min(2r+2, HEIGHT-1)
 are complete, the coefficient engine has prepared the row, and an output
-credit is free. It then issues one quad every 4/LANES clocks for as long as
+credit is free. A frame of one to three lines, which HEIGHT's range excludes,
+is one quad row, both first and last, that reads only those lines, so it ends
+like any other frame. It then issues one quad every 4/LANES clocks for as long as
 credits last. Each of the four lines reads one group every four quads from
 its own buffer, so all reads of a row are at the same address. The window
 register holds the twelve pixels, the quad's position and its flags, and is
@@ -506,7 +526,9 @@ asynchronous assertion and release on the second clock edge. Every register
 behind the synchronizers uses a synchronous reset, because no ASAP7 scan flop
 has an asynchronous one. Each reset also reaches the other domain through a
 2-stage ``bwx_sync`` of that domain's clock, so assertion and release are
-both synchronous there. The reset indication takes two or three cycles and
+both synchronous there. isp_rst_n has a second ``bwx_reset_sync`` on rx_clk,
+which closes rx_ready and resets the FIFO write side as soon as isp_rst_n is
+asserted, and releases them no earlier than the 2-stage indication. The reset indication takes two or three cycles and
 the FIFO pointer three or four, so a side never reads a pointer that the
 other side's reset has moved before it is held in reset itself.
 
@@ -522,9 +544,8 @@ running.
      - The ISP domain is reset: the FIFO read side, the splitter, all three
        register copies, line buffer ring, window, engine state, datapath valid
        bits, output FIFO and status counters. The grid is marked not loaded
-       (CTRL.GRID_EN returns to 0). In the rx domain the FIFO write side is
-       reset two or three rx_clk cycles later, and rx_ready falls with it.
-       out_valid falls at once.
+       (CTRL.GRID_EN returns to 0). rx_ready and out_valid fall at once, and
+       the FIFO write side is reset at the next rx_clk edge.
    * - rx_rst_n alone
      - The rx domain is reset at once and rx_ready falls at once. Two or
        three isp_clk cycles later the FIFO read side is emptied, the splitter
@@ -533,9 +554,8 @@ running.
        whole, and ABORTED is not set. Registers, grid and the output side keep
        running.
 
-Beats that the rx side accepted between an ISP reset and its arrival in the
-rx domain are flushed with the write side and never reach the splitter. No
-beat accepted before either reset reaches the splitter after it.
+No beat is accepted while either reset is asserted, and no beat accepted
+before a reset reaches the splitter after it.
 
 Modes
 ~~~~~

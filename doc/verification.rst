@@ -540,10 +540,70 @@ check-latency``, with the backlog rule of the full-rate derivative). The clip mu
 release 1.4 now has its own planted survivor, ``make check-clip-mutants-fails``, an equivalent
 rewrite of the clip flag that it must report and fail on; CI runs it.
 
+Stream continuity
+-----------------
+
+The locked testbench sends legal frames and resets only between its drawn phases, so a
+second testbench of the same top, ``stream_tb`` (tests/stream_tb.sv), sends what the
+interface allows but the locked bench never draws: isp_rst_n asserted inside a train of
+packet beats, and frames whose HEIGHT or WIDTH lies outside its range followed by a legal
+frame. It drives and checks the ports only, with the level's own model and stimulus
+package, at two and four lanes. Every quad and status beat of a legal frame is compared
+with the model. A frame with out-of-range settings has undefined pixels and is not
+compared, but the legal frame behind it must come out whole and right. A watchdog fails a
+case whose stream stops for 20,000 cycles.
+
+.. list-table:: make check-stream
+   :header-rows: 1
+
+   * - Run
+     - Cases
+     - Checks
+   * - +test=reset_port
+     - After a frame, eight reserved packet beats back to back, with isp_rst_n falling at
+       0.02, 0.25, 0.5, 0.75, 0.95 and 0.995 of an rx_clk period and at one drawn phase,
+       for ten rx_clk cycles
+     - No beat is taken at an rx_clk edge while isp_rst_n is low, every beat is taken in
+       the end, and the next status beat counts as bad packets exactly the beats taken
+       after the reset
+   * - +test=short_height
+     - HEIGHT 2 (two lines), 1 (one line and three lines) and 3 (three lines), each with
+       the next frame waiting in the FIFO and arriving at the receiver's full rate
+     - The next, legal frame comes out whole and right
+   * - +test=short_width
+     - WIDTH 16 and 24, four lines each, in the same two ways
+     - The same
+
+``make check-stream`` runs the three tests with seeds 1 and 2 at the base's RTL (which the
+kit update ECO, the compact derivative and the speed grade share) and at the functional
+ECO's, metal-only ECO's, full-rate and eight-macro copies, and each level's sign-off
+target runs its own copy. Every sign-off configuration names the testbench as an extra
+bench, so its coverage and mutant items count it. ``make check-stream-fails`` plants each
+defect back into a copy of the RTL (tests/faults/stream_*.patch) and expects its test to
+fail on it:
+
+======================= ==============================================================
+Fault                   First error of its test
+======================= ==============================================================
+stream_reset_port       rx_ready is 1 at an rx_clk edge while isp_rst_n is low, beat
+                        taken and lost
+stream_short_height     watchdog: stream stopped after 20000 cycles of case height 2
+stream_short_width      frame 1 quad row 0 column 7: expected ..., seen ...
+======================= ==============================================================
+
+isp_rst_n never falls exactly on an rx_clk edge, which would be a race in a simulation
+without delays; static timing alone bounds that path. GRID_EN is 0 throughout, so the
+compare covers framing and line order rather than the correction arithmetic.
+
 Not covered
 -----------
 
 - The frame number's wrap at 4,096 frames is not reached by any run.
+- Out-of-range GRID_SX, WIDTH and the other registers are tried only by the frames of the
+  stream testbench. A probe outside the tests found that GRID_SX = 2 or 7 fires the
+  engine's assertion ``crossing_work_in_time`` on every row in simulation, though the stream
+  goes on and the next frame is right, and that WIDTH = 8 aborts its own frame, because a
+  one-beat line never ends.
 - Packet beats in the middle of a line are allowed and decoded without
   disturbing the line (Bronzewing-XTC interface, section Packets), but no run
   sends them.
