@@ -35,46 +35,56 @@ the previous frame's last_group.
 Fix
 ---
 
-Commit 10292b9 adds a second ``bwx_reset_sync`` of isp_rst_n on rx_clk, whose flop gates
-rx_ready and whose output joins the FIFO write side's reset. The window takes a frame of
-one to three lines as one quad row, first and last, reading those lines alone. The splitter
-decodes nothing while settings_in_copy, settings_loaded or the new settings_compared is
-high. Commit 8037818 times the new path and carries it through the flow. Commit 6a776fa
-hands the FIFO its two reset gates as two bits.
+The isp_rst_n pin gates rx_ready at the FIFO's last gate, an AND3 with the ready flop and
+rx_rst_n's synchronizer flop (commits 10292b9, 6a776fa and f276ba4). The 2-stage indication
+still resets the FIFO write side, and so holds the ready flop low, from two or three rx_clk
+edges after the assertion until two or three after the ISP domain leaves reset. The window
+takes a frame of one to three lines as one quad row, first and last, reading those lines
+alone. The splitter decodes nothing while settings_in_copy, settings_loaded or the new
+settings_compared is high.
 
 Reset paths to rx_ready
 -----------------------
 
-The new path runs from the isp_rst_n pin, about 190 um east of rx_ready on the south edge,
-through the new synchronizer's flop to the FIFO's last gate. The runs below are base
-layouts (``make place`` and ``make final``, 6 or 8 threads), timed with the layout tool at
-SS on placement or global-route parasitics, and ``signoff run --only slack,electrical`` on
-the routed layouts.
+The isp_rst_n pin lies on the south edge about 190 um east of rx_ready. The locked limits
+cap every ``set_max_delay`` at 0.909 ns, and rx_ready's output budget is 730 ps, so a
+reset's path to rx_ready has 179 ps from pin to pin. The layouts below are base layouts
+(``make place`` and ``make final``, 6 or 8 threads), timed with the layout tool at SS on
+placement or global-route parasitics:
 
-=============================== =============== =============== ===========================
-Layout                          rx_rst_n (ps)   isp_rst_n (ps)  Note
-=============================== =============== =============== ===========================
-A: 179 ps bound for both,       -44.0 (placed)  -131.4 (placed) Flop placed at the isp pin,
-synchronizer placed freely                                      long wire after it
-B: 1,088 ps bound for           +6.8 (placed)   +58.2 (placed)  Sign-off: setup +12.8 ps on
-isp_rst_n, synchronizer in the  +8.8 (routed)   +61.3 (routed)  rx_rst_n to rx_ready, hold
-corner region                                                   +9.6 ps
-C: as B, AND3 in the FIFO       +14.7 (routed)  +80.0 (routed)  Sign-off: setup +19.2 ps,
-(6a776fa)                                                       hold +8.1 ps
-=============================== =============== =============== ===========================
+================================== ============= ============== ==================================
+Layout                             rx_rst_n (ps) isp_rst_n (ps) Structure of the isp_rst_n path
+================================== ============= ============== ==================================
+A: second reset synchronizer on    -44.0 placed  -131.4 placed  Flop placed at the pin, four
+rx_clk, placed freely                                           repeaters after it
+B: as A, in the corner region,     +6.8 placed   +58.2 placed   Long net ahead of the flop
+1,088 ps bound                     +8.8 routed   +61.3 routed
+C: as B, AND3 in the FIFO          +14.7 routed  +80.0 routed   Sign-off: setup +19.2 ps, hold
+                                                                +8.1 ps
+D: pin gated, AND4 in the FIFO,    +12.0 placed  -39.9 placed   Input buffer, two BUFx12f,
+909 ps bound                                                    AND4x2 (59.8 ps)
+E: pin gated, AND3 in the FIFO,    +21.0 placed  -23.7 placed   Four inverters, AND3x4 (42.2 ps),
+pin buffer held at the pin         +23.4 routed  -13.9 routed   BUFx4f port buffer (33.8 ps)
+================================== ============= ============== ==================================
 
-A 179 ps bound could not hold a 190 um path with a flop in it, so isp_rst_n is budgeted
-towards rx_ready like a receiver input: 730 ps outside the block and the receiver's 730 ps
-output budget leave 358 ps of the 1,818 ps period (``set_max_delay 1088 -from isp_rst_n -to
-rx_ready``). In layout B synthesis mapped the three-term gate of rx_ready to AOI211x1. The
-kit update ECO then stopped on it, because AOI211x1 is banned and its nets were kept from
-repair (ODB-0372), and once allowed to reconnect them it left -2.0 ps at SS on the
-rx_rst_n path with the two-cell replacement. Layout C gives the FIFO the two gates as two
-bits, which synthesis maps to one AND3x2 with rx_rst_n's flop on one input. The kit update
-ECO then ended at +8.2 ps at SS.
+A flop on the path costs its 50 ps from clear to output, and the port buffer and the last
+gate alone take 76 ps, so layout E, with the pin's buffer beside the pin and the wire
+buffered by repair, still misses 179 ps. The fresh clone of commit 1acc81d (layout C with a
+``set_max_delay`` of 1.088 ns) stopped at the base on the sign-off's SDC item: ``fail
+limits/func: set_max_delay: 1.088 (at most 0.909)``. Release 1.8 therefore keeps layout E's
+structure with isp_rst_n's path to rx_ready bounded at 1,088 ps, the receiver period less
+the 730 ps of a receiver input, which leaves 358 ps from pin to pin, and lists the SDC item
+as pending (signoff/pending): the cap leaves no room for a path that the pin plan makes 190
+um long. In the shift mode that path is purely combinational, and the tester holds
+isp_rst_n high, so ``constraints/shift.sdc`` false-paths it.
 
 Other flow changes met on the way:
 
+- In layout B synthesis mapped the three-term gate of rx_ready to AOI211x1, a banned
+  family. The kit update ECO stopped on it, because its nets were kept from repair
+  (ODB-0372). The ECO now releases such nets for the swap and keeps them again afterwards.
+  The two-cell replacement then left -2.0 ps at SS on rx_rst_n's path, which the FIFO's
+  own AND3 (layout C onwards) removed.
 - The kit update ECO's change log timed an endpoint with get_pins, which failed on the port
   rx_ready. It now takes a port where no pin has the name.
 - The speed grade's placement stopped in flow/repair.tcl on a destroyed pin, where two
@@ -82,14 +92,15 @@ Other flow changes met on the way:
   buffer that it has just removed.
 - The speed grade's Vt recovery moved the worst setup slack at global route from -8.5 to
   -9.3 ps on a path that held none of the round's cells, and stopped on its own guard. A
-  round is now taken back whole in that case (rounds at 80 and 60 ps, 7,623 cells); 3,932
-  cells still went to a higher Vt.
+  round is now taken back whole in that case.
+- The hand-off views' Liberty models changed with every layout, and the sign-off's rebuilt
+  item failed on the committed copies until each level's views were written again.
 
-Checks before the fresh clone
------------------------------
+Checks of layout C
+------------------
 
-``signoff run --only slack,electrical`` on the layouts of commit 455d043 built in the working
-copy, 3 to 5 jobs:
+``signoff run --only slack,electrical`` on layout C's levels (commit 455d043), built in the
+working copy with 3 to 5 jobs:
 
 =================== ============ ============ ==============================================
 Level               Setup (ps)   Hold (ps)    Layout
@@ -97,13 +108,15 @@ Level               Setup (ps)   Hold (ps)    Layout
 Base                +19.2        +8.1         ``make final``
 Speed grade         +14.1        +9.5         ``make LEVEL=fast final``
 Functional ECO      +32.8        +10.1        ``make clip-eco``
+Metal-only ECO      +32.2        +10.1        ``make metal-eco``
 =================== ============ ============ ==============================================
 
 ``make check-stream`` passed every test with seeds 1 and 2 at the base and at the functional
-ECO, metal-only ECO, full-rate and eight-macro copies (30 runs in 18 s), and
-``check-stream-fails`` failed each test on its own planted defect. The locked bench passed
-16 of 16 items at the base, coverage and mutants passed (lines 98.9% and branches 97.7% by
-the locked bench alone, the same three survivors as release 1.7).
+ECO, metal-only ECO, full-rate and eight-macro copies (30 runs in 18 s) on layout C's RTL and
+again on layout E's, and ``check-stream-fails`` failed each test on its own planted defect
+on both. The locked bench passed 16 of 16 items on both. On layout C's RTL the coverage
+and mutant items passed (lines 98.9% and branches 97.7% by the locked bench alone, the same
+three survivors as release 1.7).
 
 Not covered
 -----------
