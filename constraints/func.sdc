@@ -117,9 +117,9 @@ if {$rx_reset_bound == $isp_period} {
   # Bound rx_rst_n's assertion paths, which also reach rx_ready, to the receiver-side bound above.
   set_max_delay $rx_reset_bound -ignore_clock_latency -from [get_ports rx_rst_n]
 }
-# isp_rst_n also closes rx_ready, through gates alone. Its pin lies about 190 um from rx_ready, too far for the
-# 179 ps that the bound above leaves, so that path is budgeted like a receiver input: 730 ps outside the block and
-# the receiver's 730 ps output budget leave 358 ps of the 1,818 ps receiver period from pin to pin.
+# isp_rst_n also closes rx_ready, through its receiver-side synchronizer. Its pin lies some 190 um from
+# rx_ready, too far for rx_rst_n's 179 ps, so it is budgeted like a receiver input: 730 ps outside the block
+# and the receiver's 730 ps output budget leave 358 ps of the 1,818 ps receiver period from pin to pin.
 set_max_delay [expr {1818 - 730}] -ignore_clock_latency -from [get_ports isp_rst_n] -to [get_ports rx_ready]
 # Hold has no meaning for an asynchronous assertion, and the release is retimed by the synchronizers.
 set_false_path -hold -from [get_ports {isp_rst_n rx_rst_n}]

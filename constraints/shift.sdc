@@ -89,9 +89,6 @@ set_output_delay {*}$isp_outside -min 0 $isp_scan_outputs
 set_max_delay 909 -ignore_clock_latency -from [get_ports {isp_rst_n rx_rst_n}]
 # Hold has no meaning for an asynchronous assertion, and the tester holds the resets steady during shift.
 set_false_path -hold -from [get_ports {isp_rst_n rx_rst_n}]
-# isp_rst_n closes rx_ready through gates alone, which shift does not cut. The tester holds isp_rst_n high
-# through shift, so that path carries no event in this mode.
-set_false_path -from [get_ports isp_rst_n] -to [get_ports rx_ready]
 
 # Clock domain crossings
 # The tester runs isp_clk and rx_clk without a fixed phase, and no chain mixes the two domains. Bound the

@@ -93,11 +93,10 @@ foreach layer_name $::env(KEEPOUT_LAYERS) {
 }
 
 # Keep the asynchronous reset path to rx_ready at the south-west corner, next to both of its pins, because it
-# has only 179 ps from port to port. The path's cells are found as those between the two ports. isp_rst_n closes
-# the same port within the same bound, so its gates beside the port join them, and the long net from its pin
-# is left to repair.
+# has only 179 ps from port to port. The path's cells are found as those between the two ports. isp_rst_n's
+# receiver-side synchronizer closes the same port within the same bound, so it joins them, and its pin's long
+# net is left to repair.
 set from_reset [lmap cell [get_fanout -from [get_ports rx_rst_n] -flat -only_cells] {get_full_name $cell}]
-set from_isp_reset [lmap cell [get_fanout -from [get_ports isp_rst_n] -flat -only_cells] {get_full_name $cell}]
 set to_ready [lmap cell [get_fanin -to [get_ports rx_ready] -flat -only_cells] {get_full_name $cell}]
 set corner [odb::dbRegion_create $block rx_reset_corner]
 $corner setRegionType INCLUSIVE
@@ -107,8 +106,7 @@ odb::dbBox_create $corner \
 set corner_group [odb::dbGroup_create $corner rx_reset_corner]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {($name in $from_reset && $name in $to_ready) || [regexp {^u_rx_reset_sync\.} $name]
-      || ($name in $from_isp_reset && $name in $to_ready && ![string match input* $name])} {
+  if {($name in $from_reset && $name in $to_ready) || [regexp {^u_(rx_reset|isp_reset_rx)_sync\.} $name]} {
     $corner_group addInst $inst
   }
 }

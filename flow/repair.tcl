@@ -99,35 +99,5 @@ foreach path_end [find_timing_paths -from [get_ports rx_rst_n] -to [get_ports rx
 puts "Repair: $bypassed inverter pairs and $unbuffered buffers taken off the rx_ready path,\
   $side_loads side loads buffered, $kept of its nets kept from buffering"
 
-# Keep one buffer on isp_rst_n's pin, beside it. The pin's path to rx_ready has the same 179 ps, some 190 um
-# long, and resizing put a slew buffer ahead of the port buffer, both drawn west towards the loads (25 ps).
-set isp_term [$block findBTerm isp_rst_n]
-set isp_net [$isp_term getNet]
-set isp_loads [$isp_net getITerms]
-if {[llength $isp_loads] == 1} {
-  set slew_buffer [[lindex $isp_loads 0] getInst]
-  set slew_output [[$slew_buffer findITerm Y] getNet]
-  set next_loads [$slew_output getITerms]
-  if {[string match BUF* [[$slew_buffer getMaster] getName]] && [llength $next_loads] == 2} {
-    set input_pin [lindex [lmap iterm $next_loads {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-    set input_buffer [$input_pin getInst]
-    if {[string match BUF* [[$input_buffer getMaster] getName]]} {
-      set slew_name [$slew_buffer getName]
-      set kept [$input_buffer isDoNotTouch]
-      $input_buffer setDoNotTouch 0
-      $input_pin disconnect
-      odb::dbInst_destroy $slew_buffer
-      odb::dbNet_destroy $slew_output
-      $input_pin connect $isp_net
-      $input_buffer setDoNotTouch $kept
-      puts "Repair: slew buffer $slew_name taken off isp_rst_n's pin"
-    }
-  }
-}
-set isp_buffer [[lindex [$isp_net getITerms] 0] getInst]
-set pin_box [$isp_term getBBox]
-$isp_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [[$block getCoreArea] yMin]
-puts "Repair: [$isp_buffer getName] held beside isp_rst_n's pin"
-
 estimate_parasitics -placement
 repair_timing_helper -setup {*}[expr {[info exists ::env(PLACE_REPAIR_ARGS)] ? $::env(PLACE_REPAIR_ARGS) : ""}]

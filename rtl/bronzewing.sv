@@ -66,18 +66,28 @@ module bronzewing #(
   assign isp_rst_n_in_rx = isp_rst_n_in_rx_raw | test_mode;
   assign rx_rst_n_in_isp = rx_rst_n_in_isp_raw | test_mode;
 
+  // Close the receiver port as soon as isp_rst_n asserts. The indication above falls only two or three rx_clk
+  // edges later, and beats taken in between would be flushed with the FIFO.
+  logic isp_rst_n_rx_s;
+  logic isp_rst_n_rx_sync;
+
+  bwx_reset_sync u_isp_reset_rx_sync (
+    .clk        (rx_clk),
+    .rst_n_in   (isp_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (isp_rst_n_rx_s),
+    .rst_n_sync (isp_rst_n_rx_sync)
+  );
+
   logic       fifo_wr_rst_n;
   logic [1:0] fifo_wr_gate_n;
   logic       fifo_rd_rst_n;
 
-  assign fifo_wr_rst_n = rx_rst_n_s & isp_rst_n_in_rx;
+  assign fifo_wr_rst_n = rx_rst_n_s & isp_rst_n_rx_s & isp_rst_n_in_rx;
 
-  // Close the receiver port from the isp_rst_n pin itself, because its indication above falls only two or three
-  // rx_clk edges later, and beats taken in between would be flushed with the FIFO. The indication then holds the
-  // FIFO write side, and with it the ready flop, in reset until two or three rx_clk edges after the ISP domain has
-  // left reset. Gate rx_ready straight from the pin and the synchronizer flop, past the scan bypass, so that both
-  // reach the FIFO's last gate: each path has only 179 ps.
-  assign fifo_wr_gate_n = {isp_rst_n, rx_rst_n_sync};
+  // Gate rx_ready straight from the synchronizer flops, past the scan bypass, to keep the reset-to-port paths short.
+  // rx_rst_n's flop meets the ready flop at the FIFO's last gate, because its path has only 179 ps.
+  assign fifo_wr_gate_n = {isp_rst_n_rx_sync & isp_rst_n_in_rx, rx_rst_n_sync};
   assign fifo_rd_rst_n = isp_rst_n_s & rx_rst_n_in_isp;
 
   // Input FIFO

@@ -48,7 +48,7 @@ module bwx_rx_fifo (
   logic       full_next;
 
   // Gate the registered ready with the resets, which can assert between edges
-  assign wr_ready = ready_q & (&wr_gate_n);
+  assign wr_ready = ready_q & wr_gate_n[0] & wr_gate_n[1];
 
   assign write_accept = wr_valid & wr_ready;
   assign write_count_next = write_count + {4'd0, write_accept};
