@@ -68,10 +68,10 @@ First review
      - Port flops reset synchronously behind the synchronizers keep rx_ready
        and out_valid high at the first edge after a reset is asserted.
      - medium
-     - rx_ready is gated after its flop by the rx reset's asynchronously
-       asserted synchronizer output and by the isp_rst_n pin itself, and
-       out_valid by the ISP reset's synchronizer output. Each of these
-       paths is timed with a bound (case S-2 below).
+     - rx_ready is gated after its flop by both resets, each from the
+       asynchronously asserted output of a reset synchronizer of rx_clk,
+       and out_valid by the ISP reset from its own synchronizer. Each of
+       these paths is timed with a bound (case S-2 below).
      - test=reset_phases (port monitors at random reset phases); the
        stream testbench's test=reset_port (isp_rst_n at several phases of
        rx_clk, no beat taken while it is low)
@@ -131,9 +131,10 @@ Second review
      - The reset of the other domain arrives through a 2-stage synchronizer
        of the destination clock, so it asserts and releases synchronously.
        The FIFO pointers cross through 3 stages, so the reset indication
-       is never later than the pointer that the reset moved. rx_ready is
-       the exception: the isp_rst_n pin closes it at once, because the port
-       must take nothing while the logic behind it is in reset. That fall is
+       is never later than the pointer that the reset moved. rx_ready and
+       the FIFO write side are the exception: a reset synchronizer of
+       rx_clk closes them at once on an ISP reset, because the port must
+       take nothing while the logic behind it is in reset. That fall is
        asynchronous to the receiver, as for rx_rst_n, so the path is timed
        (358 ps from pin to pin), the model holds the arc, and the
        integration notes ask for the reset from a register of rx_clk where

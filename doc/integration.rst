@@ -266,7 +266,7 @@ above.
      -
    * - isp_rst_n, rx_rst_n
      - none
-     - 909 from the pin to any endpoint, no hold check; 1,088 from isp_rst_n to rx_ready
+     - 909 from the pin to any endpoint, no hold check
      -
 
 In shift mode every clocked port takes 40% of the 5.0 ns period, 2,000 ps. The block's
@@ -308,8 +308,8 @@ Each domain has its own active-low reset. A reset is asserted asynchronously, an
 domain leaves reset through a synchronizer on the second clock edge after the pin is
 released.
 It also reaches the other domain through a 2-stage synchronizer of that domain's clock,
-so both its assertion and its release are synchronous there. The isp_rst_n pin also
-closes rx_ready at once, through gates alone. A reset must stay asserted
+so both its assertion and its release are synchronous there. isp_rst_n also closes
+rx_ready and resets the FIFO write side at once, through a reset synchronizer of rx_clk. A reset must stay asserted
 for at least 8 rx_clk cycles (14.5 ns) with both clocks running. While the logic behind
 a port is in reset, rx_ready and out_valid are low and the port takes nothing.
 
@@ -324,8 +324,8 @@ a port is in reset, rx_ready and out_valid are low and the port takes nothing.
        358 ps. The output frame ends there.
      - The whole ISP domain is reset, the registers return to their reset values and
        the grid is marked not loaded (CTRL.GRID_EN is 0). The FIFO write side is reset
-       two or three rx_clk cycles later, and beats accepted before the reset never reach
-       the splitter.
+       at the next rx_clk edge, and beats accepted before the reset never reach the
+       splitter.
    * - rx_rst_n asserted alone
      - rx_ready falls at once, within 179 ps of the pin. out_valid keeps running.
      - Two or three isp_clk cycles later the FIFO read side is emptied and the frame in
@@ -344,8 +344,7 @@ The assertion paths to rx_ready (from both resets) and to out_valid are in the m
 combinational arcs, so your timer follows them into your receiver and remosaic logic. If
 that logic must see the fall at a known edge, assert the reset from a register of the same
 clock. For isp_rst_n into the receiver, that register must meet the 730 ps of a receiver
-input at the pin, because the block takes up to 358 ps of the rx_clk period from the pin to
-rx_ready.
+input at the pin, because the block takes 358 ps of the rx_clk period to rx_ready.
 
 Use this order in the chip:
 

@@ -168,11 +168,10 @@ scan_in[15:8], scan_out[15:8]      south   283 to 301               Under the so
 
 rx_ready sits at the south end of the west edge because an assertion of rx_rst_n must
 reach it within 179 ps: 909 ps of ``set_max_delay`` on the reset ports, less the
-receiver's 730 ps output budget. isp_rst_n's pin lies about 190 um away, and its path to
+receiver's 730 ps output budget. isp_rst_n's pin lies about 190 um away, so its path to
 rx_ready is bounded by 1,088 ps, the receiver period less the 730 ps of a receiver input,
-which leaves 358 ps. Its gate at the FIFO sits in the same corner region, its pin's buffer
-is held beside the pin with no slew buffer ahead of it, and repair buffers the long net
-between them. The supply pins are the M8 and M9 straps.
+which leaves 358 ps. Its rx_clk reset synchronizer is kept in the same corner region. The
+supply pins are the M8 and M9 straps.
 
 
 Power grid
