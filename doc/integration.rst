@@ -266,7 +266,7 @@ above.
      -
    * - isp_rst_n, rx_rst_n
      - none
-     - 909 from the pin to any endpoint, no hold check
+     - 909 from the pin to any endpoint, no hold check; 1,088 from isp_rst_n to rx_ready
      -
 
 In shift mode every clocked port takes 40% of the 5.0 ns period, 2,000 ps. The block's

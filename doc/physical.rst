@@ -520,7 +520,7 @@ holds, a netlist without flops, or fewer than 95% of the functional flops behind
 (``CLOCK_GATING_LIMIT``) makes it fail. ``make check-clock-gating-fails`` moves one flop's
 clock to a net with no driver (``tests/cases/dangling_clock.py``), and in a second copy
 replaces the correction unit's 413 clock gates by buffers
-(``tests/cases/bypass_clock_gates.py``), which leaves 81.8% of the base's flops gated. It
+(``tests/cases/bypass_clock_gates.py``), which leaves 81.7% of the base's flops gated. It
 expects the first copy to fail on that flop and the second on the share. Synthesis also writes its netlist as one module, which
 you count with::
 

@@ -58,19 +58,17 @@ Release 1.2, the compact derivative, changes no RTL.
 
 Release 1.8 opens the freeze for three stream defects, at every level:
 
-- 10292b9: isp_rst_n closes rx_ready and resets the FIFO write side at once, through a
-  second ``bwx_reset_sync`` on rx_clk. Reason: rx_ready stayed high for two or three rx_clk
-  edges after isp_rst_n was asserted, and the beats taken on them were lost, although no
-  port may take a transfer while the logic behind it is in reset.
+- 10292b9 and 6a776fa: isp_rst_n closes rx_ready and resets the FIFO write side at once,
+  through a second ``bwx_reset_sync`` on rx_clk, whose flop meets the ready flop and
+  rx_rst_n's synchronizer flop at the FIFO's last gate. Reason: rx_ready stayed high for two
+  or three rx_clk edges after isp_rst_n was asserted, and the beats taken on them were lost,
+  although no port may take a transfer while the logic behind it is in reset.
 - 10292b9: the window takes a frame of one to three lines as one quad row, first and last.
   Reason: such a frame never ended in the window, and the splitter then held the stream
   until an ISP reset.
 - 10292b9: the splitter decodes nothing for three cycles after a frame start beat. Reason:
   for two cycles it ended lines by the previous frame's WIDTH, so a frame of WIDTH 16 or 24
   cut the next frame's first line.
-- 6a776fa: the FIFO takes the two reset gates of rx_ready as two bits and meets them with
-  the ready flop in one gate. Reason: synthesis had mapped the three-term gate to
-  AOI211x1, a family that the kit update bans, on rx_rst_n's 179 ps path.
 
 Data flow
 ---------
@@ -528,9 +526,10 @@ has an asynchronous one. Each reset also reaches the other domain through a
 2-stage ``bwx_sync`` of that domain's clock, so assertion and release are
 both synchronous there. isp_rst_n has a second ``bwx_reset_sync`` on rx_clk,
 which closes rx_ready and resets the FIFO write side as soon as isp_rst_n is
-asserted, and releases them no earlier than the 2-stage indication. The reset indication takes two or three cycles and
-the FIFO pointer three or four, so a side never reads a pointer that the
-other side's reset has moved before it is held in reset itself.
+asserted, and releases them no earlier than the 2-stage indication. The
+reset indication takes two or three cycles and the FIFO pointer three or
+four, so a side never reads a pointer that the other side's reset has moved
+before it is held in reset itself.
 
 A reset must stay asserted for at least 8 rx_clk cycles, with both clocks
 running.

@@ -35,13 +35,13 @@ the previous frame's last_group.
 Fix
 ---
 
-The isp_rst_n pin gates rx_ready at the FIFO's last gate, an AND3 with the ready flop and
-rx_rst_n's synchronizer flop (commits 10292b9, 6a776fa and f276ba4). The 2-stage indication
-still resets the FIFO write side, and so holds the ready flop low, from two or three rx_clk
-edges after the assertion until two or three after the ISP domain leaves reset. The window
-takes a frame of one to three lines as one quad row, first and last, reading those lines
-alone. The splitter decodes nothing while settings_in_copy, settings_loaded or the new
-settings_compared is high.
+A second ``bwx_reset_sync`` of isp_rst_n on rx_clk asserts with the pin. Its flop gates
+rx_ready at the FIFO's last gate, an AND3 with the ready flop and rx_rst_n's synchronizer
+flop, and its output joins the FIFO write side's reset (commits 10292b9 and 6a776fa). The
+2-stage indication still holds the port closed until two or three rx_clk edges after the
+ISP domain leaves reset. The window takes a frame of one to three lines as one quad row,
+first and last, reading those lines alone. The splitter decodes nothing while
+settings_in_copy, settings_loaded or the new settings_compared is high.
 
 Reset paths to rx_ready
 -----------------------
@@ -56,11 +56,11 @@ placement or global-route parasitics:
 Layout                             rx_rst_n (ps) isp_rst_n (ps) Structure of the isp_rst_n path
 ================================== ============= ============== ==================================
 A: second reset synchronizer on    -44.0 placed  -131.4 placed  Flop placed at the pin, four
-rx_clk, placed freely                                           repeaters after it
+rx_clk, placed freely, 909 ps                                   repeaters after it
 B: as A, in the corner region,     +6.8 placed   +58.2 placed   Long net ahead of the flop
 1,088 ps bound                     +8.8 routed   +61.3 routed
 C: as B, AND3 in the FIFO          +14.7 routed  +80.0 routed   Sign-off: setup +19.2 ps, hold
-                                                                +8.1 ps
+(release 1.8)                                                   +8.1 ps
 D: pin gated, AND4 in the FIFO,    +12.0 placed  -39.9 placed   Input buffer, two BUFx12f,
 909 ps bound                                                    AND4x2 (59.8 ps)
 E: pin gated, AND3 in the FIFO,    +21.0 placed  -23.7 placed   Four inverters, AND3x4 (42.2 ps),
@@ -68,15 +68,17 @@ pin buffer held at the pin         +23.4 routed  -13.9 routed   BUFx4f port buff
 ================================== ============= ============== ==================================
 
 A flop on the path costs its 50 ps from clear to output, and the port buffer and the last
-gate alone take 76 ps, so layout E, with the pin's buffer beside the pin and the wire
-buffered by repair, still misses 179 ps. The fresh clone of commit 1acc81d (layout C with a
-``set_max_delay`` of 1.088 ns) stopped at the base on the sign-off's SDC item: ``fail
-limits/func: set_max_delay: 1.088 (at most 0.909)``. Release 1.8 therefore keeps layout E's
-structure with isp_rst_n's path to rx_ready bounded at 1,088 ps, the receiver period less
-the 730 ps of a receiver input, which leaves 358 ps from pin to pin, and lists the SDC item
-as pending (signoff/pending): the cap leaves no room for a path that the pin plan makes 190
-um long. In the shift mode that path is purely combinational, and the tester holds
-isp_rst_n high, so ``constraints/shift.sdc`` false-paths it.
+gate alone take 76 ps, so even layout E, with gates alone, the pin's buffer beside the pin
+and the wire buffered by repair, missed 179 ps. The fresh clone of commit 1acc81d (layout C
+with a ``set_max_delay`` of 1.088 ns) stopped at the base on the sign-off's SDC item:
+``fail limits/func: set_max_delay: 1.088 (at most 0.909)``. The fresh clone of commit
+7183e1a (layout E with the same bound) stopped at the base on the crossing item, since the
+pin then reaches the FIFO rows' clock gate enables through logic alone: ``fail
+reset/rx_rst_n: isp_rst_n reaches u_rx_fifo.g_row[0].u_row_gate.u_icg.ENA, which is no
+flip-flop`` and 26 more. Release 1.8 therefore keeps layout C, with isp_rst_n's path to
+rx_ready bounded at 1,088 ps, the receiver period less the 730 ps of a receiver input,
+which leaves 358 ps from pin to pin, and lists the SDC item as pending (signoff/pending):
+the cap leaves no room for a path that the pin plan makes 190 um long.
 
 Other flow changes met on the way:
 
@@ -95,6 +97,8 @@ Other flow changes met on the way:
   round is now taken back whole in that case.
 - The hand-off views' Liberty models changed with every layout, and the sign-off's rebuilt
   item failed on the committed copies until each level's views were written again.
+- Layout E's own steps (the pin's slew buffer removed, the pin's buffer held beside the
+  pin, and a shift-mode false path for its purely combinational path) went with it.
 
 Checks of layout C
 ------------------
@@ -112,10 +116,10 @@ Metal-only ECO      +32.2        +10.1        ``make metal-eco``
 =================== ============ ============ ==============================================
 
 ``make check-stream`` passed every test with seeds 1 and 2 at the base and at the functional
-ECO, metal-only ECO, full-rate and eight-macro copies (30 runs in 18 s) on layout C's RTL and
-again on layout E's, and ``check-stream-fails`` failed each test on its own planted defect
-on both. The locked bench passed 16 of 16 items on both. On layout C's RTL the coverage
-and mutant items passed (lines 98.9% and branches 97.7% by the locked bench alone, the same
+ECO, metal-only ECO, full-rate and eight-macro copies (30 runs in 18 s) on the RTL of
+layouts C and E, and ``check-stream-fails`` failed each test on its own planted defect on
+both. The locked bench passed 16 of 16 items on both. On layout C's RTL the coverage and
+mutant items passed (lines 98.9% and branches 97.7% by the locked bench alone, the same
 three survivors as release 1.7).
 
 Not covered
