@@ -102,6 +102,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# The RTL comparison found no partner for these registers in the base of release 1.8 and left what they feed
+# unproved, while make equiv-routed proves the routed netlist equal to the RTL
+[[retimed]]
+registers = ["u_correct.leak_high*"]
+reason = "synthesis recodes the high halves of the leakage products in the correction datapath"
+
 # Frames of one to three lines or of 16 and 24 pixels between legal frames, and isp_rst_n asserted inside a train of
 # packet beats, which the locked bench never draws
 [[extra_bench]]
