@@ -95,12 +95,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# The RTL comparison found no partner for these multi-dimensional registers in the base of release 1.8 and left
-# what they feed unproved, while make equiv-routed proves the routed netlist equal to the RTL
-[[retimed]]
-registers = ["u_correct.leak_high*", "u_correct.leak_low*", "u_correct.pair*", "u_correct.unmix_high*", "u_correct.unmix_low*"]
-reason = "synthesis recodes the split products of the correction datapath's leakage and unmixing stages"
-
 # WIDTH = 8 mod 16 lines, the half word at a line's end and an aborted line with an even group held, which the
 # locked bench never draws
 [[extra_bench]]

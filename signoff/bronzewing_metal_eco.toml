@@ -102,12 +102,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# The RTL comparison found no partner for these multi-dimensional registers in the base of release 1.8 and left
-# what they feed unproved, while make equiv-routed proves the routed netlist equal to the RTL
-[[retimed]]
-registers = ["u_correct.leak_high*", "u_correct.leak_low*", "u_correct.pair*", "u_correct.unmix_high*", "u_correct.unmix_low*"]
-reason = "synthesis recodes the split products of the correction datapath's leakage and unmixing stages"
-
 # Frames of one to three lines or of 16 and 24 pixels between legal frames, and isp_rst_n asserted inside a train of
 # packet beats, which the locked bench never draws
 [[extra_bench]]
