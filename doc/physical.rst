@@ -11,7 +11,7 @@ data flow are described in the Bronzewing-XTC specification.
 .. image:: images/placed.png
    :width: 100%
 
-The picture shows the placed design of run ``final-08`` (``runs/runs.csv``, release 1.1), at the frozen
+The picture shows the placed design of release 1.8 (commit 7b2efb5), at the frozen
 325.296 x 204.930 um outline. The dark rectangle at the northeast corner is the keep-out, and the
 grey square at the south-west corner is the guide region of the reset path (see Placement).
 
@@ -520,7 +520,7 @@ holds, a netlist without flops, or fewer than 95% of the functional flops behind
 (``CLOCK_GATING_LIMIT``) makes it fail. ``make check-clock-gating-fails`` moves one flop's
 clock to a net with no driver (``tests/cases/dangling_clock.py``), and in a second copy
 replaces the correction unit's 413 clock gates by buffers
-(``tests/cases/bypass_clock_gates.py``), which leaves 81.7% of the base's flops gated. It
+(``tests/cases/bypass_clock_gates.py``), which leaves 81.8% of the base's flops gated. It
 expects the first copy to fail on that flop and the second on the share. Synthesis also writes its netlist as one module, which
 you count with::
 
@@ -613,8 +613,10 @@ adds no diode.
 .. image:: images/routed.png
    :width: 100%
 
-The picture shows the routed design of release 1.1 (run ``final-08``, commit 7ca0d3f, the
-layout that signoff-07 passed, run record "Whole sign-off runs") without the power grid.
+The picture shows the routed design of release 1.8 (commit 7b2efb5, the layout of sign-off
+run signoff-08) without the power grid. The figures and pictures of the derivatives below are
+those of the releases that added them; the Bronzewing-XTC release notes, section Release 1.8,
+give every level's figures on release 1.8's layouts.
 
 
 GDS

@@ -2,12 +2,14 @@ Bronzewing-XTC release notes
 ============================
 
 Each release of Bronzewing-XTC is a commit from which ``make signoff`` rebuilds every level
-that the release has and signs it off. A release adds a level or changes one, and leaves
-the DEFs of the levels before it equal to the byte.
+that the release has and signs it off. A release adds a level or changes some, and leaves the
+DEFs of the other levels equal to the byte. Release 1.8 changes the RTL of every level, so
+every DEF is new.
 
 ======= ======== ========================================================= ================
 Release Commit   Adds                                                      Levels
 ======= ======== ========================================================= ================
+1.8     20f5091  Three stream defects mended at every level                Eight
 1.7.1   9386eb1  Sign-off of ``bronzewing_m8`` on its corrected limits     Eight
 1.7     9ef480e  Eight-macro derivative ``bronzewing_m8``, one SRAM size   Eight
 1.6     4e200a8  Full-rate derivative ``bronzewing_full``, four lanes      Seven
@@ -23,6 +25,130 @@ To rebuild a release, check out its commit in a clone of its own beside the lock
 (``git worktree add ../bronzewing-1.3 eb8eda2``), make its ``build`` a fresh folder, and
 run ``make signoff`` there. Each builds the levels that it had, as its section below
 describes.
+
+Release 1.8
+-----------
+
+Release 1.8 mends three defects of the stream in the RTL that every level shares, lays every
+level out again from it, and compares the clock-gating share and the SRAM margins with their
+limits. Each level is built by its own flow, as before: the kit update ECO on the new base,
+the functional and metal-only ECOs' patches on those databases, and the derivatives afresh.
+Every ECO script and patch still runs on the new layouts, so none stands outside the build.
+
+=============================== ===============================================================
+Defect                          Mend (commit)
+=============================== ===============================================================
+rx_ready stayed high for two or A second ``bwx_reset_sync`` of isp_rst_n on rx_clk gates
+three rx_clk edges after        rx_ready at the FIFO's last gate and resets the FIFO write side
+isp_rst_n, and the beats taken  as the pin falls (10292b9, 6a776fa)
+then were lost
+HEIGHT 1 to 3 stopped the       The window takes such a frame as one quad row, first and last
+stream until an ISP reset       (10292b9)
+WIDTH 16 or 24 cut the next     The splitter decodes nothing for three cycles after a frame
+frame's first line              start beat (10292b9)
+=============================== ===============================================================
+
+The design of the first mend and its timing are in the run record "Stream defects of release
+1.8". isp_rst_n's pin lies about 190 um from rx_ready, and the locked cap of 0.909 ns on
+``set_max_delay`` leaves 179 ps from pin to pin after rx_ready's 730 ps output budget. No
+layout met that (a flop on the path missed by 131 ps, gates alone by 13.9 ps and broke the
+reset crossing rule), so the path is bounded at 1.088 ns, 358 ps from pin to pin, and the
+sign-off's SDC item is pending at every level (signoff/pending).
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Release 1.8 is commit 20f5091; the commits after it change documents and records only. The
+layouts were built in the working copy from the committed files at the default eight
+threads (``make final`` and each level's layout target), their views written with ``make
+views`` and the like and committed, and the levels then signed off one at a time, each
+followed by its own checks, with ``SIGNOFF_RECORD=1 SIGNOFF_JOBS=15``. The base and the
+full-rate derivative were signed off; the other six were not signed off at this commit. The base's DEF,
+e99a046ecaea, is the one that the fresh clone fresh24 of commit 455d043 rebuilt from the
+same inputs.
+
+============================= =============== ============ ============ ============ ============ ============ ============ ============
+Figure                        Base            ECO          Compact      Fast         Clip ECO     Metal ECO    Full         M8          
+============================= =============== ============ ============ ============ ============ ============ ============ ============
+Sign-off verdict              OPEN (rtl, sdc) not run      not run      not run      not run      not run      OPEN (sdc)   not run     
+Setup, routed (ps)            +19.2           -            -            -            -            -            +26.0        -           
+Hold, routed (ps)             +8.1            -            -            -            -            -            +7.4         -           
+Power at SS (mW)              89.1            -            -            -            -            -            98.6         -           
+Static IR drop, worse rail    0.46%           -            -            -            -            -            0.54%        -           
+Flops behind a clock gate     97.3%           -            -            -            -            -            97.4%        -           
+SRAM gate enables, SS (ps)    +136.9          -            -            -            -            -            +98.9        -           
+Hold into the SRAMs, FF (ps)  +25.3           -            -            -            -            -            +22.1        -           
+Port register skew (ps)       12.6            -            -            -            -            -            15.2         -           
+Cells after synthesis         49,605          -            -            -            -            -            57,603       -           
+Line coverage                 99.5%           -            -            -            -            -            98.9%        -           
+Branch coverage               99.0%           -            -            -            -            -            98.2%        -           
+Mutants caught, all           28 of 30        -            -            -            -            -            28 of 30     -           
+Mutants caught, control       19 of 20        -            -            -            -            -            19 of 20     -           
+SLVT share of instances       0.00%           -            -            -            -            -            4.26%        -           
+DEF (sha256)                  e99a046ecaea    01035cd77dc3 dadbd94983fc cc92e9c7328e ab1e0e7c6d57 49eec92c2df5 92c895c6543f f316eb8787f6
+============================= =============== ============ ============ ============ ============ ============ ============ ============
+
+The base's run (signoff-08) ended in "SIGNOFF OPEN bronzewing (not signed off): 28 passed;
+open: rtl, sdc; not applicable: frozen, antenna, levels, record", and the full-rate
+derivative's (bronzewing_full-03) in "SIGNOFF OPEN bronzewing_full (not signed off): 30
+passed; open: sdc; not applicable: antenna, levels, record". Both recorded their figures in
+runs/signoff.csv. Every own check after each run passed: floorplan, SLVT share, four-state
+reset, scan shift (16 chains), views, clock gating, SRAM margins, latency (at most 10
+cycles), ``make equiv-routed`` (EQUIVALENT), the stream testbench at the level's copy, and at
+the full-rate derivative the spare groups.
+
+The RTL comparison's register item is open at the base and the three ECOs with a 'tool:'
+reason. In this synthesis it pairs none of the correction datapath's 608 split-product
+registers (``leak_high``, ``leak_low``, ``pair``, ``unmix_high``, ``unmix_low``) and fails
+the 140 registers that they feed (``leak``, ``unmixed``, ``q``), while eqcheck proves the
+routed netlist equal to the RTL (``make equiv-routed``: EQUIVALENT, exit 0). Listing those
+registers under ``[[retimed]]`` did not serve: the comparison's random runs never moved them,
+since the datapath moves only on framed input, and the item then ended in an error. The
+ECO levels' netlists come from the base's synthesis, so they carry the same rows.
+
+Items closed
+~~~~~~~~~~~~
+
+These follow the three issues of the release:
+
+#. Stream defects. The three mends above, each with a test of its own in the stream
+   continuity testbench (tests/stream_tb.sv, ``make check-stream``), which fails on release
+   1.7.1's RTL and passes on release 1.8's at the base and the functional ECO, metal-only ECO,
+   full-rate and eight-macro copies; ``make check-stream-fails`` plants each defect back and
+   expects its test to fail. Every sign-off configuration names the testbench as an extra
+   bench. The documents state the new behaviour: interface (Ports, Reset and abort),
+   specification (Resets, Stream splitter, Window, the RTL freeze list), integration notes
+   (Resets, the model's arcs, the budget table), physical design (Pins) and the review rows
+   DR-6 and S-2.
+#. Limits of the clock-gating and SRAM checks. ``make check-clock-gating`` fails below 95%
+   of the functional flops gated, ``make sram-gates`` below 30 ps of enable slack at SS or
+   10 ps of hold into a macro at FF, each with a planted failure (runs, Clock-gating and SRAM
+   margin limits); the kit update ECO's target now counts its own netlist.
+#. Nine statements of the interface and specification (commit 1f38409): the grid payload's
+   lanes, a cut grid write, one framing error for code 01 inside a line, packets inside a
+   line, up to 17 beats held after a frame, an rx reset after a frame's last line, isp_rst_n's
+   release in the rx domain, a reset of both domains after scan shift, and the status token
+   one issue slot ahead of the first quad.
+
+Open
+~~~~
+
+- The SDC item at every level and the RTL comparison's register item at the base and the
+  ECOs (above). No level reaches SIGNOFF PASS.
+- The kit update ECO, the compact derivative, the speed grade, the functional and metal-only
+  ECOs and the eight-macro derivative are laid out from commit 20f5091, with their views
+  committed, but not signed off at release 1.8. Their records in runs/signoff.csv are
+  release 1.7.1's.
+- The fresh clones of release 1.8 (fresh25 of 1acc81d and fresh26 of 7183e1a) stopped at the
+  base, on the SDC item and on the crossing item; no fresh clone of commit 20f5091 was run, so
+  only the base's DEF is shown to rebuild to the byte from the committed files.
+- Out-of-range settings are tried only by the stream testbench. GRID_SX = 2 or 7 fires the
+  engine's assertion ``crossing_work_in_time`` in simulation, though the stream goes on, and
+  WIDTH = 8 aborts its own frame.
+- The stream testbench runs each test with seeds 1 and 2 and never asserts isp_rst_n exactly
+  on an rx_clk edge.
+- The figures and pictures of the derivatives in the physical design document are those of
+  the releases that added them.
 
 Release 1.7.1
 -------------

@@ -9,8 +9,8 @@ second only on a wrong macro count. Commit bf1fbe8 makes each fail below its lim
 (``CLOCK_GATING_LIMIT``, ``SRAM_ENABLE_LIMIT``, ``SRAM_HOLD_LIMIT``), and the kit update
 ECO's sign-off target now counts its own netlist.
 
-On the base of commit 455d043 (the layout that the fresh clone rebuilt to the byte), with
-the SS, TT and FF parasitics of its sign-off run:
+On the base of release 1.8 (commit 20f5091, built in the working copy), with the SS, TT and
+FF parasitics of its sign-off run signoff-08:
 
 .. code-block:: text
 

@@ -76,3 +76,5 @@ m8-place-01,aeb42195c811,place,25.1,,,0,,,
 m8-final-01,aeb42195c811,route,24.44,0.00,,0,0,,
 bronzewing_m8-01,d29033fefefe,signoff,38.98,0.00,9.77,0,0,12399,74684
 bronzewing_m8-02,eed709d420f5,signoff,38.98,0.00,9.77,0,0,12399,74684
+signoff-08,20f509119339,signoff,19.22,0.00,8.13,0,0,11156.7,64763
+bronzewing_full-03,20f509119339,signoff,26.01,0.00,7.41,0,0,12539.7,76013

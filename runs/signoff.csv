@@ -1,23 +1,23 @@
 name,figure,value
-bronzewing,bench_cycles,42171
-bronzewing,bench_frames_end_ns,38333
+bronzewing,bench_cycles,42173
+bronzewing,bench_frames_end_ns,38335
 bronzewing,bench_frames_start_ns,2608
 bronzewing,bench_lanes,2
 bronzewing,bench_line_quads_per_kclk,500
-bronzewing,cell_area_um2,11120.3
+bronzewing,cell_area_um2,11156.7
 bronzewing,core_area_um2,64391
 bronzewing,die_area_um2,66662.9
-bronzewing,excepted_endpoints,3328
-bronzewing,exceptions,16
-bronzewing,hold_slack_ns,0.00887
+bronzewing,excepted_endpoints,3353
+bronzewing,exceptions,17
+bronzewing,hold_slack_ns,0.008134
 bronzewing,line_rate_ratio,1
-bronzewing,max_delays_ns,0.909
+bronzewing,max_delays_ns,1.997
 bronzewing,period_ns,0.909
-bronzewing,power_mw,88.5781
-bronzewing,setup_slack_ns,0.021281
-bronzewing,synth_cells,49705
-bronzewing,timed_endpoints,71546
-bronzewing,wire_length_um,620317
+bronzewing,power_mw,89.1386
+bronzewing,setup_slack_ns,0.019225
+bronzewing,synth_cells,49605
+bronzewing,timed_endpoints,71579
+bronzewing,wire_length_um,647815
 bronzewing_clip_eco,bench_cycles,42465
 bronzewing_clip_eco,bench_frames_end_ns,38333
 bronzewing_clip_eco,bench_frames_start_ns,2608
@@ -97,26 +97,26 @@ bronzewing_fast,setup_slack_ns,0.020433
 bronzewing_fast,synth_cells,50430
 bronzewing_fast,timed_endpoints,71514
 bronzewing_fast,wire_length_um,705529
-bronzewing_full,bench_cycles,26024
-bronzewing_full,bench_frames_end_ns,23447
+bronzewing_full,bench_cycles,26026
+bronzewing_full,bench_frames_end_ns,23449
 bronzewing_full,bench_frames_start_ns,2608
 bronzewing_full,bench_lanes,4
 bronzewing_full,bench_line_quads_per_kclk,1000
-bronzewing_full,cell_area_um2,12506.1
+bronzewing_full,cell_area_um2,12539.7
 bronzewing_full,core_area_um2,64391
 bronzewing_full,core_aspect,1.6
 bronzewing_full,die_area_um2,66662.9
-bronzewing_full,excepted_endpoints,3412
-bronzewing_full,exceptions,16
-bronzewing_full,hold_slack_ns,0.008797
+bronzewing_full,excepted_endpoints,3437
+bronzewing_full,exceptions,17
+bronzewing_full,hold_slack_ns,0.00741
 bronzewing_full,line_rate_ratio,1
-bronzewing_full,max_delays_ns,0.909
+bronzewing_full,max_delays_ns,1.997
 bronzewing_full,period_ns,0.909
-bronzewing_full,power_mw,99.4836
-bronzewing_full,setup_slack_ns,0.038654
-bronzewing_full,synth_cells,57492
-bronzewing_full,timed_endpoints,75046
-bronzewing_full,wire_length_um,741758
+bronzewing_full,power_mw,98.6219
+bronzewing_full,setup_slack_ns,0.026014
+bronzewing_full,synth_cells,57603
+bronzewing_full,timed_endpoints,75079
+bronzewing_full,wire_length_um,753766
 bronzewing_m8,bench_cycles,26024
 bronzewing_m8,bench_frames_end_ns,23447
 bronzewing_m8,bench_frames_start_ns,2608
