@@ -216,8 +216,7 @@ derivative's to that of full-final-01 (b507c6bde772). Every own check after the 
 passed (floorplan, SLVT 3.64%, four-state reset, scan shift, views, clock gating 97.4%, SRAM
 gates, latency of at most 10 cycles, the routed equivalence proof, no banned instance, 660
 spares in 60 groups, the macro count with its fault, the half-word bench), and ``git status
---porcelain`` printed nothing at the end. The other six levels were not rebuilt; the fresh
-clone of every level comes with release 1.8.
+--porcelain`` printed nothing at the end. The other six levels were not rebuilt.
 
 Items closed
 ~~~~~~~~~~~~
@@ -272,7 +271,6 @@ Open points
 - The parts of the power attribution that are not separated (item 5).
 - Three mutants survive as at release 1.6.
 - The half-word testbench runs each of its two tests with one seed.
-- The whole nine-level fresh-clone run comes with release 1.8.
 
 Release 1.7
 -----------
