@@ -14,10 +14,13 @@ KIT_STAMP := build/$(DESIGN)/stamps/kit.sha
 
 ifeq ($(LEVEL),compact)
 LEVEL_NAME := $(DESIGN)_compact
-FLOW_CONFIG := flow/compact.mk
-LEVEL_CONFIG := flow/config.mk flow/compact.mk
+FLOW_CONFIG := flow/compact_repair.mk
+LEVEL_CONFIG := flow/config.mk flow/compact.mk flow/compact_repair.mk
+LEVEL_PLACE := flow/repair_price.tcl
 PLATFORM_PATH := $(KIT_DIR)/asap7
 LEVEL_KIT := $(KIT_DIR)/changes.txt
+# Layout and views use SLVT beside RVT and LVT; synthesis maps RVT and LVT as the base does
+LAYOUT_VT := RVT LVT SLVT
 UTIL_BAND ?= 64.5 65.5
 else ifeq ($(LEVEL),fast)
 LEVEL_NAME := $(DESIGN)_fast
