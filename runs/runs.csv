@@ -78,3 +78,14 @@ bronzewing_m8-01,d29033fefefe,signoff,38.98,0.00,9.77,0,0,12399,74684
 bronzewing_m8-02,eed709d420f5,signoff,38.98,0.00,9.77,0,0,12399,74684
 signoff-08,20f509119339,signoff,19.22,0.00,8.13,0,0,11156.7,64763
 bronzewing_full-03,20f509119339,signoff,26.01,0.00,7.41,0,0,12539.7,76013
+bronzewing_m8-04,20f509119339,signoff,38.13,0.00,8.55,0,0,12446.1,75356
+bronzewing_eco-03,20f509119339,signoff,13.46,0.00,9.92,0,0,11158.0,64779
+bronzewing_clip_eco-05,20f509119339,signoff,32.79,0.00,10.06,0,0,11241.1,65471
+bronzewing_metal_eco-02,20f509119339,signoff,32.16,0.00,10.05,0,0,11241.1,65471
+bronzewing_fast-03,20f509119339,signoff,14.12,0.00,9.51,0,0,11413.7,69016
+bronzewing_compact-02,20f509119339,signoff,-39.02,-119.50,8.89,0,0,11257.4,66348
+base-keep-01,none,signoff,-1.72,-1.72,,0,,,
+base-keep-02,none,route,-33.04,,,,,,
+compact-price-01,none,route,-15.80,,,,,,
+compact-final-04,8674eb70d20d,route,41.08,0.00,,0,0,,
+bronzewing_compact-03,8674eb70d20d,signoff,41.95,0.00,7.57,0,0,11261.0,67011
