@@ -16,7 +16,7 @@ ifeq ($(LEVEL),compact)
 LEVEL_NAME := $(DESIGN)_compact
 FLOW_CONFIG := flow/compact_repair.mk
 LEVEL_CONFIG := flow/config.mk flow/compact.mk flow/compact_repair.mk
-LEVEL_PLACE := flow/repair_price.tcl
+LEVEL_PLACE := tools/repair_price.tcl
 PLATFORM_PATH := $(KIT_DIR)/asap7
 LEVEL_KIT := $(KIT_DIR)/changes.txt
 # Layout and views use SLVT beside RVT and LVT; synthesis maps RVT and LVT as the base does
