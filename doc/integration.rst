@@ -576,10 +576,14 @@ isp_clk period                  0.800 ns (1.25 GHz)            0.909 ns (1.1 GHz
 rx_clk period in the            1.600 ns (625 MHz)             1.818 ns (550 MHz)
 constraints and views
 Throughput                      625 million quads a second     550 million quads a second
-SLVT cells                      10.47% of the instances        none
-Power at SS over the workload   94.6 mW, 2.41 mW of it         88.9 mW
-                                leakage
+SLVT cells                      13.84% of the instances        9.80% of the instances
+Power at SS over the workload   94.3 mW, 2.55 mW of it         90.6 mW, 2.38 mW of it
+                                leakage                        leakage
 =============================== ============================== ===============================
+
+The SLVT share and the power are those of release 1.8's sign-off runs, bronzewing_fast-03 and
+bronzewing_compact-03. The speed grade is synthesized with SLVT cells allowed; the compact
+derivative is synthesized in RVT and LVT, and since release 1.8 its repairs may also use SLVT.
 
 The receiver's rate in the chip stays 550 MHz. The bench clocks the receiver at twice the
 ISP period, so at this grade it judges function with the receiver at 625 MHz, and the

@@ -940,6 +940,15 @@ cone, but in the derivative it rebuilt 102, and in the first sign-off run
 (``compact-try1``) 140 registers of ``u_correct`` then failed the register-by-register
 comparison with the RTL while the equivalence proof passed.
 
+Since release 1.8 the level's own settings, ``flow/compact_repair.mk``, which the speed grade
+does not read, also give the repairs SLVT cells beside RVT and LVT and a lower price of area
+(the hook ``tools/repair_price.tcl``). The first layout of release 1.8's RTL missed setup by
+39.0 ps at sign-off on the correction unit's unmixing sums (``bronzewing_compact-02``): the
+repair after global routing had stopped at -57.2 ps on the price of area with 130% of the
+cells' area free, and the lower price alone left -34.8 ps. Synthesis still maps RVT and LVT,
+and RVT stays first for flops, clock buffers, taps and fill (run record "Stream defects of
+release 1.8", section Sign-off of every level).
+
 The placement repair ends at -33.9 ps at SS with ideal clocks (``make LEVEL=compact timing``,
 ``u_correct/unmixed[57]``), within the -45 ps that the base allows itself there, and the
 repair after the clock tree closes it. At global route the layout had no overflow, 16.9% of

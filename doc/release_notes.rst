@@ -9,7 +9,7 @@ every DEF is new.
 ======= ======== ========================================================= ================
 Release Commit   Adds                                                      Levels
 ======= ======== ========================================================= ================
-1.8     20f5091  Three stream defects mended at every level                Eight
+1.8     abe9806  Three stream defects mended at every level                Eight
 1.7.1   9386eb1  Sign-off of ``bronzewing_m8`` on its corrected limits     Eight
 1.7     9ef480e  Eight-macro derivative ``bronzewing_m8``, one SRAM size   Eight
 1.6     4e200a8  Full-rate derivative ``bronzewing_full``, four lanes      Seven
@@ -58,53 +58,63 @@ sign-off's SDC item is pending at every level (signoff/pending).
 Sign-off runs
 ~~~~~~~~~~~~~
 
-Release 1.8 is commit 20f5091; the commits after it change documents and records only. The
-layouts were built in the working copy from the committed files at the default eight
-threads (``make final`` and each level's layout target), their views written with ``make
-views`` and the like and committed, and the levels then signed off one at a time, each
-followed by its own checks, with ``SIGNOFF_RECORD=1 SIGNOFF_JOBS=15``. The base and the
-full-rate derivative were signed off; the other six were not signed off at this commit. The base's DEF,
-e99a046ecaea, is the one that the fresh clone fresh24 of commit 455d043 rebuilt from the
-same inputs.
+Release 1.8 is commit abe9806; the commits after it change documents and records only. The
+layouts were built in the working copy from the committed files at the default eight threads
+(``make final`` and each level's layout target), their views written with ``make views`` and
+the like and committed, and the levels then signed off one at a time, each followed by its own
+checks, with ``SIGNOFF_RECORD=1 SIGNOFF_JOBS=15``. Seven levels' layouts come from the inputs
+of commit 20f5091, which later commits leave as they were. The compact derivative's layout of
+20f5091 missed setup by 39.0 ps at sign-off (bronzewing_compact-02), and commit 8674eb7 gives
+its repairs SLVT cells and a lower price of area (run record "Stream defects of release 1.8",
+section Sign-off of every level); abe9806 moves that hook into tools/, and the level's DEF
+stays 3ca59bfe7621. A fresh clone of abe9806 with an empty HOME and an empty build folder (run
+fresh28) built every level's layout in 17 min 47 s at the default eight threads, the
+metal-only ECO from the functional ECO's parasitics of ``signoff run --only
+slack,electrical``, and every DEF came out equal to the byte to the table's, with an empty
+``git status --porcelain`` at the end; it ran no sign-off.
 
-============================= =============== ============ ============ ============ ============ ============ ============ ============
-Figure                        Base            ECO          Compact      Fast         Clip ECO     Metal ECO    Full         M8          
-============================= =============== ============ ============ ============ ============ ============ ============ ============
-Sign-off verdict              OPEN (rtl, sdc) not run      not run      not run      not run      not run      OPEN (sdc)   not run     
-Setup, routed (ps)            +19.2           -            -            -            -            -            +26.0        -           
-Hold, routed (ps)             +8.1            -            -            -            -            -            +7.4         -           
-Power at SS (mW)              89.1            -            -            -            -            -            98.6         -           
-Static IR drop, worse rail    0.46%           -            -            -            -            -            0.54%        -           
-Flops behind a clock gate     97.3%           -            -            -            -            -            97.4%        -           
-SRAM gate enables, SS (ps)    +136.9          -            -            -            -            -            +98.9        -           
-Hold into the SRAMs, FF (ps)  +25.3           -            -            -            -            -            +22.1        -           
-Port register skew (ps)       12.6            -            -            -            -            -            15.2         -           
-Cells after synthesis         49,605          -            -            -            -            -            57,603       -           
-Line coverage                 99.5%           -            -            -            -            -            98.9%        -           
-Branch coverage               99.0%           -            -            -            -            -            98.2%        -           
-Mutants caught, all           28 of 30        -            -            -            -            -            28 of 30     -           
-Mutants caught, control       19 of 20        -            -            -            -            -            19 of 20     -           
-SLVT share of instances       0.00%           -            -            -            -            -            4.26%        -           
-DEF (sha256)                  e99a046ecaea    01035cd77dc3 dadbd94983fc cc92e9c7328e ab1e0e7c6d57 49eec92c2df5 92c895c6543f f316eb8787f6
-============================= =============== ============ ============ ============ ============ ============ ============ ============
+============================ =============== ============ =============== ============ =============== ============ ============ ============
+Figure                       Base            ECO          Compact         Fast         Clip ECO        Metal ECO    Full         M8
+============================ =============== ============ =============== ============ =============== ============ ============ ============
+Sign-off verdict             OPEN (rtl, sdc) OPEN (sdc)   OPEN (rtl, sdc) OPEN (sdc)   OPEN (rtl, sdc) OPEN (sdc)   OPEN (sdc)   OPEN (sdc)
+Setup, routed (ps)           +19.2           +13.5        +42.0           +14.1        +32.8           +32.2        +26.0        +38.1
+Hold, routed (ps)            +8.1            +9.9         +7.6            +9.5         +10.1           +10.1        +7.4         +8.6
+Power at SS (mW)             89.1            89.4         90.6            94.3         89.5            89.5         98.6         94.7
+Static IR drop, worse rail   0.46%           0.47%        1.04%           1.06%        0.47%           0.47%        0.54%        0.52%
+Flops behind a clock gate    97.3%           97.3%        97.3%           96.7%        97.3%           97.3%        97.4%        97.4%
+SRAM gate enables, SS (ps)   +136.9          +120.2       +153.5          +71.1        +118.9          +118.9       +98.9        +97.3
+Hold into the SRAMs, FF (ps) +25.3           +26.9        +18.6           +18.1        +26.9           +26.9        +22.1        +22.1
+Port register skew (ps)      12.6            13.3         20.1            13.7         14.1            14.1         15.2         13.4
+Cells after synthesis        49,605          49,605       49,844          50,493       49,620          49,643       57,603       58,682
+Line coverage                99.5%           99.5%        99.5%           99.5%        99.5%           99.5%        98.9%        98.9%
+Branch coverage              99.0%           99.0%        99.0%           99.0%        98.8%           98.8%        98.2%        98.3%
+Mutants caught, all          28 of 30        28 of 30     28 of 30        28 of 30     28 of 30        28 of 30     28 of 30     28 of 30
+Mutants caught, control      19 of 20        19 of 20     19 of 20        19 of 20     19 of 20        19 of 20     19 of 20     19 of 20
+SLVT share of instances      0.00%           0.00%        9.80%           13.84%       0.11%           0.11%        4.26%        3.22%
+DEF (sha256)                 e99a046ecaea    01035cd77dc3 3ca59bfe7621    cc92e9c7328e ab1e0e7c6d57    49eec92c2df5 92c895c6543f f316eb8787f6
+============================ =============== ============ =============== ============ =============== ============ ============ ============
 
-The base's run (signoff-08) ended in "SIGNOFF OPEN bronzewing (not signed off): 28 passed;
-open: rtl, sdc; not applicable: frozen, antenna, levels, record", and the full-rate
-derivative's (bronzewing_full-03) in "SIGNOFF OPEN bronzewing_full (not signed off): 30
-passed; open: sdc; not applicable: antenna, levels, record". Both recorded their figures in
-runs/signoff.csv. Every own check after each run passed: floorplan, SLVT share, four-state
-reset, scan shift (16 chains), views, clock gating, SRAM margins, latency (at most 10
-cycles), ``make equiv-routed`` (EQUIVALENT), the stream testbench at the level's copy, and at
-the full-rate derivative the spare groups.
+Every run ended in SIGNOFF OPEN: at every level on the SDC row, and at the base, the
+functional ECO and the compact derivative on the RTL comparison's register row as well; every
+other item passed. Every own check after each run passed: floorplan, SLVT share, four-state
+reset, scan shift (16 chains), views, clock gating, SRAM margins, latency (at most 10 cycles),
+the routed netlist's proof where the level has it, the stream testbench at the level's copy,
+and each ECO's and derivative's own checks (banned cells, frozen cells, change reports, spare
+groups, connections, mask list). The base's run folder was emptied by the stopped trial
+base-keep-01, so its column is signoff-08's, as recorded in runs/signoff.csv.
 
-The RTL comparison's register item is open at the base and the three ECOs with a 'tool:'
-reason. In this synthesis it pairs none of the correction datapath's 608 split-product
-registers (``leak_high``, ``leak_low``, ``pair``, ``unmix_high``, ``unmix_low``) and fails
-the 140 registers that they feed (``leak``, ``unmixed``, ``q``), while eqcheck proves the
-routed netlist equal to the RTL (``make equiv-routed``: EQUIVALENT, exit 0). Listing those
-registers under ``[[retimed]]`` did not serve: the comparison's random runs never moved them,
-since the datapath moves only on framed input, and the item then ended in an error. The
-ECO levels' netlists come from the base's synthesis, so they carry the same rows.
+The RTL comparison's register item is open at three levels with a 'tool:' reason. At the
+base, the functional ECO and the compact derivative's layout of 8674eb7 it pairs none of the
+correction datapath's 608 split-product registers (``leak_high``, ``leak_low``, ``pair``,
+``unmix_high``, ``unmix_low``) and fails the 140 registers that they feed (``leak``,
+``unmixed``, ``q``). At the kit update and metal-only ECOs, whose netlists hold the same logic,
+and at the compact derivative's layout of 20f5091 it pairs them and passes, so neither the
+logic nor the base's 278 cones rebuilt in placement decide it. Listing the registers under
+``[[retimed]]`` did not serve: the comparison's random runs never moved them, since the
+datapath moves only on framed input, and the item then ended in an error. eqcheck stands in:
+``make equiv-routed`` (EQUIVALENT) at the base and the compact derivative, and at the
+functional ECO ``make LEVEL=clip_eco equiv-synth`` (the patched RTL against the level's
+synthesized netlist) with the sign-off's equiv item (the routed netlist against that netlist).
 
 Items closed
 ~~~~~~~~~~~~
@@ -133,15 +143,13 @@ These follow the three issues of the release:
 Open
 ~~~~
 
-- The SDC item at every level and the RTL comparison's register item at the base and the
-  ECOs (above). No level reaches SIGNOFF PASS.
-- The kit update ECO, the compact derivative, the speed grade, the functional and metal-only
-  ECOs and the eight-macro derivative are laid out from commit 20f5091, with their views
-  committed, but not signed off at release 1.8. Their records in runs/signoff.csv are
-  release 1.7.1's.
-- The fresh clones of release 1.8 (fresh25 of 1acc81d and fresh26 of 7183e1a) stopped at the
-  base, on the SDC item and on the crossing item; no fresh clone of commit 20f5091 was run, so
-  only the base's DEF is shown to rebuild to the byte from the committed files.
+- The SDC item at every level and the RTL comparison's register item at the base, the
+  functional ECO and the compact derivative (above). No level reaches SIGNOFF PASS.
+- The base's column is the run of 20f5091 (signoff-08); its run folder did not survive a
+  trial of the base with the logic kept (base-keep-01), which missed its clock by 1.7 ps and
+  was not kept.
+- No fresh clone ran release 1.8's sign-off: fresh28 rebuilt the layouts alone, and the
+  sign-off runs were made in the working copy on the same DEFs.
 - Out-of-range settings are tried only by the stream testbench. GRID_SX = 2 or 7 fires the
   engine's assertion ``crossing_work_in_time`` in simulation, though the stream goes on, and
   WIDTH = 8 aborts its own frame.

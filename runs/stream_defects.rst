@@ -122,6 +122,70 @@ both. The locked bench passed 16 of 16 items on both. On layout C's RTL the cove
 mutant items passed (lines 98.9% and branches 97.7% by the locked bench alone, the same
 three survivors as release 1.7).
 
+Sign-off of every level
+-----------------------
+
+Each level was signed off with ``SIGNOFF_RECORD=1`` and 15 jobs, one run at a time, each
+followed by its own checks. Seven levels ran on the layouts of commit 20f5091; the compact
+derivative missed its clock there and was laid out again at commit 8674eb7:
+
+======================== ======= ===================== ==========================================
+Run                      Layout  Verdict               Open or failed
+======================== ======= ===================== ==========================================
+signoff-08               20f5091 SIGNOFF OPEN          rtl, sdc
+bronzewing_full-03       20f5091 SIGNOFF OPEN          sdc
+bronzewing_m8-04         20f5091 SIGNOFF OPEN          sdc
+bronzewing_eco-03        20f5091 SIGNOFF OPEN          sdc
+bronzewing_clip_eco-05   20f5091 SIGNOFF OPEN          rtl, sdc
+bronzewing_metal_eco-02  20f5091 SIGNOFF OPEN          sdc
+bronzewing_compact-02    20f5091 SIGNOFF FAIL          slack (-39.0 ps, 8 endpoints); sdc open
+bronzewing_fast-03       20f5091 SIGNOFF OPEN          sdc
+bronzewing_compact-03    8674eb7 SIGNOFF OPEN          rtl, sdc
+======================== ======= ===================== ==========================================
+
+The RTL comparison's register item
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the base (signoff-08, and again alone with ``--only rtl``) and at the functional ECO
+(bronzewing_clip_eco-05) the comparison found no partner for the correction unit's 608
+split-product registers and failed the 140 registers that they feed. At the kit update ECO and
+the metal-only ECO, whose netlists hold the same logic, it paired them and passed (at the kit
+update ECO with 817 compare points left to its random runs). The base's placement repair had
+rebuilt 278 cones of logic, which the compact derivative's closure of release 1.2 and
+signoff-06 had tied to this failure, so the base was laid out again with ``-skip_pin_swap`` in
+its placement repair (base-keep-01): no cone was rebuilt, but the sign-off's slack item found
+-1.7 ps on ``u_correct/unmixed[72]`` and the run was stopped. A lower price of area in the
+repair as well (base-keep-02) gave -33.0 ps in the flow's final report. The base was then
+built back to DEF e99a046ecaea, and that trial is not kept. The compact derivative's netlists
+then showed that rebuilt cones do not decide the item: its layout of 20f5091, with no cone
+rebuilt, passed it (bronzewing_compact-02), and its layout of 8674eb7, also with none rebuilt,
+failed it in the same way (608 registers without a partner). The rows of signoff/pending carry
+a 'tool:' reason at the base, the functional ECO and the compact derivative, and their
+stand-ins are ``make equiv-routed`` at the base (EQUIVALENT), ``make LEVEL=compact
+equiv-routed`` at the compact derivative, and at the functional ECO ``make LEVEL=clip_eco
+equiv-synth`` (the patched RTL against the level's synthesized netlist, EQUIVALENT) with the
+sign-off's own equiv item (the routed netlist against that netlist, 15,789 of 15,789 registers
+proved). ``make equiv-routed`` on the kit update ECO's database was EQUIVALENT as well. ``make
+LEVEL=clip_eco equiv-routed`` ended INCONCLUSIVE (exit 2), with the patched synthesis's stages
+as hints (26 min) and with the base's (11 min), as at release 1.4.
+
+Compact derivative
+~~~~~~~~~~~~~~~~~~
+
+bronzewing_compact-02 missed setup at SS by 39.0 ps on eight endpoints, from
+``u_correct/unmix_low`` to ``u_correct/unmixed`` (24 cells deep); the flow's final report had
+read -42.7 ps. The repair after global routing had stopped at -57.2 ps with 14,694 um2 of the
+core free (130% of the cells' area), because further steps gained less than their area at the
+default price, and it keeps the synthesized logic. A lower price of area with the ends within
+reach closed as well (the hook ``tools/repair_price.tcl``, run compact-price-01) took the
+final report to -15.8 ps, still missing. With SLVT cells for the repairs as well, as the speed
+grade, the full-rate and eight-macro derivatives have (``flow/compact_repair.mk``, commit
+8674eb7, run compact-final-04), the final report read +41.1 ps and the sign-off +42.0 ps of
+setup and +7.6 ps of hold (bronzewing_compact-03), with 9.80% SLVT instances and 90.6 mW at
+SS. Commit abe9806 moved the hook into tools/, and ``make LEVEL=compact final`` then rebuilt
+the DEF to the same bytes (3ca59bfe7621). The speed grade, which shares ``flow/compact.mk``,
+keeps its own settings and its layout.
+
 Not covered
 -----------
 
