@@ -27,8 +27,12 @@ macro_mw.fakeram7_256x256 = 8.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# Longest set_max_delay: isp_rst_n's assertion path to rx_ready, 1.088 ns, the receiver period
+# (1.818 ns) less the 730 ps of a receiver input outside the block, because the reset pin lies on
+# the south edge about 190 um from rx_ready. rx_rst_n's paths keep 0.909 ns, and every crossing
+# into or out of isp_clk keeps the ISP period.
 [timing]
-max_delay_ns = 0.909
+max_delay_ns = 1.088
 
 [[timing.clock]]
 name = "isp_clk"
