@@ -89,3 +89,11 @@ base-keep-02,none,route,-33.04,,,,,,
 compact-price-01,none,route,-15.80,,,,,,
 compact-final-04,8674eb70d20d,route,41.08,0.00,,0,0,,
 bronzewing_compact-03,8674eb70d20d,signoff,41.95,0.00,7.57,0,0,11261.0,67011
+signoff-09,a2f45c10c6ce,signoff,19.22,0.00,8.13,0,0,11156.7,64763
+bronzewing_full-04,a2f45c10c6ce,signoff,26.01,0.00,7.41,0,0,12539.7,76013
+bronzewing_m8-05,a2f45c10c6ce,signoff,38.13,0.00,8.55,0,0,12446.1,75356
+bronzewing_eco-04,a2f45c10c6ce,signoff,13.46,0.00,9.92,0,0,11158.0,64779
+bronzewing_clip_eco-06,a2f45c10c6ce,signoff,32.79,0.00,10.06,0,0,11241.1,65471
+bronzewing_metal_eco-03,a2f45c10c6ce,signoff,32.16,0.00,10.05,0,0,11241.1,65471
+bronzewing_compact-04,a2f45c10c6ce,signoff,41.95,0.00,7.57,0,0,11261.0,67011
+bronzewing_fast-04,a2f45c10c6ce,signoff,14.12,0.00,9.51,0,0,11413.7,69016

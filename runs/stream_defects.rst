@@ -77,8 +77,10 @@ pin then reaches the FIFO rows' clock gate enables through logic alone: ``fail
 reset/rx_rst_n: isp_rst_n reaches u_rx_fifo.g_row[0].u_row_gate.u_icg.ENA, which is no
 flip-flop`` and 26 more. Release 1.8 therefore keeps layout C, with isp_rst_n's path to
 rx_ready bounded at 1,088 ps, the receiver period less the 730 ps of a receiver input,
-which leaves 358 ps from pin to pin, and lists the SDC item as pending (signoff/pending):
-the cap leaves no room for a path that the pin plan makes 190 um long.
+which leaves 358 ps from pin to pin. Release 1.8 listed the SDC item as pending, since the
+cap left no room for a path that the pin plan makes 190 um long. The limits of release 1.8.1
+cap ``set_max_delay`` at 1.088 ns, and the item passes (section Sign-off on the limits of
+release 1.8.1).
 
 Other flow changes met on the way:
 
@@ -185,6 +187,33 @@ setup and +7.6 ps of hold (bronzewing_compact-03), with 9.80% SLVT instances and
 SS. Commit abe9806 moved the hook into tools/, and ``make LEVEL=compact final`` then rebuilt
 the DEF to the same bytes (3ca59bfe7621). The speed grade, which shares ``flow/compact.mk``,
 keeps its own settings and its layout.
+
+Sign-off on the limits of release 1.8.1
+---------------------------------------
+
+The limits were copied again with ``max_delay_ns = 1.088``, and the SDC item's pending rows
+were removed (commit a2f45c1). Each level was then signed off at that commit on its release
+1.8 layout, with ``SIGNOFF_RECORD=1`` and 15 jobs, one run at a time, each followed by its own
+checks:
+
+============== ======================= =======================================================================
+Level          Run                     Verdict
+============== ======================= =======================================================================
+Base           signoff-09              SIGNOFF OPEN bronzewing (not signed off): 29 passed; open: rtl
+Kit update ECO bronzewing_eco-04       SIGNOFF PASS bronzewing_eco: 31 passed
+Compact        bronzewing_compact-04   SIGNOFF OPEN bronzewing_compact (not signed off): 29 passed; open: rtl
+Speed grade    bronzewing_fast-04      SIGNOFF PASS bronzewing_fast: 30 passed
+Functional ECO bronzewing_clip_eco-06  SIGNOFF OPEN bronzewing_clip_eco (not signed off): 30 passed; open: rtl
+Metal-only ECO bronzewing_metal_eco-03 SIGNOFF PASS bronzewing_metal_eco: 31 passed
+Full-rate      bronzewing_full-04      SIGNOFF PASS bronzewing_full: 31 passed
+Eight-macro    bronzewing_m8-05        SIGNOFF PASS bronzewing_m8: 31 passed
+============== ======================= =======================================================================
+
+The SDC item passed at every level, 23 of 23 at the base. Every DEF was equal to the byte to
+release 1.8's, every figure came out as recorded at release 1.8, so runs/signoff.csv did not
+change, and every own check passed. The RTL comparison's register item failed as before at
+the base, the functional ECO and the compact derivative, and stays pending there with its
+stand-ins.
 
 Not covered
 -----------
