@@ -344,7 +344,9 @@ The assertion paths to rx_ready (from both resets) and to out_valid are in the m
 combinational arcs, so your timer follows them into your receiver and remosaic logic. If
 that logic must see the fall at a known edge, assert the reset from a register of the same
 clock. For isp_rst_n into the receiver, that register must meet the 730 ps of a receiver
-input at the pin, because the block takes 358 ps of the rx_clk period to rx_ready.
+input at the pin, because the block takes 358 ps of the rx_clk period to rx_ready. The
+block's constraints bound that path by 1,088 ps, the receiver period less those 730 ps, and
+the sign-off limits of every level cap ``set_max_delay`` at the same 1.088 ns.
 
 Use this order in the chip:
 

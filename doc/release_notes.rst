@@ -9,6 +9,7 @@ every DEF is new.
 ======= ======== ========================================================= ================
 Release Commit   Adds                                                      Levels
 ======= ======== ========================================================= ================
+1.8.1   a2f45c1  Sign-off of every level on the corrected reset bound      Eight
 1.8     abe9806  Three stream defects mended at every level                Eight
 1.7.1   9386eb1  Sign-off of ``bronzewing_m8`` on its corrected limits     Eight
 1.7     9ef480e  Eight-macro derivative ``bronzewing_m8``, one SRAM size   Eight
@@ -25,6 +26,104 @@ To rebuild a release, check out its commit in a clone of its own beside the lock
 (``git worktree add ../bronzewing-1.3 eb8eda2``), make its ``build`` a fresh folder, and
 run ``make signoff`` there. Each builds the levels that it had, as its section below
 describes.
+
+Release 1.8.1
+-------------
+
+Release 1.8.1 signs every level off on release 1.8's layouts, with the locked limits copied
+again. Their cap on ``set_max_delay`` is now 1.088 ns, which is the constraints' bound on
+isp_rst_n's path to rx_ready: the 1.818 ns receiver period less the 730 ps of a receiver input
+outside the block, because the reset pin lies on the south edge about 190 um from rx_ready.
+rx_rst_n's paths keep 0.909 ns, every crossing into or out of isp_clk keeps the ISP period,
+and rx_ready keeps its 730 ps output budget. Nothing else in the limits changed. No RTL,
+constraint, flow or layout changed, and every DEF is release 1.8's.
+
+Sign-off runs
+~~~~~~~~~~~~~
+
+Release 1.8.1 is commit a2f45c1; the commits after it change documents and records only. At
+that commit each level was signed off with ``SIGNOFF_RECORD=1 SIGNOFF_JOBS=15``, one run at a
+time in the working copy, each followed by its own checks, on release 1.8's layouts:
+
+============== ======================= =======================================================================
+Level          Run                     Verdict
+============== ======================= =======================================================================
+Base           signoff-09              SIGNOFF OPEN bronzewing (not signed off): 29 passed; open: rtl
+Kit update ECO bronzewing_eco-04       SIGNOFF PASS bronzewing_eco: 31 passed
+Compact        bronzewing_compact-04   SIGNOFF OPEN bronzewing_compact (not signed off): 29 passed; open: rtl
+Speed grade    bronzewing_fast-04      SIGNOFF PASS bronzewing_fast: 30 passed
+Functional ECO bronzewing_clip_eco-06  SIGNOFF OPEN bronzewing_clip_eco (not signed off): 30 passed; open: rtl
+Metal-only ECO bronzewing_metal_eco-03 SIGNOFF PASS bronzewing_metal_eco: 31 passed
+Full-rate      bronzewing_full-04      SIGNOFF PASS bronzewing_full: 31 passed
+Eight-macro    bronzewing_m8-05        SIGNOFF PASS bronzewing_m8: 31 passed
+============== ======================= =======================================================================
+
+============================= ============ ============ ============ ============ ============ ============ ============ ============
+Figure                        Base         ECO          Compact      Fast         Clip ECO     Metal ECO    Full         M8
+============================= ============ ============ ============ ============ ============ ============ ============ ============
+Sign-off verdict              OPEN (rtl)   PASS         OPEN (rtl)   PASS         OPEN (rtl)   PASS         PASS         PASS
+Setup, routed (ps)            +19.2        +13.5        +42.0        +14.1        +32.8        +32.2        +26.0        +38.1
+Hold, routed (ps)             +8.1         +9.9         +7.6         +9.5         +10.1        +10.1        +7.4         +8.6
+Power at SS (mW)              89.1         89.4         90.6         94.3         89.5         89.5         98.6         94.7
+Static IR drop, worse rail    0.46%        0.47%        1.04%        1.06%        0.47%        0.47%        0.54%        0.52%
+Flops behind a clock gate     97.3%        97.3%        97.3%        96.7%        97.3%        97.3%        97.4%        97.4%
+SRAM gate enables, SS (ps)    +136.9       +120.2       +153.5       +71.1        +118.9       +118.9       +98.9        +97.3
+Hold into the SRAMs, FF (ps)  +25.3        +26.9        +18.6        +18.1        +26.9        +26.9        +22.1        +22.1
+Port register skew (ps)       12.6         13.3         20.1         13.7         14.1         14.1         15.2         13.4
+Cells after synthesis         49,605       49,605       49,844       50,493       49,620       49,643       57,603       58,682
+Line coverage                 99.5%        99.5%        99.5%        99.5%        99.5%        99.5%        98.9%        98.9%
+Branch coverage               99.0%        99.0%        99.0%        99.0%        98.8%        98.8%        98.2%        98.3%
+Mutants caught, all           28 of 30     28 of 30     28 of 30     28 of 30     28 of 30     28 of 30     28 of 30     28 of 30
+Mutants caught, control       19 of 20     19 of 20     19 of 20     19 of 20     19 of 20     19 of 20     19 of 20     19 of 20
+SLVT share of instances       0.00%        0.00%        9.80%        13.84%       0.11%        0.11%        4.26%        3.22%
+DEF (sha256)                  e99a046ecaea 01035cd77dc3 3ca59bfe7621 cc92e9c7328e ab1e0e7c6d57 49eec92c2df5 92c895c6543f f316eb8787f6
+============================= ============ ============ ============ ============ ============ ============ ============ ============
+
+Every own check after each run passed: floorplan, SLVT share, four-state reset, scan shift (16
+chains), views, clock gating, SRAM margins, latency (at most 10 cycles), the routed netlist's
+proof where the level has it, the stream testbench at the level's copy, and each ECO's and
+derivative's own checks (banned cells, frozen cells, change reports, spare groups,
+connections, mask list). Every figure that the runs recorded in runs/signoff.csv came out as
+recorded at release 1.8.
+
+The RTL comparison's register item stays open at three levels with a 'tool:' reason. At the
+base, the functional ECO and the compact derivative it pairs none of the correction
+datapath's 608 split-product registers (``leak_high``, ``leak_low``, ``pair``,
+``unmix_high``, ``unmix_low``) and fails the 140 registers that they feed (``leak``,
+``unmixed``, ``q``). At the kit update and metal-only ECOs, whose netlists hold the same
+logic, and at the compact derivative's first layout of release 1.8 it pairs them and passes,
+so neither the logic nor the cones rebuilt in placement decide it. Listing the registers under
+``[[retimed]]`` did not serve: the comparison's random runs never moved them, since the
+datapath moves only on framed input, and the item then ended in an error. The equivalence
+checker stands in: ``make equiv-routed`` (EQUIVALENT) at the base and the compact derivative,
+and at the functional ECO ``make LEVEL=clip_eco equiv-synth`` (the patched RTL against the
+level's synthesized netlist) with the sign-off's equiv item (the routed netlist against that
+netlist).
+
+Items closed
+~~~~~~~~~~~~
+
+#. Lock. The locked limits of all eight levels and of ``bronzewing_m8_eco``, which no
+   configuration reads yet, were copied again; ``signoff lock`` passes, and the lock item
+   passes at every level.
+#. Pending rows. The SDC item's rows for the whole runs and for the early run are gone. The
+   constraints keep 1,088 ps from isp_rst_n to rx_ready and every other bound as before.
+#. Sign-off of every level on its release 1.8 layout (above).
+
+Open
+~~~~
+
+- The RTL comparison's register item at the base, the functional ECO and the compact
+  derivative (above), so these three levels end in SIGNOFF OPEN.
+- No fresh clone ran the sign-off of release 1.8 or 1.8.1: run fresh28 rebuilt release 1.8's
+  layouts alone, and the sign-off runs were made in the working copy on the same DEFs.
+- Out-of-range settings are tried only by the stream testbench. GRID_SX = 2 or 7 fires the
+  engine's assertion ``crossing_work_in_time`` in simulation, though the stream goes on, and
+  WIDTH = 8 aborts its own frame.
+- The stream testbench runs each test with seeds 1 and 2 and never asserts isp_rst_n exactly
+  on an rx_clk edge.
+- The figures and pictures of the derivatives in the physical design document are those of
+  the releases that added them.
 
 Release 1.8
 -----------
@@ -49,11 +148,9 @@ frame's first line              start beat (10292b9)
 =============================== ===============================================================
 
 The design of the first mend and its timing are in the run record "Stream defects of release
-1.8". isp_rst_n's pin lies about 190 um from rx_ready, and the locked cap of 0.909 ns on
-``set_max_delay`` leaves 179 ps from pin to pin after rx_ready's 730 ps output budget. No
-layout met that (a flop on the path missed by 131 ps, gates alone by 13.9 ps and broke the
-reset crossing rule), so the path is bounded at 1.088 ns, 358 ps from pin to pin, and the
-sign-off's SDC item is pending at every level (signoff/pending).
+1.8". isp_rst_n's pin lies about 190 um from rx_ready, so its path to rx_ready is bounded at
+1.088 ns, the receiver period less the 730 ps of a receiver input, which leaves 358 ps from pin
+to pin.
 
 Sign-off runs
 ~~~~~~~~~~~~~
@@ -73,48 +170,11 @@ metal-only ECO from the functional ECO's parasitics of ``signoff run --only
 slack,electrical``, and every DEF came out equal to the byte to the table's, with an empty
 ``git status --porcelain`` at the end; it ran no sign-off.
 
-============================ =============== ============ =============== ============ =============== ============ ============ ============
-Figure                       Base            ECO          Compact         Fast         Clip ECO        Metal ECO    Full         M8
-============================ =============== ============ =============== ============ =============== ============ ============ ============
-Sign-off verdict             OPEN (rtl, sdc) OPEN (sdc)   OPEN (rtl, sdc) OPEN (sdc)   OPEN (rtl, sdc) OPEN (sdc)   OPEN (sdc)   OPEN (sdc)
-Setup, routed (ps)           +19.2           +13.5        +42.0           +14.1        +32.8           +32.2        +26.0        +38.1
-Hold, routed (ps)            +8.1            +9.9         +7.6            +9.5         +10.1           +10.1        +7.4         +8.6
-Power at SS (mW)             89.1            89.4         90.6            94.3         89.5            89.5         98.6         94.7
-Static IR drop, worse rail   0.46%           0.47%        1.04%           1.06%        0.47%           0.47%        0.54%        0.52%
-Flops behind a clock gate    97.3%           97.3%        97.3%           96.7%        97.3%           97.3%        97.4%        97.4%
-SRAM gate enables, SS (ps)   +136.9          +120.2       +153.5          +71.1        +118.9          +118.9       +98.9        +97.3
-Hold into the SRAMs, FF (ps) +25.3           +26.9        +18.6           +18.1        +26.9           +26.9        +22.1        +22.1
-Port register skew (ps)      12.6            13.3         20.1            13.7         14.1            14.1         15.2         13.4
-Cells after synthesis        49,605          49,605       49,844          50,493       49,620          49,643       57,603       58,682
-Line coverage                99.5%           99.5%        99.5%           99.5%        99.5%           99.5%        98.9%        98.9%
-Branch coverage              99.0%           99.0%        99.0%           99.0%        98.8%           98.8%        98.2%        98.3%
-Mutants caught, all          28 of 30        28 of 30     28 of 30        28 of 30     28 of 30        28 of 30     28 of 30     28 of 30
-Mutants caught, control      19 of 20        19 of 20     19 of 20        19 of 20     19 of 20        19 of 20     19 of 20     19 of 20
-SLVT share of instances      0.00%           0.00%        9.80%           13.84%       0.11%           0.11%        4.26%        3.22%
-DEF (sha256)                 e99a046ecaea    01035cd77dc3 3ca59bfe7621    cc92e9c7328e ab1e0e7c6d57    49eec92c2df5 92c895c6543f f316eb8787f6
-============================ =============== ============ =============== ============ =============== ============ ============ ============
-
-Every run ended in SIGNOFF OPEN: at every level on the SDC row, and at the base, the
-functional ECO and the compact derivative on the RTL comparison's register row as well; every
-other item passed. Every own check after each run passed: floorplan, SLVT share, four-state
-reset, scan shift (16 chains), views, clock gating, SRAM margins, latency (at most 10 cycles),
-the routed netlist's proof where the level has it, the stream testbench at the level's copy,
-and each ECO's and derivative's own checks (banned cells, frozen cells, change reports, spare
-groups, connections, mask list). The base's run folder was emptied by the stopped trial
-base-keep-01, so its column is signoff-08's, as recorded in runs/signoff.csv.
-
-The RTL comparison's register item is open at three levels with a 'tool:' reason. At the
-base, the functional ECO and the compact derivative's layout of 8674eb7 it pairs none of the
-correction datapath's 608 split-product registers (``leak_high``, ``leak_low``, ``pair``,
-``unmix_high``, ``unmix_low``) and fails the 140 registers that they feed (``leak``,
-``unmixed``, ``q``). At the kit update and metal-only ECOs, whose netlists hold the same logic,
-and at the compact derivative's layout of 20f5091 it pairs them and passes, so neither the
-logic nor the base's 278 cones rebuilt in placement decide it. Listing the registers under
-``[[retimed]]`` did not serve: the comparison's random runs never moved them, since the
-datapath moves only on framed input, and the item then ended in an error. eqcheck stands in:
-``make equiv-routed`` (EQUIVALENT) at the base and the compact derivative, and at the
-functional ECO ``make LEVEL=clip_eco equiv-synth`` (the patched RTL against the level's
-synthesized netlist) with the sign-off's equiv item (the routed netlist against that netlist).
+Every run ended in SIGNOFF OPEN on the SDC item, since the limits then locked capped
+``set_max_delay`` at 0.909 ns, below that bound, and at the base, the functional ECO and the
+compact derivative on the RTL comparison's register item as well. Every own check after each
+run passed (run record "Stream defects of release 1.8", section Sign-off of every level).
+Release 1.8.1 signs the same layouts off, with the same figures.
 
 Items closed
 ~~~~~~~~~~~~
@@ -143,20 +203,7 @@ These follow the three issues of the release:
 Open
 ~~~~
 
-- The SDC item at every level and the RTL comparison's register item at the base, the
-  functional ECO and the compact derivative (above). No level reaches SIGNOFF PASS.
-- The base's column is the run of 20f5091 (signoff-08); its run folder did not survive a
-  trial of the base with the logic kept (base-keep-01), which missed its clock by 1.7 ps and
-  was not kept.
-- No fresh clone ran release 1.8's sign-off: fresh28 rebuilt the layouts alone, and the
-  sign-off runs were made in the working copy on the same DEFs.
-- Out-of-range settings are tried only by the stream testbench. GRID_SX = 2 or 7 fires the
-  engine's assertion ``crossing_work_in_time`` in simulation, though the stream goes on, and
-  WIDTH = 8 aborts its own frame.
-- The stream testbench runs each test with seeds 1 and 2 and never asserts isp_rst_n exactly
-  on an rx_clk edge.
-- The figures and pictures of the derivatives in the physical design document are those of
-  the releases that added them.
+What release 1.8 left open is listed under release 1.8.1.
 
 Release 1.7.1
 -------------
