@@ -350,8 +350,9 @@ reset and crossing bounds.
        valid a full 1.1 GHz period after the reset asserts, and the limits' cap of
        0.909 ns also admits crossing bounds above the new period.
      - medium
-     - isp_rst_n and every crossing into or out of isp_clk are bounded by the ISP period,
-       0.800 ns, and rx_rst_n keeps 0.909 ns in a bound of its own, with the reason beside
+     - isp_rst_n's paths other than the one to rx_ready, which has 1.088 ns at every level,
+       and every crossing into or out of isp_clk are bounded by the ISP period, 0.800 ns,
+       and rx_rst_n keeps 0.909 ns in a bound of its own, with the reason beside
        it. The other levels read the same constraints as before (written out by the timer,
        equal line for line) with one bound for both ports, so that their records keep 16
        exceptions.

@@ -629,8 +629,9 @@ out_valid, out_data, output isp_clk  43.0       -431.8
 
 Against the clock pin alone, out_valid and out_data leave you 43.0 ps at SS. The resets and
 crossings keep the compact derivative's scheme, with isp_rst_n's paths and the crossings
-bounded by 0.800 ns and rx_rst_n's by 0.909 ns. The 16 scan chains hold 966 to 1,039 flops
-(chains 0 and 1 on rx_clk with 1,039 and 1,037), and scan shift stays at 200 MHz.
+bounded by 0.800 ns (isp_rst_n to rx_ready keeps 1,088 ps, as at every level) and rx_rst_n's
+by 0.909 ns. The 16 scan chains hold 966 to 1,039 flops (chains 0 and 1 on rx_clk with 1,039
+and 1,037), and scan shift stays at 200 MHz.
 
 
 Functional ECO

@@ -780,10 +780,11 @@ rx_clk period                  1.600 ns in the constraints, the period at
 Port budgets                   as in Clocks, resets and modes: 730 ps on the
                                receiver bus, 450 ps of ready input delay and
                                410 ps of output delay on the remosaic port
-Bounds                         isp_rst_n and every crossing into or out of
-                               isp_clk at most 0.800 ns; rx_rst_n at most
-                               0.909 ns, since its path to rx_ready lies on the
-                               receiver's side
+Bounds                         isp_rst_n's paths and every crossing into or
+                               out of isp_clk at most 0.800 ns, except
+                               isp_rst_n to rx_ready at 1.088 ns as at every
+                               level; rx_rst_n at most 0.909 ns, since its path
+                               to rx_ready lies on the receiver's side
 Scan shift                     200 MHz
 SLVT share                     at most 35% of the instances
 Power at SS over the workload  at most 101 mW
